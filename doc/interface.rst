@@ -1,0 +1,342 @@
+Tondern-CT interface
+====================
+
+This document gives what is seen at the ports and registers of ``corner_turn``
+and of its partition ``ingress_port``. It is written to be verified from. The
+architecture and the reasons behind these rules are in the specification.
+
+Parameters
+----------
+
+``STREAMS`` is set in ``ingress_port`` and never overridden. The other sizes
+follow from it.
+
+============================  ==========================  =================
+Name                          Value                       At S = 32
+============================  ==========================  =================
+S, antenna streams per port   ``STREAMS``: 16, 24, 32, 40  32
+B, spectra per burst          floor(64 / S)               2
+F, spectra per frame          2B                          4
+Antennas per X-engine vector  4S                          128
+Beats per frame, each port    S x F                       128
+Link words per frame          4 x S x F per partition     512
+============================  ==========================  =================
+
+Clocks and resets
+-----------------
+
+==============  =====  =======================================================
+Port            Dir    Description
+==============  =====  =======================================================
+``clk_core``    in     1.024 GHz from the chip PLL
+``clk_scan``    in     100 MHz scan shift clock, used when ``scan_mode`` is 1
+``div_sync``    in     divider phase mark, timed on ``clk_core``
+``rst_n``       in     synchronous reset of every domain, timed on ``clk_core``
+``rst_core_n``  in     asynchronous reset of the ``clk_core`` domain alone
+``rst_half_n``  in     asynchronous reset of the ``clk_half`` domain alone
+``rst_qtr_n``   in     asynchronous reset of the ``clk_qtr`` domain alone
+``scan_mode``   in     1 selects ``clk_scan`` for all three clock trees
+``scan_enable`` in     shift enable of the scan flops
+``scan_in``     in     scan chain inputs, ``[SCAN_CHAINS-1:0]``
+``scan_out``    out    scan chain outputs, ``[SCAN_CHAINS-1:0]``
+==============  =====  =======================================================
+
+The block divides ``clk_core`` with one 2-bit counter c. ``clk_half`` is the
+inverse of c[0] and ``clk_qtr`` is c[1], so ``clk_qtr`` rises on the core edge
+at which c becomes 2, and every ``clk_qtr`` rising edge is also a ``clk_half``
+rising edge.
+
+The counter is not reset. When ``div_sync`` is sampled high on a core edge,
+c is 2 after the next core edge, so that edge is a ``clk_qtr`` rising edge.
+Otherwise c counts up by one on every core edge. The system asserts
+``div_sync`` on the core edge before a ``clk_qtr`` rising edge of the
+neighbouring chips, either once after power-up or periodically (every 4n core
+cycles). A pulse at that phase changes nothing, so the divided clocks never
+stop or glitch in operation. A pulse at another phase shortens one divided
+clock period and must only be given while traffic is stopped.
+
+``rst_n`` resets every domain but not the divider. It is registered twice on
+``clk_core`` and then once in each domain. When ``rst_n`` is sampled low on core
+edge k, the ``clk_core`` logic is reset from edge k+2. When it is sampled high
+on edge k, the ``clk_core`` logic runs from edge k+3, and the ``clk_half`` and
+``clk_qtr`` logic from their first rising edge after core edge k+2.
+
+``rst_core_n``, ``rst_half_n`` and ``rst_qtr_n`` are asynchronous. Each is
+synchronized by two registers of its own clock and then resets its domain in
+the top and in all four partitions. The other domains keep running. What each
+reset does to traffic is given under `Reset of one domain`_.
+
+In ``scan_mode`` all three trees run from ``clk_scan`` and the clock gates are
+open. ``scan_mode`` and ``scan_enable`` are 0 in functional operation.
+
+Ingress ports
+-------------
+
+There are four ingress ports, ``ing0_`` to ``ing3_``, on ``clk_qtr``. Port p
+feeds partition ``u_port<p>``.
+
+=================  =====  ======  ==============================================
+Port               Dir    Width   Description
+=================  =====  ======  ==============================================
+``ing<p>_valid``   in     1       beat valid
+``ing<p>_ready``   out    1       beat accepted when valid and ready are both 1
+``ing<p>_data``    in     512     64 samples, byte i is channel i
+``ing<p>_first``   in     1       first beat of a burst
+``ing<p>_stream``  in     6       stream of the burst, on the first beat
+``ing<p>_time``    in     48      timestamp of the burst's first spectrum
+``ing<p>_flags``   in     4       burst flags, on the first beat
+=================  =====  ======  ==============================================
+
+A sample is one byte, with the real part in [7:4] and the imaginary part in
+[3:0], both two's complement. The block moves samples and never looks at them.
+
+A burst is B beats of one stream. Beat k of a burst holds spectrum ``time + k``.
+``stream``, ``time`` and ``flags`` are read on the first beat only. Flag bit 3
+is reserved for the block's own missing-data flag. An F-engine that sets it
+marks the burst's data as unusable, and it is passed on like the other bits.
+
+The F-engine sends rounds. A round is one burst of every stream in stream order
+0 to S-1, and the next round starts at timestamp ``time + B``. A frame is two
+rounds and starts at a timestamp that is a multiple of F. Its frame number is
+that timestamp divided by F.
+
+``ing<p>_ready`` is a register output. It is high in normal operation and low:
+
+- while any of the three domains is in reset, and for the first ``clk_qtr``
+  cycle after the last of them leaves reset;
+- while the first-stage write that the head beat needs waits for an unread row
+  of an older frame.
+
+Ingress header checks
+~~~~~~~~~~~~~~~~~~~~~
+
+The port keeps an expected header (stream, timestamp). After an accepted or
+discarded burst (s, t) it expects (s+1, t) if s < S-1 and (0, t+B) otherwise.
+
+==========================================  ===========================================
+Burst                                       Outcome
+==========================================  ===========================================
+Header equals the expected one              written
+Timestamp below the start time              discarded without count, expectation moves on
+Header differs from the expected one        dropped, ``ERROR_BURSTS`` counts it
+Next first beat before B beats (short)      dropped, counted; rows it wrote read as missing
+More than B beats (long)                    extra beats dropped, burst dropped, counted
+Stream S or above                           dropped, counted
+==========================================  ===========================================
+
+After reset the port is unlocked, and it is unlocked again by any dropped
+burst. An unlocked port takes a burst as the expected one, and locks, when its
+stream is 0 and its timestamp is a multiple of B, or when its header is the
+successor of the previous burst's header. So one lost round costs that round
+only: the next two headers agree, the expectation is reloaded, and the rows of
+the lost round are read out as missing.
+
+A burst is written only after its header is checked. A row written by a burst
+that turns out short is marked as not written.
+
+Egress ports
+------------
+
+There are four egress ports, ``egr0_`` to ``egr3_``, on ``clk_qtr``. Port g
+carries channel group g, channels 16g to 16g+15 of every ingress port.
+
+=================  =====  ======  ==============================================
+Port               Dir    Width   Description
+=================  =====  ======  ==============================================
+``egr<g>_valid``   out    1       beat valid
+``egr<g>_ready``   in     1       beat taken when valid and ready are both 1
+``egr<g>_data``    out    512     two channels of 32 consecutive antennas
+``egr<g>_first``   out    1       first beat of a frame
+``egr<g>_time``    out    48      timestamp of the beat's spectrum
+``egr<g>_flags``   out    128     4 flag bits for each of the beat's 32 antennas
+=================  =====  ======  ==============================================
+
+Antenna a of the block is stream a mod S of ingress port a div S, for a in 0 to
+4S-1. An egress frame f is sent in this order:
+
+.. code-block:: text
+
+   for t in 0 .. F-1                 spectrum in the frame
+     for j in 0 .. 7                 channel pair, channels 16g+2j and 16g+2j+1
+       for m in 0 .. S/8 - 1         antennas 32m to 32m+31
+
+Byte 32k+i of the beat is channel 16g+2j+k of antenna 32m+i (k = 0, 1 and
+i = 0 to 31). ``time`` is fF + t. ``flags[4i+3:4i]`` belongs to antenna 32m+i
+and is the same on every beat of the frame: the OR of the flags of every burst
+that wrote a row of that antenna into the frame, with bit 3 set if any of the
+antenna's F rows in the frame was missing. A missing row is sent as zero
+samples.
+
+``egr<g>_valid`` is low while the ``clk_qtr`` domain is in reset. Once a beat
+is valid it is held with its sideband until it is taken. With ``egr<g>_ready``
+held high, a port in steady state sends one beat on every ``clk_qtr`` cycle.
+
+AXI4-Lite
+---------
+
+The register target is on ``clk_half`` with a 16-bit byte address and 32-bit
+data. The protection signals are not used and are not ports.
+
+==================  =====  ======
+Port                Dir    Width
+==================  =====  ======
+``axi_awvalid``     in     1
+``axi_awready``     out    1
+``axi_awaddr``      in     16
+``axi_wvalid``      in     1
+``axi_wready``      out    1
+``axi_wdata``       in     32
+``axi_wstrb``       in     4
+``axi_bvalid``      out    1
+``axi_bready``      in     1
+``axi_bresp``       out    2
+``axi_arvalid``     in     1
+``axi_arready``     out    1
+``axi_araddr``      in     16
+``axi_rvalid``      out    1
+``axi_rready``      in     1
+``axi_rdata``       out    32
+``axi_rresp``       out    2
+==================  =====  ======
+
+The target handles one write and one read at a time. ``awready``, ``wready``
+and ``arready`` are low while the ``clk_half`` domain is in reset and high in
+the first cycle after it. Address bits [1:0] are ignored. A write with a
+``wstrb`` other than 4'hF writes only the enabled bytes. An access to an
+unmapped address answers SLVERR (2'b10) and a read of it returns 0. A write to a
+read-only register is ignored and answers OKAY.
+
+Accesses that meet:
+
+- A write and a read that are accepted in the same cycle are performed write
+  first. A read of the written register returns the new value.
+- A counter that counts in the cycle in which it is read returns the value
+  before that count.
+- A write of ``DELAY[s]`` while stream s is in a burst takes effect at the
+  stream's next first beat.
+- A write of the start time takes effect for the next burst whose first beat
+  is checked after the write reaches the partition.
+
+Registers
+~~~~~~~~~
+
+==============  ======================  ====  ====================================
+Address         Name                    Type  Contents
+==============  ======================  ====  ====================================
+0x0000          ``ID``                  RO    0x5443_0001
+0x0004          ``SIZES``               RO    [7:0] S, [15:8] B, [23:16] F
+0x0010          ``START_LO``            RW    start time bits 31:0, reset 0
+0x0014          ``START_HI``            RW    [15:0] start time bits 47:32, reset 0
+0x0100 + 16g    ``XPORT_DISCARDED``     RO    link words of old frames discarded
+0x0104 + 16g    ``XPORT_ABANDONED``     RO    frames dropped with no word written
+0x0108 + 16g    ``XPORT_FRAME``         RO    bits 31:0 of the frame last started
+0x1000 + 1024p  partition p registers   --    see below
+==============  ======================  ====  ====================================
+
+``START_LO`` and ``START_HI`` are written to all four partitions together. The
+start time is taken as a timestamp, and its bits below F are ignored.
+
+Partition registers, at 0x1000 + 1024p + 4w for word w:
+
+=======  =====================  ====  =========================================
+Word     Name                   Type  Contents
+=======  =====================  ====  =========================================
+0 - 39   ``DELAY[s]``           RW    [2:0] delay of stream s in spectra, 0 to B
+48       ``ERROR_BURSTS``       RO    bursts dropped by the header checks
+49       ``OVERWRITTEN_ROWS``   RO    rows written again for the same frame
+50       ``MISSING_ROWS``       RO    rows sent as missing
+51       ``STATUS``             RO    [0] locked, [1] reader waiting
+=======  =====================  ====  =========================================
+
+A ``DELAY`` write above B stores B. Words from S to 39 read 0 and ignore
+writes. Counters are 32 bits, saturate, and are cleared only by reset of the
+``clk_half`` domain or ``rst_n``. Registers of a domain that is in reset read
+0.
+
+Reset of one domain
+-------------------
+
+===============  ==========================================================  ==================================================
+Reset            Logic reset                                                 Traffic in flight
+===============  ==========================================================  ==================================================
+``rst_qtr_n``    ingress receivers, egress transmitters                      beats held in those buffers are lost, a burst
+                                                                             cut short is dropped and counted, an egress frame
+                                                                             loses the beats that were held
+``rst_half_n``   alignment, first-stage row state, readers, transposes,      first-stage contents are lost and the ports relock;
+                 partition registers, AXI4-Lite target, register file,       X-ports abandon the frames that the partitions no
+                 second-stage gearboxes                                      longer send; registers return to their reset values
+``rst_core_n``   first-stage SRAM slots, link transmitters and receivers,    link words in flight are lost; each X-port forgets
+                 allocator, crossbar, X-port writers and readers             its frames and takes the next ones offered
+===============  ==========================================================  ==================================================
+
+In every case the block returns to full rate without software action, except
+that registers cleared by ``rst_half_n`` must be written again. A frame that is
+damaged by the reset is either sent with its lost parts flagged as missing or
+not sent. The frames after it are exact.
+
+Partition ports
+---------------
+
+``ingress_port`` has the clock, scan and ingress ports above (``ing_`` in place
+of ``ing<p>_``), with ``SCAN_CHAINS`` of its own, and these.
+
+==================  =====  ======  =========  ===============================================
+Port                Dir    Width   Clock      Description
+==================  =====  ======  =========  ===============================================
+``clk_half``        in     1       --         from the top's tree
+``clk_qtr``         in     1       --         from the top's tree
+``rst_core_n``      in     1       clk_core   domain reset from the top, synchronous
+``rst_half_n``      in     1       clk_half   domain reset from the top, synchronous
+``rst_qtr_n``       in     1       clk_qtr    domain reset from the top, synchronous
+``lnk_request``     out    4       clk_core   one request token for group g
+``lnk_req_time``    out    48      clk_core   timestamp of the requested word's spectrum
+``lnk_grant``       in     4       clk_core   send the next word of group g
+``lnk_valid``       out    1       clk_core   link word valid
+``lnk_data``        out    128     clk_core   link word
+``lnk_group``       out    2       clk_core   X-port of the word
+``lnk_pair``        out    3       clk_core   channel pair j in the group
+``lnk_block``       out    3       clk_core   antenna block b, streams 8b to 8b+7
+``lnk_time``        out    48      clk_core   timestamp of the word's spectrum
+``lnk_flags``       out    32      clk_core   4 flag bits for each of the 8 streams
+``cfg_valid``       in     1       clk_half   register access
+``cfg_write``       in     1       clk_half   1 for a write
+``cfg_addr``        in     6       clk_half   register word
+``cfg_wdata``       in     32      clk_half   write data
+``cfg_rvalid``      out    1       clk_half   read data valid
+``cfg_rdata``       out    32      clk_half   read data
+==================  =====  ======  =========  ===============================================
+
+Link words
+~~~~~~~~~~
+
+A link word holds two channels of eight antennas of one spectrum: byte 8k+a
+is channel 16g+2j+k of stream 8b+a. ``lnk_flags[4a+3:4a]`` are the flags of
+the row of stream 8b+a for that spectrum, with bit 3 set and zero samples if
+the row was missing. For each group, the partition sends the words of a frame
+in the order spectrum, block, pair, and frames in increasing order. The order
+between groups is free.
+
+Requests and grants
+~~~~~~~~~~~~~~~~~~~
+
+Every ``lnk_`` output is a register output. The partition announces each word
+with a request token before it can be sent:
+
+- At most one bit of ``lnk_request`` is high in a cycle. Bit g high means one
+  more word of group g is ready, and ``lnk_req_time`` carries the timestamp of
+  that word's spectrum. Tokens of one group are in word order.
+- A partition has at most ``REQUEST_CREDITS`` = 8 tokens of each group
+  outstanding. A grant of group g returns one.
+- At most one bit of ``lnk_grant`` is high in a cycle. When bit g is sampled
+  high on core edge k, the partition drives the oldest unsent word of group g
+  with ``lnk_valid`` high after core edge k+2, for one cycle.
+- The top grants only words that it has a token for.
+
+Configuration bus
+~~~~~~~~~~~~~~~~~
+
+When ``cfg_valid`` is sampled high, the partition performs the access. For a
+read, ``cfg_rvalid`` is high with ``cfg_rdata`` exactly two ``clk_half``
+cycles later, for one cycle. A write returns nothing. The top issues at most
+one access per cycle to each partition, and a write to the start time goes to
+all four in the same cycle.

@@ -1,0 +1,308 @@
+Tondern-CT specification
+========================
+
+Tondern-CT is the corner-turn switch of a radio-telescope correlator. Four
+F-engine ingress ports each bring the channelized spectra of S antenna
+streams. The block regroups the samples by channel and sends, on four X-engine
+egress ports, vectors in which the 4S antennas of one channel and spectrum are
+contiguous. Each port carries one 512-bit beat per 256 MHz cycle, 131 Gb/s.
+
+The block is built in ASAP7 and signed off at 1.024 GHz (SS, 0.63 V, 100 C).
+It has two levels. ``ingress_port`` is a hardened partition, used four times as
+``u_port0`` to ``u_port3``. ``corner_turn`` is the top. Port-level behaviour,
+the register map and the link between the levels are in the interface
+document. Figures marked *est.* are planning estimates that a run replaces.
+
+Data flow
+---------
+
+A beat on an ingress port is 64 channels of one stream and one spectrum. A
+burst is B consecutive spectra of one stream, a round is one burst of every
+stream, and a frame is two rounds, F = 2B spectra of every stream. At S = 32 a
+frame is 128 beats, or 500 ns.
+
+Each partition delays each stream by 0 to B spectra, writes it into a
+double-buffered first-stage memory, and reads it back one frame at a time,
+spectrum by spectrum. A transpose turns eight rows of one spectrum (eight
+streams, 16 channels each) into eight link words of two channels and eight
+antennas. The partition sends each word on its link to the top after the
+allocator grants it. The top's crossbar takes the word to the X-port of its
+channel group, which writes it into a second-stage memory at the address where
+the antenna vector of its channel pair is assembled. The X-port reads its
+second-stage memory in address order and sends four words as one egress beat.
+
+Frame numbers, not arrival order, pair the data of the four partitions. A frame
+starts at a timestamp that is a multiple of F, and its number is that
+timestamp divided by F.
+
+Partition
+---------
+
+===================== ========= ============================================================
+Unit                  Clock     Job
+===================== ========= ============================================================
+``ingress_rx``        clk_qtr   skid buffer, header capture, burst length
+``stream_align``      clk_half  header checks, delay table, row state, write address, flags
+``first_stage_buffer`` clk_core 4 x ``sram_256x128``, write and read slots
+``frame_reader``      clk_half  read schedule and gating, missing rows
+``transpose``         clk_half  8-word block transpose, one for each group
+``link_tx``           clk_core  half-to-core gearbox, word queues, tokens, output register
+``port_registers``    clk_half  configuration bus target, counters, status
+===================== ========= ============================================================
+
+First-stage memory
+~~~~~~~~~~~~~~~~~~
+
+SRAM g holds channel group g (channels 16g to 16g+15) of every stream. The
+word address is {P, t, s}: P is the output frame's parity, t the spectrum in
+the frame and s the stream, in 1 + log2 F + (7 - log2 F) bits. One ingress
+beat writes the same address in all four SRAMs. Every S fits:
+
+===  ===  ===  =====================  ===========
+S    B    F    Address fields         Words used
+===  ===  ===  =====================  ===========
+16   4    8    1 + 3 + 4              256
+24   2    4    1 + 2 + 5              192
+32   2    4    1 + 2 + 5              256
+40   1    2    1 + 1 + 6              160
+===  ===  ===  =====================  ===========
+
+The SRAMs run on ``clk_core``. A core cycle that ends on a ``clk_half`` rising
+edge is a write slot and the others are read slots, so a write and a read never
+meet in one SRAM cycle. An ingress beat needs one write slot in four core
+cycles. The reader reads one row of all four SRAMs in a read slot, and needs one
+row every four core cycles, so both sides have twice the slots that full rate
+needs. The spare read slots let the reader catch up after a stall.
+
+Delays and row state
+~~~~~~~~~~~~~~~~~~~~
+
+Input spectrum n of stream s goes to output spectrum n + d(s), where d(s) is the
+stream's delay when its burst starts. Its output frame is (n + d) div F and its
+slot (n + d) mod F. Output frame f is read spectrum by spectrum while input
+frame f+1 arrives, so a frame is read during the second half of input frame f
+and the first half of input frame f+1. Slots that input frame f+2 overwrites
+(its tails at d = B) are then read at least half a frame earlier. With a frame
+of one round this margin is lost, which is why a frame is two rounds.
+
+Each row (P, t, s) keeps a valid bit, the output frame number modulo 4, and the
+burst's 4 flag bits. A row is written valid for its output frame when the
+burst that wrote it completes, and is made invalid when the reader reads it.
+
+- A write to a valid row of an older frame waits, with ``ing_ready`` low.
+- A write to a valid row of the same frame overwrites it and counts
+  ``OVERWRITTEN_ROWS``. A lowered delay does this.
+- The reader sends a row that is not valid for the frame being read as zero
+  samples with flag bit 3 set, and counts ``MISSING_ROWS``. This covers a
+  dropped burst, a lost round, the first frame after reset and a raised delay.
+
+Two bits of frame number are enough, because valid rows are never more than two
+frames apart, and reading clears the valid bit.
+
+Read schedule and gating
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reader takes block (t, b), streams 8b to 8b+7 of slot t, as eight row reads.
+Each row read feeds the four transposes, and each transpose turns the block into
+eight link words of its group. An output frame takes S x F row reads and gives
+4 x S x F link words, one for each core cycle of the frame.
+
+The reader keeps a write position: the key (round, stream) of the last burst
+that the header checks completed, whether it was written, discarded or dropped,
+and the key of the lock point after a resynchronization. It starts block (t, b)
+of frame f only when the position has passed stream 8b+7 in the round that holds
+input spectrum fF+t. Every row of the block then holds its final data for
+frame f, whatever the delays, because d >= 0. An ingress pause only delays the
+reader, which holds its requests meanwhile.
+
+After reset the reader starts at the frame of the first written burst. When the
+port locks more than one frame ahead of the reader, the reader skips to the frame
+of the lock point. The skipped frames are not sent.
+
+Header checks
+~~~~~~~~~~~~~
+
+The checks are given in the interface document. A burst is written only once
+its header is checked, and its row state is committed when it completes. After a
+dropped burst, the port relocks at the next round start or when two successive
+headers agree. A single lost round therefore costs that round only, and its rows
+are read as missing.
+
+Link transmitter and credits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The transposes deliver words on ``clk_half``. ``link_tx`` moves them into one
+queue for each group on ``clk_core``, issues a request token for each word, and
+loads the granted word into its output register.
+
+A token takes this round trip before its credit is back:
+
+========  =================================================
+Edge      Event
+========  =================================================
+0         token in the partition's request register
+1         token in the top's link receiver
+2         token visible to the allocator, grant registered
+3         grant in the partition's input register, credit back
+========  =================================================
+
+With four edges in the loop, four credits let one group take every cycle. We
+give each group eight, so that a group that has waited on its X-port can send a
+run of words while the other groups refill.
+
+Top
+---
+
+========================== ================== ==========================================================
+Unit                       Clock              Job
+========================== ================== ==========================================================
+``clock_divider``          clk_core           2-bit counter, phase mark, scan clock muxes
+``reset_control``          each domain        ``rst_n`` pipeline, domain reset synchronizers
+``axi_lite_slave``         clk_half           AXI4-Lite target
+``register_file``          clk_half           register map, configuration buses
+``link_rx`` x 4            clk_core           input registers above each partition, token queues
+``allocator``              clk_core           4 x 4 separable round-robin allocator, one iteration
+``crossbar``               clk_core           4 x 4 switch with distance registers
+``xport_writer`` x 4       clk_core           frame state, second-stage write, flag tables
+``second_stage_buffer`` x 4 clk_core          4 x ``sram_256x128``, two halves of two SRAMs
+``xport_reader`` x 4       clk_core, clk_half one read each core cycle, core-to-half gearbox
+``egress_tx`` x 4          clk_qtr            512-bit valid/ready output, skid buffer, sideband
+========================== ================== ==========================================================
+
+Allocator
+~~~~~~~~~
+
+Each link receiver keeps the tokens of its partition, a queue for each group. A
+token at the head of queue (p, g) is eligible when X-port g can take its word
+(below). Every core cycle, each X-port grants one eligible partition from its
+round-robin pointer, each partition accepts one grant from its own pointer, and
+both pointers move past the accepted pair only. Request, grant and pointer
+update are in one core cycle. Under full load the pointers fall into step, and
+every cycle is a complete matching.
+
+A granted word reaches its second-stage write in at most six core cycles, with
+no queue on the way: partition output register, top input register, crossbar
+input, crossbar output register near the X-port, write register, SRAM write.
+
+Second-stage memory
+~~~~~~~~~~~~~~~~~~~
+
+X-port g writes frame n into half n mod 2 (SRAMs 0 and 1, or 2 and 3). Spectra
+0 to F/2-1 go into the half's first SRAM and the rest into its second, at word
+
+    ((t mod F/2) x 8 + j) x 4 + p) x S/8 + b
+
+for spectrum t, channel pair j, partition p and antenna block b. Each SRAM of a
+half holds F/2 x 4S words, which is 256 at S = 16 and 32, 192 at S = 24 and
+160 at S = 40. The reader reads the half's first SRAM, then its second, in
+address order. Four consecutive words are 32 consecutive antennas of one
+channel pair, so egress beats come out in the order that the interface gives.
+
+The link and the X-port have no spare bandwidth, so a half cannot wait to be
+read before it takes the next frame. The reader starts a frame by copying its
+frame number, flag table and missing partitions, and the writer then takes the
+half for frame n+2. A write of frame n+2 into an SRAM waits until the reader
+has left that SRAM. Reads and writes therefore never meet in one SRAM, even
+when the reader lags after an egress stall.
+
+Frame rules
+~~~~~~~~~~~
+
+For each X-port and partition p, a word of frame n at the head of p's queue is:
+
+- discarded, when n is at most the newest frame started and its half does not
+  hold n. It is granted, dropped at the X-port, and counted in
+  ``XPORT_DISCARDED``;
+- written, when its half holds n, or when n is newer than every frame started
+  and its half is free. The half then holds n;
+- held back otherwise.
+
+When p offers frame n, every frame below n that p has not finished is marked
+gone for p. A held frame is complete when every partition has finished it (F x S
+words) or is gone. Complete frames are read in frame order. The words of a gone
+partition are sent as zero samples with flag bit 3 set. A complete frame in
+which no word was written is dropped, counted in ``XPORT_ABANDONED``, and its
+half is freed. So an X-port never waits for a frame that the partitions have
+given up, for example after ``rst_half_n`` or a new start time.
+
+Clocks
+------
+
+============  =========================  ============  ================================
+Clock         Source                     Period        Loads
+============  =========================  ============  ================================
+clk_core      pin, chip PLL              976.5625 ps   SRAMs, links, allocator, crossbar
+clk_half      divider bit c[0], inverted 1953.125 ps   alignment, transposes, registers
+clk_qtr       divider bit c[1]           3906.25 ps    ingress and egress ports
+clk_scan      pin                        10 ns         every flop in ``shift``
+============  =========================  ============  ================================
+
+One 2-bit synchronous counter makes both divided clocks, in the manner of the
+timing generator of the Reliance-1 DSP system (section 3.3), so both carry the
+same flop delay. The generated clocks are defined on the buffer after each
+divider flop. In ``shift`` a mux after the divider selects ``clk_scan`` for all
+three trees.
+
+Every path between clk_core, clk_half and clk_qtr is timed at its nearest edge
+pair, with no false path, clock group or multicycle. A crossing gets one core
+period, or one ``clk_half`` period from clk_qtr to clk_half. Gearboxes are flop
+to flop across the boundary, with the enable on the capturing side.
+
+The divider runs through ``rst_n``, and ``div_sync`` marks its phase, so that the
+divided clocks stay in step with the neighbouring chips and never stop. The
+block's divided-clock ports are timed against the phase that ``div_sync`` sets.
+
+Resets
+------
+
+All flops use a synchronous reset, since the ASAP7 scan flops have none.
+``rst_n`` is pipelined from ``clk_core`` into each domain with a fixed depth
+that the interface document gives. Each domain reset is synchronized in its own
+domain and reaches the partitions as a registered synchronous reset. Every
+clock gate is open while its domain is in reset. No port accepts a transfer
+while the logic behind it is in reset.
+
+Floorplan
+---------
+
+The partition is a 2:1 tall rectangle with SRAM columns on its west and east
+edges, two SRAMs stacked in each, pins turned to face the centre. The logic
+between them follows the data flow from ``ingress_rx`` at the south edge to
+``link_tx`` at the north edge. Ingress pins are on the south edge, and link,
+configuration, clock, reset and scan pins on the north edge.
+
+The top is roughly square. The partitions sit in a row along its south edge,
+port 0 at the west, with plain channels of at most 12 um. Above them a band
+holds the link receivers, the allocator and the crossbar. The four X-port
+slices sit along the north edge in port order, each with its four SRAMs and its
+egress pins above it. AXI4-Lite, clocks, resets and the divider are on the west
+edge, just above the partition row.
+
+The partition routes M1 to M6, with supply straps on M5 and M6 and its supply
+pins on its M6 straps. The top routes M1 to M7 and adds M7 to M9 straps, fed
+from a bump array on M9.
+
+Budgets
+-------
+
+=========================================  ===========================================
+Item                                       Budget
+=========================================  ===========================================
+Setup uncertainty                          3% of each period: 30, 60 and 120 ps
+Hold uncertainty                           10 ps
+Ingress input delay                        1.76 ns on clk_qtr
+Egress output delay                        1.95 ns on clk_qtr
+AXI4-Lite input and output delay           1.07 ns on clk_half
+``rst_n`` and ``div_sync`` input delay     0.39 ns on clk_core
+Insertion delay, clk_core                  600 ps, 300 ps in the top and 250 ps in a partition
+Insertion delay, divided clocks            710 ps
+Skew                                       100 ps within a clock and between exchanging clocks
+Static IR drop                             3% in total: 0.5% in a partition, 2.5% at the top
+SRAM power for IR drop                     4 mW in a partition, 7 mW at the top
+SLVT share                                 at most 35% of instances
+Idle standard-cell power                   at most 15% of the workload's
+=========================================  ===========================================
+
+The top's share of the IR drop is the larger because each X-port slice draws
+28 mW of SRAM power on about 7,600 um2, while a partition's own drop is near
+0.2%.

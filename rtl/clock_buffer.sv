@@ -1,0 +1,9 @@
+// Clock buffer that marks a clock definition point.
+module clock_buffer (
+  input  logic clk_in,
+  output logic clk_out
+);
+
+  assign clk_out = clk_in;
+
+endmodule

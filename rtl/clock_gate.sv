@@ -1,0 +1,18 @@
+// Latch-based clock gate, mapped to the kit's integrated clock gate.
+module clock_gate (
+  input  logic clk_in,
+  input  logic enable,
+  input  logic test_enable,
+  output logic clk_out
+);
+
+  logic enable_latched;
+
+  always_latch begin
+    if (!clk_in)
+      enable_latched = enable | test_enable;
+  end
+
+  assign clk_out = clk_in & enable_latched;
+
+endmodule

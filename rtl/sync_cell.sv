@@ -1,0 +1,15 @@
+// Two-register synchronizer for one asynchronous bit.
+module sync_cell (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  logic first_stage;
+
+  always_ff @(posedge clk) begin
+    first_stage <= d;
+    q <= first_stage;
+  end
+
+endmodule
