@@ -11,35 +11,35 @@ Parameters
 ``STREAMS`` is set in ``ingress_port`` and never overridden. The other sizes
 follow from it.
 
-============================  ==========================  =================
-Name                          Value                       At S = 32
-============================  ==========================  =================
+============================  ===========================  =========
+Name                          Value                        At S = 32
+============================  ===========================  =========
 S, antenna streams per port   ``STREAMS``: 16, 24, 32, 40  32
-B, spectra per burst          floor(64 / S)               2
-F, spectra per frame          2B                          4
-Antennas per X-engine vector  4S                          128
-Beats per frame, each port    S x F                       128
-Link words per frame          4 x S x F per partition     512
-============================  ==========================  =================
+B, spectra per burst          floor(64 / S)                2
+F, spectra per frame          2B                           4
+Antennas per X-engine vector  4S                           128
+Beats per frame, each port    S x F                        128
+Link words per frame          4 x S x F per partition      512
+============================  ===========================  =========
 
 Clocks and resets
 -----------------
 
-==============  =====  =======================================================
-Port            Dir    Description
-==============  =====  =======================================================
-``clk_core``    in     1.024 GHz from the chip PLL
-``clk_scan``    in     100 MHz scan shift clock, used when ``scan_mode`` is 1
-``div_sync``    in     divider phase mark, timed on ``clk_core``
-``rst_n``       in     synchronous reset of every domain, timed on ``clk_core``
-``rst_core_n``  in     asynchronous reset of the ``clk_core`` domain alone
-``rst_half_n``  in     asynchronous reset of the ``clk_half`` domain alone
-``rst_qtr_n``   in     asynchronous reset of the ``clk_qtr`` domain alone
-``scan_mode``   in     1 selects ``clk_scan`` for all three clock trees
-``scan_enable`` in     shift enable of the scan flops
-``scan_in``     in     scan chain inputs, ``[SCAN_CHAINS-1:0]``
-``scan_out``    out    scan chain outputs, ``[SCAN_CHAINS-1:0]``
-==============  =====  =======================================================
+===============  ===  ========================================================
+Port             Dir  Description
+===============  ===  ========================================================
+``clk_core``     in   1.024 GHz from the chip PLL
+``clk_scan``     in   100 MHz scan shift clock, used when ``scan_mode`` is 1
+``div_sync``     in   divider phase mark, timed on ``clk_core``
+``rst_n``        in   synchronous reset of every domain, timed on ``clk_core``
+``rst_core_n``   in   asynchronous reset of the ``clk_core`` domain alone
+``rst_half_n``   in   asynchronous reset of the ``clk_half`` domain alone
+``rst_qtr_n``    in   asynchronous reset of the ``clk_qtr`` domain alone
+``scan_mode``    in   1 selects ``clk_scan`` for all three clock trees
+``scan_enable``  in   shift enable of the scan flops
+``scan_in``      in   scan chain inputs, ``[71:0]``
+``scan_out``     out  scan chain outputs, ``[71:0]``
+===============  ===  ========================================================
 
 The block divides ``clk_core`` with one 2-bit counter c. ``clk_half`` is the
 inverse of c[0] and ``clk_qtr`` is c[1], so ``clk_qtr`` rises on the core edge
@@ -55,19 +55,26 @@ cycles). A pulse at that phase changes nothing, so the divided clocks never
 stop or glitch in operation. A pulse at another phase shortens one divided
 clock period and must only be given while traffic is stopped.
 
-``rst_n`` resets every domain but not the divider. It is registered twice on
-``clk_core`` and then once in each domain. When ``rst_n`` is sampled low on core
-edge k, the ``clk_core`` logic is reset from edge k+2. When it is sampled high
-on edge k, the ``clk_core`` logic runs from edge k+3, and the ``clk_half`` and
-``clk_qtr`` logic from their first rising edge after core edge k+2.
+``div_sync`` must be pulsed at least once before ``rst_n`` is released, and again
+after scan shift, since the counter is not reset and holds shifted data after
+shift. Until the first pulse the divided clocks run at an arbitrary phase.
+
+``rst_n`` resets every domain but not the divider. It passes two ``clk_core``
+registers, then one register clocked by each domain in the top, and one more in
+each partition. The pipeline has this fixed depth so that neighbouring chips
+that share ``rst_n`` leave reset on the same edges. ``rst_n`` must stay low for
+at least 8 core cycles, so that every ``clk_qtr`` register sees it.
 
 ``rst_core_n``, ``rst_half_n`` and ``rst_qtr_n`` are asynchronous. Each is
 synchronized by two registers of its own clock and then resets its domain in
-the top and in all four partitions. The other domains keep running. What each
+the top and in all four partitions. The other domains keep running. Each must
+stay low for at least two cycles of its clock. What each
 reset does to traffic is given under `Reset of one domain`_.
 
 In ``scan_mode`` all three trees run from ``clk_scan`` and the clock gates are
-open. ``scan_mode`` and ``scan_enable`` are 0 in functional operation.
+open. ``scan_mode`` and ``scan_enable`` are 0 in functional operation. The top
+has 72 scan chains: bits 0 to 23 are its own, and bits 24+12p to 35+12p pass to
+and from ``u_port<p>``, which has 12.
 
 Ingress ports
 -------------
@@ -75,17 +82,17 @@ Ingress ports
 There are four ingress ports, ``ing0_`` to ``ing3_``, on ``clk_qtr``. Port p
 feeds partition ``u_port<p>``.
 
-=================  =====  ======  ==============================================
-Port               Dir    Width   Description
-=================  =====  ======  ==============================================
-``ing<p>_valid``   in     1       beat valid
-``ing<p>_ready``   out    1       beat accepted when valid and ready are both 1
-``ing<p>_data``    in     512     64 samples, byte i is channel i
-``ing<p>_first``   in     1       first beat of a burst
-``ing<p>_stream``  in     6       stream of the burst, on the first beat
-``ing<p>_time``    in     48      timestamp of the burst's first spectrum
-``ing<p>_flags``   in     4       burst flags, on the first beat
-=================  =====  ======  ==============================================
+=================  ===  =====  =============================================
+Port               Dir  Width  Description
+=================  ===  =====  =============================================
+``ing<p>_valid``   in   1      beat valid
+``ing<p>_ready``   out  1      beat accepted when valid and ready are both 1
+``ing<p>_data``    in   512    64 samples, byte i is channel i
+``ing<p>_first``   in   1      first beat of a burst
+``ing<p>_stream``  in   6      stream of the burst, on the first beat
+``ing<p>_time``    in   48     timestamp of the burst's first spectrum
+``ing<p>_flags``   in   4      burst flags, on the first beat
+=================  ===  =====  =============================================
 
 A sample is one byte, with the real part in [7:4] and the imaginary part in
 [3:0], both two's complement. The block moves samples and never looks at them.
@@ -113,23 +120,28 @@ Ingress header checks
 The port keeps an expected header (stream, timestamp). After an accepted or
 discarded burst (s, t) it expects (s+1, t) if s < S-1 and (0, t+B) otherwise.
 
-==========================================  ===========================================
-Burst                                       Outcome
-==========================================  ===========================================
-Header equals the expected one              written
-Timestamp below the start time              discarded without count, expectation moves on
-Header differs from the expected one        dropped, ``ERROR_BURSTS`` counts it
-Next first beat before B beats (short)      dropped, counted; rows it wrote read as missing
-More than B beats (long)                    extra beats dropped, burst dropped, counted
-Stream S or above                           dropped, counted
-==========================================  ===========================================
+======================================  ===============================================
+Burst                                   Outcome
+======================================  ===============================================
+Header equals the expected one          written
+Timestamp below the start time          discarded without count, expectation moves on
+Header differs from the expected one    dropped, ``ERROR_BURSTS`` counts it
+Next first beat before B beats (short)  dropped, counted; rows it wrote read as missing
+More than B beats (long)                extra beats dropped, burst dropped, counted
+Stream S or above                       dropped, counted
+======================================  ===============================================
 
 After reset the port is unlocked, and it is unlocked again by any dropped
 burst. An unlocked port takes a burst as the expected one, and locks, when its
 stream is 0 and its timestamp is a multiple of B, or when its header is the
-successor of the previous burst's header. So one lost round costs that round
-only: the next two headers agree, the expectation is reloaded, and the rows of
-the lost round are read out as missing.
+successor of the previous burst's header. Bursts dropped while unlocked are
+counted. A locked port that sees a header other than the expected one counts
+it, and still takes it and relocks if it is a round start (stream 0, timestamp
+a multiple of B). So one lost round costs that round only: the next round start
+relocks the port, and the rows of the lost round are read out as missing.
+
+The header checks come first. A burst that passes them and lies below the start
+time is then discarded without count.
 
 A burst is written only after its header is checked. A row written by a burst
 that turns out short is marked as not written.
@@ -140,16 +152,16 @@ Egress ports
 There are four egress ports, ``egr0_`` to ``egr3_``, on ``clk_qtr``. Port g
 carries channel group g, channels 16g to 16g+15 of every ingress port.
 
-=================  =====  ======  ==============================================
-Port               Dir    Width   Description
-=================  =====  ======  ==============================================
-``egr<g>_valid``   out    1       beat valid
-``egr<g>_ready``   in     1       beat taken when valid and ready are both 1
-``egr<g>_data``    out    512     two channels of 32 consecutive antennas
-``egr<g>_first``   out    1       first beat of a frame
-``egr<g>_time``    out    48      timestamp of the beat's spectrum
-``egr<g>_flags``   out    128     4 flag bits for each of the beat's 32 antennas
-=================  =====  ======  ==============================================
+================  ===  =====  ==============================================
+Port              Dir  Width  Description
+================  ===  =====  ==============================================
+``egr<g>_valid``  out  1      beat valid
+``egr<g>_ready``  in   1      beat taken when valid and ready are both 1
+``egr<g>_data``   out  512    two channels of 32 consecutive antennas
+``egr<g>_first``  out  1      first beat of a frame
+``egr<g>_time``   out  48     timestamp of the beat's spectrum
+``egr<g>_flags``  out  128    4 flag bits for each of the beat's 32 antennas
+================  ===  =====  ==============================================
 
 Antenna a of the block is stream a mod S of ingress port a div S, for a in 0 to
 4S-1. An egress frame f is sent in this order:
@@ -165,7 +177,10 @@ i = 0 to 31). ``time`` is fF + t. ``flags[4i+3:4i]`` belongs to antenna 32m+i
 and is the same on every beat of the frame: the OR of the flags of every burst
 that wrote a row of that antenna into the frame, with bit 3 set if any of the
 antenna's F rows in the frame was missing. A missing row is sent as zero
-samples.
+samples. When an ingress port's data for a frame did not all reach X-port g
+(after a reset, or when the partition moved on to a newer frame), every word of
+that port in the frame is sent as zero samples, and the flags of its antennas
+have bit 3 set, ORed with the flags of the words that did arrive.
 
 ``egr<g>_valid`` is low while the ``clk_qtr`` domain is in reset. Once a beat
 is valid it is held with its sideband until it is taken. With ``egr<g>_ready``
@@ -177,27 +192,27 @@ AXI4-Lite
 The register target is on ``clk_half`` with a 16-bit byte address and 32-bit
 data. The protection signals are not used and are not ports.
 
-==================  =====  ======
-Port                Dir    Width
-==================  =====  ======
-``axi_awvalid``     in     1
-``axi_awready``     out    1
-``axi_awaddr``      in     16
-``axi_wvalid``      in     1
-``axi_wready``      out    1
-``axi_wdata``       in     32
-``axi_wstrb``       in     4
-``axi_bvalid``      out    1
-``axi_bready``      in     1
-``axi_bresp``       out    2
-``axi_arvalid``     in     1
-``axi_arready``     out    1
-``axi_araddr``      in     16
-``axi_rvalid``      out    1
-``axi_rready``      in     1
-``axi_rdata``       out    32
-``axi_rresp``       out    2
-==================  =====  ======
+===============  ===  =====
+Port             Dir  Width
+===============  ===  =====
+``axi_awvalid``  in   1
+``axi_awready``  out  1
+``axi_awaddr``   in   16
+``axi_wvalid``   in   1
+``axi_wready``   out  1
+``axi_wdata``    in   32
+``axi_wstrb``    in   4
+``axi_bvalid``   out  1
+``axi_bready``   in   1
+``axi_bresp``    out  2
+``axi_arvalid``  in   1
+``axi_arready``  out  1
+``axi_araddr``   in   16
+``axi_rvalid``   out  1
+``axi_rready``   in   1
+``axi_rdata``    out  32
+``axi_rresp``    out  2
+===============  ===  =====
 
 The target handles one write and one read at a time. ``awready``, ``wready``
 and ``arready`` are low while the ``clk_half`` domain is in reset and high in
@@ -220,54 +235,59 @@ Accesses that meet:
 Registers
 ~~~~~~~~~
 
-==============  ======================  ====  ====================================
-Address         Name                    Type  Contents
-==============  ======================  ====  ====================================
-0x0000          ``ID``                  RO    0x5443_0001
-0x0004          ``SIZES``               RO    [7:0] S, [15:8] B, [23:16] F
-0x0010          ``START_LO``            RW    start time bits 31:0, reset 0
-0x0014          ``START_HI``            RW    [15:0] start time bits 47:32, reset 0
-0x0100 + 16g    ``XPORT_DISCARDED``     RO    link words of old frames discarded
-0x0104 + 16g    ``XPORT_ABANDONED``     RO    frames dropped with no word written
-0x0108 + 16g    ``XPORT_FRAME``         RO    bits 31:0 of the frame last started
-0x1000 + 1024p  partition p registers   --    see below
-==============  ======================  ====  ====================================
+==============  =====================  ====  =====================================
+Address         Name                   Type  Contents
+==============  =====================  ====  =====================================
+0x0000          ``ID``                 RO    0x5443_0001
+0x0004          ``SIZES``              RO    [7:0] S, [15:8] B, [23:16] F
+0x0010          ``START_LO``           RW    start time bits 31:0, reset 0
+0x0014          ``START_HI``           RW    [15:0] start time bits 47:32, reset 0
+0x0100 + 16g    ``XPORT_DISCARDED``    RO    link words of old frames discarded
+0x0104 + 16g    ``XPORT_ABANDONED``    RO    frames dropped with no word written
+0x0108 + 16g    ``XPORT_FRAME``        RO    bits 31:0 of the frame last started
+0x1000 + 1024p  partition p registers  --    see below
+==============  =====================  ====  =====================================
 
 ``START_LO`` and ``START_HI`` are written to all four partitions together. The
-start time is taken as a timestamp, and its bits below F are ignored.
+start time is taken as a timestamp, and its bits below log2 F are ignored. A
+write of ``START_LO`` is held until ``START_HI`` is written, and the 48-bit value
+takes effect with the ``START_HI`` write.
 
 Partition registers, at 0x1000 + 1024p + 4w for word w:
 
-=======  =====================  ====  =========================================
-Word     Name                   Type  Contents
-=======  =====================  ====  =========================================
-0 - 39   ``DELAY[s]``           RW    [2:0] delay of stream s in spectra, 0 to B
-48       ``ERROR_BURSTS``       RO    bursts dropped by the header checks
-49       ``OVERWRITTEN_ROWS``   RO    rows written again for the same frame
-50       ``MISSING_ROWS``       RO    rows sent as missing
-51       ``STATUS``             RO    [0] locked, [1] reader waiting
-=======  =====================  ====  =========================================
+======  ====================  ====  ==========================================
+Word    Name                  Type  Contents
+======  ====================  ====  ==========================================
+0 - 39  ``DELAY[s]``          RW    [2:0] delay of stream s in spectra, 0 to B
+48      ``ERROR_BURSTS``      RO    bursts dropped by the header checks
+49      ``OVERWRITTEN_ROWS``  RO    rows written again for the same frame
+50      ``MISSING_ROWS``      RO    rows sent as missing
+51      ``STATUS``            RO    [0] locked, [1] reader waiting
+52      ``START_LO``          RW    start time bits 31:0, held until word 53
+53      ``START_HI``          RW    [15:0] start time bits 47:32
+======  ====================  ====  ==========================================
 
 A ``DELAY`` write above B stores B. Words from S to 39 read 0 and ignore
-writes. Counters are 32 bits, saturate, and are cleared only by reset of the
-``clk_half`` domain or ``rst_n``. Registers of a domain that is in reset read
-0.
+writes. Counters are 32 bits and saturate. The partition counters are cleared
+by reset of the ``clk_half`` domain or ``rst_n``, and the ``XPORT_`` registers,
+which live on ``clk_core``, by reset of the ``clk_core`` domain or ``rst_n``.
+Registers of a domain that is in reset read 0.
 
 Reset of one domain
 -------------------
 
-===============  ==========================================================  ==================================================
-Reset            Logic reset                                                 Traffic in flight
-===============  ==========================================================  ==================================================
-``rst_qtr_n``    ingress receivers, egress transmitters                      beats held in those buffers are lost, a burst
-                                                                             cut short is dropped and counted, an egress frame
-                                                                             loses the beats that were held
-``rst_half_n``   alignment, first-stage row state, readers, transposes,      first-stage contents are lost and the ports relock;
-                 partition registers, AXI4-Lite target, register file,       X-ports abandon the frames that the partitions no
-                 second-stage gearboxes                                      longer send; registers return to their reset values
-``rst_core_n``   first-stage SRAM slots, link transmitters and receivers,    link words in flight are lost; each X-port forgets
-                 allocator, crossbar, X-port writers and readers             its frames and takes the next ones offered
-===============  ==========================================================  ==================================================
+==============  ========================================================  ===================================================
+Reset           Logic reset                                               Traffic in flight
+==============  ========================================================  ===================================================
+``rst_qtr_n``   ingress receivers, egress transmitters                    beats held in those buffers are lost, a burst
+                                                                          cut short is dropped and counted, an egress frame
+                                                                          loses the beats that were held
+``rst_half_n``  alignment, first-stage row state, readers, transposes,    first-stage contents are lost and the ports relock;
+                partition registers, AXI4-Lite target, register file,     X-ports give up the frames that the partitions no
+                second-stage gearboxes                                    longer send; registers return to their reset values
+``rst_core_n``  first-stage SRAM slots, link transmitters and receivers,  link words in flight are lost; each X-port forgets
+                allocator, crossbar, X-port writers and readers           its frames and takes the next ones offered
+==============  ========================================================  ===================================================
 
 In every case the block returns to full rate without software action, except
 that registers cleared by ``rst_half_n`` must be written again. A frame that is
@@ -277,34 +297,35 @@ not sent. The frames after it are exact.
 Partition ports
 ---------------
 
-``ingress_port`` has the clock, scan and ingress ports above (``ing_`` in place
-of ``ing<p>_``), with ``SCAN_CHAINS`` of its own, and these.
+``ingress_port`` has ``clk_core``, ``scan_mode``, ``scan_enable``,
+``scan_in[11:0]`` and ``scan_out[11:0]``, the ingress ports above with ``ing_``
+in place of ``ing<p>_``, and these.
 
-==================  =====  ======  =========  ===============================================
-Port                Dir    Width   Clock      Description
-==================  =====  ======  =========  ===============================================
-``clk_half``        in     1       --         from the top's tree
-``clk_qtr``         in     1       --         from the top's tree
-``rst_core_n``      in     1       clk_core   domain reset from the top, synchronous
-``rst_half_n``      in     1       clk_half   domain reset from the top, synchronous
-``rst_qtr_n``       in     1       clk_qtr    domain reset from the top, synchronous
-``lnk_request``     out    4       clk_core   one request token for group g
-``lnk_req_time``    out    48      clk_core   timestamp of the requested word's spectrum
-``lnk_grant``       in     4       clk_core   send the next word of group g
-``lnk_valid``       out    1       clk_core   link word valid
-``lnk_data``        out    128     clk_core   link word
-``lnk_group``       out    2       clk_core   X-port of the word
-``lnk_pair``        out    3       clk_core   channel pair j in the group
-``lnk_block``       out    3       clk_core   antenna block b, streams 8b to 8b+7
-``lnk_time``        out    48      clk_core   timestamp of the word's spectrum
-``lnk_flags``       out    32      clk_core   4 flag bits for each of the 8 streams
-``cfg_valid``       in     1       clk_half   register access
-``cfg_write``       in     1       clk_half   1 for a write
-``cfg_addr``        in     6       clk_half   register word
-``cfg_wdata``       in     32      clk_half   write data
-``cfg_rvalid``      out    1       clk_half   read data valid
-``cfg_rdata``       out    32      clk_half   read data
-==================  =====  ======  =========  ===============================================
+================  ===  =====  ========  ==========================================
+Port              Dir  Width  Clock     Description
+================  ===  =====  ========  ==========================================
+``clk_half``      in   1      --        from the top's tree
+``clk_qtr``       in   1      --        from the top's tree
+``rst_core_n``    in   1      clk_core  domain reset from the top, synchronous
+``rst_half_n``    in   1      clk_half  domain reset from the top, synchronous
+``rst_qtr_n``     in   1      clk_qtr   domain reset from the top, synchronous
+``lnk_request``   out  4      clk_core  one request token for group g
+``lnk_req_time``  out  48     clk_core  timestamp of the requested word's spectrum
+``lnk_grant``     in   4      clk_core  send the next word of group g
+``lnk_valid``     out  1      clk_core  link word valid
+``lnk_data``      out  128    clk_core  link word
+``lnk_group``     out  2      clk_core  X-port of the word
+``lnk_pair``      out  3      clk_core  channel pair j in the group
+``lnk_block``     out  3      clk_core  antenna block b, streams 8b to 8b+7
+``lnk_time``      out  48     clk_core  timestamp of the word's spectrum
+``lnk_flags``     out  32     clk_core  4 flag bits for each of the 8 streams
+``cfg_valid``     in   1      clk_half  register access
+``cfg_write``     in   1      clk_half  1 for a write
+``cfg_addr``      in   6      clk_half  register word
+``cfg_wdata``     in   32     clk_half  write data
+``cfg_rvalid``    out  1      clk_half  read data valid
+``cfg_rdata``     out  32     clk_half  read data
+================  ===  =====  ========  ==========================================
 
 Link words
 ~~~~~~~~~~

@@ -38,17 +38,17 @@ timestamp divided by F.
 Partition
 ---------
 
-===================== ========= ============================================================
-Unit                  Clock     Job
-===================== ========= ============================================================
-``ingress_rx``        clk_qtr   skid buffer, header capture, burst length
-``stream_align``      clk_half  header checks, delay table, row state, write address, flags
-``first_stage_buffer`` clk_core 4 x ``sram_256x128``, write and read slots
-``frame_reader``      clk_half  read schedule and gating, missing rows
-``transpose``         clk_half  8-word block transpose, one for each group
-``link_tx``           clk_core  half-to-core gearbox, word queues, tokens, output register
-``port_registers``    clk_half  configuration bus target, counters, status
-===================== ========= ============================================================
+======================  ========  ===========================================================
+Unit                    Clock     Job
+======================  ========  ===========================================================
+``ingress_rx``          clk_qtr   skid buffer, header capture, burst length
+``stream_align``        clk_half  header checks, delay table, row state, write address, flags
+``first_stage_buffer``  clk_core  4 x ``sram_256x128``, write and read slots
+``frame_reader``        clk_half  read schedule and gating, missing rows
+``transpose``           clk_half  8-word block transpose, one for each group
+``link_tx``             clk_core  half-to-core gearbox, word queues, tokens, output register
+``port_registers``      clk_half  configuration bus target, counters, status
+======================  ========  ===========================================================
 
 First-stage memory
 ~~~~~~~~~~~~~~~~~~
@@ -58,14 +58,14 @@ word address is {P, t, s}: P is the output frame's parity, t the spectrum in
 the frame and s the stream, in 1 + log2 F + (7 - log2 F) bits. One ingress
 beat writes the same address in all four SRAMs. Every S fits:
 
-===  ===  ===  =====================  ===========
-S    B    F    Address fields         Words used
-===  ===  ===  =====================  ===========
-16   4    8    1 + 3 + 4              256
-24   2    4    1 + 2 + 5              192
-32   2    4    1 + 2 + 5              256
-40   1    2    1 + 1 + 6              160
-===  ===  ===  =====================  ===========
+==  =  =  ==============  ==========
+S   B  F  Address fields  Words used
+==  =  =  ==============  ==========
+16  4  8  1 + 3 + 4       256
+24  2  4  1 + 2 + 5       192
+32  2  4  1 + 2 + 5       256
+40  1  2  1 + 1 + 6       160
+==  =  =  ==============  ==========
 
 The SRAMs run on ``clk_core``. A core cycle that ends on a ``clk_half`` rising
 edge is a write slot and the others are read slots, so a write and a read never
@@ -79,9 +79,9 @@ Delays and row state
 
 Input spectrum n of stream s goes to output spectrum n + d(s), where d(s) is the
 stream's delay when its burst starts. Its output frame is (n + d) div F and its
-slot (n + d) mod F. Output frame f is read spectrum by spectrum while input
-frame f+1 arrives, so a frame is read during the second half of input frame f
-and the first half of input frame f+1. Slots that input frame f+2 overwrites
+slot (n + d) mod F. Output frame f is read spectrum by spectrum, starting once
+round 0 of input frame f is complete, so it is read during the second half of
+input frame f and the first half of input frame f+1. Slots that input frame f+2 overwrites
 (its tails at d = B) are then read at least half a frame earlier. With a frame
 of one round this margin is lost, which is why a frame is two rounds.
 
@@ -116,8 +116,9 @@ frame f, whatever the delays, because d >= 0. An ingress pause only delays the
 reader, which holds its requests meanwhile.
 
 After reset the reader starts at the frame of the first written burst. When the
-port locks more than one frame ahead of the reader, the reader skips to the frame
-of the lock point. The skipped frames are not sent.
+port relocks more than one frame ahead of the reader, every row is made invalid
+and the reader skips to the frame of the lock point. The skipped frames are not
+sent, and no stale row can alias with a later frame's two-bit tag.
 
 Header checks
 ~~~~~~~~~~~~~
@@ -137,14 +138,14 @@ loads the granted word into its output register.
 
 A token takes this round trip before its credit is back:
 
-========  =================================================
-Edge      Event
-========  =================================================
-0         token in the partition's request register
-1         token in the top's link receiver
-2         token visible to the allocator, grant registered
-3         grant in the partition's input register, credit back
-========  =================================================
+====  ====================================================
+Edge  Event
+====  ====================================================
+0     token in the partition's request register
+1     token in the top's link receiver
+2     token visible to the allocator, grant registered
+3     grant in the partition's input register, credit back
+====  ====================================================
 
 With four edges in the loop, four credits let one group take every cycle. We
 give each group eight, so that a group that has waited on its X-port can send a
@@ -153,21 +154,21 @@ run of words while the other groups refill.
 Top
 ---
 
-========================== ================== ==========================================================
-Unit                       Clock              Job
-========================== ================== ==========================================================
-``clock_divider``          clk_core           2-bit counter, phase mark, scan clock muxes
-``reset_control``          each domain        ``rst_n`` pipeline, domain reset synchronizers
-``axi_lite_slave``         clk_half           AXI4-Lite target
-``register_file``          clk_half           register map, configuration buses
-``link_rx`` x 4            clk_core           input registers above each partition, token queues
-``allocator``              clk_core           4 x 4 separable round-robin allocator, one iteration
-``crossbar``               clk_core           4 x 4 switch with distance registers
-``xport_writer`` x 4       clk_core           frame state, second-stage write, flag tables
-``second_stage_buffer`` x 4 clk_core          4 x ``sram_256x128``, two halves of two SRAMs
-``xport_reader`` x 4       clk_core, clk_half one read each core cycle, core-to-half gearbox
-``egress_tx`` x 4          clk_qtr            512-bit valid/ready output, skid buffer, sideband
-========================== ================== ==========================================================
+===========================  ==================  ====================================================
+Unit                         Clock               Job
+===========================  ==================  ====================================================
+``clock_divider``            clk_core            2-bit counter, phase mark, scan clock muxes
+``reset_control``            each domain         ``rst_n`` pipeline, domain reset synchronizers
+``axi_lite_slave``           clk_half            AXI4-Lite target
+``register_file``            clk_half            register map, configuration buses
+``link_rx`` x 4              clk_core            input registers above each partition, token queues
+``allocator``                clk_core            4 x 4 separable round-robin allocator, one iteration
+``crossbar``                 clk_core            4 x 4 switch with distance registers
+``xport_writer`` x 4         clk_core            frame state, second-stage write, flag tables
+``second_stage_buffer`` x 4  clk_core            4 x ``sram_256x128``, two halves of two SRAMs
+``xport_reader`` x 4         clk_core, clk_half  one read each core cycle, core-to-half gearbox
+``egress_tx`` x 4            clk_qtr             512-bit valid/ready output, skid buffer, sideband
+===========================  ==================  ====================================================
 
 Allocator
 ~~~~~~~~~
@@ -190,7 +191,7 @@ Second-stage memory
 X-port g writes frame n into half n mod 2 (SRAMs 0 and 1, or 2 and 3). Spectra
 0 to F/2-1 go into the half's first SRAM and the rest into its second, at word
 
-    ((t mod F/2) x 8 + j) x 4 + p) x S/8 + b
+    (((t mod F/2) x 8 + j) x 4 + p) x S/8 + b
 
 for spectrum t, channel pair j, partition p and antenna block b. Each SRAM of a
 half holds F/2 x 4S words, which is 256 at S = 16 and 32, 192 at S = 24 and
@@ -208,7 +209,9 @@ when the reader lags after an egress stall.
 Frame rules
 ~~~~~~~~~~~
 
-For each X-port and partition p, a word of frame n at the head of p's queue is:
+The newest frame started is the newest frame that either half of the X-port has
+taken since reset. For each X-port and partition p, a word of frame n at the
+head of p's queue is:
 
 - discarded, when n is at most the newest frame started and its half does not
   hold n. It is granted, dropped at the X-port, and counted in
@@ -218,8 +221,11 @@ For each X-port and partition p, a word of frame n at the head of p's queue is:
 - held back otherwise.
 
 When p offers frame n, every frame below n that p has not finished is marked
-gone for p. A held frame is complete when every partition has finished it (F x S
-words) or is gone. Complete frames are read in frame order. The words of a gone
+gone for p. A partition has finished a frame when F x S of its words have been
+granted, and a held frame is complete when every partition has finished it or
+is gone and every granted word has landed. The release of an SRAM to frame n+2
+is checked at grant time, so a word in flight never lands in an SRAM that the
+reader still needs. Complete frames are read in frame order. The words of a gone
 partition are sent as zero samples with flag bit 3 set. A complete frame in
 which no word was written is dropped, counted in ``XPORT_ABANDONED``, and its
 half is freed. So an X-port never waits for a frame that the partitions have
@@ -228,14 +234,14 @@ given up, for example after ``rst_half_n`` or a new start time.
 Clocks
 ------
 
-============  =========================  ============  ================================
-Clock         Source                     Period        Loads
-============  =========================  ============  ================================
-clk_core      pin, chip PLL              976.5625 ps   SRAMs, links, allocator, crossbar
-clk_half      divider bit c[0], inverted 1953.125 ps   alignment, transposes, registers
-clk_qtr       divider bit c[1]           3906.25 ps    ingress and egress ports
-clk_scan      pin                        10 ns         every flop in ``shift``
-============  =========================  ============  ================================
+========  ==========================  ===========  =================================
+Clock     Source                      Period       Loads
+========  ==========================  ===========  =================================
+clk_core  pin, chip PLL               976.5625 ps  SRAMs, links, allocator, crossbar
+clk_half  divider bit c[0], inverted  1953.125 ps  alignment, transposes, registers
+clk_qtr   divider bit c[1]            3906.25 ps   ingress and egress ports
+clk_scan  pin                         10 ns        every flop in ``shift``
+========  ==========================  ===========  =================================
 
 One 2-bit synchronous counter makes both divided clocks, in the manner of the
 timing generator of the Reliance-1 DSP system (section 3.3), so both carry the
@@ -244,8 +250,9 @@ divider flop. In ``shift`` a mux after the divider selects ``clk_scan`` for all
 three trees.
 
 Every path between clk_core, clk_half and clk_qtr is timed at its nearest edge
-pair, with no false path, clock group or multicycle. A crossing gets one core
-period, or one ``clk_half`` period from clk_qtr to clk_half. Gearboxes are flop
+pair, with no false path, clock group or multicycle. A crossing between
+clk_core and either divided clock gets one core period, and a crossing between
+clk_half and clk_qtr, in either direction, gets one ``clk_half`` period. Gearboxes are flop
 to flop across the boundary, with the enable on the capturing side.
 
 The divider runs through ``rst_n``, and ``div_sync`` marks its phase, so that the
@@ -285,24 +292,69 @@ from a bump array on M9.
 Budgets
 -------
 
-=========================================  ===========================================
-Item                                       Budget
-=========================================  ===========================================
-Setup uncertainty                          3% of each period: 30, 60 and 120 ps
-Hold uncertainty                           10 ps
-Ingress input delay                        1.76 ns on clk_qtr
-Egress output delay                        1.95 ns on clk_qtr
-AXI4-Lite input and output delay           1.07 ns on clk_half
-``rst_n`` and ``div_sync`` input delay     0.39 ns on clk_core
-Insertion delay, clk_core                  600 ps, 300 ps in the top and 250 ps in a partition
-Insertion delay, divided clocks            710 ps
-Skew                                       100 ps within a clock and between exchanging clocks
-Static IR drop                             3% in total: 0.5% in a partition, 2.5% at the top
-SRAM power for IR drop                     4 mW in a partition, 7 mW at the top
-SLVT share                                 at most 35% of instances
-Idle standard-cell power                   at most 15% of the workload's
-=========================================  ===========================================
+==========================================  ===================================================
+Item                                        Budget
+==========================================  ===================================================
+Setup uncertainty                           3% of each period: 30, 60 and 120 ps
+Hold uncertainty                            10 ps
+Ingress input delay, ``ing*_ready`` output  1.76 ns in, 1.95 ns out, on clk_qtr
+Egress output delay, ``egr*_ready`` input   1.95 ns out, 1.76 ns in, on clk_qtr
+AXI4-Lite input and output delay            1.07 ns on clk_half
+``rst_n`` and ``div_sync`` input delay      0.39 ns on clk_core
+Insertion delay, clk_core                   600 ps, 300 ps in the top and 250 ps in a partition
+Insertion delay, divided clocks             710 ps
+Skew                                        100 ps within a clock and between exchanging clocks
+Static IR drop                              3% in total: 0.5% in a partition, 2.5% at the top
+SRAM power for IR drop                      4 mW in a partition, 7 mW at the top
+SLVT share                                  at most 35% of instances
+Idle standard-cell power                    at most 15% of the workload's
+==========================================  ===================================================
+
+The partition's own ports are budgeted from the top's side. ``lnk_`` outputs
+are register outputs and ``lnk_grant`` enters a register, so the partition
+keeps 376 ps of the core period and gives the top 600 ps for the wire to and
+from the link receiver above the partition and its register. ``cfg_`` ports get
+1.1 ns of the ``clk_half`` period each way, and the synchronous domain resets
+0.6 ns (``rst_core_n``) and 1.1 ns (``rst_half_n``, ``rst_qtr_n``), since each
+enters a register at the partition's edge.
+
+===============================  ===================================
+Partition port                   Budget
+===============================  ===================================
+``ing_`` inputs, ``ing_ready``   1.76 ns in, 1.95 ns out, on clk_qtr
+``lnk_`` outputs, ``lnk_grant``  0.6 ns out, 0.6 ns in, on clk_core
+``cfg_`` ports                   1.1 ns each way, on clk_half
+``rst_core_n``                   0.6 ns in, on clk_core
+``rst_half_n``, ``rst_qtr_n``    1.1 ns in, on their own clocks
+===============================  ===================================
 
 The top's share of the IR drop is the larger because each X-port slice draws
 28 mW of SRAM power on about 7,600 um2, while a partition's own drop is near
 0.2%.
+
+Clock tree, power and scan
+--------------------------
+
+The insertion delay from the ``clk_core`` pin is at most 600 ps to clk_core
+flops and 710 ps to divided-clock flops, across both levels. We plan 300 ps in
+the top to the farthest partition pin and 250 ps inside a partition. The cells
+ahead of the trunks (pin buffer, divider, scan mux) are LVT and few, with no
+clock gate ahead of the divider, because in RVT at SS they alone take about
+240 ps. The clock pins sit low on the west edge to shorten the trunk to
+``u_port3``.
+
+The divided clocks arrive one divider delay after clk_core. The clk_core
+branches that feed gearbox flops are therefore built to the divided trees'
+latency, so that skew between exchanging flops stays within 100 ps.
+
+Idle power is held down by clock gates near each unit's clock root, enabled by
+traffic in flight and by the domain's reset, with the test enable tied to
+``scan_mode``. SRAM chip enables are high only in slots that are used.
+
+The IR budget is 0.5% in a partition and 2.5% in the top. The top is fed from
+its bumps, with one bump over each X-port's SRAM group.
+
+Every flop is on a full scan chain. No chain crosses between the clk_core,
+clk_half and clk_qtr trees, and none ends on a synchronizer's first stage.
+Chains hold about 1,000 flops at most: 12 in a partition and 24 of the top's
+own.

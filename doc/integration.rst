@@ -1,0 +1,254 @@
+Integration notes
+=================
+
+``corner_turn`` is the corner-turn switch of the correlator. It takes four
+F-engine ingress ports and drives four X-engine egress ports, each carrying one
+512-bit beat per 256 MHz cycle, and it is configured over AXI4-Lite. It is
+built in ASAP7 and signed off at 1.024 GHz (SS, 0.63 V, 100 C). It contains
+four copies of the hardened partition ``ingress_port`` (``u_port0`` to
+``u_port3``) and 32 ``fakeram_256x128`` SRAMs, four in each partition and 16 in
+the top. ``STREAMS`` is 32, so B = 2 and F = 4.
+
+These notes list what the chip must provide and what it gets back. The port
+behaviour and the register map are in *Tondern-CT interface*, and the reasons
+behind them in *Tondern-CT specification*.
+
+Status
+------
+
+No level has been synthesized, placed or routed yet. Every size, delay and
+power figure below is a target of the specification or a planning estimate
+(est.), and none has been measured. No hand-off view has been produced.
+
+Outline and pins
+----------------
+
+The top is roughly square, about 410 to 425 um on a side (est.), with the
+partitions in a row along its south edge, port 0 at the west. A partition is
+about 90 x 180 um (est.). Both outlines are to be derived from the first
+synthesis at 53% starting utilization. The top routes M1 to M7 and the partitions M1 to M6.
+
+===============================  ===============  ========  ==========  ============================================
+Interface                        Ports            Pins      Clock       Edge
+===============================  ===============  ========  ==========  ============================================
+Ingress                          ``ing0_`` to     4 x 573   clk_qtr     south, port p below partition ``u_port<p>``
+                                 ``ing3_``
+Egress                           ``egr0_`` to     4 x 691   clk_qtr     north, in X-engine port order
+                                 ``egr3_``
+Register access                  ``axi_``         114       clk_half    west
+Clock, phase mark and resets     see below        7         none        west, just above the partition row
+Scan                             ``scan_``        146       clk_scan    west
+===============================  ===============  ========  ==========  ============================================
+
+The top has 5,323 signal pins in all. Egress port g sits above X-port slice g,
+whose four SRAMs feed it.
+
+Clocks
+------
+
+==============  ===========  ============  ===============================================
+Port            Frequency    Period        Source
+==============  ===========  ============  ===============================================
+``clk_core``    1.024 GHz    976.5625 ps   chip PLL, the digitizer rate of 4.096 GS/s / 4
+``clk_scan``    100 MHz      10 ns         scan clock, used only when ``scan_mode`` is 1
+==============  ===========  ============  ===============================================
+
+The block makes ``clk_half`` (512 MHz) and ``clk_qtr`` (256 MHz) from
+``clk_core`` with one 2-bit counter, and every rising edge of either falls on a
+``clk_core`` rising edge. Neither is a port of the top. The F-engines and
+X-engines on the 256 MHz ports and the AXI4-Lite master on 512 MHz must divide
+the same PLL output, in the phase that ``div_sync`` sets (below).
+
+Sign-off allows 30, 60 and 120 ps of setup uncertainty on ``clk_core``,
+``clk_half`` and ``clk_qtr``, and 10 ps of hold uncertainty. PLL jitter and
+chip-level skew beyond that are not covered. Insertion delay is counted from
+the ``clk_core`` pin: at most 600 ps to ``clk_core`` flops and 710 ps to
+divided-clock flops, with 300 ps of the ``clk_core`` budget in the top and
+250 ps in a partition. These are targets, and the clock tree is not built yet.
+
+Divider phase
+-------------
+
+``div_sync`` is a synchronous input on ``clk_core``. When it is sampled high
+on core edge k, core edge k+1 is a rising edge of both ``clk_qtr`` and
+``clk_half`` in the block. The chip drives it so that the block samples it
+high on the core edge before a ``clk_qtr`` rising edge of the neighbouring
+chips. The divider has no
+reset, which sets these rules:
+
+- It must be pulsed after power-up and before ``rst_n`` is released, because
+  the count starts unknown.
+- It must be pulsed again after each scan session, because the divider phase
+  is not kept through shift.
+- It may also be pulsed every 4n core cycles. A pulse at the right phase
+  changes nothing, so the divided clocks never stop or glitch.
+
+A pulse at any other phase shortens one divided clock period, and may only be
+given while traffic is stopped.
+
+Resets
+------
+
+``rst_n`` is a synchronous active-low input on ``clk_core``. It resets every
+domain but not the divider. It passes two ``clk_core`` registers and then one
+register in each domain, so the chip can match the depth in the neighbouring
+chips:
+
+=====================================  ==================================================
+``rst_n`` sampled on core edge k       Effect
+=====================================  ==================================================
+low                                    ``clk_core`` logic is reset from edge k+2
+high                                   ``clk_core`` logic runs from edge k+3
+high                                   ``clk_half`` and ``clk_qtr`` logic runs from the
+                                       first rising edge of its clock after edge k+2
+=====================================  ==================================================
+
+The interface does not give a minimum low time yet. The pipeline alone needs
+the input low for four core cycles (one ``clk_qtr`` cycle) so that every
+domain register sees it.
+
+No port accepts a transfer while the logic behind it is in reset:
+
+- ``ing<p>_ready`` is low while any domain is in reset, and for one more
+  ``clk_qtr`` cycle after the last of them leaves it.
+- ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low while the
+  ``clk_half`` domain is in reset, and high in the first cycle after it.
+- ``egr<g>_valid`` is low while the ``clk_qtr`` domain is in reset.
+
+``rst_core_n``, ``rst_half_n`` and ``rst_qtr_n`` are asynchronous active-low
+resets of one domain each, for use by software or system control. Each is
+synchronized by two registers of its own clock and then resets its domain in
+the top and in all four partitions, while the other domains keep running. The
+interface document gives what each does to traffic in flight. The block
+returns to full rate by itself, but registers that ``rst_half_n`` clears
+(``DELAY`` and the start time) must be written again. A low pulse should last at
+least two cycles of its domain clock so that the synchronizer is sure to see
+it. The interface gives no minimum. Tie the three high if they are not used.
+
+Scan
+----
+
+The top has ``scan_mode``, ``scan_enable``, ``scan_in[71:0]`` and
+``scan_out[71:0]``, 72 chains in all:
+
+===================  ==============================
+Bits                 Chains of
+===================  ==============================
+0 to 23              the top's own logic
+24+12p to 35+12p     partition ``u_port<p>``
+===================  ==============================
+
+With ``scan_mode`` at 1 all three clock trees run from ``clk_scan``, the
+divider is bypassed and every clock gate is open. Both scan controls must be
+0 in functional operation. After a scan session, pulse ``div_sync`` and then
+``rst_n``. The chains are stitched by the flow after placement, and until then
+the RTL ties ``scan_out`` low. Chain lengths are not known yet.
+
+AXI4-Lite
+---------
+
+The register target runs on ``clk_half``, with a 16-bit byte address and
+32-bit data. ``AWPROT`` and ``ARPROT`` are not ports. The target handles one
+write and one read at a time, and answers SLVERR on an unmapped address. The
+master must run on a 512 MHz clock whose rising edges include every
+``clk_qtr`` rising edge of the block, in the phase that ``div_sync`` sets.
+
+Data ports
+----------
+
+Each F-engine sends rounds, one burst of every stream in stream order 0 to 31,
+B = 2 beats a burst, and a frame starts at a timestamp that is a multiple of
+F = 4. A beat is taken when ``ing<p>_valid`` and ``ing<p>_ready`` are both
+high. An X-engine may stall its port with ``egr<g>_ready``. A long stall fills
+the buffers and in the end holds back the ingress ports too. The block never
+reads the samples. Flag bit 3 is the block's missing-data flag on egress, and
+an F-engine that sets it marks its burst as unusable.
+
+Port budgets
+------------
+
+The budgets count from the mean clock arrival at the block's port registers,
+not from the clock pin. An input delay is the part of the period used outside
+the block, from the clock edge to stable data at the pin, and an output delay
+is the part that the receiver needs. Minimum input and output delays are 0 ns
+throughout. Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output
+drives 10 fF.
+
+==============================================  ==========  ============  ============
+Ports                                           Clock       Input delay   Output delay
+==============================================  ==========  ============  ============
+``ing<p>_*``                                    clk_qtr     1.76 ns       1.95 ns
+``egr<g>_*``                                    clk_qtr     1.76 ns       1.95 ns
+``axi_*``                                       clk_half    1.07 ns       1.07 ns
+``rst_n``, ``div_sync``                         clk_core    0.39 ns
+``rst_core_n``, ``rst_half_n``, ``rst_qtr_n``   none
+every port, in ``shift``                        clk_scan    2.0 ns        2.0 ns
+==============================================  ==========  ============  ============
+
+The output delay of an ingress port applies to ``ing<p>_ready`` and the input
+delay of an egress port to ``egr<g>_ready``. The three domain resets are
+asynchronous and have no budget.
+
+The partition is integrated only inside ``corner_turn``. Its port budgets are
+set by the project for the partition's sign-off, and they matter to the chip
+team only if the partition views are used elsewhere.
+
+==============================================  ==========  ============  ============
+Partition ports                                 Clock       Input delay   Output delay
+==============================================  ==========  ============  ============
+``ing_*``                                       clk_qtr     1.76 ns       1.95 ns
+``lnk_*``                                       clk_core    0.60 ns       0.60 ns
+``cfg_*``                                       clk_half    1.10 ns       1.10 ns
+``rst_core_n``                                  clk_core    0.60 ns
+``rst_half_n``                                  clk_half    1.10 ns
+``rst_qtr_n``                                   clk_qtr     1.10 ns
+every port, in ``shift``                        clk_scan    2.0 ns        2.0 ns
+==============================================  ==========  ============  ============
+
+Supply and bumps
+----------------
+
+The block has one supply, ``VDD`` and ``VSS``, at 0.63 V for the SS sign-off
+corner (0.70 V at TT, 0.77 V at FF). The partition has straps on M5 and M6,
+and its supply pins are its M6 straps. The top adds M7, M8 and M9 straps,
+which land on the partitions' M6 pins, and it is fed from a bump array on M9.
+It needs a bump over each X-port SRAM group along the north edge, because each
+slice draws 28 mW of SRAM power on about 7,600 um2.
+
+The static IR limit is 3% of the supply on each rail (18.9 mV at 0.63 V),
+counted from the bumps. It is shared as 0.5% in a partition and 2.5% at the
+top. Drop in the package and the chip grid above the bumps is the chip's. For
+the IR analysis each SRAM is taken at 4 mW in a partition and 7 mW at the top,
+176 mW for all 32. Standard-cell power has not been measured. The idle target
+is standard-cell power with the ports idle and the clocks running at most 15%
+of the workload's. Clock gates near the root of each unit are placed to meet
+it.
+
+The grid is not built yet, so the bump count, pitch and positions are not
+known.
+
+Hand-off views
+--------------
+
+The Makefile is to build these for each level from its routed database. None
+of them has been produced yet, because no level has been routed.
+
+======================================  =================  ===============  ================
+View                                    ``ingress_port``   ``corner_turn``  State
+======================================  =================  ===============  ================
+GDS                                     yes                yes              not produced
+LEF abstract                            yes                yes              not produced
+Liberty, SS (0.63 V, 100 C)             yes                yes              not produced
+Liberty, TT (0.70 V, 25 C)              yes                yes              not produced
+Liberty, FF (0.77 V, 0 C)               yes                yes              not produced
+Gate-level netlist, with scan           yes                yes              not produced
+SPEF                                    yes                yes              not produced
+SDC, ``func`` and ``shift``             yes                yes              not produced
+======================================  =================  ===============  ================
+
+The kit's SRAM has a typical view only. Its timing in every Liberty corner is
+that view with a 10% derate, so SRAM arcs are estimates. Each Liberty view is
+written in a session with one corner, from an SDC without a driving cell on
+the clock port, so that the cell is not counted into every arc. ASAP7 has one
+set of extraction rules, so there is one SPEF for each level. The top's views
+include the partitions, and the partition views are handed over as well.

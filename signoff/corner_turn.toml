@@ -1,0 +1,42 @@
+include = "signoff/corner_turn.limits.toml"
+design = "designs/corner_turn.json"
+patience = 4
+
+[files]
+synth = "build/corner_turn/synth.v"
+odb = "build/corner_turn/final.odb"
+gds = "build/corner_turn/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/corner_turn.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/corner_turn.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/fakeram_256x128.sv"]
+
+[[macro]]
+name = "ingress_port"
+lef = "build/ingress_port/views/ingress_port.lef"
+gds = "build/ingress_port/final.gds"
+lib = { slow = "build/ingress_port/views/ingress_port_slow.lib", fast = "build/ingress_port/views/ingress_port_fast.lib", typical = "build/ingress_port/views/ingress_port_typical.lib" }
+
+[[timing.port]]
+name = ["div_sync"]
+modes = ["func"]
+input_ns = [0.0, 0.39]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_core_n", "rst_half_n", "rst_qtr_n"]
+reason = "asynchronous domain reset pins, each synchronized by two registers of its own clock"
+
+[[inserted]]
+hold = { scan_enable = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the RTL declares the ports and ties its own scan_out bits low"
