@@ -120,31 +120,37 @@ Ingress header checks
 The port keeps an expected header (stream, timestamp). After an accepted or
 discarded burst (s, t) it expects (s+1, t) if s < S-1 and (0, t+B) otherwise.
 
-======================================  ===============================================
-Burst                                   Outcome
-======================================  ===============================================
-Header equals the expected one          written
-Timestamp below the start time          discarded without count, expectation moves on
-Header differs from the expected one    dropped, ``ERROR_BURSTS`` counts it
-Next first beat before B beats (short)  dropped, counted; rows it wrote read as missing
-More than B beats (long)                extra beats dropped, burst dropped, counted
-Stream S or above                       dropped, counted
-======================================  ===============================================
+=========================================  =================================================
+Burst on a locked port                     Outcome
+=========================================  =================================================
+Header equals the expected one             written
+Round start other than the expected one    written, the port relocks on it, not counted
+Other header that differs                  dropped, counted, the port unlocks
+Next first beat before B beats (short)     dropped, counted, rows it wrote read as missing
+More than B beats (long)                   first B beats written, counted once, port unlocks
+Stream S or above                          dropped, counted
+=========================================  =================================================
 
-After reset the port is unlocked, and it is unlocked again by any dropped
-burst. An unlocked port takes a burst as the expected one, and locks, when its
-stream is 0 and its timestamp is a multiple of B, or when its header is the
-successor of the previous burst's header. Bursts dropped while unlocked are
-counted. A locked port that sees a header other than the expected one counts
-it, and still takes it and relocks if it is a round start (stream 0, timestamp
-a multiple of B). So one lost round costs that round only: the next round start
-relocks the port, and the rows of the lost round are read out as missing.
+A round start is a header with stream 0 and a timestamp that is a multiple of
+B. After reset the port is unlocked. An unlocked port locks on a round start, or
+on a header that is the successor of the previous burst's header, and writes
+that burst. Other bursts on an unlocked port are dropped without count, except
+that a stream of S or above is always counted. So one lost round costs that
+round only: the next round start relocks the port, and the rows of the lost
+round are read out as missing. ``ERROR_BURSTS`` counts dropped bursts on a
+locked port, short and long bursts, and streams out of range.
 
+A dropped burst moves the expectation on as if it had been the expected one.
 The header checks come first. A burst that passes them and lies below the start
-time is then discarded without count.
+time is then discarded without count, and the expectation moves on.
 
 A burst is written only after its header is checked. A row written by a burst
-that turns out short is marked as not written.
+that turns out short is marked as not written. A beat with ``first`` low that
+follows a complete burst belongs to a long burst.
+
+When the port relocks at a frame other than the one being read or the next,
+including a timestamp that went backwards, every row is made invalid and the
+reader restarts at the frame of the lock point.
 
 Egress ports
 ------------
@@ -174,13 +180,14 @@ Antenna a of the block is stream a mod S of ingress port a div S, for a in 0 to
 
 Byte 32k+i of the beat is channel 16g+2j+k of antenna 32m+i (k = 0, 1 and
 i = 0 to 31). ``time`` is fF + t. ``flags[4i+3:4i]`` belongs to antenna 32m+i
-and is the same on every beat of the frame: the OR of the flags of every burst
-that wrote a row of that antenna into the frame, with bit 3 set if any of the
-antenna's F rows in the frame was missing. A missing row is sent as zero
+and is the same on every beat of the frame: the OR of the flags of the F rows
+of that antenna that were read for the frame, with bit 3 set if any of them was
+missing. A row that was overwritten contributes the flags of its last burst
+only. A missing row is sent as zero
 samples. When an ingress port's data for a frame did not all reach X-port g
 (after a reset, or when the partition moved on to a newer frame), every word of
 that port in the frame is sent as zero samples, and the flags of its antennas
-have bit 3 set, ORed with the flags of the words that did arrive.
+are exactly 4'b1000.
 
 ``egr<g>_valid`` is low while the ``clk_qtr`` domain is in reset. Once a beat
 is valid it is held with its sideband until it is taken. With ``egr<g>_ready``
@@ -214,7 +221,8 @@ Port             Dir  Width
 ``axi_rresp``    out  2
 ===============  ===  =====
 
-The target handles one write and one read at a time. ``awready``, ``wready``
+The target handles one write and one read at a time. A write is accepted when
+both its address and its data have been taken. ``awready``, ``wready``
 and ``arready`` are low while the ``clk_half`` domain is in reset and high in
 the first cycle after it. Address bits [1:0] are ignored. A write with a
 ``wstrb`` other than 4'hF writes only the enabled bytes. An access to an
@@ -249,7 +257,8 @@ Address         Name                   Type  Contents
 ==============  =====================  ====  =====================================
 
 ``START_LO`` and ``START_HI`` are written to all four partitions together. The
-start time is taken as a timestamp, and its bits below log2 F are ignored. A
+start time is taken as a timestamp, and its bits below log2 F are ignored but
+read back as written. ``XPORT_FRAME`` reads 0 until a frame is started. A
 write of ``START_LO`` is held until ``START_HI`` is written, and the 48-bit value
 takes effect with the ``START_HI`` write.
 
@@ -268,7 +277,9 @@ Word    Name                  Type  Contents
 ======  ====================  ====  ==========================================
 
 A ``DELAY`` write above B stores B. Words from S to 39 read 0 and ignore
-writes. Counters are 32 bits and saturate. The partition counters are cleared
+writes. Words 40 to 47 and 52 to 255 of a partition's window answer SLVERR:
+the partition's start-time words are written only through ``START_LO`` and
+``START_HI``. Counters are 32 bits and saturate. The partition counters are cleared
 by reset of the ``clk_half`` domain or ``rst_n``, and the ``XPORT_`` registers,
 which live on ``clk_core``, by reset of the ``clk_core`` domain or ``rst_n``.
 Registers of a domain that is in reset read 0.
@@ -283,16 +294,19 @@ Reset           Logic reset                                               Traffi
                                                                           cut short is dropped and counted, an egress frame
                                                                           loses the beats that were held
 ``rst_half_n``  alignment, first-stage row state, readers, transposes,    first-stage contents are lost and the ports relock;
-                partition registers, AXI4-Lite target, register file,     X-ports give up the frames that the partitions no
-                second-stage gearboxes                                    longer send; registers return to their reset values
+                partition registers, AXI4-Lite target, register file      X-ports give up the frames that the partitions no
+                                                                          longer send; registers return to their reset values
 ``rst_core_n``  first-stage SRAM slots, link transmitters and receivers,  link words in flight are lost; each X-port forgets
                 allocator, crossbar, X-port writers and readers           its frames and takes the next ones offered
 ==============  ========================================================  ===================================================
 
 In every case the block returns to full rate without software action, except
 that registers cleared by ``rst_half_n`` must be written again. A frame that is
-damaged by the reset is either sent with its lost parts flagged as missing or
-not sent. The frames after it are exact.
+damaged by the reset is sent with its lost parts flagged as missing, or not
+sent, or, for the frame on the egress port when the reset comes, cut short:
+``rst_qtr_n`` loses the beats held in the egress buffers, and ``rst_core_n``
+and ``rst_n`` end the frame being read. ``rst_half_n`` loses no egress beat,
+because the X-port's core-to-half gearbox is reset by ``rst_n`` only. The frames after it are exact.
 
 Partition ports
 ---------------

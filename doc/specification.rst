@@ -89,7 +89,9 @@ Each row (P, t, s) keeps a valid bit, the output frame number modulo 4, and the
 burst's 4 flag bits. A row is written valid for its output frame when the
 burst that wrote it completes, and is made invalid when the reader reads it.
 
-- A write to a valid row of an older frame waits, with ``ing_ready`` low.
+- A write to a valid row of an older frame that the reader has still to read
+  waits, with ``ing_ready`` low. A row of a frame older than the reader's is
+  stale and is overwritten.
 - A write to a valid row of the same frame overwrites it and counts
   ``OVERWRITTEN_ROWS``. A lowered delay does this.
 - The reader sends a row that is not valid for the frame being read as zero
@@ -138,18 +140,20 @@ loads the granted word into its output register.
 
 A token takes this round trip before its credit is back:
 
-====  ====================================================
+====  ===================================================
 Edge  Event
-====  ====================================================
+====  ===================================================
 0     token in the partition's request register
 1     token in the top's link receiver
-2     token visible to the allocator, grant registered
-3     grant in the partition's input register, credit back
-====  ====================================================
+2     token at the head of its queue
+3     eligibility registered
+4     grant registered
+5     grant in the partition's input register, credit back
+====  ===================================================
 
-With four edges in the loop, four credits let one group take every cycle. We
-give each group eight, so that a group that has waited on its X-port can send a
-run of words while the other groups refill.
+With five edges in the loop, five credits would let one group take every
+cycle. We give each group eight, so that a group that has waited on its X-port
+can send a run of words while the other groups refill.
 
 Top
 ---
@@ -216,8 +220,9 @@ head of p's queue is:
 - discarded, when n is at most the newest frame started and its half does not
   hold n. It is granted, dropped at the X-port, and counted in
   ``XPORT_DISCARDED``;
-- written, when its half holds n, or when n is newer than every frame started
-  and its half is free. The half then holds n;
+- written, when its half holds n, or when n is newer than every frame started,
+  its half is free, and no head token offers an older new frame. The half then
+  holds n;
 - held back otherwise.
 
 When p offers frame n, every frame below n that p has not finished is marked

@@ -1,0 +1,228 @@
+Tondern-CT verification
+=======================
+
+We verify the block at its ports against a reference model written from the
+specification and the interface document. The model is a Python program that
+takes the bursts of each ingress port and the register writes and gives the
+frames that each egress port must send, bit for bit, with the counters. A
+generator runs it once for each testbench run and writes the stimulus and the
+expected frames to ``tests/cases/``. The SystemVerilog testbench plays the
+stimulus into ``corner_turn``, checks every egress beat, and reads the
+counters back over AXI4-Lite. The partitions are tested where they stand, as
+``dut.u_port0`` to ``dut.u_port3``.
+
+Reference model
+---------------
+
+``model/corner_turn_model.py`` follows the data path at the level of rows and
+frames, with no clock. Each partition applies the header checks, the delays,
+the start time and the row state of the first stage, and reads its frames in
+block order as soon as the write position allows. A write that meets an unread
+row of an older frame first lets the reader read it, so the order of reads and
+writes is the one that the hardware must keep. The X-port pairs the partitions'
+frames by number, marks a partition gone from every frame below the one that
+it offers, and sends a frame once every partition has finished it or is gone.
+
+Samples and burst flags are not stored anywhere. Both the model and the
+testbench compute them from port, stream, spectrum and channel with the same
+32-bit hash, so a sample that lands in the wrong row, frame or antenna cannot
+match. The stimulus file carries one test vector of these functions, and a
+run fails if the testbench's own functions disagree with it.
+
+The model also builds egress beats the way the hardware does, through link
+words, second-stage addresses and the four-word egress beat.
+``model/test_corner_turn_model.py`` holds that path equal to the direct
+formula of the interface at S = 16, 24, 32 and 40, checks that the second-stage
+addresses fill each SRAM exactly once, and checks the row rules (delays raised
+and lowered, lost rounds, short bursts, start time, late ports, flag OR).
+
+Testbench
+---------
+
+``corner_turn_tb`` drives ``clk_core`` from the ``+period_ns`` argument, with
+edges placed from their count so that the mean period is exact, and
+``clk_scan`` at 10 ns. It pulses ``div_sync`` every 64 core cycles at the
+phase that the interface gives and keeps its own copy of the divider, from
+``div_sync`` alone. All divided-clock ports are driven 0.2 ns after the bench's
+own ``clk_qtr`` or ``clk_half`` edge and judged in mid-cycle.
+
+==========================  ==================================================================
+File                        Contents
+==========================  ==================================================================
+``corner_turn_tb_pkg.sv``   record codes, sample and flag functions, file names
+``fakeram_256x128.sv``      SRAM model: a write stores the word, a cycle without a read
+                            drives a fixed pattern on ``rd_out``
+``ingress_driver.sv``       F-engine model that plays one port's program, holding each beat
+                            until it is taken and driving junk headers on later beats
+``egress_checker.sv``       egress sink with ready control, beat and frame checks
+``corner_turn_tb.sv``       clocks, divider reference, resets, AXI4-Lite master, events,
+                            phase and reset checks, watchdog, verdict
+==========================  ==================================================================
+
+Each run reads ``tests/cases/RUN_stimulus.memh``, with an ingress program for
+each port and a list of events, and ``tests/cases/RUN_expected.memh``, with
+the frames. An event fires when the first beat of a given burst is taken on a
+given port, or before or after the traffic: register writes and reads, a write
+and a read offered in the same cycle, repeated counter reads, a domain reset,
+and egress stalls. An event that must finish before a later burst (a delay
+write ahead of its stream's next burst) fails the run if it does not.
+
+The egress checker takes every beat and checks the frame order, ``time``,
+``first``, the 128 flag bits and the 512 data bits against the model's frame.
+Frames that the model marks as possibly damaged by a reset may be absent, and
+each of their beats may have rows sent as missing (flag bit 3 set, samples
+zero, flag bits 2 to 0 a subset of the model's). Only the resets of
+``clk_qtr``, ``clk_core`` and ``rst_n`` may also drop beats from such a frame.
+Every other frame must be sent whole and exact, and no other frame may be sent.
+
+The bench also checks, in every run:
+
+- a beat offered on an egress port is held with its sideband until it is taken;
+- every ``clk_qtr`` output changes only on the bench's ``clk_qtr`` edge, and
+  every AXI4-Lite output only on its ``clk_half`` edge, so a divider that stops
+  or slips during ``rst_n`` fails the run;
+- ``ing<p>_ready`` is low while a domain reset is held, ``egr<g>_valid`` is
+  low while ``clk_qtr`` is in reset, and the AXI4-Lite ready outputs are low
+  while ``clk_half`` is in reset, each from six ``clk_qtr`` cycles after the
+  reset is asserted;
+- after each reset every ingress port takes the beat that it was offered
+  within 64 ``clk_qtr`` cycles, and a register read that was offered during
+  the reset is taken within 12 ``clk_half`` cycles of its release;
+- a watchdog ends the run when no beat moves for 12 us, or when the run takes
+  three times longer than its stimulus at full rate.
+
+A run passes when its last line is ``BENCH PASS``. Errors are printed as
+``BENCH ERROR`` lines and the run ends with ``BENCH FAIL``.
+
+Runs
+----
+
+All runs use S = 32 (B = 2, F = 4), the size fixed in ``ingress_port``. The
+first frame of every run is checked against the model, including its missing
+rows. Timestamps start at a different frame in each run; the workload starts
+six frames below 2^32, so frame numbers and ``XPORT_FRAME`` wrap their low
+32 bits.
+
+==================  ==============================================================  ==================================
+Run                 Stimulus                                                        Checks
+==================  ==============================================================  ==================================
+``workload``        22 frames at full rate on all ports, random delays, sparse      exact frames, counters,
+                    flags, egress always ready                                      ``FIGURE port_rate_pct``
+``delays``          16 frames; delays at 0, at B and mixed, raised and lowered      exact frames, ``OVERWRITTEN_ROWS``,
+                    by 27 writes in mid-traffic                                     ``MISSING_ROWS``
+``ingress_pause``   14 frames; valid held low 40 to 73 cycles after round 0,        exact frames, counters
+                    pauses of 1 to 70 cycles inside bursts, short gaps
+``port_skew``       start time set ahead; port 0 starts two frames early,           exact frames, port 2 sent as
+                    port 1 in round 1, port 2 one frame late                        missing in the first frame
+``egress_stall``    18 frames, flags change every burst; stalls of 450, 350 and     exact frames, counters
+                    200 cycles, three pauses of 25 cycles, random ready
+``reset_qtr``       ``rst_qtr_n`` twice in mid-traffic, once with egress stalled    recovery to exact frames
+``reset_half``      ``rst_half_n`` in full traffic; again with a partial frame      register reset, recovery, no frame
+                    held and a new start time six frames ahead                      between the partial one and the
+                                                                                    new start
+``reset_core``      ``rst_core_n`` twice in mid-traffic                             recovery to exact frames
+``reset_all``       ``rst_n`` in mid-traffic, ``div_sync`` running                  clock phase, register reset,
+                                                                                    recovery
+``axi``             register map, ``wstrb``, unmapped and read-only addresses,      responses and values, counters
+                    a write and a read of one register in one cycle, counters
+                    read during traffic, one wrong burst on each port
+``errors``          wrong stream, wrong timestamp, stream above S, short and        exact frames, ``ERROR_BURSTS``,
+                    long bursts, lost rounds on two ports, a two-frame outage       ``MISSING_ROWS``
+                    on port 3 that resumes in mid-round
+==================  ==============================================================  ==================================
+
+Each run ends with a note of how many cycles every ingress port waited on
+``ready``, so that a stall can be seen to reach the F-engines.
+
+The workload measures each port from the first beat of frame 3 to the first
+beat of frame 20 of the run, counted from its first frame, and prints the
+smallest rate of the eight ports, in percent, truncated to three decimals.
+
+Review coverage
+---------------
+
+=======  =============================================================  =======================================
+Finding  What the bench does                                            Run
+=======  =============================================================  =======================================
+R1       full rate on every port for 17 frames; a second-stage write    ``workload``, ``egress_stall``
+         on an unread word shows up as a wrong egress sample
+R2       valid held low 40 to 73 cycles after round 0, delays 0 on      ``ingress_pause``
+         ports 0 and 2
+R3       delays raised and lowered in mid-traffic; first frame with     ``delays``, every run
+         delays checked
+R4       ports whose first frames are a frame apart; ``rst_n``          ``port_skew``, ``reset_all``,
+         released in round 1 of a frame; a port that locks two          ``errors``
+         frames ahead of its reader
+R5       each reset alone with an access in its first cycle             ``reset_*``
+R9       egress bytes against the model                                 every run
+R10      full rate                                                      ``workload``
+=======  =============================================================  =======================================
+
+R6, R7 and R8 are physical and are not covered by simulation.
+
+The second review asked for five directed cases:
+
+- Second-stage read and write in one SRAM after a stall: egress port 0 is
+  stalled for 450 ``clk_qtr`` cycles, long enough for both halves to fill and
+  the partitions to wait with frame f+2, then released (``egress_stall``).
+- ``rst_n`` with ``div_sync`` keeping the phase: the phase check runs through
+  the whole of ``reset_all``.
+- A partial frame held in the X-ports when ``rst_half_n`` alone is pulsed, then
+  a start time six frames ahead: the partial frame may be sent flagged or not
+  at all, no frame may be sent until the new start, and the frames from the
+  start on must be exact (``reset_half``).
+- Frame f+2 overwriting the frame number or flags of frame f: three egress
+  pauses of 25 ``clk_qtr`` cycles (100 core cycles) on port 1 while the flags
+  change every burst (``egress_stall``).
+- One round lost upstream: round 1 of a frame on port 2 and round 0 of a frame
+  on port 1 are never sent; only their rows may be missing, and every later
+  burst must be written (``errors``).
+
+Rules the model settles
+-----------------------
+
+Where the documents leave a choice, the model takes the one below, and the
+expected files follow it.
+
+- A header that differs from the expected one but is a round start (stream 0,
+  timestamp a multiple of B) relocks the port at once and is written without
+  a count. This is what makes a lost round cost that round only.
+- While a port is unlocked, a burst that is not a lock point is dropped and not
+  counted. A stream of S or above is always counted.
+- A long burst writes and commits its first B beats; the extra beats are
+  dropped, the burst is counted once and the port unlocks.
+- A dropped burst moves the write position to the key that was expected, never
+  to its own header.
+- The reader starts at the output frame of the first written burst. A write
+  never waits for a row of a frame older than the one being read, so rows left
+  behind by the first round after reset or by a skipped frame are overwritten.
+- After a frame number has been skipped by every partition, an X-port never
+  sends it.
+- The egress flags of an antenna are the OR of the flags of the rows that are
+  read, so a row that was overwritten gives only its last burst's flags.
+
+Running
+-------
+
+.. code-block:: sh
+
+   python3 model/test_corner_turn_model.py
+   python3 model/make_cases.py --summary
+   make bench
+
+``make_cases.py`` rewrites every file in ``tests/cases/``. The runs are listed
+with their arguments in the ``bench`` entry of ``designs/corner_turn.json``.
+
+Limits
+------
+
+- The bench sees the ports only. A second-stage write on an unread word, or a
+  reader that overtakes the writer, is found only through the data it spoils.
+- A damaged frame around a reset is checked for its form (flagged rows, zero
+  samples, beats in order) and not for which rows the reset had to lose. The
+  counters are not checked in the reset runs.
+- Whether a counter that counts in the cycle of its read returns the old value
+  is not checked exactly. Counters are read repeatedly during traffic and must
+  never fall.
+- ``STATUS`` is checked for the locked bit at the end of a run only.
+- Only S = 32 is simulated. The model and its unit checks cover the other sizes.

@@ -1,0 +1,169 @@
+NUM_THREADS ?= 4
+PYTHON ?= python3
+YOSYS ?= yosys
+OPENROAD ?= openroad
+XVFB_RUN ?= xvfb-run -a
+
+FLOW_DIR := flow
+BUILD_DIR ?= build
+DESIGNS_DIR ?= designs
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEVELS := ingress_port corner_turn
+
+ODB_PYTHON = $(OPENROAD) -python -no_splash -exit
+ODB_TCL = $(OPENROAD) -no_splash -exit -threads $(NUM_THREADS)
+
+# KIT FILES
+# The first threshold voltage named gives the flops, clock gates and tie cells.
+VT_ORDER := LVT RVT SLVT
+kit_libs = $(foreach vt,$(VT_ORDER), \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+SRAM_LIB := $(LIB_DIR)/fakeram_256x128.lib
+SRAM_LEF := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# Flops without a scan twin are kept out, so that every flop can later be
+# swapped for SDFH in place.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1*
+
+export FLOW_DIR PLATFORM_DIR NUM_THREADS PYTHON
+export TECH_LEF CELL_LEFS SRAM_LEF SRAM_LIB DONT_USE_CELLS
+export SLOW_LIBS := $(call kit_libs,SS) $(SRAM_LIB)
+export TYPICAL_LIBS := $(call kit_libs,TT) $(SRAM_LIB)
+export FAST_LIBS := $(call kit_libs,FF) $(SRAM_LIB)
+
+# LEVELS
+setting = $(shell $(PYTHON) $(FLOW_DIR)/settings.py $(FLOW_DIR)/$(1).toml $(2))
+design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGNS_DIR)/$(1).json)
+
+ABSTRACT_VIEWS := $(BUILD_DIR)/ingress_port/views/ingress_port.lef \
+  $(foreach corner,slow typical fast,$(BUILD_DIR)/ingress_port/views/ingress_port_$(corner).lib)
+
+# CONTENT HASHES
+# A stage runs again only when the hash of its inputs changes. The hash file
+# is rewritten only then, so its date moves only with its content.
+define content_hash
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $@.next
+	@if cmp -s $@.next $@; then rm -f $@.next; else mv $@.next $@; fi
+endef
+
+# Run a tool with its log in the level's folder, and show the end of the log
+# when it fails.
+define logged
+	@$(1) > $(2) 2>&1 || { tail -n 40 $(2); echo "flow: failed, see $(2)"; exit 1; }
+endef
+
+FORCE:
+.PHONY: FORCE
+.DELETE_ON_ERROR:
+
+define level_rules
+$(1)_DIR := $(BUILD_DIR)/$(1)
+$(1)_SETTINGS := $(FLOW_DIR)/$(1).toml
+$(1)_SDC := constraints/$(1).func.sdc
+$(1)_ENV = LEVEL=$(1) LEVEL_DIR=$$($(1)_DIR) SETTINGS=$$($(1)_SETTINGS) SDC_FILE=$$($(1)_SDC) \
+  MACRO_LEFS="$$(if $$(filter corner_turn,$(1)),$(BUILD_DIR)/ingress_port/views/ingress_port.lef)" \
+  MACRO_LIBS_SLOW="$$(if $$(filter corner_turn,$(1)),$(BUILD_DIR)/ingress_port/views/ingress_port_slow.lib)" \
+  MACRO_LIBS_FAST="$$(if $$(filter corner_turn,$(1)),$(BUILD_DIR)/ingress_port/views/ingress_port_fast.lib)"
+
+$$($(1)_DIR)/synth.hash: FORCE $$(call design_files,$(1)) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/wrapper_cells.v \
+    $$($(1)_SETTINGS) $(DESIGNS_DIR)/$(1).json
+	$$(call content_hash,$(DONT_USE_CELLS) $(VT_ORDER))
+
+$$($(1)_DIR)/synth.v: $$($(1)_DIR)/synth.hash
+	@echo "flow: synthesis of $(1)"
+	$$(call logged,LEVEL=$(1) LEVEL_DIR=$$($(1)_DIR) \
+	  RTL_FILES="$$(call design_files,$(1))" \
+	  BLACKBOXES="$$(call setting,$(1),synth.blackboxes)" \
+	  CLOCK_PERIOD_PS=$$(call setting,$(1),synth.clock_period_ps) \
+	  SYNTH_LIBS="$(call kit_libs,SS) $(SRAM_LIB)" \
+	  DFF_LIB=$(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+	  ABC_DRIVER=BUFx2_ASAP7_75t_L ABC_LOAD_FF=3.9 \
+	  TIEHI_CELL="TIEHIx1_ASAP7_75t_L H" TIELO_CELL="TIELOx1_ASAP7_75t_L L" \
+	  BUFFER_CELL="BUFx2_ASAP7_75t_L A Y" \
+	  $(YOSYS) -c $(FLOW_DIR)/synth.tcl,$$($(1)_DIR)/synth.log)
+
+# The netlist against its constraints, before any layout work.
+$$($(1)_DIR)/synth_check.hash: FORCE $$($(1)_DIR)/synth.v $$($(1)_SDC) $(FLOW_DIR)/synth_check.tcl \
+    $(FLOW_DIR)/common.tcl $$(if $$(filter corner_turn,$(1)),$(ABSTRACT_VIEWS))
+	$$(call content_hash,)
+
+$$($(1)_DIR)/synth_constraints.txt: $$($(1)_DIR)/synth_check.hash
+	$$(call logged,$$($(1)_ENV) $(ODB_TCL) $(FLOW_DIR)/synth_check.tcl,$$($(1)_DIR)/synth_check.log)
+	@echo "constraints of $(1) checked on $$($(1)_DIR)/synth.v" > $$@
+
+$$($(1)_DIR)/floorplan.hash: FORCE $$($(1)_DIR)/synth.v $$($(1)_SETTINGS) $$($(1)_SDC) \
+    $(FLOW_DIR)/settings.py $(FLOW_DIR)/floorplan.py $(FLOW_DIR)/macros.py $(FLOW_DIR)/pins.py \
+    $(FLOW_DIR)/odb_design.py $(FLOW_DIR)/common.tcl $(FLOW_DIR)/power.tcl \
+    $(FLOW_DIR)/pdn_$$(call setting,$(1),kind).tcl \
+    $$(if $$(filter corner_turn,$(1)),$(ABSTRACT_VIEWS)) | $$($(1)_DIR)/synth_constraints.txt
+	$$(call content_hash,$(NUM_THREADS))
+
+$$($(1)_DIR)/floorplan.odb: $$($(1)_DIR)/floorplan.hash
+	@echo "flow: floorplan of $(1)"
+	$$(call logged,$$($(1)_ENV) $(ODB_PYTHON) $(FLOW_DIR)/floorplan.py,$$($(1)_DIR)/floorplan_outline.log)
+	$$(call logged,$$($(1)_ENV) $(ODB_PYTHON) $(FLOW_DIR)/macros.py,$$($(1)_DIR)/floorplan_macros.log)
+	$$(call logged,$$($(1)_ENV) $(ODB_PYTHON) $(FLOW_DIR)/pins.py,$$($(1)_DIR)/floorplan_pins.log)
+	$$(call logged,$$($(1)_ENV) PDN_SCRIPT=$(FLOW_DIR)/pdn_$$(call setting,$(1),kind).tcl \
+	  $(ODB_TCL) $(FLOW_DIR)/power.tcl,$$($(1)_DIR)/floorplan_power.log)
+
+$$($(1)_DIR)/place.hash: FORCE $$($(1)_DIR)/floorplan.odb $$($(1)_SETTINGS) $$($(1)_SDC) \
+    $(FLOW_DIR)/settings.py $(FLOW_DIR)/common.tcl $(FLOW_DIR)/place.tcl $(FLOW_DIR)/layout_image.tcl
+	$$(call content_hash,$(NUM_THREADS))
+
+$$($(1)_DIR)/place.odb: $$($(1)_DIR)/place.hash
+	@echo "flow: placement of $(1)"
+	$$(call logged,$$($(1)_ENV) PLACE_DENSITY=$$(call setting,$(1),place.density) \
+	  $(ODB_TCL) $(FLOW_DIR)/place.tcl,$$($(1)_DIR)/place.log)
+	$$(call logged,$$($(1)_ENV) $(XVFB_RUN) $(OPENROAD) -no_splash $(FLOW_DIR)/layout_image.tcl,$$($(1)_DIR)/place_image.log)
+	@test -s $$($(1)_DIR)/place.png || { echo "flow: no layout image"; exit 1; }
+
+synth-$(1): $$($(1)_DIR)/synth.v $$($(1)_DIR)/synth_constraints.txt
+floorplan-$(1): $$($(1)_DIR)/floorplan.odb
+place-$(1): $$($(1)_DIR)/place.odb
+.PHONY: synth-$(1) floorplan-$(1) place-$(1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# PARTITION ABSTRACT
+# One session for each corner, because a session with several corners gives
+# every view the slow clock-to-output.
+$(BUILD_DIR)/ingress_port/abstract.hash: FORCE $(BUILD_DIR)/ingress_port/place.odb \
+    constraints/ingress_port.func.sdc $(FLOW_DIR)/common.tcl $(FLOW_DIR)/abstract.tcl
+	$(call content_hash,)
+
+$(ABSTRACT_VIEWS) &: $(BUILD_DIR)/ingress_port/abstract.hash
+	@echo "flow: abstract of ingress_port"
+	@mkdir -p $(BUILD_DIR)/ingress_port/views
+	$(call logged,$(ingress_port_ENV) VIEW_CORNER=slow $(ODB_TCL) $(FLOW_DIR)/abstract.tcl,$(BUILD_DIR)/ingress_port/abstract_slow.log)
+	$(call logged,$(ingress_port_ENV) VIEW_CORNER=typical $(ODB_TCL) $(FLOW_DIR)/abstract.tcl,$(BUILD_DIR)/ingress_port/abstract_typical.log)
+	$(call logged,$(ingress_port_ENV) VIEW_CORNER=fast $(ODB_TCL) $(FLOW_DIR)/abstract.tcl,$(BUILD_DIR)/ingress_port/abstract_fast.log)
+
+abstract-ingress_port: $(ABSTRACT_VIEWS)
+.PHONY: abstract-ingress_port
+
+# FLOORPLAN CHECK
+# The placed partition and its settings against the floorplan and scan
+# targets. The bad case turns the west SRAMs away from the logic and puts the
+# ingress pins on the north edge, and must fail on both.
+check-floorplan: $(BUILD_DIR)/ingress_port/place.odb
+	$(ODB_PYTHON) scripts/check_floorplan.py $(FLOW_DIR)/ingress_port.toml $(BUILD_DIR)/ingress_port/place.odb
+	@if $(ODB_PYTHON) scripts/check_floorplan.py tests/cases/floorplan_bad_settings.toml \
+	    $(BUILD_DIR)/ingress_port/place.odb > $(BUILD_DIR)/ingress_port/check_floorplan_bad.log 2>&1; then \
+	  echo "check-floorplan: the bad settings passed"; exit 1; \
+	fi
+	@grep -q '^FAIL settings sram orientation: west_orient R0' $(BUILD_DIR)/ingress_port/check_floorplan_bad.log
+	@grep -q '^FAIL settings pin side: ing_\* on the north edge' $(BUILD_DIR)/ingress_port/check_floorplan_bad.log
+	@echo "check-floorplan: the bad settings failed as expected"
+.PHONY: check-floorplan
+
+ci-flow: synth-ingress_port floorplan-ingress_port place-ingress_port check-floorplan
+.PHONY: ci-flow

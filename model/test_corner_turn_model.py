@@ -1,0 +1,207 @@
+#!/usr/bin/env python3
+import os
+import random
+import sys
+import unittest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from corner_turn_model import (  # noqa: E402
+    MISSING, Block, Burst, EgressFrame, ModelError, SetDelay, SetStart, Sizes,
+    egress_beats_by_data_path, egress_beats_direct, egress_flag_word, link_word,
+    second_stage_address, second_stage_sram, sample)
+
+
+def rounds(sizes, first_time, count, flags=0, first_stream=0):
+    bursts = []
+    for position in range(first_stream, count * sizes.S):
+        bursts.append(Burst(position % sizes.S, first_time + sizes.B * (position // sizes.S), flags, sizes.B))
+    return bursts
+
+
+def run_one_port(sizes, items, others_frames=None):
+    """Drive port 0 with items and the other ports with clean traffic over the same frames."""
+    block = Block(sizes)
+    times = [item.time for item in items if isinstance(item, Burst)]
+    first = min(times) // sizes.F * sizes.F
+    last = (max(times) // sizes.F + 1) * sizes.F
+    clean = rounds(sizes, first, (last - first) // sizes.B)
+    sent = block.run([items, clean, clean, clean])
+    return block, sent
+
+
+class Formats(unittest.TestCase):
+
+    def test_second_stage_addresses_fill_each_sram_once(self):
+        for streams in (16, 24, 32, 40):
+            sizes = Sizes(streams)
+            seen = set()
+            for slot in range(sizes.F):
+                for pair in range(8):
+                    for port in range(4):
+                        for block in range(sizes.blocks):
+                            sram = second_stage_sram(sizes, 0, slot)
+                            address = second_stage_address(sizes, slot, pair, port, block)
+                            self.assertLess(address, 256)
+                            seen.add((sram, address))
+            words = sizes.F // 2 * 4 * streams
+            self.assertEqual(len(seen), 2 * words)
+            self.assertEqual({address for _, address in seen}, set(range(words)))
+
+    def test_first_stage_address_fits(self):
+        table = {16: 256, 24: 192, 32: 256, 40: 160}
+        for streams, used in table.items():
+            sizes = Sizes(streams)
+            stream_bits = 7 - (sizes.F.bit_length() - 1)
+            self.assertLessEqual(streams, 1 << stream_bits)
+            self.assertEqual(2 * sizes.F * streams, used)
+
+    def test_link_word_layout(self):
+        sizes = Sizes(32)
+        codes = [[0] * sizes.F for _ in range(4 * sizes.S)]
+        word = link_word(sizes, 10, 2, 3, 5, 1, 2, codes)
+        for k in range(2):
+            for a in range(8):
+                channel = 16 * 3 + 2 * 5 + k
+                self.assertEqual(word[8 * k + a], sample(2, 8 + a, 10 * sizes.F + 2, channel))
+
+    def test_egress_beats_match_data_path(self):
+        generator = random.Random(5)
+        for streams in (16, 24, 32, 40):
+            sizes = Sizes(streams)
+            codes = [[generator.choice([0, sizes.B, MISSING, 1 % (sizes.B + 1)]) for _ in range(sizes.F)]
+                     for _ in range(4 * streams)]
+            flags = [generator.randrange(16) for _ in range(4 * streams)]
+            frame = EgressFrame(0x1_2345_6789, codes, flags)
+            for group in (0, 3):
+                direct = egress_beats_direct(sizes, frame, group)
+                path = egress_beats_by_data_path(sizes, frame, group)
+                self.assertEqual(len(direct), sizes.beats_per_frame)
+                self.assertEqual(direct, path)
+
+    def test_egress_byte_mapping_of_review(self):
+        # byte 8k+a of word q goes to egress byte 32k+8q+a
+        sizes = Sizes(32)
+        codes = [[0] * sizes.F for _ in range(4 * sizes.S)]
+        frame = EgressFrame(3, codes, [0] * (4 * sizes.S))
+        beats = egress_beats_direct(sizes, frame, 1)
+        time, beat = beats[0]
+        self.assertEqual(time, 12)
+        for q in range(4):
+            word = link_word(sizes, 3, 0, 1, 0, q, 0, codes)
+            for k in range(2):
+                for a in range(8):
+                    self.assertEqual(beat[32 * k + 8 * q + a], word[8 * k + a])
+
+    def test_flag_word(self):
+        sizes = Sizes(32)
+        flags = [(antenna * 7) % 16 for antenna in range(4 * sizes.S)]
+        frame = EgressFrame(0, [[0] * sizes.F] * (4 * sizes.S), flags)
+        word = egress_flag_word(frame, 2)
+        for i in range(32):
+            self.assertEqual((word >> (4 * i)) & 0xF, flags[64 + i])
+
+
+class Rules(unittest.TestCase):
+
+    def setUp(self):
+        self.sizes = Sizes(32)
+
+    def test_clean_traffic_has_no_missing_rows(self):
+        sizes = self.sizes
+        block, sent = run_one_port(sizes, rounds(sizes, 40, 8))
+        self.assertEqual([frame.number for frame in sent], [10, 11, 12, 13])
+        for frame in sent:
+            self.assertTrue(all(code == 0 for antenna in frame.codes for code in antenna))
+        self.assertEqual(block.partitions[0].missing_rows, 0)
+
+    def test_first_frame_with_delay_has_missing_rows(self):
+        sizes = self.sizes
+        items = [SetDelay(5, sizes.B)] + rounds(sizes, 40, 8)
+        block, sent = run_one_port(sizes, items)
+        self.assertEqual(sent[0].codes[5][:sizes.B], [MISSING] * sizes.B)
+        self.assertEqual(sent[0].flags[5] & 8, 8)
+        self.assertEqual(sent[1].codes[5], [sizes.B] * sizes.F)
+        self.assertEqual(block.partitions[0].missing_rows, sizes.B)
+
+    def test_raised_delay_reads_missing_and_lowered_delay_overwrites(self):
+        sizes = self.sizes
+        items = rounds(sizes, 40, 4) + [SetDelay(7, sizes.B)] + rounds(sizes, 48, 4)
+        block, sent = run_one_port(sizes, items)
+        self.assertEqual(sent[2].codes[7], [MISSING] * sizes.B + [sizes.B] * sizes.B)
+        self.assertEqual(block.partitions[0].overwritten_rows, 0)
+
+        items = [SetDelay(7, sizes.B)] + rounds(sizes, 40, 4) + [SetDelay(7, 0)] + rounds(sizes, 48, 4)
+        block, sent = run_one_port(sizes, items)
+        self.assertEqual(block.partitions[0].overwritten_rows, sizes.B)
+        self.assertEqual(sent[2].codes[7], [0] * sizes.F)
+
+    def test_lost_round_costs_that_round_only(self):
+        sizes = self.sizes
+        bursts = rounds(sizes, 40, 8)
+        lost = [burst for burst in bursts if burst.time != 46]
+        block, sent = run_one_port(sizes, lost)
+        partition = block.partitions[0]
+        self.assertEqual(partition.error_bursts, 0)
+        self.assertEqual(partition.missing_rows, sizes.S * sizes.B)
+        self.assertEqual(sent[1].codes[0], [0, 0, MISSING, MISSING])
+        self.assertEqual(sent[2].codes[0], [0] * sizes.F)
+
+    def test_wrong_stream_at_round_end_costs_one_burst(self):
+        sizes = self.sizes
+        bursts = rounds(sizes, 40, 8)
+        index = next(i for i, b in enumerate(bursts) if b.time == 44 and b.stream == sizes.S - 1)
+        bursts[index] = Burst(3, 44, 0, sizes.B)
+        block, _ = run_one_port(sizes, bursts)
+        self.assertEqual(block.partitions[0].error_bursts, 1)
+        self.assertEqual(block.partitions[0].missing_rows, sizes.B)
+
+    def test_short_burst_rows_read_missing(self):
+        sizes = self.sizes
+        bursts = rounds(sizes, 40, 8)
+        index = next(i for i, b in enumerate(bursts) if b.time == 44 and b.stream == 9)
+        bursts[index] = Burst(9, 44, 0, 1)
+        block, sent = run_one_port(sizes, bursts)
+        self.assertEqual(block.partitions[0].error_bursts, 1)
+        self.assertEqual(sent[1].codes[9], [MISSING, MISSING, 0, 0])
+
+    def test_start_time_discards_without_count(self):
+        sizes = self.sizes
+        items = [SetStart(49)] + rounds(sizes, 40, 8)
+        block, sent = run_one_port(sizes, items)
+        self.assertEqual(block.partitions[0].frames[0].number, 12)
+        self.assertEqual(sent[0].codes[0], [MISSING] * sizes.F)
+        self.assertEqual(sent[2].codes[0], [0] * sizes.F)
+        self.assertEqual(block.partitions[0].error_bursts, 0)
+        self.assertEqual(block.partitions[0].missing_rows, 0)
+
+    def test_late_port_is_gone_from_first_frame(self):
+        sizes = self.sizes
+        block = Block(sizes)
+        clean = rounds(sizes, 40, 8)
+        late = rounds(sizes, 44, 6)
+        sent = block.run([clean, clean, late, clean])
+        self.assertEqual(sent[0].number, 10)
+        self.assertEqual(sent[0].codes[2 * sizes.S], [MISSING] * sizes.F)
+        self.assertEqual(sent[0].flags[2 * sizes.S], 8)
+        self.assertEqual(sent[1].codes[2 * sizes.S], [0] * sizes.F)
+
+    def test_flags_are_or_of_rows(self):
+        sizes = self.sizes
+        bursts = rounds(sizes, 40, 4)
+        bursts[3].flags = 0x1
+        bursts[3 + sizes.S].flags = 0x4
+        _, sent = run_one_port(sizes, bursts)
+        self.assertEqual(sent[0].flags[3], 0x5)
+
+    def test_timestamps_that_go_back_stall_the_reader(self):
+        sizes = self.sizes
+        block = Block(sizes)
+        backwards = rounds(sizes, 80, 2) + rounds(sizes, 40, 2)
+        block.run([backwards, [], [], []])
+        self.assertEqual([frame.number for frame in block.partitions[0].frames], [20])
+        self.assertEqual(block.partitions[0].reader_frame, 21)
+
+
+if __name__ == "__main__":
+    unittest.main()

@@ -1,0 +1,51 @@
+#!/usr/bin/env bash
+# Runs the integration checks side by side and prints one closing line.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+threads="${NUM_THREADS:-4}"
+
+declare -A pids
+start() {
+  local name="$1"
+  shift
+  ( "$@" ) >"build/ci/$name.log" 2>&1 &
+  pids[$name]=$!
+}
+
+# FUNCTION AND FLOW, SIDE BY SIDE
+start function signoff run signoff/corner_turn.toml -j "$threads" --only lock,design,bench,mutants --out build/ci/signoff-function
+start partition_lock signoff run signoff/ingress_port.toml --only lock,design --out build/ci/signoff-partition
+start flow make -j2 ci-flow synth-corner_turn NUM_THREADS="$threads"
+
+passed=0
+failed=0
+for name in "${!pids[@]}"; do
+  if wait "${pids[$name]}"; then
+    echo "ci: $name passed"
+    passed=$((passed + 1))
+  else
+    echo "ci: $name FAILED, last lines of build/ci/$name.log:"
+    tail -n 30 "build/ci/$name.log"
+    failed=$((failed + 1))
+  fi
+done
+
+# EARLY SIGN-OFF ON EACH LEVEL
+run_early() {
+  local name="$1"
+  shift
+  if "$@" >"build/ci/$name.log" 2>&1; then
+    echo "ci: $name passed"
+    passed=$((passed + 1))
+  else
+    echo "ci: $name FAILED, last lines of build/ci/$name.log:"
+    tail -n 30 "build/ci/$name.log"
+    failed=$((failed + 1))
+  fi
+}
+run_early early_ingress_port signoff run signoff/ingress_port.toml --early build/ingress_port/place.odb --out build/ci/early-ingress_port
+run_early early_corner_turn signoff run signoff/corner_turn.toml --early build/corner_turn/synth.v --out build/ci/early-corner_turn
+
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
