@@ -60,8 +60,10 @@ after scan shift, since the counter is not reset and holds shifted data after
 shift. Until the first pulse the divided clocks run at an arbitrary phase.
 
 ``rst_n`` resets every domain but not the divider. It passes two ``clk_core``
-registers, then one register clocked by each domain in the top, and one more in
-each partition. The pipeline has this fixed depth so that neighbouring chips
+registers, then one register clocked by each domain in the top. Each partition
+then delays its ``clk_core`` reset by 12 core cycles and its ``clk_half`` reset
+by 6 ``clk_half`` cycles, so that ``ing_ready`` is low before the logic behind
+the port is reset. The pipeline has this fixed depth so that neighbouring chips
 that share ``rst_n`` leave reset on the same edges. ``rst_n`` must stay low for
 at least 8 core cycles, so that every ``clk_qtr`` register sees it.
 
@@ -107,7 +109,8 @@ The F-engine sends rounds. A round is one burst of every stream in stream order
 rounds and starts at a timestamp that is a multiple of F. Its frame number is
 that timestamp divided by F.
 
-``ing<p>_ready`` is a register output. It is high in normal operation and low:
+``ing<p>_ready`` is the AND of two registers. It is high in normal operation and
+low:
 
 - while any of the three domains is in reset, and for the first ``clk_qtr``
   cycle after the last of them leaves reset;

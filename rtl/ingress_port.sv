@@ -49,17 +49,31 @@ module ingress_port #(
   assign scan_out = '0;
 
   // RESET DISTRIBUTION
-  logic rst_core_q;
-  logic rst_half_q;
-  logic rst_qtr_q;
+  // The clk_core and clk_half logic enters and leaves reset a fixed number of cycles
+  // after the ingress receiver sees the reset, so that ing_ready is already low when
+  // the logic behind the port is reset.
+  localparam int CORE_RESET_DELAY = 12;
+  localparam int HALF_RESET_DELAY = 6;
+
+  logic [CORE_RESET_DELAY-1:0] rst_core_pipe;
+  logic [HALF_RESET_DELAY-1:0] rst_half_pipe;
+  logic                        rst_core_q;
+  logic                        rst_half_q;
+  logic                        rst_qtr_q;
+  logic                        core_port_enable;   // clk_core logic out of reset, as the port sees it
+  logic                        half_port_enable;   // clk_half logic out of reset, as the port sees it
 
   always_ff @(posedge clk_core) begin
-    rst_core_q <= rst_core_n;
+    rst_core_pipe <= {rst_core_pipe[CORE_RESET_DELAY-2:0], rst_core_n};
   end
 
   always_ff @(posedge clk_half) begin
-    rst_half_q <= rst_half_n;
+    rst_half_pipe <= {rst_half_pipe[HALF_RESET_DELAY-2:0], rst_half_n};
   end
+
+  assign rst_core_q = rst_core_pipe[CORE_RESET_DELAY-1];
+  assign rst_half_q = rst_half_pipe[HALF_RESET_DELAY-1];
+  assign half_port_enable = rst_half_pipe[0] & rst_half_q;
 
   always_ff @(posedge clk_qtr) begin
     rst_qtr_q <= rst_qtr_n;
@@ -91,10 +105,12 @@ module ingress_port #(
   logic core_running;
   logic core_running_half;
   logic core_reset_half;
+  logic core_port_running;
 
   always_ff @(posedge clk_core) begin
     if (!write_slot) begin
       core_running <= rst_core_q;
+      core_port_running <= core_port_enable;
     end
   end
 
@@ -103,6 +119,7 @@ module ingress_port #(
   end
 
   assign core_reset_half = ~core_running_half;
+  assign core_port_enable = rst_core_pipe[0] & rst_core_q;
 
   // INGRESS RECEIVER
   logic         head_valid;
@@ -117,8 +134,8 @@ module ingress_port #(
     .clk_qtr      (clk_qtr),
     .rst_n        (rst_qtr_q),
     .scan_mode    (scan_mode),
-    .half_running (rst_half_q),
-    .core_running (core_running),
+    .half_running (half_port_enable),
+    .core_running (core_port_running),
     .ing_valid    (ing_valid),
     .ing_ready    (ing_ready),
     .ing_data     (ing_data),

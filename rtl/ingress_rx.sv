@@ -33,20 +33,28 @@ module ingress_rx (
   logic                  clk_data;
   logic                  half_running_q;
   logic                  core_running_q;
+  logic                  port_running;
+  logic                  flush_n;
+  logic                  buffer_ready;
   logic                  buffer_rst_n;
   logic                  gate_enable;
   logic [BEAT_WIDTH-1:0] in_beat;
   logic [BEAT_WIDTH-1:0] out_beat;
 
   // RESET STATUS OF THE OTHER DOMAINS
-  // Plain synchronous samples. The skid buffer stays in reset while any domain is, so
-  // ing_ready is low then and for the first cycle after.
+  // Plain synchronous samples. ing_ready falls in the cycle after either domain starts
+  // its reset, and the skid buffer is flushed one cycle later, so no beat is taken
+  // into a buffer that is being flushed. ing_ready stays low for the first cycle after
+  // the last reset ends.
   always_ff @(posedge clk_qtr) begin
     half_running_q <= half_running;
     core_running_q <= core_running;
+    flush_n <= port_running;
   end
 
-  assign buffer_rst_n = rst_n & half_running_q & core_running_q;
+  assign port_running = half_running_q & core_running_q;
+  assign buffer_rst_n = rst_n & flush_n;
+  assign ing_ready = buffer_ready & port_running;
 
   // CLOCK GATES
   assign gate_enable = ing_valid | take | ~ing_ready | ~buffer_rst_n;
@@ -74,7 +82,7 @@ module ingress_rx (
     .clk       (clk_gated),
     .rst_n     (buffer_rst_n),
     .in_valid  (ing_valid),
-    .in_ready  (ing_ready),
+    .in_ready  (buffer_ready),
     .in_data   (in_beat),
     .out_valid (head_valid),
     .out_ready (take),
