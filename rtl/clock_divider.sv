@@ -1,18 +1,14 @@
-// Divides clk_core by two and four with one counter and marks the clk_qtr phase.
+// Divides clk_core by two and four with one counter and gives the core logic its phase.
 module clock_divider (
   input  logic clk_core,
   input  logic clk_scan,
   input  logic scan_mode,
   input  logic div_sync,
-  input  logic rst_core_n,
-  input  logic rst_half_n,
-  input  logic rst_qtr_n,
   output logic clk_core_tree,
   output logic clk_half,
   output logic clk_qtr,
-  output logic core_qtr_next,   // this clk_core cycle ends on a clk_qtr rising edge
-  output logic core_half_next,  // this clk_core cycle ends on a clk_half rising edge
-  output logic half_qtr_next    // this clk_half cycle ends on a clk_qtr rising edge
+  output logic [1:0] phase,     // clk_core cycles since the last clk_qtr rising edge
+  output logic core_half_next   // this clk_core cycle ends on a clk_half rising edge
 );
 
   logic       sync_sampled;
@@ -64,60 +60,17 @@ module clock_divider (
     .clk_out (clk_qtr)
   );
 
-  // PHASE MARKS
-  // A clk_qtr toggle is sampled as a plain synchronous path. Each phase
-  // register runs free and is set again at every change of the toggle, so the
-  // marks stay right while the clk_qtr domain is in reset.
-  logic       qtr_toggle;
-  logic       core_sample;
-  logic       core_sample_last;
-  logic [1:0] core_phase;        // 3 in the core cycle that ends on a clk_qtr edge
-  logic       half_sample;
-  logic       half_sample_last;
-  logic       half_change;
-  logic       half_phase;
-
-  always_ff @(posedge clk_qtr) begin
-    if (!rst_qtr_n)
-      qtr_toggle <= 1'b0;
-    else
-      qtr_toggle <= ~qtr_toggle;
-  end
-
-  // The change shows in the core cycle after a clk_qtr edge, which is phase 1.
+  // PHASE COUNTER
+  // A second counter, two steps behind the divider, gives the logic its phase,
+  // so that no data pin hangs on the divider's clock nets. Like the divider it
+  // has no reset, so the marks stay right through every domain reset.
   always_ff @(posedge clk_core_tree) begin
-    if (!rst_core_n) begin
-      core_sample <= 1'b0;
-      core_sample_last <= 1'b0;
-      core_phase <= 2'd0;
-    end else begin
-      core_sample <= qtr_toggle;
-      core_sample_last <= core_sample;
-      if (core_sample ^ core_sample_last)
-        core_phase <= 2'd2;
-      else
-        core_phase <= core_phase + 2'd1;
-    end
+    if (sync_sampled)
+      phase <= 2'd0;
+    else
+      phase <= phase + 2'd1;
   end
 
-  assign core_qtr_next = core_phase == 2'd3;
-  assign core_half_next = core_phase[0];
-
-  // The change shows in the clk_half cycle that ends on the next clk_qtr edge.
-  assign half_change = half_sample ^ half_sample_last;
-
-  always_ff @(posedge clk_half) begin
-    if (!rst_half_n) begin
-      half_sample <= 1'b0;
-      half_sample_last <= 1'b0;
-      half_phase <= 1'b0;
-    end else begin
-      half_sample <= qtr_toggle;
-      half_sample_last <= half_sample;
-      half_phase <= ~(half_change | half_phase);
-    end
-  end
-
-  assign half_qtr_next = half_change | half_phase;
+  assign core_half_next = phase[0];
 
 endmodule

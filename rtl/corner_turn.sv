@@ -98,47 +98,39 @@ module corner_turn (
   localparam int TABLE_BITS = 16 * STREAMS;
 
   // CLOCKS AND RESETS
-  logic clk_core_tree;
-  logic clk_half;
-  logic clk_qtr;
-  logic core_qtr_next;
-  logic core_half_next;
-  logic half_qtr_next;
-  logic reset_core_n;
-  logic reset_half_n;
-  logic reset_qtr_n;
-  logic gearbox_reset_n;
-  logic qtr_reset_core;
+  logic       clk_core_tree;
+  logic       clk_half;
+  logic       clk_qtr;
+  logic [1:0] phase;
+  logic       core_half_next;
+  logic       reset_core_n;
+  logic       reset_half_n;
+  logic       reset_qtr_n;
 
   clock_divider u_clock_divider (
-    .clk_core      (clk_core),
-    .clk_scan      (clk_scan),
-    .scan_mode     (scan_mode),
-    .div_sync      (div_sync),
-    .rst_core_n    (reset_core_n),
-    .rst_half_n    (gearbox_reset_n),
-    .rst_qtr_n     (reset_qtr_n),
-    .clk_core_tree (clk_core_tree),
-    .clk_half      (clk_half),
-    .clk_qtr       (clk_qtr),
-    .core_qtr_next  (core_qtr_next),
-    .core_half_next (core_half_next),
-    .half_qtr_next  (half_qtr_next)
+    .clk_core       (clk_core),
+    .clk_scan       (clk_scan),
+    .scan_mode      (scan_mode),
+    .div_sync       (div_sync),
+    .clk_core_tree  (clk_core_tree),
+    .clk_half       (clk_half),
+    .clk_qtr        (clk_qtr),
+    .phase          (phase),
+    .core_half_next (core_half_next)
   );
 
   reset_control u_reset_control (
-    .clk_core          (clk_core_tree),
-    .clk_half          (clk_half),
-    .clk_qtr           (clk_qtr),
-    .rst_n             (rst_n),
-    .rst_core_n        (rst_core_n),
-    .rst_half_n        (rst_half_n),
-    .rst_qtr_n         (rst_qtr_n),
-    .reset_core_n      (reset_core_n),
-    .reset_half_n      (reset_half_n),
-    .reset_qtr_n       (reset_qtr_n),
-    .gearbox_reset_n   (gearbox_reset_n),
-    .qtr_reset_core    (qtr_reset_core)
+    .clk_core       (clk_core_tree),
+    .clk_half       (clk_half),
+    .clk_qtr        (clk_qtr),
+    .core_half_next (core_half_next),
+    .rst_n          (rst_n),
+    .rst_core_n     (rst_core_n),
+    .rst_half_n     (rst_half_n),
+    .rst_qtr_n      (rst_qtr_n),
+    .reset_core_n   (reset_core_n),
+    .reset_half_n   (reset_half_n),
+    .reset_qtr_n    (reset_qtr_n)
   );
 
   // PORT ARRAYS
@@ -442,11 +434,9 @@ module corner_turn (
 
   for (genvar g = 0; g < 4; g++) begin : g_xport
     logic                       core_clk;
-    logic                       half_clk;
     logic                       qtr_clk;
     logic                       writer_busy;
-    logic                       reader_core_busy;
-    logic                       reader_half_busy;
+    logic                       reader_busy;
     logic                       egress_busy;
     logic [3:0]                 slice_head_valid;
     logic [3:0][KEY_BITS-1:0]   slice_head_key;
@@ -469,10 +459,10 @@ module corner_turn (
     logic                       beat_valid;
     logic [511:0]               beat_data;
     logic                       beat_first;
-    logic [47:0]                beat_time;
-    logic [127:0]               beat_flags;
+    logic                       beat_half;
+    logic [LOG2F-1:0]           beat_slot;
+    logic [2:0]                 beat_block;
     logic                       beat_taken;
-    logic [1:0]                 egress_count;
 
     for (genvar p = 0; p < 4; p++) begin : g_head
       assign slice_head_valid[p] = head_valid[p][g];
@@ -481,16 +471,9 @@ module corner_turn (
 
     clock_gate u_core_gate (
       .clk_in      (clk_core_tree),
-      .enable      (writer_busy | reader_core_busy | landing_valid[g] | ~reset_core_n),
+      .enable      (writer_busy | reader_busy | landing_valid[g] | ~reset_core_n),
       .test_enable (scan_mode),
       .clk_out     (core_clk)
-    );
-
-    clock_gate u_half_gate (
-      .clk_in      (clk_half),
-      .enable      (reader_half_busy | ~gearbox_reset_n),
-      .test_enable (scan_mode),
-      .clk_out     (half_clk)
     );
 
     clock_gate u_qtr_gate (
@@ -547,19 +530,13 @@ module corner_turn (
     xport_reader #(
       .STREAMS (STREAMS)
     ) u_reader (
-      .clk_core      (core_clk),
-      .rst_core_n    (reset_core_n),
-      .clk_half      (half_clk),
-      .rst_half_n    (gearbox_reset_n),
-      .core_qtr_next (core_qtr_next),
-      .core_half_next(core_half_next),
-      .half_qtr_next (half_qtr_next),
-      .egress_reset  (qtr_reset_core),
+      .clk           (core_clk),
+      .rst_n         (reset_core_n),
+      .phase         (phase),
       .frame_ready   (frame_ready),
       .oldest_half   (oldest_half),
       .frame_number  (frame_number),
       .gone          (gone),
-      .flag_table    (flag_table),
       .release_valid (release_valid),
       .release_half  (release_half),
       .reader_active (reader_active),
@@ -571,25 +548,29 @@ module corner_turn (
       .beat_valid    (beat_valid),
       .beat_data     (beat_data),
       .beat_first    (beat_first),
-      .beat_time     (beat_time),
-      .beat_flags    (beat_flags),
+      .beat_half     (beat_half),
+      .beat_slot     (beat_slot),
+      .beat_block    (beat_block),
       .beat_taken    (beat_taken),
-      .egress_count  (egress_count),
       .frame_started (xport_frame[g]),
-      .core_busy     (reader_core_busy),
-      .half_busy     (reader_half_busy)
+      .busy          (reader_busy)
     );
 
-    egress_tx u_egress (
+    egress_tx #(
+      .STREAMS (STREAMS)
+    ) u_egress (
       .clk          (qtr_clk),
       .rst_n        (reset_qtr_n),
       .beat_valid   (beat_valid),
       .beat_data    (beat_data),
       .beat_first   (beat_first),
-      .beat_time    (beat_time),
-      .beat_flags   (beat_flags),
+      .beat_half    (beat_half),
+      .beat_slot    (beat_slot),
+      .beat_block   (beat_block),
       .beat_taken   (beat_taken),
-      .count        (egress_count),
+      .frame_number (frame_number),
+      .gone         (gone),
+      .flag_table   (flag_table),
       .egr_valid    (egr_valid[g]),
       .egr_ready    (egr_ready[g]),
       .egr_data     (egr_data[g]),

@@ -27,8 +27,14 @@ module crossbar #(
 );
 
   // INPUT REGISTERS
+  // The word is held inverted here, because the kit's scan flops have only an
+  // inverted output. A register that copies the link receiver's register would
+  // otherwise need an inverter on every bit, and the switch takes either sense.
+  localparam int WORD_BITS = 128 + 32 + 3 + 3 + TIME_BITS;
+
   logic [3:0]                stage_valid;
   logic [3:0]                stage_target [4];   // one-hot X-port of each word
+  logic [3:0][WORD_BITS-1:0] stage_inverted;
   logic [3:0][127:0]         stage_data;
   logic [3:0][31:0]          stage_flags;
   logic [3:0][2:0]           stage_pair;
@@ -48,11 +54,12 @@ module crossbar #(
   end
 
   always_ff @(posedge clk) begin
-    stage_data <= in_data;
-    stage_flags <= in_flags;
-    stage_pair <= in_pair;
-    stage_block <= in_block;
-    stage_time <= in_time;
+    for (int p = 0; p < 4; p++)
+      stage_inverted[p] <= ~{in_data[p], in_flags[p], in_pair[p], in_block[p], in_time[p]};
+  end
+
+  for (genvar p = 0; p < 4; p++) begin : g_stage
+    assign {stage_data[p], stage_flags[p], stage_pair[p], stage_block[p], stage_time[p]} = ~stage_inverted[p];
   end
 
   // SWITCH AND OUTPUT REGISTERS

@@ -1,92 +1,106 @@
-// Egress port that holds the beats of one X-port for the X-engine.
-module egress_tx (
-  input  logic         clk,
-  input  logic         rst_n,
+// Egress port register of one X-port with the frame's flags and number looked up at the output.
+module egress_tx #(
+  parameter int  STREAMS = 32,
+  localparam int F = 2 * (64 / STREAMS),
+  localparam int LOG2F = $clog2(F),
+  localparam int FRAME_BITS = 48 - LOG2F,
+  localparam int TABLE_BITS = 16 * STREAMS
+) (
+  input  logic                         clk,
+  input  logic                         rst_n,
 
-  // beat on clk_half
-  input  logic         beat_valid,
-  input  logic [511:0] beat_data,
-  input  logic         beat_first,
-  input  logic [47:0]  beat_time,
-  input  logic [127:0] beat_flags,
-  output logic         beat_taken,
-  output logic [1:0]   count,
+  // beat register on clk_core
+  input  logic                         beat_valid,
+  input  logic [511:0]                 beat_data,
+  input  logic                         beat_first,
+  input  logic                         beat_half,
+  input  logic [LOG2F-1:0]             beat_slot,
+  input  logic [2:0]                   beat_block,
+  output logic                         beat_taken,
+
+  // frame state of both halves on clk_core
+  input  logic [1:0][FRAME_BITS-1:0]   frame_number,
+  input  logic [1:0][3:0]              gone,
+  input  logic [1:0][TABLE_BITS-1:0]   flag_table,
 
   // egress port
-  output logic         egr_valid,
-  input  logic         egr_ready,
-  output logic [511:0] egr_data,
-  output logic         egr_first,
-  output logic [47:0]  egr_time,
-  output logic [127:0] egr_flags,
+  output logic                         egr_valid,
+  input  logic                         egr_ready,
+  output logic [511:0]                 egr_data,
+  output logic                         egr_first,
+  output logic [47:0]                  egr_time,
+  output logic [127:0]                 egr_flags,
 
-  output logic         busy
+  output logic                         busy
 );
 
-  localparam int WIDTH = 512 + 1 + 48 + 128;
+  logic                  take;
+  logic                  take_frame;
+  logic [511:0]          data_inverted;
+  logic                  output_first;
+  logic [LOG2F-1:0]      output_slot;
+  logic [2:0]            output_block;
+  logic [FRAME_BITS-1:0] frame_inverted;
+  logic [3:0]            frame_gone;
+  logic [TABLE_BITS-1:0] frame_table;
 
-  logic [WIDTH-1:0] incoming;
-  logic [WIDTH-1:0] outgoing;
-  logic             hold_valid;
-  logic [WIDTH-1:0] hold_data;
-  logic             skid_in_valid;
-  logic             skid_in_ready;
-  logic [WIDTH-1:0] skid_in_data;
-  logic             take;
-  logic             sent;
-
-  assign incoming = {beat_flags, beat_time, beat_first, beat_data};
-
-  // HOLD REGISTER
-  // A beat goes straight to the skid buffer when it can, so a beat taken at a
-  // clk_qtr edge is on the port in the next cycle. The reader counts these three
-  // places and never sends a beat that would not fit.
-  assign take = beat_valid & (~hold_valid | skid_in_ready);
-  assign skid_in_valid = hold_valid | take;
-  assign skid_in_data = hold_valid ? hold_data : incoming;
-  assign sent = egr_valid & egr_ready;
+  // OUTPUT REGISTER
+  // egr_ready enters the load enable directly, since its input budget leaves
+  // more than half of the clk_qtr period.
+  assign take = rst_n & beat_valid & (~egr_valid | egr_ready);
+  assign take_frame = take & beat_first;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      hold_valid <= 1'b0;
+      egr_valid <= 1'b0;
       beat_taken <= 1'b0;
-      count <= '0;
     end else begin
-      if (hold_valid)
-        hold_valid <= ~skid_in_ready | take;
-      else
-        hold_valid <= take & ~skid_in_ready;
+      egr_valid <= take | (egr_valid & ~egr_ready);
       beat_taken <= take;
-      count <= count + 2'(take) - 2'(sent);
     end
   end
 
+  // The port registers hold the inverted beat and frame number, because the
+  // kit's scan flops have only an inverted output. Held the other way round,
+  // every port bit would need an inverter at the port and another one at the
+  // flop's input.
   always_ff @(posedge clk) begin
-    if (hold_valid ? skid_in_ready : ~skid_in_ready)
-      hold_data <= incoming;
+    if (take) begin
+      data_inverted <= ~beat_data;
+      output_first <= beat_first;
+      output_slot <= beat_slot;
+      output_block <= beat_block;
+    end
   end
 
-  // OUTPUT
-  skid_buffer #(
-    .WIDTH (WIDTH)
-  ) u_skid (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .in_valid  (skid_in_valid),
-    .in_ready  (skid_in_ready),
-    .in_data   (skid_in_data),
-    .out_valid (egr_valid),
-    .out_ready (egr_ready),
-    .out_data  (outgoing)
-  );
+  // FRAME COPY
+  // The writer keeps a half's frame number, flags and lost partitions until
+  // the frame's first beat is taken here, so the copy is taken with it.
+  always_ff @(posedge clk) begin
+    if (take_frame) begin
+      frame_inverted <= ~frame_number[beat_half];
+      frame_gone <= gone[beat_half];
+      frame_table <= flag_table[beat_half];
+    end
+  end
 
-  logic outgoing_first;
+  // SIDEBAND LOOKUP
+  // Antennas of a partition that gave the frame up carry only the missing flag.
+  logic [127:0] block_flags;
 
-  // The first mark is qualified by valid, so that it is known after reset
-  // although the skid buffer's data registers have no reset.
-  assign {egr_flags, egr_time, outgoing_first, egr_data} = outgoing;
-  assign egr_first = outgoing_first & egr_valid;
+  always_comb begin
+    block_flags = frame_table[128 * output_block +: 128];
+    for (int i = 0; i < 32; i++) begin
+      if (frame_gone[((32 * int'(output_block) + i) / STREAMS) % 4])
+        block_flags[4 * i +: 4] = 4'b1000;
+    end
+  end
 
-  assign busy = beat_valid | hold_valid | egr_valid | beat_taken;
+  assign egr_data = ~data_inverted;
+  assign egr_first = output_first & egr_valid;
+  assign egr_time = {~frame_inverted, output_slot};
+  assign egr_flags = block_flags;
+
+  assign busy = beat_valid | egr_valid | beat_taken;
 
 endmodule

@@ -62,6 +62,26 @@ module link_rx #(
   end
 
   // TOKEN QUEUES
+  // One comparison with the last key pushed serves all four queues: a flag for
+  // each group says whether the newest run of its queue holds that key.
+  logic [KEY_BITS-1:0] last_key;
+  logic [3:0]          tail_current;
+  logic                key_same;
+
+  assign key_same = request_key_in == last_key;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      tail_current <= '0;
+    else if (|request_in)
+      tail_current <= request_in | (tail_current & {4{key_same}});
+  end
+
+  always_ff @(posedge clk) begin
+    if (|request_in)
+      last_key <= request_key_in;
+  end
+
   for (genvar g = 0; g < 4; g++) begin : g_group
     token_queue #(
       .KEY_BITS (KEY_BITS)
@@ -69,6 +89,7 @@ module link_rx #(
       .clk        (clk),
       .rst_n      (rst_n),
       .push       (request_in[g]),
+      .push_new   (~(tail_current[g] & key_same)),
       .push_key   (request_key_in),
       .pop        (accept[g]),
       .head_valid (head_valid[g]),

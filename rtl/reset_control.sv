@@ -1,30 +1,34 @@
 // Pipelines rst_n into each clock domain and synchronizes the three domain resets.
 module reset_control (
-  input  logic clk_core,
-  input  logic clk_half,
-  input  logic clk_qtr,
-  input  logic rst_n,
-  input  logic rst_core_n,
-  input  logic rst_half_n,
-  input  logic rst_qtr_n,
-  output logic reset_core_n,
-  output logic reset_half_n,
-  output logic reset_qtr_n,
-  output logic gearbox_reset_n,    // clk_half register of rst_n alone
-  output logic qtr_reset_core      // clk_qtr domain in reset, seen on clk_core
+  input  logic       clk_core,
+  input  logic       clk_half,
+  input  logic       clk_qtr,
+  input  logic       core_half_next, // this clk_core cycle ends on a clk_half rising edge
+  input  logic       rst_n,
+  input  logic       rst_core_n,
+  input  logic       rst_half_n,
+  input  logic       rst_qtr_n,
+  output logic       reset_core_n,
+  output logic       reset_half_n,
+  output logic       reset_qtr_n
 );
 
   logic rst_first;
   logic rst_second;
+  logic rst_divided;
   logic core_request_n;
   logic half_request_n;
   logic qtr_request_n;
-  logic qtr_seen_n;
 
   // RST_N PIPELINE
+  // The second register towards clk_half and clk_qtr loads only on core edges
+  // that are not divided-clock edges. Loaded on a shared edge, it would reach
+  // the divided domains one cycle apart in a zero-delay simulation and in silicon.
   always_ff @(posedge clk_core) begin
     rst_first <= rst_n;
     rst_second <= rst_first;
+    if (!core_half_next)
+      rst_divided <= rst_first;
   end
 
   // DOMAIN RESET SYNCHRONIZERS
@@ -52,23 +56,11 @@ module reset_control (
   end
 
   always_ff @(posedge clk_half) begin
-    reset_half_n <= rst_second & half_request_n;
-  end
-
-  // The clk_half side of the X-port gearboxes holds beats that already belong
-  // to an egress frame, so rst_half_n leaves it alone and only rst_n resets it.
-  always_ff @(posedge clk_half) begin
-    gearbox_reset_n <= rst_second;
+    reset_half_n <= rst_divided & half_request_n;
   end
 
   always_ff @(posedge clk_qtr) begin
-    reset_qtr_n <= rst_second & qtr_request_n;
-  end
-
-  // EGRESS RESET STATUS
-  always_ff @(posedge clk_core) begin
-    qtr_seen_n <= reset_qtr_n;
-    qtr_reset_core <= ~qtr_seen_n;
+    reset_qtr_n <= rst_divided & qtr_request_n;
   end
 
 endmodule

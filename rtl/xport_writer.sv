@@ -89,12 +89,31 @@ module xport_writer #(
     assign head_half[p] = head_key[p][1];
   end
 
+  // FRAME ORDER
+  // One tree gives "greater" and "equal" together, with about two gates a bit,
+  // where a subtractor and a separate equality test cost three times that.
+  function automatic logic [1:0] order(input logic [FRAME_BITS-1:0] a, input logic [FRAME_BITS-1:0] b);
+    logic [63:0] greater;
+    logic [63:0] same;
+    greater = '0;
+    same = '1;
+    for (int i = 0; i < FRAME_BITS; i++) begin
+      greater[i] = a[i] & ~b[i];
+      same[i] = a[i] ~^ b[i];
+    end
+    for (int width = 32; width >= 1; width = width / 2) begin
+      for (int i = 0; i < width; i++) begin
+        greater[i] = greater[2 * i + 1] | (same[2 * i + 1] & greater[2 * i]);
+        same[i] = same[2 * i + 1] & same[2 * i];
+      end
+    end
+    return {greater[0], same[0]};
+  endfunction
+
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      for (int h = 0; h < 2; h++) begin
-        equal[p][h] = head_frame[p] == frame_number[h];
-        newer_than[p][h] = head_frame[p] > frame_number[h];
-      end
+      for (int h = 0; h < 2; h++)
+        {newer_than[p][h], equal[p][h]} = order(head_frame[p], frame_number[h]);
     end
 
     // each pair of heads is compared once
@@ -103,8 +122,7 @@ module xport_writer #(
       earlier_frame[p][p] = 1'b0;
       for (int q = 0; q < 4; q++) begin
         if (q > p) begin
-          same_frame[p][q] = head_frame[p] == head_frame[q];
-          earlier_frame[p][q] = head_frame[p] < head_frame[q];
+          {earlier_frame[p][q], same_frame[p][q]} = order(head_frame[q], head_frame[p]);
           same_frame[q][p] = same_frame[p][q];
           earlier_frame[q][p] = ~earlier_frame[p][q] & ~same_frame[p][q];
         end
@@ -187,12 +205,10 @@ module xport_writer #(
       held <= '0;
       newest_half <= 1'b0;
       started <= 1'b0;
-      frame_number <= '0;
       timer <= '0;
       frame_ready <= '0;
       oldest_half <= 1'b0;
       for (int h = 0; h < 2; h++) begin
-        gone_state[h] <= '0;
         for (int p = 0; p < 4; p++)
           count[h][p] <= '0;
       end
@@ -237,11 +253,19 @@ module xport_writer #(
   end
 
   // DISCARD COUNTER
+  // The count follows the grant by one cycle, so that the counter's carry
+  // chain does not add to the allocator's path.
+  logic discard_counted;
+
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
+      discard_counted <= 1'b0;
       discarded <= '0;
-    else if (discard_now && discarded != '1)
-      discarded <= discarded + 32'd1;
+    end else begin
+      discard_counted <= discard_now;
+      if (discard_counted && discarded != '1)
+        discarded <= discarded + 32'd1;
+    end
   end
 
   // SECOND-STAGE WRITE
@@ -270,9 +294,12 @@ module xport_writer #(
 
   // FLAG TABLE
   // Entry (port, block) holds the flags of antennas port*S + 8*block to +7.
+  // A half's table is cleared when a frame claims the half. The egress port
+  // copies it when the frame's first beat leaves, and the half is released
+  // only after that.
   always_ff @(posedge clk) begin
     for (int h = 0; h < 2; h++) begin
-      if (!rst_n || (release_valid && release_half == 1'(h))) begin
+      if (claim_now && granted_half == 1'(h)) begin
         table_state[h] <= '0;
       end else begin
         for (int p = 0; p < 4; p++) begin
@@ -295,7 +322,7 @@ module xport_writer #(
   logic busy_now;
   logic busy_last;
 
-  assign busy_now = |head_valid | word_valid | |write_enable | |timer | |eligible | release_valid;
+  assign busy_now = |head_valid | word_valid | |write_enable | |timer | |eligible | release_valid | discard_counted;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
