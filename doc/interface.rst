@@ -307,9 +307,9 @@ In every case the block returns to full rate without software action, except
 that registers cleared by ``rst_half_n`` must be written again. A frame that is
 damaged by the reset is sent with its lost parts flagged as missing, or not
 sent, or, for the frame on the egress port when the reset comes, cut short:
-``rst_qtr_n`` loses the beats held in the egress buffers, and ``rst_core_n``
-and ``rst_n`` end the frame being read. ``rst_half_n`` loses no egress beat,
-because the X-port's core-to-half gearbox is reset by ``rst_n`` only. The frames after it are exact.
+``rst_qtr_n`` loses at most the beat in the egress port register, and
+``rst_core_n`` and ``rst_n`` end the frame being read, after at most one more
+beat. ``rst_half_n`` touches nothing on the egress path. The frames after it are exact.
 
 Partition ports
 ---------------

@@ -170,8 +170,8 @@ Unit                         Clock               Job
 ``crossbar``                 clk_core            4 x 4 switch with distance registers
 ``xport_writer`` x 4         clk_core            frame state, second-stage write, flag tables
 ``second_stage_buffer`` x 4  clk_core            4 x ``sram_256x128``, two halves of two SRAMs
-``xport_reader`` x 4         clk_core, clk_half  one read each core cycle, core-to-half gearbox
-``egress_tx`` x 4            clk_qtr             512-bit valid/ready output, skid buffer, sideband
+``xport_reader`` x 4         clk_core            one read each core cycle, beat register read by clk_qtr
+``egress_tx`` x 4            clk_qtr             port register, frame copy of flags, number and lost ports
 ===========================  ==================  ====================================================
 
 Allocator
@@ -204,9 +204,13 @@ address order. Four consecutive words are 32 consecutive antennas of one
 channel pair, so egress beats come out in the order that the interface gives.
 
 The link and the X-port have no spare bandwidth, so a half cannot wait to be
-read before it takes the next frame. The reader starts a frame by copying its
-frame number, flag table and missing partitions, and the writer then takes the
-half for frame n+2. A write of frame n+2 into an SRAM waits until the reader
+read before it takes the next frame. The reader assembles each egress beat on
+clk_core in a beat register that the egress port reads on clk_qtr. When the
+egress port takes a frame's first beat, it copies the frame number, the flag
+table and the lost partitions of the frame, and only then does the writer take
+the half for frame n+2. A beat that the egress port could not take in time is
+read again from the SRAM, so no queue of beats is needed between the reader and
+the port. A write of frame n+2 into an SRAM waits until the reader
 has left that SRAM. Reads and writes therefore never meet in one SRAM, even
 when the reader lags after an egress stall.
 
