@@ -143,12 +143,16 @@ round only: the next round start relocks the port, and the rows of the lost
 round are read out as missing. ``ERROR_BURSTS`` counts dropped bursts on a
 locked port, short and long bursts, and streams out of range.
 
-A dropped burst moves the expectation on as if it had been the expected one.
+A dropped burst moves the expectation and the write position on as if it had
+been the expected one, locked or not, once the port has locked for the first
+time since reset. Before the first lock nothing moves.
 The header checks come first. A burst that passes them and lies below the start
 time is then discarded without count, and the expectation moves on.
 
 A burst is written only after its header is checked. A row written by a burst
-that turns out short is marked as not written. A beat with ``first`` low that
+that turns out short is marked as not written. A beat written over a valid row
+of its own frame counts in ``OVERWRITTEN_ROWS`` when it is written, even if its
+burst then turns out short. A beat with ``first`` low that
 follows a complete burst belongs to a long burst.
 
 When the port relocks at a frame other than the one being read or the next,
@@ -299,8 +303,9 @@ Reset           Logic reset                                               Traffi
 ``rst_half_n``  alignment, first-stage row state, readers, transposes,    first-stage contents are lost and the ports relock;
                 partition registers, AXI4-Lite target, register file      X-ports give up the frames that the partitions no
                                                                           longer send; registers return to their reset values
-``rst_core_n``  first-stage SRAM slots, link transmitters and receivers,  link words in flight are lost; each X-port forgets
-                allocator, crossbar, X-port writers and readers           its frames and takes the next ones offered
+``rst_core_n``  first-stage SRAM slots, link transmitters and receivers,  link words in flight are lost; first-stage rows
+                allocator, crossbar, X-port writers and readers           written so far are made invalid; each X-port forgets
+                                                                          its frames and takes the next ones offered
 ==============  ========================================================  ===================================================
 
 In every case the block returns to full rate without software action, except

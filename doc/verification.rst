@@ -99,9 +99,11 @@ Runs
 
 All runs use S = 32 (B = 2, F = 4), the size fixed in ``ingress_port``. The
 first frame of every run is checked against the model, including its missing
-rows. Timestamps start at a different frame in each run; the workload starts
+rows. Timestamps start at a different frame in each run. The workload starts
 six frames below 2^32, so frame numbers and ``XPORT_FRAME`` wrap their low
-32 bits.
+32 bits. ``errors`` runs at frame numbers with the even bits set up to bit 44
+and ``reset_core`` at frame numbers with the odd bits set up to bit 45, so
+that every bit of the 46-bit frame fields is 1 in some run.
 
 ==================  ==============================================================  ==================================
 Run                 Stimulus                                                        Checks
@@ -120,19 +122,46 @@ Run                 Stimulus                                                    
 ``reset_half``      ``rst_half_n`` in full traffic; again with a partial frame      register reset, recovery, no frame
                     held and a new start time six frames ahead                      between the partial one and the
                                                                                     new start
-``reset_core``      ``rst_core_n`` twice in mid-traffic                             recovery to exact frames
+``reset_core``      ``rst_core_n`` twice in mid-traffic, then once while port 1     recovery to exact frames,
+                    has stopped for five frames at a frame boundary                 ``XPORT_DISCARDED``, ``XPORT_FRAME``
 ``reset_all``       ``rst_n`` in mid-traffic, ``div_sync`` running                  clock phase, register reset,
                                                                                     recovery
 ``axi``             register map, ``wstrb``, unmapped and read-only addresses,      responses and values, counters
-                    a write and a read of one register in one cycle, counters
-                    read during traffic, one wrong burst on each port
-``errors``          wrong stream, wrong timestamp, stream above S, short and        exact frames, ``ERROR_BURSTS``,
-                    long bursts, lost rounds on two ports, a two-frame outage       ``MISSING_ROWS``
-                    on port 3 that resumes in mid-round
+                    write data offered before its address and the other way
+                    round, a write and a read of one register in one cycle,
+                    counters read during traffic, one wrong burst on each port
+``errors``          4100 one-beat bursts of streams above S before the first        exact frames, ``ERROR_BURSTS``,
+                    lock; wrong stream, wrong timestamp, stream above S, short      ``MISSING_ROWS``,
+                    and long bursts, lost rounds on two ports, a two-frame outage   ``OVERWRITTEN_ROWS``
+                    on port 3 that resumes in mid-round; one-beat bursts over
+                    rows written for the same frame after a lowered delay
 ==================  ==============================================================  ==================================
 
 Each run ends with a note of how many cycles every ingress port waited on
 ``ready``, so that a stall can be seen to reach the F-engines.
+
+Three directed parts deserve a note:
+
+- ``axi`` writes ``START_LO`` with ``wstrb`` 4'b1011 and the data offered three
+  cycles ahead of the address, and reads back that byte 2 kept its old value.
+  It also offers an address ahead of its data. The interface lets the two
+  write channels arrive in any order, so a target that holds the strobes
+  badly while it waits for the address shows up here.
+- In ``errors`` every port first sends 4100 one-beat bursts of a stream above
+  S, so ``ERROR_BURSTS`` passes 4096 and its bit 12 is read as 1. Port 3 then
+  sends eight one-beat bursts over rows that the stream's previous burst wrote
+  for the same frame, after its delay was lowered from B to 0 or 1. They cover
+  every slot of both frame parities. Each of those rows must read as missing
+  and count one overwrite. Ports 0 to 2 have one such burst each.
+- In ``reset_core`` port 1 stops at the start of frame n for five frames. The
+  other ports run on until both halves of every X-port hold frames n and n+1
+  waiting for port 1 and their readers hold frame n+2. ``rst_core_n`` is then
+  pulsed. By the frame rules each X-port forgets its frames and takes n+2
+  from the other ports, so when port 1 resumes, all of its words of frames n
+  and n+1 reach the X-ports after n+2 was started and are discarded. Each
+  ``XPORT_DISCARDED`` must read exactly 2 x S x F (256) at the end. Frames n
+  to n+3 may be damaged or absent, since the reset also loses the rows of
+  n+3 written so far, and every frame from n+4 on must be exact.
 
 The workload measures each port from the first beat of frame 3 to the first
 beat of frame 20 of the run, counted from its first frame, and prints the
@@ -151,8 +180,10 @@ R2       valid held low 40 to 73 cycles after round 0, delays 0 on      ``ingres
 R3       delays raised and lowered in mid-traffic; first frame with     ``delays``, every run
          delays checked
 R4       ports whose first frames are a frame apart; ``rst_n``          ``port_skew``, ``reset_all``,
-         released in round 1 of a frame; a port that locks two          ``errors``
-         frames ahead of its reader
+         released in round 1 of a frame; a port that locks two          ``errors``, ``reset_core``
+         frames ahead of its reader; a port two frames behind the
+         others when the X-ports restart, whose old words are
+         discarded and counted
 R5       each reset alone with an access in its first cycle             ``reset_*``
 R9       egress bytes against the model                                 every run
 R10      full rate                                                      ``workload``
@@ -200,6 +231,16 @@ expected files follow it.
   sends it.
 - The egress flags of an antenna are the OR of the flags of the rows that are
   read, so a row that was overwritten gives only its last burst's flags.
+- The port keeps its expected header while it is unlocked. Every dropped
+  burst after the first lock since reset moves the expectation and the write
+  position on by one burst, whether the port is locked or not, as the
+  interface's rule for dropped bursts reads. Before the first lock a dropped
+  burst moves nothing. A long run of dropped bursts after a lock therefore
+  lets the reader send the frames that it passes as missing rows, at the rate
+  at which the bursts arrive.
+- ``OVERWRITTEN_ROWS`` counts a beat written over a row that is valid for the
+  same frame when the beat is written, even when its burst then turns out
+  short and the row is read as missing.
 
 Running
 -------
@@ -218,11 +259,23 @@ Limits
 
 - The bench sees the ports only. A second-stage write on an unread word, or a
   reader that overtakes the writer, is found only through the data it spoils.
+  The link between the partitions and the top is not seen, so the limit of
+  ``REQUEST_CREDITS`` tokens of a group is not checked. A partition that
+  ignored it would have at most 16 tokens of a group outstanding, as many as
+  its two slots of eight words, and nothing goes wrong at the ports.
 - A damaged frame around a reset is checked for its form (flagged rows, zero
   samples, beats in order) and not for which rows the reset had to lose. The
-  counters are not checked in the reset runs.
+  counters are checked in ``reset_core`` only, after its last pulse.
 - Whether a counter that counts in the cycle of its read returns the old value
   is not checked exactly. Counters are read repeatedly during traffic and must
   never fall.
 - ``STATUS`` is checked for the locked bit at the end of a run only.
 - Only S = 32 is simulated. The model and its unit checks cover the other sizes.
+- The row state is exercised for overwrites by short bursts on a few rows of
+  each port, not on all 256 rows.
+- A frame number is never seen to jump across a multiple of 2^k between the
+  two frames that an X-port holds, so an X-port that kept one bit of a held
+  frame number from the other half's frame is not found.
+- In a zero-delay simulation a register clocked on the wrong edge of
+  ``clk_half`` can capture the same data as on the right edge, so such a fault
+  in a clock gate is left to the gate-level and timing checks.

@@ -196,10 +196,12 @@ class Partition:
         if verdict == "drop":
             if counted:
                 self.error_bursts += 1
-            if was_locked:
+            # The expectation outlives the lock, so every drop after the first
+            # lock moves it and the write position on by one burst.
+            if expected is not None:
                 self.advance_position(expected)
+                self.expected = self.successor(expected)
             self.locked = False
-            self.expected = None
             self.outcomes.append("dropped" if counted else "ignored")
             return
 
@@ -217,13 +219,13 @@ class Partition:
         written = min(burst.beats, sizes.B)
         for beat in range(written):
             self.prepare_row(burst.stream, burst.time + beat + delay)
+            self.count_overwrite(burst.stream, burst.time + beat + delay)
 
         if burst.beats < sizes.B:
             for beat in range(written):
                 self.clear_row(burst.stream, burst.time + beat + delay)
             self.error_bursts += 1
             self.locked = False
-            self.expected = None
             self.outcomes.append("short")
         else:
             for beat in range(sizes.B):
@@ -231,7 +233,6 @@ class Partition:
             if burst.beats > sizes.B:
                 self.error_bursts += 1
                 self.locked = False
-                self.expected = None
                 self.outcomes.append("long")
             else:
                 self.outcomes.append("written")
@@ -278,14 +279,18 @@ class Partition:
         parity, slot = self.row_key(output)
         self.rows.pop((parity, slot, stream), None)
 
+    def count_overwrite(self, stream, output):
+        """A beat written over a row of its own frame counts, even when its burst turns out short."""
+        parity, slot = self.row_key(output)
+        row = self.rows.get((parity, slot, stream))
+        if row is not None and row.frame == output // self.sizes.F:
+            self.overwritten_rows += 1
+
     def commit_row(self, burst, beat, delay):
         output = burst.time + beat + delay
         frame = output // self.sizes.F
         parity, slot = self.row_key(output)
-        key = (parity, slot, burst.stream)
-        if key in self.rows and self.rows[key].frame == frame:
-            self.overwritten_rows += 1
-        self.rows[key] = Row(frame, burst.flags, burst.time + beat)
+        self.rows[(parity, slot, burst.stream)] = Row(frame, burst.flags, burst.time + beat)
 
     # reader
 

@@ -165,6 +165,30 @@ class Rules(unittest.TestCase):
         self.assertEqual(block.partitions[0].error_bursts, 1)
         self.assertEqual(sent[1].codes[9], [MISSING, MISSING, 0, 0])
 
+    def test_short_burst_over_own_frame_counts_overwrite(self):
+        sizes = self.sizes
+        bursts = rounds(sizes, 40, 8)
+        index = next(i for i, b in enumerate(bursts) if b.time == 46 and b.stream == 9)
+        bursts[index] = Burst(9, 46, 0, 1)
+        items = bursts[:index - sizes.S] + [SetDelay(9, sizes.B)] + bursts[index - sizes.S:index] \
+            + [SetDelay(9, 0)] + bursts[index:]
+        block, sent = run_one_port(sizes, items)
+        self.assertEqual(block.partitions[0].overwritten_rows, 1)
+        self.assertEqual(sent[1].codes[9][2], MISSING)
+
+    def test_drops_after_a_lock_move_the_position(self):
+        sizes = self.sizes
+        junk = [Burst(sizes.S + 1, 0, 0, sizes.B) for _ in range(2 * sizes.S)]
+        block = Block(sizes)
+        block.run([junk + rounds(sizes, 40, 2), [], [], []])
+        self.assertEqual(block.partitions[0].position, (21, sizes.S - 1))
+        self.assertEqual(block.partitions[0].error_bursts, 2 * sizes.S)
+
+        block = Block(sizes)
+        block.run([rounds(sizes, 40, 2) + junk, [], [], []])
+        self.assertEqual(block.partitions[0].position, (23, sizes.S - 1))
+        self.assertEqual([frame.number for frame in block.partitions[0].frames], [10, 11])
+
     def test_start_time_discards_without_count(self):
         sizes = self.sizes
         items = [SetStart(49)] + rounds(sizes, 40, 8)

@@ -330,20 +330,27 @@ module corner_turn_tb;
     axi_busy = 1'b1;
   endtask
 
+  // The address or the data channel may be offered some cycles after the other.
   task automatic axi_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strb,
+                           input int address_delay, input int data_delay,
                            output logic [1:0] response, output int accepted_cycle);
     logic address_done;
     logic data_done;
+    int cycle;
     axi_claim();
-    axi_awvalid = 1'b1;
     axi_awaddr = address;
-    axi_wvalid = 1'b1;
     axi_wdata = data;
     axi_wstrb = strb;
     address_done = 1'b0;
     data_done = 1'b0;
     accepted_cycle = -1;
+    cycle = 0;
     while (!(address_done && data_done)) begin
+      if (cycle == address_delay)
+        axi_awvalid = 1'b1;
+      if (cycle == data_delay)
+        axi_wvalid = 1'b1;
+      cycle++;
       #0.7;
       if (axi_awvalid && axi_awready)
         address_done = 1'b1;
@@ -410,10 +417,10 @@ module corner_turn_tb;
   endtask
 
   task automatic axi_expect_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strb,
-                                  input logic slave_error);
+                                  input int address_delay, input int data_delay, input logic slave_error);
     logic [1:0] response;
     int accepted;
-    axi_write(address, data, strb, response, accepted);
+    axi_write(address, data, strb, address_delay, data_delay, response, accepted);
     if (response != (slave_error ? 2'b10 : 2'b00))
       fail($sformatf("write of %h answered %b", address, response));
   endtask
@@ -733,7 +740,8 @@ module corner_turn_tb;
     kind = int'(event_word[127:124]);
     args = event_word[80:0];
     case (kind)
-      EVENT_AXI_WRITE: axi_expect_write(args[15:0], args[47:16], args[51:48], args[80]);
+      EVENT_AXI_WRITE: axi_expect_write(args[15:0], args[47:16], args[51:48], int'(args[59:52]), int'(args[67:60]),
+                                        args[80]);
       EVENT_AXI_READ:  axi_expect_read(args[15:0], args[47:16], args[79:48], args[80]);
       EVENT_RESET:     pulse_reset(int'(args[1:0]), int'(args[23:8]), args[72], args[39:24], args[71:40]);
       EVENT_EGRESS_STALL:  egress_hold(args[3:0], int'(args[27:8]), 1'b0);
@@ -903,6 +911,8 @@ module corner_turn_tb;
           bursts += longint'(stimulus[offset + index][73:54]);
         else if (stimulus[offset + index][127:124] == 4'(PROGRAM_IDLE))
           bursts += longint'(stimulus[offset + index][19:0]) / B;
+        else if (stimulus[offset + index][127:124] == 4'(PROGRAM_REPEAT))
+          bursts += longint'(stimulus[offset + index][77:58]);
         else
           bursts += 1 + longint'(stimulus[offset + index][85:66]) / B;
     end

@@ -9,6 +9,7 @@ package corner_turn_tb_pkg;
   localparam int PROGRAM_REGULAR = 1;
   localparam int PROGRAM_SINGLE  = 2;
   localparam int PROGRAM_IDLE    = 3;
+  localparam int PROGRAM_REPEAT  = 4;
 
   // EVENTS
   localparam int EVENT_AXI_WRITE     = 1;

@@ -147,6 +147,10 @@ module ingress_driver
         PROGRAM_IDLE: begin
           repeat (int'(record[19:0])) idle_cycle();
         end
+        PROGRAM_REPEAT: begin
+          repeat (int'(record[77:58]))
+            send_burst(int'(record[53:48]), record[47:0], record[57:54], int'(record[81:78]), 0, 0);
+        end
         default: begin
           $display("BENCH FAIL port %0d: unknown program record %h", port, record);
         end
