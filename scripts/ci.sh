@@ -14,7 +14,7 @@ start() {
 }
 
 # FUNCTION AND FLOW, SIDE BY SIDE
-start function signoff run signoff/corner_turn.toml -j "$threads" --only lock,design,bench,mutants --out build/ci/signoff-function
+start function signoff run signoff/corner_turn.toml -j 8 --only lock,design,bench,mutants --out build/ci/signoff-function
 start partition_lock signoff run signoff/ingress_port.toml --only lock,design --out build/ci/signoff-partition
 start flow make -j2 ci-flow synth-corner_turn NUM_THREADS="$threads"
 
@@ -31,11 +31,12 @@ for name in "${!pids[@]}"; do
   fi
 done
 
-# EARLY SIGN-OFF ON EACH LEVEL
-run_early() {
-  local name="$1"
-  shift
-  if "$@" >"build/ci/$name.log" 2>&1; then
+# EARLY SIGN-OFF ON EACH LEVEL, SIDE BY SIDE
+pids=()
+start early_ingress_port signoff run signoff/ingress_port.toml --early build/ingress_port/place.odb --out build/ci/early-ingress_port
+start early_corner_turn signoff run signoff/corner_turn.toml --early build/corner_turn/synth.v --out build/ci/early-corner_turn
+for name in early_ingress_port early_corner_turn; do
+  if wait "${pids[$name]}"; then
     echo "ci: $name passed"
     passed=$((passed + 1))
   else
@@ -43,9 +44,7 @@ run_early() {
     tail -n 30 "build/ci/$name.log"
     failed=$((failed + 1))
   fi
-}
-run_early early_ingress_port signoff run signoff/ingress_port.toml --early build/ingress_port/place.odb --out build/ci/early-ingress_port
-run_early early_corner_turn signoff run signoff/corner_turn.toml --early build/corner_turn/synth.v --out build/ci/early-corner_turn
+done
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
