@@ -298,6 +298,37 @@ The partition routes M1 to M6, with supply straps on M5 and M6 and its supply
 pins on its M6 straps. The top routes M1 to M7 and adds M7 to M9 straps, fed
 from a bump array on M9.
 
+Sizes and outlines
+------------------
+
+The requirements estimate 24,000 instances a partition and 18,000 of the
+top's own. The first synthesis gave about twice that at both levels (run S01),
+and the size barely follows STREAMS, because the row state has 256 rows at
+every S and the datapaths are 512 and 128 bits wide whatever S is. We keep
+S = 32, as planned. The bench is built for it, and the top, whose flag tables
+grow with S, is close to its size bar.
+
+=====================  ==================  ========  ==============
+Level                  Instances, synth.   Flops     Run
+=====================  ==================  ========  ==============
+ingress_port, S = 16   45,191              19,221    S02
+ingress_port, S = 24   43,611              18,794    S02
+ingress_port, S = 32   45,860              19,266    P03
+ingress_port, S = 40   42,980              18,619    S02
+corner_turn, S = 32    57,919              18,362    T02
+=====================  ==================  ========  ==============
+
+The planned size of the partition is therefore 46,000 instances, and that of
+the top's own logic 58,000, of which 4,400 are buffers and ties.
+
+Outlines follow from 53% starting utilization. The partition counts its
+cells (8,065 um2) and its four SRAMs (5,618 um2) over its core, which gives
+25,816 um2 at 2:1, a core of 113.6 x 229.0 um and a die of 117.9 x 233.3 um.
+The top counts its own cells (9,262 um2), its 16 SRAMs and the four partitions
+as macros (132,520 um2 together) over its core, which gives a core of
+517.5 x 518.4 um and a die of 521.9 x 522.7 um. The plan's 90 x 180 um and
+410 to 425 um assumed the estimated sizes.
+
 Budgets
 -------
 
