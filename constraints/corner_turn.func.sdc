@@ -58,8 +58,8 @@ set_input_delay {*}$outside -max 390 [get_ports {rst_n div_sync}]
 set_input_delay {*}$outside -min 0 [get_ports {rst_n div_sync}]
 
 # SCAN PORTS
-# The chains end on flops of the three trees in functional mode too, so the
-# scan pins keep a core-clock budget like the link.
+# The partitions' chains end on flops of the three trees in functional mode
+# too, so the scan pins keep a core-clock budget like the link.
 set outside [at_mean_arrival clk_core]
 set_input_delay {*}$outside -max 600 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]

@@ -79,12 +79,3 @@ set_input_delay {*}$outside -min 0 [get_ports rst_half_n]
 set outside [at_mean_arrival clk_qtr]
 set_input_delay {*}$outside -max 1100 [get_ports rst_qtr_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_qtr_n]
-
-# SCAN PORTS
-# The chains end on flops of the three trees in functional mode too, so the
-# scan pins keep a core-clock budget like the link.
-set outside [at_mean_arrival clk_core]
-set_input_delay {*}$outside -max 600 [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 600 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]

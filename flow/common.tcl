@@ -1,6 +1,5 @@
 set level $::env(LEVEL)
 set level_dir $::env(LEVEL_DIR)
-set platform_dir $::env(PLATFORM_DIR)
 set_thread_count $::env(NUM_THREADS)
 
 proc setting {key} {

@@ -73,9 +73,9 @@ $(1)_ENV = LEVEL=$(1) LEVEL_DIR=$$($(1)_DIR) SETTINGS=$$($(1)_SETTINGS) SDC_FILE
   MACRO_LIBS_SLOW="$$(if $$(filter corner_turn,$(1)),$(BUILD_DIR)/ingress_port/views/ingress_port_slow.lib)" \
   MACRO_LIBS_FAST="$$(if $$(filter corner_turn,$(1)),$(BUILD_DIR)/ingress_port/views/ingress_port_fast.lib)"
 
-$$($(1)_DIR)/synth.hash: FORCE $$(call design_files,$(1)) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/wrapper_cells.v \
-    $$($(1)_SETTINGS) $(DESIGNS_DIR)/$(1).json
-	$$(call content_hash,$(DONT_USE_CELLS) $(VT_ORDER))
+$$($(1)_DIR)/synth.hash: FORCE $$(call design_files,$(1)) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/wrapper_cells.v
+	$$(call content_hash,$(DONT_USE_CELLS) $(VT_ORDER) $$(call setting,$(1),synth.blackboxes) \
+	  $$(call setting,$(1),synth.clock_period_ps))
 
 $$($(1)_DIR)/synth.v: $$($(1)_DIR)/synth.hash
 	@echo "flow: synthesis of $(1)"
@@ -87,7 +87,7 @@ $$($(1)_DIR)/synth.v: $$($(1)_DIR)/synth.hash
 	  DFF_LIB=$(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
 	  ABC_DRIVER=BUFx2_ASAP7_75t_L ABC_LOAD_FF=3.9 \
 	  TIEHI_CELL="TIEHIx1_ASAP7_75t_L H" TIELO_CELL="TIELOx1_ASAP7_75t_L L" \
-	  BUFFER_CELL="BUFx2_ASAP7_75t_L A Y" \
+	  BUFFER_CELL="BUFx2_ASAP7_75t_L A Y" ICG_CELL=ICGx1_ASAP7_75t_L \
 	  $(YOSYS) -c $(FLOW_DIR)/synth.tcl,$$($(1)_DIR)/synth.log)
 
 # The netlist against its constraints, before any layout work.
@@ -115,19 +115,20 @@ $$($(1)_DIR)/floorplan.odb: $$($(1)_DIR)/floorplan.hash
 	  $(ODB_TCL) $(FLOW_DIR)/power.tcl,$$($(1)_DIR)/floorplan_power.log)
 
 $$($(1)_DIR)/place.hash: FORCE $$($(1)_DIR)/floorplan.odb $$($(1)_SETTINGS) $$($(1)_SDC) \
-    $(FLOW_DIR)/settings.py $(FLOW_DIR)/common.tcl $(FLOW_DIR)/place.tcl $(FLOW_DIR)/layout_image.tcl
+    $(FLOW_DIR)/settings.py $(FLOW_DIR)/common.tcl $(FLOW_DIR)/place.tcl
 	$$(call content_hash,$(NUM_THREADS))
 
 $$($(1)_DIR)/place.odb: $$($(1)_DIR)/place.hash
 	@echo "flow: placement of $(1)"
-	$$(call logged,$$($(1)_ENV) PLACE_DENSITY=$$(call setting,$(1),place.density) \
-	  $(ODB_TCL) $(FLOW_DIR)/place.tcl,$$($(1)_DIR)/place.log)
+	$$(call logged,$$($(1)_ENV) $(ODB_TCL) $(FLOW_DIR)/place.tcl,$$($(1)_DIR)/place.log)
+
+$$($(1)_DIR)/place.png: $$($(1)_DIR)/place.odb $(FLOW_DIR)/layout_image.tcl
 	$$(call logged,$$($(1)_ENV) $(XVFB_RUN) $(OPENROAD) -no_splash $(FLOW_DIR)/layout_image.tcl,$$($(1)_DIR)/place_image.log)
-	@test -s $$($(1)_DIR)/place.png || { echo "flow: no layout image"; exit 1; }
+	@test -s $$@ || { echo "flow: no layout image"; exit 1; }
 
 synth-$(1): $$($(1)_DIR)/synth.v $$($(1)_DIR)/synth_constraints.txt
 floorplan-$(1): $$($(1)_DIR)/floorplan.odb
-place-$(1): $$($(1)_DIR)/place.odb
+place-$(1): $$($(1)_DIR)/place.odb $$($(1)_DIR)/place.png
 .PHONY: synth-$(1) floorplan-$(1) place-$(1)
 endef
 

@@ -9,6 +9,6 @@ gui::show {
   gui::set_display_controls "Layers/M5" visible true
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::fit
-  save_image -width 600 $::env(LEVEL_DIR)/place.png
+  save_image -width 400 $::env(LEVEL_DIR)/place.png
 } false
 exit

@@ -1,4 +1,5 @@
 import fnmatch
+import functools
 import os
 
 import odb
@@ -18,6 +19,7 @@ def um(value):
     return round(value * dbu)
 
 
+@functools.cache
 def macros_of(master_name):
     found = [inst for inst in block.getInsts() if inst.getMaster().getName() == master_name]
     return sorted(found, key=lambda inst: natural_key(inst.getName()))
@@ -107,6 +109,8 @@ def place_pins(rule, ports, low, high, index):
             choice = min(range(len(free)), key=lambda track: abs(free[track] - partner))
         while choice in used:
             choice += 1
+        if choice >= len(free):
+            raise SystemExit(f"pins: no free track left for {port.getName()}")
         used.add(choice)
         pin = odb.dbBPin_create(port)
         odb.dbBox_create(pin, layer, *pin_box(layer, rule["edge"], free[choice]))

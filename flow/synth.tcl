@@ -51,6 +51,20 @@ splitnets
 yosys rename -wire -suffix _reg {t:$_*DFF*}
 opt_clean -purge
 
+# CLOCK GATING
+# Flops that share a clock and an enable get one integrated clock gate in
+# place of a hold mux each. The gate's test enable is scan_mode, so that every
+# flop shifts in scan mode.
+clockgate -pos $::env(ICG_CELL) ENA:CLK:GCLK -min_net_size 4
+yosys cd $top
+foreach cell [tee -q -s result.string select -list t:$::env(ICG_CELL)] {
+  set name [lindex [split $cell /] end]
+  if {[string match {$auto$clockgate*} $name]} {
+    connect -port $name SE scan_mode
+  }
+}
+yosys cd
+
 # MAPPING
 # Only flops with a scan twin are offered. The kit's full adders stay out,
 # and ABC maps for delay over LVT, RVT and SLVT alike.
