@@ -8,9 +8,8 @@ the first review and R11 to R15 from the second. R16 was found in our own
 reading of the plan. We kept it as a separate row, because it is a different
 failure of the same cause as R5 and R12.
 
-The fix of each row is the rule as the design now has it. Bench runs are named by their ``+test=`` argument. None
-of them has passed on the RTL yet, and their results go into the run table
-under ``runs/``.
+The fix of each row is the rule as the design now has it. Bench runs are named by their ``+test=`` argument. All
+eleven pass on the RTL of this revision (runs B02 and M02 under ``runs/``).
 
 Findings
 --------
@@ -34,7 +33,7 @@ Findings
      - The reader copies the frame's state when it starts the frame, and the
        half is then open to frame n+2, one SRAM at a time as the reader
        leaves it (R11).
-     - ``workload``, ``port_rate_pct`` = 100 (not passed yet)
+     - ``workload``, ``port_rate_pct`` = 100
    * - R2
      - S = 32, every delay 0, and the F-engine holds ``valid`` low for 40 to
        64 ``clk_qtr`` cycles after round 0. The first-stage reader reaches the
@@ -45,7 +44,7 @@ Findings
        block (t, b) of frame f only when that position has passed stream
        8b+7 in the round that holds input spectrum fF+t, and holds its link
        requests until then.
-     - ``ingress_pause`` (not passed yet)
+     - ``ingress_pause``
    * - R3
      - S = 32, stream 5. With its delay lowered from 2 to 0, round 0 of the
        next frame meets unread rows of the same output frame and
@@ -59,8 +58,7 @@ Findings
        (``OVERWRITTEN_ROWS``). A row that is not valid for the frame being
        read is sent as zeros with flag bit 3 (``MISSING_ROWS``). A new delay
        takes effect at the stream's next burst.
-     - ``delays``, and the first frame after reset in ``reset_all`` (not
-       passed yet)
+     - ``delays``, and the first frame after reset in ``reset_all``
    * - R4
      - Port 2 starts one frame after the others, or reset is released
        between two ports' frame boundaries (about one reset in 43 at
@@ -72,7 +70,7 @@ Findings
        first frame to all four partitions. An X-port discards words of a
        frame older than its newest (``XPORT_DISCARDED``), writes a frame that
        it holds or a newer one into a free half, and holds back the rest.
-     - ``port_skew``, ``reset_all`` (not passed yet)
+     - ``port_skew``, ``reset_all``
    * - R5
      - The divider held its count while ``rst_n`` was low, so ``clk_half``
        and ``clk_qtr`` stopped. Their domains left reset before their first
@@ -84,7 +82,7 @@ Findings
        domain is reset on running clocks. Every clock gate is open while its
        domain is in reset.
      - ``reset_all``, ``reset_half``, each with an access in the first cycle
-       after reset (not passed yet). Four-state Icarus run after reset (own
+       after reset. Four-state Icarus run after reset (own
        script, not written yet)
    * - R6
      - Pin buffer, balance cell, scan mux and root gate take about 240 ps in
@@ -113,15 +111,17 @@ Findings
        outline, against the estimate of 18,000.
      - minor
      - The top is sized from its first synthesis, and its outline is derived
-       from that count. The planned size is now 36,000 instances.
-     - Cell count of the first synthesis (pending)
+       from that count. The planned size is now 58,000 instances, from the
+       synthesis after the egress rework.
+     - Cell count of the first synthesis (runs S01 and T02: 57,919
+       instances, 53,567 without buffers and ties)
    * - R9
      - Four link words placed side by side put channel 2j in bytes 0 to 7,
        16 to 23, 32 to 39 and 48 to 55 of the egress beat, so the antennas of
        one channel are not contiguous.
      - minor
      - Byte 8k+a of link word q goes to egress byte 32k+8q+a.
-     - ``workload``, egress bytes against the model (not passed yet)
+     - ``workload``, egress bytes against the model
    * - R10
      - With one SRAM read in each read slot, the partition delivers half the
        words that the link needs (four in every two read slots).
@@ -129,7 +129,7 @@ Findings
      - Each read slot reads one row from all four SRAMs, twice the rate that
        the link needs. The spare slots let the reader catch up after a
        stall.
-     - ``workload``, ``port_rate_pct`` = 100 (not passed yet)
+     - ``workload``, ``port_rate_pct`` = 100
    * - R11
      - S = 32. SRAM 0 of a half holds spectra 0 and 1 (words 0 to 255). An
        egress port stalls until frames f and f+1 fill both halves, and the
@@ -144,7 +144,7 @@ Findings
      - Spectra 0 to F/2-1 of a frame go into the half's first SRAM and the
        rest into its second. A write of frame n+2 into an SRAM waits until
        the reader of frame n has left that SRAM.
-     - ``egress_stall`` (not passed yet)
+     - ``egress_stall``
    * - R12
      - Only the partitions received a divided clock at their boundary. The
        top's ports on ``clk_qtr`` and ``clk_half`` had no phase reference. When
@@ -161,7 +161,7 @@ Findings
        phase. The divider runs through ``rst_n`` and is never reset.
        ``rst_n`` reaches each domain through a fixed pipeline that the
        interface document gives.
-     - ``reset_all`` (not passed yet). Clock-phase check after reset and
+     - ``reset_all``. Clock-phase check after reset and
        after shift (own script, not written yet)
    * - R13
      - An X-port has received part of frame 100 when ``rst_half_n`` alone is
@@ -179,7 +179,7 @@ Findings
        partition has finished it or is gone, and is read with the words of
        gone partitions zeroed and flag bit 3 set. A complete frame with no
        word written is dropped (``XPORT_ABANDONED``) and its half freed.
-     - ``reset_half`` (not passed yet)
+     - ``reset_half``
    * - R14
      - S = 32, F = 4, frame 10 in half 0. After an egress pause of 100 core
        cycles the reader is near word 410, in spectrum 3, when the first
@@ -193,7 +193,7 @@ Findings
      - The reader copies the frame number, the flag table and the mask of
        gone partitions when it starts a frame, and takes the sideband of
        each word from that copy.
-     - ``egress_stall`` (not passed yet)
+     - ``egress_stall``
    * - R15
      - S = 32, B = 2. After bursts with timestamp 100 the F-engine loses one
        round, and the next bursts carry 104. The header check expects 102
@@ -206,7 +206,7 @@ Findings
      - After a dropped burst the port relocks at the next round start, or
        when two successive headers agree. The rows of the lost round are
        read as missing.
-     - ``errors`` (not passed yet)
+     - ``errors``
    * - R16
      - With the divider held by ``rst_n``, ``clk_half`` and ``clk_qtr``
        stopped for the whole reset. A synchronous reset needs a clock edge,
@@ -217,7 +217,7 @@ Findings
      - As R12, the divider runs through ``rst_n``. ``ing_ready`` is low
        while any domain is in reset and for the first ``clk_qtr`` cycle
        after the last one leaves it.
-     - ``reset_all`` (not passed yet)
+     - ``reset_all``
 
 Checked without a fault
 -----------------------

@@ -238,7 +238,10 @@ reader still needs. Complete frames are read in frame order. The words of a gone
 partition are sent as zero samples with flag bit 3 set. A complete frame in
 which no word was written is dropped, counted in ``XPORT_ABANDONED``, and its
 half is freed. So an X-port never waits for a frame that the partitions have
-given up, for example after ``rst_half_n`` or a new start time.
+given up, for example after ``rst_half_n`` or a new start time. In this design
+a half is taken only by a word that is written, so a frame with no written word
+never arises and ``XPORT_ABANDONED`` stays 0. The register is kept for a
+writer that takes halves ahead of the data.
 
 Clocks
 ------

@@ -60,15 +60,35 @@ proc read_constraints {file} {
   }
 }
 
+# Follows the port's net back through buffers to the block pin that drives
+# it, if there is one.
 proc driven_by_block {port} {
   set bterm [[ord::get_db_block] findBTerm $port]
-  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+  if {$bterm eq "NULL"} {
     return 0
   }
-  foreach iterm [[$bterm getNet] getITerms] {
-    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+  set net [$bterm getNet]
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isBlock]} {
       return 1
     }
+    set inputs [lmap iterm [$inst getITerms] {
+      expr {[$iterm isInputSignal] ? $iterm : [continue]}
+    }]
+    if {[llength $inputs] != 1} {
+      return 0
+    }
+    set net [[lindex $inputs 0] getNet]
   }
   return 0
 }
