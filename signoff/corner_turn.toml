@@ -30,6 +30,14 @@ name = ["div_sync"]
 modes = ["func"]
 input_ns = [0.0, 0.39]
 
+# The partitions' scan pins pass through the top and keep the link's budget
+# in func, where their chains end on flops of the three trees.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_core_n", "rst_half_n", "rst_qtr_n"]

@@ -1,0 +1,26 @@
+Runs
+====
+
+One row a run. Timing is setup WNS at SS, ideal clocks, 5% derates and the
+specification's uncertainty, as clk_core / clk_half / clk_qtr. Hold is the
+worst at FF before any clock tree. Placement runs use 4 threads. Overflow and
+DRC come with the first routed run; none exists yet.
+
+.. csv-table::
+   :header: Run, Commit, Level, Stage, WNS (ps), TNS (ps), Hold (ps), Overflow, DRC, "Core area, utilization", Cells, Result
+
+   S01, 7b40ced, both, synthesis, --, --, --, --, --, --, "49,832 / 133,336", top 2.5 times its size bar
+   P01, 7b40ced, ingress_port, detailed placement, +140 / +275 / +740, 0, -17, --, --, "26,211 um2, 53.2%", "48,198", setup met
+   P02, c329afa, ingress_port, detailed placement, +123 / +246 / +682, 0, -16, --, --, "27,109 um2, 52.8%", "51,997", setup met
+   B02, c329afa, corner_turn, bench, --, --, --, --, --, --, --, "11 of 11 runs, port rate 100%"
+   M01, 7b40ced, corner_turn, mutants, --, --, --, --, --, --, --, "24/30 all (bar 26), 15/20 control"
+   T02, bb0edf4, corner_turn, synthesis, --, --, --, --, --, --, "57,919", "53,567 logic cells, bar 54,000"
+   S02, 0faf6e2, ingress_port, "synthesis at S = 16, 24, 40", --, --, --, --, --, --, "42,980 to 45,191", size barely follows S
+   P03, bb0edf4, ingress_port, detailed placement, +90 / +319 / +751, 0, -17, --, --, "26,014 um2, 53.1%", "45,860", setup met
+   M02, d82de25, corner_turn, mutants, --, --, --, --, --, --, --, "27/30 all, 16/20 control"
+   CI1, bb0edf4, both, CI dry run, --, --, --, --, --, --, --, "4 of 5 steps; early check of the top failed on its scan port budgets"
+   T03, 370da6a, corner_turn, detailed placement, TOP_WNS, TOP_TNS, TOP_HOLD, --, --, TOP_AREA, "57,919", TOP_RESULT
+
+Records: ``s01-first-synthesis.rst``, ``t02-top-size.rst``,
+``s02-streams.rst``, ``p03-partition-place.rst``, ``b02-bench-bring-up.rst``,
+``m02-mutants.rst``, ``t03-top-place.rst``.
