@@ -19,7 +19,8 @@ DRC come with the first routed run; none exists yet.
    P03, bb0edf4, ingress_port, detailed placement, +90 / +319 / +751, 0, -17, --, --, "26,014 um2, 53.1%", "45,860", setup met
    M02, d82de25, corner_turn, mutants, --, --, --, --, --, --, --, "27/30 all, 16/20 control"
    CI1, bb0edf4, both, CI dry run, --, --, --, --, --, --, --, "4 of 5 steps; early check of the top failed on its scan port budgets"
-   T03, 370da6a, corner_turn, detailed placement, TOP_WNS, TOP_TNS, TOP_HOLD, --, --, TOP_AREA, "57,919", TOP_RESULT
+   CI2, 58c5af6, both, CI dry run from a clean clone, --, --, --, --, --, --, --, "5 of 5 steps, 23 minutes"
+   T03, 370da6a, corner_turn, detailed placement, -218 / +399 / +186, "-560,752", -17, --, --, "268,291 um2, 53.2%", "57,919", clk_core misses: flag table fed from the allocator's accept
 
 Records: ``s01-first-synthesis.rst``, ``t02-top-size.rst``,
 ``s02-streams.rst``, ``p03-partition-place.rst``, ``b02-bench-bring-up.rst``,
