@@ -29,14 +29,34 @@ X-port's flag table:
    ... 19 cells: grant, accept, write select ...
    g_xport[0].flag_table[706]_reg/D           1141 ps   slack -217.8 ps
 
+All 5,855 failing clk_core endpoints start at the allocator's round-robin
+pointers (``u_allocator.grant_pointer[*]_reg``). The path already missed by
+38 ps at synthesis with ideal wires.
+
+======================================  =========  =======
+Endpoints                               Count      Worst
+======================================  =========  =======
+X-port flag tables                      4,096      -218 ps
+link receiver token queue heads         1,011      -83 ps
+X-port writer held and count state      278        -187 ps
+X-port frame numbers                    276        -42 ps
+X-port gone bits                        20         -184 ps
+enables of inferred clock gates         about 180  -185 ps
+allocator eligibility registers         8          -36 ps
+======================================  =========  =======
+
 Diagnosis: the flag-table update is decoded from the allocator's accept in the
 same core cycle, so the one-cycle allocator loop and the table's write decode
 form one path of about 20 levels. The specification needs neither in one
 cycle: the flags travel with the word, which lands six cycles later.
 
-Fix for the next run: update the flag table from the word at the X-port's
-write register, and keep only the request, grant and pointer update in the
-allocator's cycle. Not done in this revision.
+Fix for the next run: keep only the allocator's own loop (eligibility,
+grant, pointer update) in one cycle, register the accept, and drive the flag
+tables, writer state, queue pops and clock gate enables from the registered
+copy a cycle later, as the discard counter already is. The completion test and
+the queue-head eligibility must then allow for a grant still in flight. The
+consumers lie 200 to 300 um from the allocator, so no placement setting closes
+this. Not done in this revision.
 
 clk_half and clk_qtr meet. The hold misses are ideal-clock figures before any
 tree or hold repair.
