@@ -128,14 +128,14 @@ it. The interface gives no minimum. Tie the three high if they are not used.
 Scan
 ----
 
-The top has ``scan_mode``, ``scan_enable``, ``scan_in[71:0]`` and
-``scan_out[71:0]``, 72 chains in all:
+The top has ``scan_mode``, ``scan_enable``, ``scan_in[119:0]`` and
+``scan_out[119:0]``, 120 chains in all:
 
 ===================  ==============================
 Bits                 Chains of
 ===================  ==============================
 0 to 23              the top's own logic
-24+12p to 35+12p     partition ``u_port<p>``
+24+24p to 47+24p     partition ``u_port<p>``
 ===================  ==============================
 
 With ``scan_mode`` at 1 all three clock trees run from ``clk_scan``, the

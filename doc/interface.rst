@@ -37,8 +37,8 @@ Port             Dir  Description
 ``rst_qtr_n``    in   asynchronous reset of the ``clk_qtr`` domain alone
 ``scan_mode``    in   1 selects ``clk_scan`` for all three clock trees
 ``scan_enable``  in   shift enable of the scan flops
-``scan_in``      in   scan chain inputs, ``[71:0]``
-``scan_out``     out  scan chain outputs, ``[71:0]``
+``scan_in``      in   scan chain inputs, ``[119:0]``
+``scan_out``     out  scan chain outputs, ``[119:0]``
 ===============  ===  ========================================================
 
 The block divides ``clk_core`` with one 2-bit counter c. ``clk_half`` is the
@@ -75,8 +75,8 @@ reset does to traffic is given under `Reset of one domain`_.
 
 In ``scan_mode`` all three trees run from ``clk_scan`` and the clock gates are
 open. ``scan_mode`` and ``scan_enable`` are 0 in functional operation. The top
-has 72 scan chains: bits 0 to 23 are its own, and bits 24+12p to 35+12p pass to
-and from ``u_port<p>``, which has 12.
+has 120 scan chains: bits 0 to 23 are its own, and bits 24+24p to 47+24p pass to
+and from ``u_port<p>``, which has 24.
 
 Ingress ports
 -------------
@@ -320,7 +320,7 @@ Partition ports
 ---------------
 
 ``ingress_port`` has ``clk_core``, ``scan_mode``, ``scan_enable``,
-``scan_in[11:0]`` and ``scan_out[11:0]``, the ingress ports above with ``ing_``
+``scan_in[23:0]`` and ``scan_out[23:0]``, the ingress ports above with ``ing_``
 in place of ``ing<p>_``, and these.
 
 ================  ===  =====  ========  ==========================================

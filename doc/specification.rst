@@ -399,5 +399,6 @@ its bumps, with one bump over each X-port's SRAM group.
 
 Every flop is on a full scan chain. No chain crosses between the clk_core,
 clk_half and clk_qtr trees, and none ends on a synchronizer's first stage.
-Chains hold about 1,000 flops at most: 12 in a partition and 24 of the top's
-own.
+Chains hold about 1,000 flops at most. A partition has about 19,300 flops, so
+it gets 24 chains, and the top's own 18,400 flops get 24 more. Each clock
+tree gets as many chains as its flops need, and the rest go to the largest.

@@ -1,7 +1,7 @@
 // Ingress-port partition: alignment, first-stage transpose and the link to the top.
 module ingress_port #(
   parameter int STREAMS = 32,
-  parameter int SCAN_CHAINS = 12
+  parameter int SCAN_CHAINS = 24
 ) (
   // CLOCKS, RESETS AND SCAN
   input  logic                   clk_core,

@@ -4,7 +4,7 @@
 module corner_turn_tb;
   import corner_turn_tb_pkg::*;
 
-  localparam int SCAN_CHAINS = 72;
+  localparam int SCAN_CHAINS = 120;
   localparam int SYNC_EDGE = 20;          // core edge at which div_sync is first sampled
   localparam int SYNC_INTERVAL = 64;      // core cycles between div_sync pulses
   localparam int RESET_SETTLE_QTR = 6;    // clk_qtr cycles for a reset to reach the ports
