@@ -218,6 +218,22 @@ Findings
        while any domain is in reset and for the first ``clk_qtr`` cycle
        after the last one leaves it.
      - ``reset_all``
+   * - R17
+     - Run T03 placed the top with ``clk_core`` 218 ps short. The
+       allocator's accept cleared the X-port flag tables and loaded the frame
+       state, counts, gone bits, token queue pops and inferred clock-gate
+       enables in the cycle of the match, 200 to 300 um from the allocator,
+       so the one-cycle allocator loop and those decodes formed one path of
+       about 20 levels.
+     - serious
+     - The accept is registered, and everything but the pointers and the
+       eligibility registers follows the register one cycle later. Pairs
+       matched in the last two cycles are not eligible, and while a claim is
+       not yet in the X-port's state, claims of other frames wait. The credit
+       loop grows to six edges, within the eight credits, and the six-cycle
+       word path is unchanged.
+     - All eleven bench runs, ``workload`` with ``port_rate_pct`` = 100. The
+       top is not placed again yet
 
 Checked without a fault
 -----------------------

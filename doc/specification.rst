@@ -147,13 +147,17 @@ Edge  Event
 1     token in the top's link receiver
 2     token at the head of its queue
 3     eligibility registered
-4     grant registered
-5     grant in the partition's input register, credit back
+4     accept registered in the allocator
+5     grant registered in the link receiver
+6     grant in the partition's input register, credit back
 ====  ===================================================
 
-With five edges in the loop, five credits would let one group take every
-cycle. We give each group eight, so that a group that has waited on its X-port
-can send a run of words while the other groups refill.
+With six edges in the loop, six credits would keep one group at the full link
+rate. We give each group eight, so that a group that has waited on its X-port
+can send a run of words while the other groups refill. The accept register
+adds an edge to this loop only. The six-cycle word path of the allocator
+section starts at the partition's output register, after the grant has
+arrived, so it is unchanged.
 
 Top
 ---
@@ -185,9 +189,31 @@ both pointers move past the accepted pair only. Request, grant and pointer
 update are in one core cycle. Under full load the pointers fall into step, and
 every cycle is a complete matching.
 
-A granted word reaches its second-stage write in at most six core cycles, with
-no queue on the way: partition output register, top input register, crossbar
-input, crossbar output register near the X-port, write register, SRAM write.
+The accept is registered, one flop for each pair. The queue pop, ``lnk_grant``,
+the discard mark and all X-port state (frame numbers, halves, counts, gone
+bits, flag-table clears) follow that register one cycle later. Only the
+pointers and the eligibility registers load from the accept itself, because
+the consumers lie far from the allocator. A matched token therefore stays at
+the head of its queue until the second edge after the match, and the X-port's
+state shows the match from that edge on. The eligibility allows for this:
+
+- A pair matched in this cycle or the last is not eligible in the next. A
+  queue head is then granted at most once in three cycles. Under full load
+  the four groups of a partition share one word per cycle, so a pair needs a
+  grant only every fourth cycle on average and this costs no rate.
+- A grant that takes a free half for a new frame is not in the frame state
+  until then. Meanwhile a word of another new frame is held back at that
+  X-port, and a word of the same frame is granted as a write into the half
+  that the first one took.
+- The completion test needs no correction. A count that a grant changes
+  matters only to the head of that partition, which is held back until the
+  count is updated, and the wait for the word to land starts at the same edge
+  as the count.
+
+A granted word reaches its second-stage write in at most six core cycles from
+the partition's output register, with no queue on the way: partition output
+register, top input register, crossbar input, crossbar output register near
+the X-port, write register, SRAM write.
 
 Second-stage memory
 ~~~~~~~~~~~~~~~~~~~

@@ -332,9 +332,10 @@ module corner_turn (
   logic [3:0][3:0]               head_valid;     // [partition][group]
   logic [3:0][3:0][KEY_BITS-1:0] head_key;
   logic [3:0][3:0]               eligible;       // [X-port][partition]
-  logic [3:0][3:0]               discard;
   logic [3:0][3:0]               accept;
-  logic [3:0][3:0]               port_accept;    // [partition][X-port]
+  logic [3:0][3:0]               granted;        // accept register
+  logic [3:0][3:0]               granted_discard;
+  logic [3:0][3:0]               port_granted;   // [partition][X-port]
   logic [3:0][3:0]               port_discard;
   logic [3:0]                    word_valid;
   logic [3:0][1:0]               word_group;
@@ -346,8 +347,8 @@ module corner_turn (
 
   for (genvar p = 0; p < 4; p++) begin : g_grant
     for (genvar g = 0; g < 4; g++) begin : g_xport
-      assign port_accept[p][g] = accept[g][p];
-      assign port_discard[p][g] = discard[g][p];
+      assign port_granted[p][g] = granted[g][p];
+      assign port_discard[p][g] = granted_discard[g][p];
     end
   end
 
@@ -355,29 +356,29 @@ module corner_turn (
     link_rx #(
       .STREAMS (STREAMS)
     ) u_link_rx (
-      .clk            (clk_core_tree),
-      .rst_n          (reset_core_n),
-      .lnk_request    (lnk_request[p]),
-      .lnk_req_time   (lnk_req_time[p]),
-      .lnk_grant      (lnk_grant[p]),
-      .lnk_valid      (lnk_valid[p]),
-      .lnk_data       (lnk_data[p]),
-      .lnk_group      (lnk_group[p]),
-      .lnk_pair       (lnk_pair[p]),
-      .lnk_block      (lnk_block[p]),
-      .lnk_time       (lnk_time[p]),
-      .lnk_flags      (lnk_flags[p]),
-      .head_valid     (head_valid[p]),
-      .head_key       (head_key[p]),
-      .accept         (port_accept[p]),
-      .accept_discard (port_discard[p]),
-      .word_valid     (word_valid[p]),
-      .word_group     (word_group[p]),
-      .word_data      (word_data[p]),
-      .word_flags     (word_flags[p]),
-      .word_pair      (word_pair[p]),
-      .word_block     (word_block[p]),
-      .word_time      (word_time[p])
+      .clk             (clk_core_tree),
+      .rst_n           (reset_core_n),
+      .lnk_request     (lnk_request[p]),
+      .lnk_req_time    (lnk_req_time[p]),
+      .lnk_grant       (lnk_grant[p]),
+      .lnk_valid       (lnk_valid[p]),
+      .lnk_data        (lnk_data[p]),
+      .lnk_group       (lnk_group[p]),
+      .lnk_pair        (lnk_pair[p]),
+      .lnk_block       (lnk_block[p]),
+      .lnk_time        (lnk_time[p]),
+      .lnk_flags       (lnk_flags[p]),
+      .head_valid      (head_valid[p]),
+      .head_key        (head_key[p]),
+      .granted         (port_granted[p]),
+      .granted_discard (port_discard[p]),
+      .word_valid      (word_valid[p]),
+      .word_group      (word_group[p]),
+      .word_data       (word_data[p]),
+      .word_flags      (word_flags[p]),
+      .word_pair       (word_pair[p]),
+      .word_block      (word_block[p]),
+      .word_time       (word_time[p])
     );
   end
 
@@ -385,7 +386,8 @@ module corner_turn (
     .clk      (clk_core_tree),
     .rst_n    (reset_core_n),
     .eligible (eligible),
-    .accept   (accept)
+    .accept   (accept),
+    .granted  (granted)
   );
 
   // CROSSBAR
@@ -486,35 +488,36 @@ module corner_turn (
     xport_writer #(
       .STREAMS (STREAMS)
     ) u_writer (
-      .clk           (core_clk),
-      .rst_n         (reset_core_n),
-      .head_valid    (slice_head_valid),
-      .head_key      (slice_head_key),
-      .eligible      (eligible[g]),
-      .discard       (discard[g]),
-      .accept        (accept[g]),
-      .word_valid    (landing_valid[g]),
-      .word_port     (landing_port[g]),
-      .word_data     (landing_data[g]),
-      .word_flags    (landing_flags[g]),
-      .word_pair     (landing_pair[g]),
-      .word_block    (landing_block[g]),
-      .word_time     (landing_time[g]),
-      .write_enable  (write_enable),
-      .write_address (write_address),
-      .write_data    (write_data),
-      .reader_active (reader_active),
-      .reader_half   (reader_half),
-      .reader_second (reader_second),
-      .release_valid (release_valid),
-      .release_half  (release_half),
-      .frame_ready   (frame_ready),
-      .oldest_half   (oldest_half),
-      .frame_number  (frame_number),
-      .gone          (gone),
-      .flag_table    (flag_table),
-      .discarded     (xport_discarded[g]),
-      .busy          (writer_busy)
+      .clk             (core_clk),
+      .rst_n           (reset_core_n),
+      .head_valid      (slice_head_valid),
+      .head_key        (slice_head_key),
+      .eligible        (eligible[g]),
+      .accept          (accept[g]),
+      .granted         (granted[g]),
+      .granted_discard (granted_discard[g]),
+      .word_valid      (landing_valid[g]),
+      .word_port       (landing_port[g]),
+      .word_data       (landing_data[g]),
+      .word_flags      (landing_flags[g]),
+      .word_pair       (landing_pair[g]),
+      .word_block      (landing_block[g]),
+      .word_time       (landing_time[g]),
+      .write_enable    (write_enable),
+      .write_address   (write_address),
+      .write_data      (write_data),
+      .reader_active   (reader_active),
+      .reader_half     (reader_half),
+      .reader_second   (reader_second),
+      .release_valid   (release_valid),
+      .release_half    (release_half),
+      .frame_ready     (frame_ready),
+      .oldest_half     (oldest_half),
+      .frame_number    (frame_number),
+      .gone            (gone),
+      .flag_table      (flag_table),
+      .discarded       (xport_discarded[g]),
+      .busy            (writer_busy)
     );
 
     second_stage_buffer u_buffer (

@@ -23,8 +23,8 @@ module link_rx #(
   // token heads and grants, indexed by group
   output logic [3:0]               head_valid,
   output logic [3:0][KEY_BITS-1:0] head_key,
-  input  logic [3:0]               accept,
-  input  logic [3:0]               accept_discard,
+  input  logic [3:0]               granted,        // registered accept of the allocator
+  input  logic [3:0]               granted_discard,
 
   // word towards the crossbar
   output logic                     word_valid,
@@ -91,7 +91,7 @@ module link_rx #(
       .push       (request_in[g]),
       .push_new   (~(tail_current[g] & key_same)),
       .push_key   (request_key_in),
-      .pop        (accept[g]),
+      .pop        (granted[g]),
       .head_valid (head_valid[g]),
       .head_key   (head_key[g])
     );
@@ -100,6 +100,7 @@ module link_rx #(
   // GRANTS AND DISPOSITION
   // The granted word arrives in the input register four edges after the grant
   // register, so the discard mark travels down a line of the same length.
+  // Both load from the allocator's accept register, a cycle after the match.
   logic [3:0] discard_line;
 
   always_ff @(posedge clk) begin
@@ -107,8 +108,8 @@ module link_rx #(
       lnk_grant <= '0;
       discard_line <= '0;
     end else begin
-      lnk_grant <= accept;
-      discard_line <= {discard_line[2:0], |(accept & accept_discard)};
+      lnk_grant <= granted;
+      discard_line <= {discard_line[2:0], |(granted & granted_discard)};
     end
   end
 

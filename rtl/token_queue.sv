@@ -47,9 +47,8 @@ module token_queue #(
   end
 
   // POP
-  // The pop comes from the allocator late in the cycle, so it only steers
-  // between next states that are built from registers. A token that joins
-  // the head run as its last token leaves keeps that run in place.
+  // A token that joins the head run as its last token leaves keeps that run
+  // in place.
   logic shift;
   logic head_ends;
 

@@ -16,8 +16,9 @@ module xport_writer #(
 
   // allocator
   output logic [3:0]                   eligible,
-  output logic [3:0]                   discard,     // the eligible word is dropped when granted
-  input  logic [3:0]                   accept,
+  input  logic [3:0]                   accept,           // pairs matched in this cycle
+  input  logic [3:0]                   granted,          // pairs matched in the last cycle
+  output logic [3:0]                   granted_discard,  // a granted word is dropped at the X-port
 
   // word from the crossbar
   input  logic                         word_valid,
@@ -53,7 +54,7 @@ module xport_writer #(
   localparam int BLOCKS = STREAMS / 8;
   localparam int FRAME_WORDS = F * STREAMS;   // words of one partition in one frame
   localparam int COUNT_BITS = $clog2(FRAME_WORDS + 1);
-  localparam int LANDING = 8;                 // core cycles from a grant until its word is surely written
+  localparam int LANDING = 8;                 // core cycles from the registered grant until the word is written
 
   // FRAME STATE
   logic [1:0]                       held;
@@ -63,7 +64,9 @@ module xport_writer #(
   logic [3:0]                       gone_state [2];
   logic [TABLE_BITS-1:0]            table_state [2];
   logic [1:0][3:0]                  timer;
+  logic [3:0]                       discard;
   logic [3:0]                       claim_type;
+  logic [3:0]                       granted_claim;
 
   // HEAD CLASSIFICATION
   logic [FRAME_BITS-1:0]      head_frame [4];
@@ -149,41 +152,60 @@ module xport_writer #(
     end
   end
 
-  // GRANT OF THIS CYCLE
+  // REGISTERED GRANT
+  // The granted head is still at its queue head in this cycle, so it gives
+  // the frame of the grant.
   logic                  claim_now;
   logic                  discard_now;
   logic                  write_now;
   logic [FRAME_BITS-1:0] granted_frame;
   logic                  granted_half;
-  logic [3:0]            joins_claim;
 
   always_comb begin
-    claim_now = |(accept & claim_type);
-    discard_now = |(accept & discard);
-    write_now = |(accept & ~discard);
+    claim_now = |(granted & granted_claim);
+    discard_now = |(granted & granted_discard);
+    write_now = |(granted & ~granted_discard);
     granted_frame = '0;
     for (int p = 0; p < 4; p++) begin
-      if (accept[p])
+      if (granted[p])
         granted_frame = granted_frame | head_frame[p];
     end
     granted_half = granted_frame[0];
-    for (int p = 0; p < 4; p++)
-      joins_claim[p] = |(accept & claim_type & same_frame[p]);
+  end
+
+  // GRANTS IN FLIGHT
+  // A pair matched in this cycle or the last still has its token at the queue
+  // head and is not yet in the frame state, so it is kept out of the next
+  // eligibility. A claim among them holds back claims of other frames and
+  // turns claims of its own frame into writes. The accept comes late in the
+  // cycle, so it only meets masks that are built without it.
+  logic       claim_match;
+  logic [3:0] kept;           // eligible unless a match of this cycle takes it out
+  logic [3:0] taken_by [4];   // matches of this cycle that take partition p out
+
+  always_comb begin
+    claim_match = |(accept & claim_type);
+    for (int p = 0; p < 4; p++) begin
+      kept[p] = eligible_pre[p] & ~granted[p] & ~(claim_pre[p] & |(granted & granted_claim & ~same_frame[p]));
+      taken_by[p] = (4'b0001 << p) | (claim_type & ~same_frame[p] & {4{claim_pre[p]}});
+    end
   end
 
   // ELIGIBILITY REGISTERS
-  // A granted head leaves its queue at this edge, so it is not eligible in the
-  // next cycle. A claim made in this cycle can spoil another partition's claim
-  // of a different frame, which then waits one cycle for the new state.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       eligible <= '0;
       discard <= '0;
       claim_type <= '0;
+      granted_discard <= '0;
+      granted_claim <= '0;
     end else begin
-      eligible <= eligible_pre & ~accept & ~(claim_pre & {4{claim_now}} & ~joins_claim);
+      for (int p = 0; p < 4; p++)
+        eligible[p] <= kept[p] & ~|(accept & taken_by[p]);
       discard <= discard_pre;
-      claim_type <= claim_pre & ~{4{claim_now}};
+      claim_type <= claim_pre & ~{4{claim_match | claim_now}};
+      granted_discard <= discard;
+      granted_claim <= claim_type;
     end
   end
 
@@ -238,10 +260,10 @@ module xport_writer #(
         started <= 1'b1;
         gone_state[granted_half] <= '0;
         for (int p = 0; p < 4; p++)
-          count[granted_half][p] <= COUNT_BITS'(accept[p]);
+          count[granted_half][p] <= COUNT_BITS'(granted[p]);
       end else if (write_now) begin
         for (int p = 0; p < 4; p++) begin
-          if (accept[p])
+          if (granted[p])
             count[granted_half][p] <= count[granted_half][p] + 1'b1;
         end
       end
@@ -253,19 +275,11 @@ module xport_writer #(
   end
 
   // DISCARD COUNTER
-  // The count follows the grant by one cycle, so that the counter's carry
-  // chain does not add to the allocator's path.
-  logic discard_counted;
-
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      discard_counted <= 1'b0;
+    if (!rst_n)
       discarded <= '0;
-    end else begin
-      discard_counted <= discard_now;
-      if (discard_counted && discarded != '1)
-        discarded <= discarded + 32'd1;
-    end
+    else if (discard_now && discarded != '1)
+      discarded <= discarded + 32'd1;
   end
 
   // SECOND-STAGE WRITE
@@ -322,7 +336,7 @@ module xport_writer #(
   logic busy_now;
   logic busy_last;
 
-  assign busy_now = |head_valid | word_valid | |write_enable | |timer | |eligible | release_valid | discard_counted;
+  assign busy_now = |head_valid | word_valid | |write_enable | |timer | |eligible | release_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
