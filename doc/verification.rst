@@ -64,8 +64,10 @@ each port and a list of events, and ``tests/cases/RUN_expected.memh``, with
 the frames. An event fires when the first beat of a given burst is taken on a
 given port, or before or after the traffic: register writes and reads, a write
 and a read offered in the same cycle, repeated counter reads, a domain reset,
-and egress stalls. An event that must finish before a later burst (a delay
-write ahead of its stream's next burst) fails the run if it does not.
+a wait of some core cycles, egress stalls, and the number of cycles for which
+the AXI4-Lite master holds ``bready`` and ``rready`` low after a response. An
+event that must finish before a later burst (a delay write ahead of its
+stream's next burst) fails the run if it does not.
 
 The egress checker takes every beat and checks the frame order, ``time``,
 ``first``, the 128 flag bits and the 512 data bits against the model's frame.
@@ -88,6 +90,9 @@ The bench also checks, in every run:
 - after each reset every ingress port takes the beat that it was offered
   within 64 ``clk_qtr`` cycles, and a register read that was offered during
   the reset is taken within 12 ``clk_half`` cycles of its release;
+- an AXI4-Lite response stays valid and unchanged while ``bready`` or
+  ``rready`` is held low, and is no longer valid in the cycle after it is
+  taken;
 - a watchdog ends the run when no beat moves for 12 us, or when the run takes
   three times longer than its stimulus at full rate.
 
@@ -97,17 +102,19 @@ A run passes when its last line is ``BENCH PASS``. Errors are printed as
 Runs
 ----
 
-All runs use S = 32 (B = 2, F = 4), the size fixed in ``ingress_port``. The
-first frame of every run is checked against the model, including its missing
-rows. Timestamps start at a different frame in each run. The workload starts
-six frames below 2^32, so frame numbers and ``XPORT_FRAME`` wrap their low
-32 bits. ``errors`` runs at frame numbers with the even bits set up to bit 44
-and ``reset_core`` at frame numbers with the odd bits set up to bit 45, so
-that every bit of the 46-bit frame fields is 1 in some run.
+There are 11 runs. All use S = 32 (B = 2, F = 4), the size fixed in
+``ingress_port``. The first frame of every run is checked against the model,
+including its missing rows. Timestamps start at a different frame in each run.
+The workload starts six frames below 2^45, so frame numbers and
+``XPORT_FRAME`` wrap their low 32 bits, and frames 2^45 - 1 and 2^45, which
+an X-port holds together, differ in every bit. ``errors`` runs at frame
+numbers with the even bits set up to bit 44 and ``reset_core`` at frame
+numbers with the odd bits set up to bit 45, so that every bit of the 46-bit
+frame fields is 1 in some run.
 
-==================  ==============================================================  ==================================
+==================  ==============================================================  ====================================
 Run                 Stimulus                                                        Checks
-==================  ==============================================================  ==================================
+==================  ==============================================================  ====================================
 ``workload``        22 frames at full rate on all ports, random delays, sparse      exact frames, counters,
                     flags, egress always ready                                      ``FIGURE port_rate_pct``
 ``delays``          16 frames; delays at 0, at B and mixed, raised and lowered      exact frames, ``OVERWRITTEN_ROWS``,
@@ -115,7 +122,10 @@ Run                 Stimulus                                                    
 ``ingress_pause``   14 frames; valid held low 40 to 73 cycles after round 0,        exact frames, counters
                     pauses of 1 to 70 cycles inside bursts, short gaps
 ``port_skew``       start time set ahead; port 0 starts two frames early,           exact frames, port 2 sent as
-                    port 1 in round 1, port 2 one frame late                        missing in the first frame
+                    port 1 in round 1, port 2 one frame late; every F-engine        missing in the first frame, a
+                    jumps to the complement of its frame number; later every        frame with every port gone,
+                    port but port 2 jumps four frames ahead                         skipped frames never sent,
+                                                                                    counters
 ``egress_stall``    18 frames, flags change every burst; stalls of 450, 350 and     exact frames, counters
                     200 cycles, three pauses of 25 cycles, random ready
 ``reset_qtr``       ``rst_qtr_n`` twice in mid-traffic, once with egress stalled    recovery to exact frames
@@ -124,23 +134,28 @@ Run                 Stimulus                                                    
                                                                                     new start
 ``reset_core``      ``rst_core_n`` twice in mid-traffic, then once while port 1     recovery to exact frames,
                     has stopped for five frames at a frame boundary                 ``XPORT_DISCARDED``, ``XPORT_FRAME``
-``reset_all``       ``rst_n`` in mid-traffic, ``div_sync`` running                  clock phase, register reset,
+``reset_all``       three streams above S on every port before the first lock,      clock phase, register reset,
+                    then ``rst_n`` in mid-traffic with a read of port 2's           ``ERROR_BURSTS`` reads 0 in the
+                    ``ERROR_BURSTS`` offered during it, ``div_sync`` running        first cycle after ``rst_n``,
                                                                                     recovery
 ``axi``             register map, ``wstrb``, unmapped and read-only addresses,      responses and values, counters
                     write data offered before its address and the other way
                     round, a write and a read of one register in one cycle,
-                    counters read during traffic, one wrong burst on each port
+                    responses held by ``bready`` and ``rready``, ``DELAY``
+                    writes of 8 and 256, counters read during traffic, one
+                    wrong burst on each port
 ``errors``          4100 one-beat bursts of streams above S before the first        exact frames, ``ERROR_BURSTS``,
                     lock; wrong stream, wrong timestamp, stream above S, short      ``MISSING_ROWS``,
-                    and long bursts, lost rounds on two ports, a two-frame outage   ``OVERWRITTEN_ROWS``
-                    on port 3 that resumes in mid-round; one-beat bursts over
-                    rows written for the same frame after a lowered delay
-==================  ==============================================================  ==================================
+                    bursts, long bursts of 3 and 7 beats, lost rounds on two        ``OVERWRITTEN_ROWS``
+                    ports, a two-frame outage on port 3 that resumes in
+                    mid-round; one-beat bursts over rows written for the same
+                    frame after a lowered delay
+==================  ==============================================================  ====================================
 
 Each run ends with a note of how many cycles every ingress port waited on
 ``ready``, so that a stall can be seen to reach the F-engines.
 
-Three directed parts deserve a note:
+Four directed parts deserve a note:
 
 - ``axi`` writes ``START_LO`` with ``wstrb`` 4'b1011 and the data offered three
   cycles ahead of the address, and reads back that byte 2 kept its old value.
@@ -162,6 +177,20 @@ Three directed parts deserve a note:
   ``XPORT_DISCARDED`` must read exactly 2 x S x F (256) at the end. Frames n
   to n+3 may be damaged or absent, since the reset also loses the rows of
   n+3 written so far, and every frame from n+4 on must be exact.
+- ``port_skew`` has two jumps. First every F-engine stops after round 0 of
+  frame f and, after 256 ``clk_qtr`` cycles, goes on at the frame whose number
+  is the complement of f in 46 bits. The pause lets each reader read all that
+  was written, so each port relocks far ahead of a reader that waits in frame
+  f. Frame f must go out with all antennas zero and flagged 4'b1000, no frame
+  between f and the new one may be sent, and the two halves of every X-port
+  then hold frame numbers that differ in every bit. With a pause of 160 cycles
+  or less the relock meets a reader in mid-block, and the rows that it reads
+  after the relock are sent and counted as missing, which the model cannot
+  follow. Later ports 0, 1 and 3 stop after round 0 of frame g and go on at
+  g+4 after 512 cycles, while port 2 runs on. Port 2's frame g+2 and the other
+  ports' frame g+4 then wait together for the same half of each X-port, and
+  g+2, the older, must take it first, so that frames g to g+3 go out with
+  port 2's data alone.
 
 The workload measures each port from the first beat of frame 3 to the first
 beat of frame 20 of the run, counted from its first frame, and prints the
@@ -183,7 +212,8 @@ R4       ports whose first frames are a frame apart; ``rst_n``          ``port_s
          released in round 1 of a frame; a port that locks two          ``errors``, ``reset_core``
          frames ahead of its reader; a port two frames behind the
          others when the X-ports restart, whose old words are
-         discarded and counted
+         discarded and counted; three ports four frames ahead of
+         the fourth
 R5       each reset alone with an access in its first cycle             ``reset_*``
 R9       egress bytes against the model                                 every run
 R10      full rate                                                      ``workload``
@@ -241,6 +271,8 @@ expected files follow it.
 - ``OVERWRITTEN_ROWS`` counts a beat written over a row that is valid for the
   same frame when the beat is written, even when its burst then turns out
   short and the row is read as missing.
+- A ``DELAY`` write stores B when the whole written value is above B, so 8 and
+  256 both store B.
 
 Running
 -------
@@ -273,9 +305,20 @@ Limits
 - Only S = 32 is simulated. The model and its unit checks cover the other sizes.
 - The row state is exercised for overwrites by short bursts on a few rows of
   each port, not on all 256 rows.
-- A frame number is never seen to jump across a multiple of 2^k between the
-  two frames that an X-port holds, so an X-port that kept one bit of a held
-  frame number from the other half's frame is not found.
 - In a zero-delay simulation a register clocked on the wrong edge of
   ``clk_half`` can capture the same data as on the right edge, so such a fault
   in a clock gate is left to the gate-level and timing checks.
+- A relock that meets the reader in mid-block is not run, because the model
+  cannot tell which rows the reader reads after the relock. The reader's wait
+  for a block in progress before it jumps is therefore not exercised.
+- The frame rules let a partition's newer frame take a half while the others
+  are still sending the frame before their older one, which that X-port then
+  discards alone. In ``port_skew`` the leading ports pause for 512 cycles, so
+  that both frames wait for the half together. The race is run with port 2
+  lagging only, so a fault in the frame compare of another pair of partitions
+  is not found.
+- A timestamp that goes backwards is not run. The model does not follow the
+  reader's restart at an older frame.
+- Counters are never driven to saturation, which needs 2^32 counts.
+- ``scan_mode`` is 0 in every run, so the scan clock muxes are not simulated.
+- ``rst_core_n`` and ``rst_n`` are pulsed on a ``clk_qtr`` edge only.

@@ -149,7 +149,7 @@ class Partition:
 
     def set_delay(self, stream, value):
         if stream < self.sizes.S:
-            self.delay[stream] = min(value & 7, self.sizes.B)
+            self.delay[stream] = min(value, self.sizes.B)
 
     def set_start(self, time):
         self.start = time - time % self.sizes.F

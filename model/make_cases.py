@@ -27,6 +27,7 @@ EVENT_EGRESS_RANDOM = 5
 EVENT_AXI_MEET = 6
 EVENT_AXI_WATCH = 7
 EVENT_WAIT = 8
+EVENT_AXI_PACE = 9
 
 BEFORE_TRAFFIC = 0xFFFFF
 AFTER_TRAFFIC = 0xFFFFE
@@ -153,8 +154,10 @@ class Run:
         self.event(EVENT_RESET, dict(which=which, length=length, read_address=read_address,
                                      read_expected=read_expected), port=port, trigger=trigger)
         if model_index is not None:
+            anchor = self.bursts[0][model_index - 1]
             for other in range(4):
-                self.controls[other].setdefault(model_index, []).append(ResetHalf())
+                index = self.index_of(other, anchor.stream, anchor.time) + 1
+                self.controls[other].setdefault(index, []).append(ResetHalf())
 
     def tolerate(self, first, last, beats_may_drop):
         self.tolerant.append((first, last, beats_may_drop))
@@ -289,6 +292,8 @@ def encode_event(event):
         word |= args["address"] | (args["reads"] << 16)
     elif kind == EVENT_WAIT:
         word |= args["cycles"]
+    elif kind == EVENT_AXI_PACE:
+        word |= args["cycles"]
     return word
 
 
@@ -306,7 +311,7 @@ def random_delays(run, port):
 
 def workload(sizes):
     run = Run("workload", sizes, 1)
-    base = (1 << 32) - 6
+    base = (1 << 45) - 6
     frames = 22
     for port in range(4):
         random_delays(run, port)
@@ -378,18 +383,52 @@ def ingress_pause(sizes):
 def port_skew(sizes):
     run = Run("port_skew", sizes, 4)
     S, B = sizes.S, sizes.B
-    base = 500
-    last = 512
+
+    # The ports jump from frame all_jump to its complement in 46 bits, so the
+    # two halves of an X-port hold frame numbers that differ in every bit. The
+    # frames that meet in the later race differ in bit 1 alone.
+    all_jump = (1 << 44) + 14
+    resume = ((1 << 46) - 1) ^ all_jump
+    port_jump = resume + 5
+    base = all_jump - 6
+    last = port_jump + 9
     run.set_start_before(run.frame_time(base + 1))
     for stream in range(1, S):
         run.set_delay_before(1, stream, B if stream % 7 == 3 else 0)
     random_delays(run, 3)
-    run.rounds(0, run.frame_time(base - 1), 2 * (last - base + 1), FLAGS_SPARSE)
-    run.rounds(1, run.frame_time(base + 1, 1), 2 * (last - base - 1) + 1, FLAGS_SPARSE)
+
+    # Every F-engine pauses after round 0 of frame all_jump and resumes far
+    # ahead. The pause lets every reader read all that was written, so each
+    # port relocks more than one frame ahead of a reader that waits on round 1
+    # of that frame. Frame all_jump then goes out with every port gone, and the
+    # frames up to the resumed one are never sent. With a pause of 160 clk_qtr
+    # cycles or less the relock meets a reader in mid-block, whose last rows
+    # are then read and counted as missing, which the model does not follow.
+    #
+    # Later every port but one pauses after round 0 of frame port_jump and
+    # resumes four frames ahead. Their new frame and the lagging port's frame
+    # port_jump + 2 then wait for the same half of each X-port, and the older
+    # frame must take it first, whichever partition offers it.
+    pause = 256
+    lagging = 2
+    first_times = {0: run.frame_time(base - 1), 1: run.frame_time(base + 1, 1), 2: run.frame_time(base + 2),
+                   3: run.frame_time(base + 1)}
     run.idle(2, 2 * S * B + 64)
-    run.rounds(2, run.frame_time(base + 2), 2 * (last - base - 2), FLAGS_SPARSE)
-    run.rounds(3, run.frame_time(base + 1), 2 * (last - base - 1), FLAGS_SPARSE)
+    for port, time in first_times.items():
+        run.rounds(port, time, (run.frame_time(all_jump, 1) - time) // B, FLAGS_SPARSE)
+        run.idle(port, pause)
+        if port != lagging:
+            jump_ahead(run, port, resume, port_jump, last, 2 * pause)
+        else:
+            run.rounds(port, run.frame_time(resume), 2 * (last - resume), FLAGS_SPARSE)
     return run
+
+
+def jump_ahead(run, port, first, jump, last, pause):
+    """Rounds from frame first to last, with a pause after round 0 of frame jump and a resume four frames ahead."""
+    run.rounds(port, run.frame_time(first), 2 * (jump - first) + 1, FLAGS_SPARSE)
+    run.idle(port, pause)
+    run.rounds(port, run.frame_time(jump + 4), 2 * (last - jump - 4), FLAGS_SPARSE)
 
 
 def egress_stall(sizes):
@@ -413,9 +452,11 @@ def egress_stall(sizes):
     return run
 
 
-def reset_run(name, sizes, seed, base, which, frames, pulses, read_after=None):
+def reset_run(name, sizes, seed, base, which, frames, pulses, read_after=None, prelude=None):
     run = Run(name, sizes, seed)
     S = sizes.S
+    if prelude:
+        prelude(run)
     all_ports_rounds(run, base, frames, FLAGS_SPARSE)
     for frame, length in pulses:
         trigger = run.index_of(0, S // 2 - 3, run.frame_time(base + frame, 1))
@@ -518,8 +559,20 @@ def reset_core(sizes):
 
 
 def reset_all(sizes):
-    run = reset_run("reset_all", sizes, 9, 11000, RESET_ALL, 16, ((6, 40),), read_after=(START_LO, 0))
-    run.set_start_before(run.frame_time(11000 - 8))
+    base = 11000
+
+    # Streams out of range ahead of the first lock are counted, so each
+    # ERROR_BURSTS is 3 when rst_n comes. The read in the first cycle after it
+    # reaches a partition that is still in reset and must return 0.
+    def prelude(run):
+        for port in range(4):
+            run.repeat(port, sizes.S + 7, run.frame_time(base - 1), 0, 3, beats=1)
+        run.set_start_before(run.frame_time(base - 8))
+
+    run = reset_run("reset_all", sizes, 9, base, RESET_ALL, 16, ((6, 40),),
+                    read_after=(partition_register(2, ERROR_BURSTS), 0), prelude=prelude)
+    reset_event = next(event for event in run.events if event["kind"] == EVENT_RESET)
+    run.axi_read(START_LO, 0, port=0, trigger=reset_event["trigger"])
     return run
 
 
@@ -560,6 +613,23 @@ def axi(sizes):
     run.axi_read(delay_register(1, 5), 1)
     run.axi_write(delay_register(1, 5), 7)
     run.axi_read(delay_register(1, 5), B)
+
+    # responses held by bready and rready, and delays above B in the upper bytes
+    run.event(EVENT_AXI_PACE, dict(cycles=3))
+    run.axi_write(delay_register(1, 5), 0)
+    run.axi_read(delay_register(1, 5), 0)
+    run.axi_write(delay_register(1, 5), 8)
+    run.axi_read(delay_register(1, 5), B)
+    run.axi_write(delay_register(1, 5), 0)
+    run.axi_write(delay_register(1, 5), 0x100)
+    run.axi_read(delay_register(1, 5), B)
+    run.axi_write(0x0008, 1, error=True)
+    run.axi_read(0x0008, 0, error=True)
+    run.axi_read(xport_register(2, 2), 0)
+    run.event(EVENT_AXI_PACE, dict(cycles=1))
+    run.axi_read(SIZES, S | (B << 8) | (F << 16))
+    run.axi_write(START_HI, 0)
+    run.event(EVENT_AXI_PACE, dict(cycles=0))
     run.axi_write(delay_register(1, 5), 0, strb=0xE)
     run.axi_read(delay_register(1, 5), B)
     run.axi_write(delay_register(1, 5), 0xFFFF_FF01, strb=0x1)
@@ -629,7 +699,7 @@ def errors(sizes):
         0: {(3, 1): ("stream", 7), (7, 0): ("stream", S + 13)},
         1: {(4, 0): ("time", 3 * B), (10, 0): ("lost", None)},
         2: {(5, 1): ("short", 10), (9, 1): ("lost", None)},
-        3: {(6, 0): ("long", 20), (12, 1): ("short", S - 1), (13, 0): ("long", S - 1),
+        3: {(6, 0): ("long", 20), (12, 1): ("short", S - 1), (13, 0): ("long", (S - 1, B + 5)),
             (14, 0): ("outage", None), (14, 1): ("outage", None), (15, 0): ("outage", None),
             (15, 1): ("outage", None), (16, 0): ("resume", 4)},
     }
@@ -688,10 +758,11 @@ def errors(sizes):
                     else:
                         run.single(port, S - 1, time + value, flags(port, S - 1, time))
                     continue
-                stream = value
+                # a long burst may give its length
+                stream, beats = value if isinstance(value, tuple) else (value, 1 if kind == "short" else B + 1)
                 if stream:
                     run.regular(port, 0, time, stream, FLAGS_SPARSE)
-                run.single(port, stream, time, flags(port, stream, time), beats=1 if kind == "short" else B + 1)
+                run.single(port, stream, time, flags(port, stream, time), beats=beats)
                 if stream < S - 1:
                     run.regular(port, stream + 1, time, S - 1 - stream, FLAGS_SPARSE)
 

@@ -306,6 +306,7 @@ module corner_turn_tb;
 
   logic axi_busy;
   int   half_cycle;
+  int   response_delay;   // clk_half cycles that bready and rready stay low after a response
 
   initial begin
     axi_awvalid = 1'b0;
@@ -319,6 +320,7 @@ module corner_turn_tb;
     axi_rready = 1'b1;
     axi_busy = 1'b0;
     half_cycle = 0;
+    response_delay = 0;
   end
 
   always @(posedge tb_half)
@@ -364,15 +366,30 @@ module corner_turn_tb;
       if (data_done)
         axi_wvalid = 1'b0;
     end
+    axi_bready = response_delay == 0;
     forever begin
       #0.7;
-      if (axi_bvalid) begin
-        response = axi_bresp;
-        @(posedge tb_half);
+      if (axi_bvalid)
         break;
-      end
       @(posedge tb_half);
     end
+    response = axi_bresp;
+    for (int held = 0; held < response_delay; held++) begin
+      @(posedge tb_half);
+      axi_bready = held == response_delay - 1;
+      #0.7;
+      if (!axi_bvalid || axi_bresp != response)
+        fail($sformatf("write response to %h withdrawn or changed while bready was low", address));
+    end
+    @(posedge tb_half);
+    axi_bready = 1'b1;
+    fork
+      begin
+        #0.7;
+        if (axi_bvalid)
+          fail($sformatf("write response to %h still valid after it was taken", address));
+      end
+    join_none
     axi_busy = 1'b0;
   endtask
 
@@ -391,16 +408,31 @@ module corner_turn_tb;
       @(posedge tb_half);
     end
     axi_arvalid = 1'b0;
+    axi_rready = response_delay == 0;
     forever begin
       #0.7;
-      if (axi_rvalid) begin
-        data = axi_rdata;
-        response = axi_rresp;
-        @(posedge tb_half);
+      if (axi_rvalid)
         break;
-      end
       @(posedge tb_half);
     end
+    data = axi_rdata;
+    response = axi_rresp;
+    for (int held = 0; held < response_delay; held++) begin
+      @(posedge tb_half);
+      axi_rready = held == response_delay - 1;
+      #0.7;
+      if (!axi_rvalid || axi_rdata != data || axi_rresp != response)
+        fail($sformatf("read response of %h withdrawn or changed while rready was low", address));
+    end
+    @(posedge tb_half);
+    axi_rready = 1'b1;
+    fork
+      begin
+        #0.7;
+        if (axi_rvalid)
+          fail($sformatf("read response of %h still valid after it was taken", address));
+      end
+    join_none
     axi_busy = 1'b0;
   endtask
 
@@ -749,6 +781,7 @@ module corner_turn_tb;
       EVENT_AXI_MEET:  axi_meet(args[15:0], args[47:16], args[79:48]);
       EVENT_AXI_WATCH: axi_watch(args[15:0], int'(args[31:16]));
       EVENT_WAIT:      repeat (int'(args[23:0])) @(posedge clk_core);
+      EVENT_AXI_PACE:  response_delay = int'(args[7:0]);
       default:         fail($sformatf("unknown event %h", event_word));
     endcase
   endtask
