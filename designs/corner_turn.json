@@ -87,6 +87,7 @@
       "+test=reset_qtr",
       "+test=reset_half",
       "+test=reset_core",
+      "+test=reset_phase",
       "+test=reset_all",
       "+test=axi",
       "+test=errors"

@@ -102,7 +102,7 @@ A run passes when its last line is ``BENCH PASS``. Errors are printed as
 Runs
 ----
 
-There are 11 runs. All use S = 32 (B = 2, F = 4), the size fixed in
+There are 12 runs. All use S = 32 (B = 2, F = 4), the size fixed in
 ``ingress_port``. The first frame of every run is checked against the model,
 including its missing rows. Timestamps start at a different frame in each run.
 The workload starts six frames below 2^45, so frame numbers and
@@ -134,6 +134,8 @@ Run                 Stimulus                                                    
                                                                                     new start
 ``reset_core``      ``rst_core_n`` twice in mid-traffic, then once while port 1     recovery to exact frames,
                     has stopped for five frames at a frame boundary                 ``XPORT_DISCARDED``, ``XPORT_FRAME``
+``reset_phase``     ``rst_core_n`` four times, 0, 1, 2 and 3 core cycles after      the frame after each pulse exact
+                    a ``clk_qtr`` edge, then ``rst_n`` 1 core cycle after one
 ``reset_all``       three streams above S on every port before the first lock,      clock phase, register reset,
                     then ``rst_n`` in mid-traffic with a read of port 2's           ``ERROR_BURSTS`` reads 0 in the
                     ``ERROR_BURSTS`` offered during it, ``div_sync`` running        first cycle after ``rst_n``,
@@ -155,7 +157,7 @@ Run                 Stimulus                                                    
 Each run ends with a note of how many cycles every ingress port waited on
 ``ready``, so that a stall can be seen to reach the F-engines.
 
-Four directed parts deserve a note:
+Five directed parts deserve a note:
 
 - ``axi`` writes ``START_LO`` with ``wstrb`` 4'b1011 and the data offered three
   cycles ahead of the address, and reads back that byte 2 kept its old value.
@@ -191,6 +193,12 @@ Four directed parts deserve a note:
   ports' frame g+4 then wait together for the same half of each X-port, and
   g+2, the older, must take it first, so that frames g to g+3 go out with
   port 2's data alone.
+- Every other run pulses ``rst_core_n`` and ``rst_n`` on a ``clk_qtr`` edge.
+  ``reset_phase`` pulses ``rst_core_n`` 0, 1, 2 and 3 core cycles after that
+  edge and ``rst_n`` 1 core cycle after it. The frame being read may be cut
+  short after one more beat, and the frame of the pulse may lose rows, but
+  every beat that is sent must be a beat of the model's frame with at most its
+  rows flagged as missing.
 
 The workload measures each port from the first beat of frame 3 to the first
 beat of frame 20 of the run, counted from its first frame, and prints the
@@ -321,4 +329,13 @@ Limits
   reader's restart at an older frame.
 - Counters are never driven to saturation, which needs 2^32 counts.
 - ``scan_mode`` is 0 in every run, so the scan clock muxes are not simulated.
-- ``rst_core_n`` and ``rst_n`` are pulsed on a ``clk_qtr`` edge only.
+
+Known failures
+--------------
+
+``reset_phase`` fails. When ``rst_core_n`` or ``rst_n`` is asserted 1 core
+cycle after a ``clk_qtr`` edge, every egress port sends one more beat of the
+frame being read in which word 3 (antennas 24 to 31 of its 32) still holds the
+samples of the beat before, unflagged. The interface allows that beat to be
+lost or its rows to be flagged as missing, not to carry wrong samples. With
+``rst_core_n`` at 0, 2 and 3 core cycles after the edge the run passes.

@@ -558,6 +558,26 @@ def reset_core(sizes):
     return run
 
 
+def reset_phase(sizes):
+    run = Run("reset_phase", sizes, 12)
+    S = sizes.S
+    base = 9000
+    all_ports_rounds(run, base, 19, FLAGS_SPARSE)
+
+    # rst_core_n and rst_n are asynchronous to the divided clocks, so each
+    # pulse comes 0 to 3 core cycles after a clk_qtr edge. The other runs
+    # pulse on that edge alone.
+    pulses = ((3, RESET_CORE, 0), (6, RESET_CORE, 1), (9, RESET_CORE, 2), (12, RESET_CORE, 3), (15, RESET_ALL, 1))
+    for frame, which, offset in pulses:
+        trigger = run.index_of(0, S // 2 - 3, run.frame_time(base + frame, 1))
+        if offset:
+            run.event(EVENT_WAIT, dict(cycles=offset), trigger=trigger)
+        run.reset(which, 0, trigger, 48, model_index=trigger + 1 if which == RESET_ALL else None)
+        run.tolerate(base + frame - 1, base + frame, True)
+    run.check_counters = False
+    return run
+
+
 def reset_all(sizes):
     base = 11000
 
@@ -782,7 +802,7 @@ def errors(sizes):
 
 
 RUNS = [workload, delays, ingress_pause, port_skew, egress_stall, reset_qtr, reset_half, reset_core,
-        reset_all, axi, errors]
+        reset_phase, reset_all, axi, errors]
 
 
 def main():
