@@ -234,6 +234,15 @@ Findings
        word path is unchanged.
      - All eleven bench runs, ``workload`` with ``port_rate_pct`` = 100. The
        top is not placed again yet
+   * - R18
+     - Bench run ``reset_phase`` asserts ``rst_core_n`` 1 core cycle after a
+       ``clk_qtr`` edge. The reset cleared the X-port reader's read pipeline
+       while words 2 and 3 of the beat in the beat register were still to
+       land, and egress took that beat with the previous beat's word 3.
+     - serious
+     - The read pipeline holds off its reset while a kept beat still waits
+       for words 2 and 3, and ignores a new read issued in the reset cycle.
+     - ``reset_phase``, and the other eleven bench runs
 
 Checked without a fault
 -----------------------

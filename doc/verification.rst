@@ -330,12 +330,13 @@ Limits
 - Counters are never driven to saturation, which needs 2^32 counts.
 - ``scan_mode`` is 0 in every run, so the scan clock muxes are not simulated.
 
-Known failures
+Failures found
 --------------
 
-``reset_phase`` fails. When ``rst_core_n`` or ``rst_n`` is asserted 1 core
-cycle after a ``clk_qtr`` edge, every egress port sends one more beat of the
-frame being read in which word 3 (antennas 24 to 31 of its 32) still holds the
-samples of the beat before, unflagged. The interface allows that beat to be
-lost or its rows to be flagged as missing, not to carry wrong samples. With
-``rst_core_n`` at 0, 2 and 3 core cycles after the edge the run passes.
+``reset_phase`` first failed on the RTL. When ``rst_core_n`` or ``rst_n`` was
+asserted 1 core cycle after a ``clk_qtr`` edge, every egress port sent one more
+beat of the frame being read in which word 3 (antennas 24 to 31 of its 32)
+still held the samples of the beat before, unflagged. The reset cleared the
+X-port reader's read pipeline before the last two words of the beat already
+in the beat register had landed. The reader now lets that read finish, and the
+run passes (review finding R18).

@@ -188,14 +188,17 @@ module xport_reader #(
   logic [1:0]   data_word;
   logic [3:0]   data_select;    // one-hot SRAM of the word, none for a zero word
   logic [127:0] data_value;
+  logic         keeping;        // words 2 and 3 of the kept beat still to land
 
+  // A reset lets the read of a beat already in the beat register finish, so
+  // that the one beat that egress may still take carries its own words 2 and 3.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n && !keeping) begin
       read_valid <= 1'b0;
       read_word <= '0;
       data_valid <= 1'b0;
     end else begin
-      if (issue) begin
+      if (issue && rst_n) begin
         read_valid <= 1'b1;
         read_word <= 2'd0;
       end else begin
@@ -233,7 +236,6 @@ module xport_reader #(
   // dropped and that beat is issued again.
   logic         room;
   logic         keep;
-  logic         keeping;
   logic         clear_pending;
   logic [127:0] word_zero;
 
@@ -244,7 +246,6 @@ module xport_reader #(
     if (!rst_n) begin
       flight_valid <= 1'b0;
       replay <= 1'b0;
-      keeping <= 1'b0;
     end else begin
       if (issue)
         flight_valid <= 1'b1;
@@ -254,9 +255,12 @@ module xport_reader #(
         replay <= flight_valid & ~room;
       else if (issue)
         replay <= 1'b0;
-      if (settle_slot)
-        keeping <= keep;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (settle_slot)
+      keeping <= keep & rst_n;
   end
 
   // beat_valid is read by clk_qtr, so it changes on the core edge after a

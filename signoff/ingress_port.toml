@@ -63,3 +63,19 @@ hold = { scan_enable = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL declares the ports and ties scan_out low"
+
+# COVERAGE EXCLUSIONS
+[[coverage.exclude]]
+module = "clock_mux"
+text = ["select ? clk_b : clk_a"]
+reason = "The scan clock is selected only when scan_mode is 1, and the functional bench holds scan_mode at 0 in every run."
+
+[[coverage.exclude]]
+module = "port_registers"
+text = ["32'hFFFF_FFFF"]
+reason = "A counter saturates after 2^32 counts, which takes more than 2.8 s of traffic even at three counts per clk_half cycle, against at most 30 us for a bench run."
+
+[[coverage.exclude]]
+module = "stream_align"
+text = ["end else if (burst_short) begin"]
+reason = "Cannot be reached. A burst counts as short only after its header was accepted, every accepted header sets expected_valid and only a reset clears it, so the branch above takes every first beat after a short burst."
