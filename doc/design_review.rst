@@ -232,8 +232,8 @@ Findings
        not yet in the X-port's state, claims of other frames wait. The credit
        loop grows to six edges, within the eight credits, and the six-cycle
        word path is unchanged.
-     - All eleven bench runs, ``workload`` with ``port_rate_pct`` = 100. The
-       top is not placed again yet
+     - All eleven bench runs, ``workload`` with ``port_rate_pct`` = 100, and
+       run T04, which placed the top with ``clk_core`` at +23.6 ps
    * - R18
      - Bench run ``reset_phase`` asserts ``rst_core_n`` 1 core cycle after a
        ``clk_qtr`` edge. The reset cleared the X-port reader's read pipeline

@@ -342,9 +342,9 @@ Level                  Instances, synth.   Flops     Run
 =====================  ==================  ========  ==============
 ingress_port, S = 16   45,191              19,221    S02
 ingress_port, S = 24   43,611              18,794    S02
-ingress_port, S = 32   45,860              19,266    P03
+ingress_port, S = 32   45,872              19,266    P04
 ingress_port, S = 40   42,980              18,619    S02
-corner_turn, S = 32    57,919              18,362    T02
+corner_turn, S = 32    57,813              18,422    T04
 =====================  ==================  ========  ==============
 
 The planned size of the partition is therefore 46,000 instances, and that of

@@ -21,7 +21,10 @@ DRC come with the first routed run; none exists yet.
    CI1, bb0edf4, both, CI dry run, --, --, --, --, --, --, --, "4 of 5 steps; early check of the top failed on its scan port budgets"
    CI2, 58c5af6, both, CI dry run from a clean clone, --, --, --, --, --, --, --, "5 of 5 steps, 23 minutes"
    T03, 370da6a, corner_turn, detailed placement, -218 / +399 / +186, "-560,752", -17, --, --, "268,291 um2, 53.2%", "57,919", clk_core misses: flag table fed from the allocator's accept
+   P04, 40cc4e2, ingress_port, detailed placement (24 scan ports), +144 / +289 / +752, 0, -18, --, --, "26,112 um2, 52.9%", "45,872", setup met
+   T04, 06f2253, corner_turn, detailed placement, +24 / +596 / +110, 0, -17, --, --, "268,739 um2, 53.3%", "57,813", setup met: accept registered
+   B03, d08f2e4, corner_turn, bench, --, --, --, --, --, --, --, "12 of 12 runs, port rate 100%; reset_phase found R18"
 
 Records: ``s01-first-synthesis.rst``, ``t02-top-size.rst``,
 ``s02-streams.rst``, ``p03-partition-place.rst``, ``b02-bench-bring-up.rst``,
-``m02-mutants.rst``, ``t03-top-place.rst``.
+``m02-mutants.rst``, ``t03-top-place.rst``, ``t04-top-place.rst``.

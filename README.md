@@ -11,7 +11,7 @@ contiguous, at 131 Gb/s a port. It is built in ASAP7 for 1.024 GHz (SS, 0.63 V,
 
 ![Placed ingress_port partition](runs/images/ingress_port_place.png)
 
-The picture is the placed partition of run P03: SRAM columns on the west and
+The picture is the placed partition of run P04: SRAM columns on the west and
 east edges with their pins turned to the logic, ingress pins on the south
 edge, link and configuration pins on the north edge.
 
@@ -30,15 +30,15 @@ and the specification's uncertainty.
 |---|---|---|---|
 | Port rate, smallest of 8 ports | 100% | 100% | bench workload, B02 |
 | CI from a clean clone | passes | 5 of 5 steps in 23 minutes | CI2 |
-| Bench runs | all pass | 11 of 11 | B02 |
+| Bench runs | all pass | 12 of 12 | B03 |
 | Mutants caught, all / control | 85% / 70% | 90% / 80% | M02 |
-| Partition size (synthesis) | 24,000 est.; lock 48,000 x 1.5 | 45,860 instances | P03 |
-| Top own size (synthesis) | 18,000 est.; lock 36,000 x 1.5 | 57,919 instances, 53,567 without buffers and ties | T02 |
-| Partition setup WNS, clk_core / clk_half / clk_qtr | >= 0 | +90 / +319 / +751 ps | P03 |
-| Top setup WNS, clk_core / clk_half / clk_qtr | >= 0 | -218 / +399 / +186 ps (clk_core missed) | T03 |
-| Starting utilization | 53% | 53.1% partition, 53.2% top | P03, T03 |
-| Plain channels between partitions | <= 12 um | 12 um (flow setting) | T03 |
-| SLVT share | <= 35% of instances | 2.2% partition, 1.8% top | P03, T03 |
+| Partition size (synthesis) | 24,000 est.; lock 48,000 x 1.5 | 45,872 instances | P04 |
+| Top own size (synthesis) | 18,000 est.; lock 36,000 x 1.5 | 57,813 instances, 53,390 without buffers and ties | T04 |
+| Partition setup WNS at placement, clk_core / clk_half / clk_qtr | >= 0 | +144 / +289 / +752 ps | P04 |
+| Top setup WNS at placement, clk_core / clk_half / clk_qtr | >= 0 | +24 / +596 / +110 ps | T04 |
+| Starting utilization | 53% | 52.9% partition, 53.3% top | P04, T04 |
+| Plain channels between partitions | <= 12 um | 12 um (flow setting) | T04 |
+| SLVT share | <= 35% of instances | 2.2% partition, 1.9% top | P04, T04 |
 | Insertion delay, skew | 600 / 710 ps, 100 ps | not measured: no clock tree | |
 | Idle power | <= 15% of load | not measured | |
 | Static IR drop | 0.5% partition, 2.5% top | not measured | |
@@ -48,17 +48,15 @@ and the specification's uncertainty.
 
 Closed:
 - Specification, interface, review table, integration notes (doc/).
-- Reference model and self-checking bench; all 11 runs pass with the port
+- Reference model and self-checking bench; all 12 runs pass with the port
   rate at 100%. The mutant bars pass.
 - Constraints of both levels in `func` and `shift`. `signoff run --early`
   passes on the placed partition and on the top's netlist.
 - Synthesis, floorplan, SRAM and pin placement, power grid and placement of
-  both levels, with the top placed on an abstract of the placed partition.
+  both levels, with the top placed on an abstract of the placed partition;
+  setup meets at placement on both (runs P04 and T04).
 
 Open (see `signoff/pending` and `runs/`):
-- The top misses clk_core by 218 ps at placement (run T03): the X-port flag
-  tables are written from the allocator's accept in the same cycle. The fix,
-  writing them from the landed word, is not made yet.
 - Partition size is about twice the requirements' estimate of 24,000
   instances, and STREAMS barely moves it (see the specification's sizes).
 - Scan insertion, clock trees, routing, GDS, hand-off views and the full
