@@ -13,6 +13,10 @@ all: place-ingress_port place-corner_turn
 # FLOW STAGES
 include flow/flow.mk
 
+# OWN CHECKS
+include scripts/sta_checks.mk
+include scripts/sim_checks.mk
+
 # FUNCTION CHECKS
 bench:
 	signoff run signoff/corner_turn.toml -j $(NUM_THREADS) --only lock,design,bench --out build/signoff/bench
