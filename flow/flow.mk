@@ -100,7 +100,7 @@ $$($(1)_DIR)/synth_constraints.txt: $$($(1)_DIR)/synth_check.hash
 	@echo "constraints of $(1) checked on $$($(1)_DIR)/synth.v" > $$@
 
 $$($(1)_DIR)/floorplan.hash: FORCE $$($(1)_DIR)/synth.v $$($(1)_SETTINGS) $$($(1)_SDC) \
-    $(FLOW_DIR)/settings.py $(FLOW_DIR)/floorplan.py $(FLOW_DIR)/macros.py $(FLOW_DIR)/pins.py \
+    $(FLOW_DIR)/settings.py $(FLOW_DIR)/floorplan.py $(FLOW_DIR)/scan_swap.py $(FLOW_DIR)/macros.py $(FLOW_DIR)/pins.py \
     $(FLOW_DIR)/odb_design.py $(FLOW_DIR)/common.tcl $(FLOW_DIR)/power.tcl \
     $(FLOW_DIR)/pdn_$$(call setting,$(1),kind).tcl \
     $$(if $$(filter corner_turn,$(1)),$(ABSTRACT_VIEWS)) | $$($(1)_DIR)/synth_constraints.txt
@@ -109,17 +109,30 @@ $$($(1)_DIR)/floorplan.hash: FORCE $$($(1)_DIR)/synth.v $$($(1)_SETTINGS) $$($(1
 $$($(1)_DIR)/floorplan.odb: $$($(1)_DIR)/floorplan.hash
 	@echo "flow: floorplan of $(1)"
 	$$(call logged,$$($(1)_ENV) $(ODB_PYTHON) $(FLOW_DIR)/floorplan.py,$$($(1)_DIR)/floorplan_outline.log)
+	$$(call logged,$$($(1)_ENV) $(ODB_PYTHON) $(FLOW_DIR)/scan_swap.py,$$($(1)_DIR)/floorplan_scan.log)
 	$$(call logged,$$($(1)_ENV) $(ODB_PYTHON) $(FLOW_DIR)/macros.py,$$($(1)_DIR)/floorplan_macros.log)
 	$$(call logged,$$($(1)_ENV) $(ODB_PYTHON) $(FLOW_DIR)/pins.py,$$($(1)_DIR)/floorplan_pins.log)
 	$$(call logged,$$($(1)_ENV) PDN_SCRIPT=$(FLOW_DIR)/pdn_$$(call setting,$(1),kind).tcl \
 	  $(ODB_TCL) $(FLOW_DIR)/power.tcl,$$($(1)_DIR)/floorplan_power.log)
 
-$$($(1)_DIR)/place.hash: FORCE $$($(1)_DIR)/floorplan.odb $$($(1)_SETTINGS) $$($(1)_SDC) \
-    $(FLOW_DIR)/settings.py $(FLOW_DIR)/common.tcl $(FLOW_DIR)/place.tcl
+# The chains are stitched by location between global placement and the
+# repair and legalization that follow it.
+$$($(1)_DIR)/place_global.hash: FORCE $$($(1)_DIR)/floorplan.odb $$($(1)_SETTINGS) $$($(1)_SDC) \
+    $(FLOW_DIR)/settings.py $(FLOW_DIR)/common.tcl $(FLOW_DIR)/global_place.tcl
+	$$(call content_hash,$(NUM_THREADS))
+
+$$($(1)_DIR)/place_global.odb: $$($(1)_DIR)/place_global.hash
+	@echo "flow: global placement of $(1)"
+	$$(call logged,$$($(1)_ENV) $(ODB_TCL) $(FLOW_DIR)/global_place.tcl,$$($(1)_DIR)/place_global.log)
+
+$$($(1)_DIR)/place.hash: FORCE $$($(1)_DIR)/place_global.odb $$($(1)_SETTINGS) $$($(1)_SDC) \
+    $(FLOW_DIR)/settings.py $(FLOW_DIR)/odb_design.py $(FLOW_DIR)/scan_stitch.py \
+    $(FLOW_DIR)/common.tcl $(FLOW_DIR)/place.tcl
 	$$(call content_hash,$(NUM_THREADS))
 
 $$($(1)_DIR)/place.odb: $$($(1)_DIR)/place.hash
-	@echo "flow: placement of $(1)"
+	@echo "flow: scan chains and placement of $(1)"
+	$$(call logged,$$($(1)_ENV) $(ODB_PYTHON) $(FLOW_DIR)/scan_stitch.py,$$($(1)_DIR)/place_scan.log)
 	$$(call logged,$$($(1)_ENV) $(ODB_TCL) $(FLOW_DIR)/place.tcl,$$($(1)_DIR)/place.log)
 
 $$($(1)_DIR)/place.png: $$($(1)_DIR)/place.odb $(FLOW_DIR)/layout_image.tcl
@@ -138,8 +151,11 @@ include $(FLOW_DIR)/backend.mk
 
 # FLOORPLAN CHECK
 # The placed partition and its settings against the floorplan and scan
-# targets. The bad case turns the west SRAMs away from the logic and puts the
-# ingress pins on the north edge, and must fail on both.
+# targets. The bad case turns the west SRAMs away from the logic, puts the
+# ingress pins on the north edge and sets too few and too long chains, and
+# must fail on each. The mutant database breaks one chain check each.
+CHECK_MUTANT := $(BUILD_DIR)/ingress_port/check_floorplan_mutant.odb
+
 check-floorplan: $(BUILD_DIR)/ingress_port/place.odb
 	$(ODB_PYTHON) scripts/check_floorplan.py $(FLOW_DIR)/ingress_port.toml $(BUILD_DIR)/ingress_port/place.odb
 	@if $(ODB_PYTHON) scripts/check_floorplan.py tests/cases/floorplan_bad_settings.toml \
@@ -148,7 +164,22 @@ check-floorplan: $(BUILD_DIR)/ingress_port/place.odb
 	fi
 	@grep -q '^FAIL settings sram orientation: west_orient R0' $(BUILD_DIR)/ingress_port/check_floorplan_bad.log
 	@grep -q '^FAIL settings pin side: ing_\* on the north edge' $(BUILD_DIR)/ingress_port/check_floorplan_bad.log
+	@grep -q '^FAIL settings scan chains: 12' $(BUILD_DIR)/ingress_port/check_floorplan_bad.log
+	@grep -q '^FAIL settings scan chain length: 2000' $(BUILD_DIR)/ingress_port/check_floorplan_bad.log
 	@echo "check-floorplan: the bad settings failed as expected"
+	@$(ODB_PYTHON) scripts/check_floorplan.py --mutate $(BUILD_DIR)/ingress_port/place.odb ingress_port $(CHECK_MUTANT) \
+	  > $(BUILD_DIR)/ingress_port/check_floorplan_mutant.log 2>&1
+	@if $(ODB_PYTHON) scripts/check_floorplan.py $(FLOW_DIR)/ingress_port.toml $(CHECK_MUTANT) \
+	    >> $(BUILD_DIR)/ingress_port/check_floorplan_mutant.log 2>&1; then \
+	  echo "check-floorplan: the mutant database passed"; exit 1; \
+	fi
+	@for check in 'scan flops' 'scan chain count' 'scan chain coverage' 'scan chain length' \
+	    'scan chain trees' 'scan chain ends'; do \
+	  grep -q "^FAIL $$check:" $(BUILD_DIR)/ingress_port/check_floorplan_mutant.log \
+	    || { echo "check-floorplan: the mutant database passed '$$check'"; exit 1; }; \
+	done
+	@rm -f $(CHECK_MUTANT)
+	@echo "check-floorplan: the mutant database failed each chain check as expected"
 .PHONY: check-floorplan
 
 ci-flow: synth-ingress_port floorplan-ingress_port place-ingress_port check-floorplan

@@ -1,17 +1,21 @@
 source $::env(FLOW_DIR)/common.tcl
 
 read_physical_views
-read_db $level_dir/floorplan.odb
+read_db $level_dir/place_scan.odb
 read_timing_views {slow fast}
 set_cell_limits
 
 read_constraints $::env(SDC_FILE)
 check_constraints $level_dir/place_check_setup.txt
 
-# PLACEMENT
-global_placement -timing_driven -density [setting place.density]
+# REPAIR AND LEGALIZATION
+# The scan controls are constants in both modes, and the resizer passes over
+# constant nets, which would leave scan_enable driving every scan flop
+# unbuffered. They are released for the electrical repair alone.
 estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_enable scan_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_enable scan_mode}]
 detailed_placement
 optimize_mirroring
 global_connect
