@@ -118,7 +118,8 @@ $$($(1)_DIR)/floorplan.odb: $$($(1)_DIR)/floorplan.hash
 # The chains are stitched by location between global placement and the
 # repair and legalization that follow it.
 $$($(1)_DIR)/place_global.hash: FORCE $$($(1)_DIR)/floorplan.odb $$($(1)_SETTINGS) $$($(1)_SDC) \
-    $(FLOW_DIR)/settings.py $(FLOW_DIR)/common.tcl $(FLOW_DIR)/global_place.tcl
+    $(FLOW_DIR)/settings.py $(FLOW_DIR)/common.tcl $(FLOW_DIR)/global_place.tcl \
+    $$(if $$(filter corner_turn,$(1)),$(ABSTRACT_VIEWS))
 	$$(call content_hash,$(NUM_THREADS))
 
 $$($(1)_DIR)/place_global.odb: $$($(1)_DIR)/place_global.hash
@@ -127,7 +128,8 @@ $$($(1)_DIR)/place_global.odb: $$($(1)_DIR)/place_global.hash
 
 $$($(1)_DIR)/place.hash: FORCE $$($(1)_DIR)/place_global.odb $$($(1)_SETTINGS) $$($(1)_SDC) \
     $(FLOW_DIR)/settings.py $(FLOW_DIR)/odb_design.py $(FLOW_DIR)/scan_stitch.py \
-    $(FLOW_DIR)/common.tcl $(FLOW_DIR)/place.tcl
+    $(FLOW_DIR)/common.tcl $(FLOW_DIR)/place.tcl \
+    $$(if $$(filter corner_turn,$(1)),$(ABSTRACT_VIEWS))
 	$$(call content_hash,$(NUM_THREADS))
 
 $$($(1)_DIR)/place.odb: $$($(1)_DIR)/place.hash
