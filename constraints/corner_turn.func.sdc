@@ -59,11 +59,13 @@ set_input_delay {*}$outside -min 0 [get_ports {rst_n div_sync}]
 
 # SCAN PORTS
 # The partitions' chains end on flops of the three trees in functional mode
-# too, so the scan pins keep a core-clock budget like the link.
+# too, so the scan pins keep a core-clock budget. The wire from the west edge
+# to u_port3 takes about 400 ps and the partition keeps 600 ps outside, so
+# only 150 ps are left outside the block.
 set outside [at_mean_arrival clk_core]
-set_input_delay {*}$outside -max 600 [get_ports scan_in*]
+set_input_delay {*}$outside -max 150 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 600 [get_ports scan_out*]
+set_output_delay {*}$outside -max 150 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # ASYNCHRONOUS DOMAIN RESETS

@@ -66,6 +66,15 @@ set_input_delay {*}$outside -min 0 $configuration_inputs
 set_output_delay {*}$outside -max 1100 $configuration_outputs
 set_output_delay {*}$outside -min 0 $configuration_outputs
 
+# SCAN, CLK_CORE
+# In functional mode the chains still join the scan pins to flops of all
+# three trees, so the pins keep the link's core-clock budget.
+set outside [at_mean_arrival clk_core]
+set_input_delay {*}$outside -max 600 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 600 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
 # DOMAIN RESETS
 # Each reset leaves a register of its own clock in the top and fans out to
 # four partitions: 600 ps of the core period like the link, and 1100 ps on

@@ -1,5 +1,6 @@
 import math
 import os
+import re
 
 from odb_design import level, open_netlist, snap_up
 
@@ -16,6 +17,10 @@ def area_of(master):
 
 
 # AREA
+# Each flop is counted at the area of the scan flop that replaces it in the
+# next step, so that the level starts at its utilization with full scan.
+FLOP = re.compile(r"DFF(?P<edge>[HL])QNx(?P<drive>[123])_ASAP7_75t_(?P<vt>L|R|SL)")
+database = block.getDataBase()
 cell_area = 0.0
 macro_area = 0.0
 blocks = {}
@@ -24,8 +29,11 @@ for inst in block.getInsts():
     if master.isBlock():
         macro_area += area_of(master)
         blocks.setdefault(master.getName(), master)
-    else:
-        cell_area += area_of(master)
+        continue
+    match = FLOP.fullmatch(master.getName())
+    if match is not None:
+        master = database.findMaster(f"SDF{match['edge']}x{match['drive']}_ASAP7_75t_{match['vt']}")
+    cell_area += area_of(master)
 core_area = (cell_area + macro_area) / floorplan["utilization"]
 
 # OUTLINE

@@ -39,6 +39,9 @@ export TYPICAL_LIBS := $(call kit_libs,TT) $(SRAM_LIB)
 export FAST_LIBS := $(call kit_libs,FF) $(SRAM_LIB)
 
 # LEVELS
+# Each level has its own thread count, which joins its stages' hashes.
+THREADS_ingress_port ?= $(NUM_THREADS)
+THREADS_corner_turn ?= 8
 setting = $(shell $(PYTHON) $(FLOW_DIR)/settings.py $(FLOW_DIR)/$(1).toml $(2))
 design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGNS_DIR)/$(1).json)
 
@@ -68,7 +71,8 @@ define level_rules
 $(1)_DIR := $(BUILD_DIR)/$(1)
 $(1)_SETTINGS := $(FLOW_DIR)/$(1).toml
 $(1)_SDC := constraints/$(1).func.sdc
-$(1)_ENV = LEVEL=$(1) LEVEL_DIR=$$($(1)_DIR) SETTINGS=$$($(1)_SETTINGS) SDC_FILE=$$($(1)_SDC) \
+$(1)_ODB_TCL = $(OPENROAD) -no_splash -exit -threads $$(THREADS_$(1))
+$(1)_ENV = NUM_THREADS=$$(THREADS_$(1)) LEVEL=$(1) LEVEL_DIR=$$($(1)_DIR) SETTINGS=$$($(1)_SETTINGS) SDC_FILE=$$($(1)_SDC) \
   MACRO_LEFS="$$(if $$(filter corner_turn,$(1)),$(BUILD_DIR)/ingress_port/views/ingress_port.lef)" \
   MACRO_LIBS_SLOW="$$(if $$(filter corner_turn,$(1)),$(BUILD_DIR)/ingress_port/views/ingress_port_slow.lib)" \
   MACRO_LIBS_FAST="$$(if $$(filter corner_turn,$(1)),$(BUILD_DIR)/ingress_port/views/ingress_port_fast.lib)"
@@ -96,7 +100,7 @@ $$($(1)_DIR)/synth_check.hash: FORCE $$($(1)_DIR)/synth.v $$($(1)_SDC) $(FLOW_DI
 	$$(call content_hash,)
 
 $$($(1)_DIR)/synth_constraints.txt: $$($(1)_DIR)/synth_check.hash
-	$$(call logged,$$($(1)_ENV) $(ODB_TCL) $(FLOW_DIR)/synth_check.tcl,$$($(1)_DIR)/synth_check.log)
+	$$(call logged,$$($(1)_ENV) $$($(1)_ODB_TCL) $(FLOW_DIR)/synth_check.tcl,$$($(1)_DIR)/synth_check.log)
 	@echo "constraints of $(1) checked on $$($(1)_DIR)/synth.v" > $$@
 
 $$($(1)_DIR)/floorplan.hash: FORCE $$($(1)_DIR)/synth.v $$($(1)_SETTINGS) $$($(1)_SDC) \
@@ -104,7 +108,7 @@ $$($(1)_DIR)/floorplan.hash: FORCE $$($(1)_DIR)/synth.v $$($(1)_SETTINGS) $$($(1
     $(FLOW_DIR)/odb_design.py $(FLOW_DIR)/common.tcl $(FLOW_DIR)/power.tcl \
     $(FLOW_DIR)/pdn_$$(call setting,$(1),kind).tcl \
     $$(if $$(filter corner_turn,$(1)),$(ABSTRACT_VIEWS)) | $$($(1)_DIR)/synth_constraints.txt
-	$$(call content_hash,$(NUM_THREADS))
+	$$(call content_hash,$$(THREADS_$(1)))
 
 $$($(1)_DIR)/floorplan.odb: $$($(1)_DIR)/floorplan.hash
 	@echo "flow: floorplan of $(1)"
@@ -113,29 +117,29 @@ $$($(1)_DIR)/floorplan.odb: $$($(1)_DIR)/floorplan.hash
 	$$(call logged,$$($(1)_ENV) $(ODB_PYTHON) $(FLOW_DIR)/macros.py,$$($(1)_DIR)/floorplan_macros.log)
 	$$(call logged,$$($(1)_ENV) $(ODB_PYTHON) $(FLOW_DIR)/pins.py,$$($(1)_DIR)/floorplan_pins.log)
 	$$(call logged,$$($(1)_ENV) PDN_SCRIPT=$(FLOW_DIR)/pdn_$$(call setting,$(1),kind).tcl \
-	  $(ODB_TCL) $(FLOW_DIR)/power.tcl,$$($(1)_DIR)/floorplan_power.log)
+	  $$($(1)_ODB_TCL) $(FLOW_DIR)/power.tcl,$$($(1)_DIR)/floorplan_power.log)
 
 # The chains are stitched by location between global placement and the
 # repair and legalization that follow it.
 $$($(1)_DIR)/place_global.hash: FORCE $$($(1)_DIR)/floorplan.odb $$($(1)_SETTINGS) $$($(1)_SDC) \
     $(FLOW_DIR)/settings.py $(FLOW_DIR)/common.tcl $(FLOW_DIR)/global_place.tcl \
     $$(if $$(filter corner_turn,$(1)),$(ABSTRACT_VIEWS))
-	$$(call content_hash,$(NUM_THREADS))
+	$$(call content_hash,$$(THREADS_$(1)))
 
 $$($(1)_DIR)/place_global.odb: $$($(1)_DIR)/place_global.hash
 	@echo "flow: global placement of $(1)"
-	$$(call logged,$$($(1)_ENV) $(ODB_TCL) $(FLOW_DIR)/global_place.tcl,$$($(1)_DIR)/place_global.log)
+	$$(call logged,$$($(1)_ENV) $$($(1)_ODB_TCL) $(FLOW_DIR)/global_place.tcl,$$($(1)_DIR)/place_global.log)
 
 $$($(1)_DIR)/place.hash: FORCE $$($(1)_DIR)/place_global.odb $$($(1)_SETTINGS) $$($(1)_SDC) \
     $(FLOW_DIR)/settings.py $(FLOW_DIR)/odb_design.py $(FLOW_DIR)/scan_stitch.py \
     $(FLOW_DIR)/common.tcl $(FLOW_DIR)/place.tcl \
     $$(if $$(filter corner_turn,$(1)),$(ABSTRACT_VIEWS))
-	$$(call content_hash,$(NUM_THREADS))
+	$$(call content_hash,$$(THREADS_$(1)))
 
 $$($(1)_DIR)/place.odb: $$($(1)_DIR)/place.hash
 	@echo "flow: scan chains and placement of $(1)"
 	$$(call logged,$$($(1)_ENV) $(ODB_PYTHON) $(FLOW_DIR)/scan_stitch.py,$$($(1)_DIR)/place_scan.log)
-	$$(call logged,$$($(1)_ENV) $(ODB_TCL) $(FLOW_DIR)/place.tcl,$$($(1)_DIR)/place.log)
+	$$(call logged,$$($(1)_ENV) $$($(1)_ODB_TCL) $(FLOW_DIR)/place.tcl,$$($(1)_DIR)/place.log)
 
 $$($(1)_DIR)/place.png: $$($(1)_DIR)/place.odb $(FLOW_DIR)/layout_image.tcl
 	$$(call logged,$$($(1)_ENV) $(XVFB_RUN) $(OPENROAD) -no_splash $(FLOW_DIR)/layout_image.tcl,$$($(1)_DIR)/place_image.log)

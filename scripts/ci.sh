@@ -14,9 +14,10 @@ start() {
 }
 
 # FUNCTION AND FLOW, SIDE BY SIDE
-start function signoff run signoff/corner_turn.toml -j 8 --only lock,design,bench,mutants --out build/ci/signoff-function
+start function signoff run signoff/corner_turn.toml -j 8 --only lock,design,bench,mutants,coverage --out build/ci/signoff-function
 start partition_lock signoff run signoff/ingress_port.toml --only lock,design --out build/ci/signoff-partition
 start flow make -j2 ci-flow synth-corner_turn NUM_THREADS="$threads"
+start reset_and_phase make four-state clock-phase
 
 passed=0
 failed=0

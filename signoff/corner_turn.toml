@@ -35,8 +35,8 @@ input_ns = [0.0, 0.39]
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.6]
-output_ns = [0.0, 0.6]
+input_ns = [0.0, 0.15]
+output_ns = [0.0, 0.15]
 
 [[crossing]]
 scheme = "synchroniser"

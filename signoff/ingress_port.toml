@@ -38,6 +38,12 @@ input_ns = [0.0, 1.1]
 output_ns = [0.0, 1.1]
 
 [[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
 name = ["rst_core_n"]
 modes = ["func"]
 input_ns = [0.0, 0.6]
