@@ -32,3 +32,23 @@ early: place-ingress_port synth-corner_turn
 # CONTINUOUS INTEGRATION
 ci:
 	bash scripts/ci.sh
+
+# SCAN SHIFT
+# The shift simulation of each level, and of a chain broken on purpose, which
+# must fail.
+scan-shift-ingress_port: place-ingress_port
+	$(ODB_PYTHON) scripts/scan_shift.py --level ingress_port --database $(BUILD_DIR)/ingress_port/place.odb \
+	  --chains $(BUILD_DIR)/ingress_port/scan_chains.txt --out $(BUILD_DIR)/ingress_port/scan_shift
+	@if $(ODB_PYTHON) scripts/scan_shift.py --level ingress_port --database $(BUILD_DIR)/ingress_port/place.odb \
+	    --chains $(BUILD_DIR)/ingress_port/scan_chains.txt --out $(BUILD_DIR)/ingress_port/scan_shift_broken \
+	    --break-chain 5 > $(BUILD_DIR)/ingress_port/scan_shift_broken.log 2>&1; then \
+	  echo "scan-shift: the broken chain passed"; exit 1; \
+	fi
+	@grep -q '^scan_shift: FAIL 1 chains do not shift, first \[5\]' $(BUILD_DIR)/ingress_port/scan_shift_broken.log
+	@echo "scan-shift: the broken chain failed as expected"
+
+scan-shift-corner_turn: place-corner_turn place-ingress_port
+	$(ODB_PYTHON) scripts/scan_shift.py --level corner_turn --database $(BUILD_DIR)/corner_turn/place.odb \
+	  --chains $(BUILD_DIR)/corner_turn/scan_chains.txt --partition-database $(BUILD_DIR)/ingress_port/place.odb \
+	  --partition-chains $(BUILD_DIR)/ingress_port/scan_chains.txt --out $(BUILD_DIR)/corner_turn/scan_shift
+.PHONY: scan-shift-ingress_port scan-shift-corner_turn

@@ -24,7 +24,10 @@ DRC come with the first routed run; none exists yet.
    P04, 40cc4e2, ingress_port, detailed placement (24 scan ports), +144 / +289 / +752, 0, -18, --, --, "26,112 um2, 52.9%", "45,872", setup met
    T04, 06f2253, corner_turn, detailed placement, +24 / +596 / +110, 0, -17, --, --, "268,739 um2, 53.3%", "57,813", setup met: accept registered
    B03, d08f2e4, corner_turn, bench, --, --, --, --, --, --, --, "12 of 12 runs, port rate 100%; reset_phase found R18"
+   M03, d08f2e4, corner_turn, mutants, --, --, --, --, --, --, --, "28/30 all, 17/20 control"
+   V01, d08f2e4, both, coverage, --, --, --, --, --, --, --, "lines 100% / 100%, branches 99.8% / 99.6% (top / partition)"
+   P05, 6c82b23, ingress_port, "detailed placement, full scan", +8 / +230 / +76, 0, -12, --, --, "26,112 um2, 59.5%", "47,015 placed", core sized without the scan area; scan pins unconstrained
 
 Records: ``s01-first-synthesis.rst``, ``t02-top-size.rst``,
 ``s02-streams.rst``, ``p03-partition-place.rst``, ``b02-bench-bring-up.rst``,
-``m02-mutants.rst``, ``t03-top-place.rst``, ``t04-top-place.rst``.
+``m02-mutants.rst``, ``t03-top-place.rst``, ``t04-top-place.rst``, ``p05-scan.rst``.
