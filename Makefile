@@ -27,7 +27,7 @@ mutants:
 # EARLY CONSTRAINT CHECKS
 early: place-ingress_port synth-corner_turn
 	signoff run signoff/ingress_port.toml --early build/ingress_port/place.odb --out build/signoff/early-ingress_port
-	signoff run signoff/corner_turn.toml --early build/corner_turn/synth.v --out build/signoff/early-corner_turn
+	signoff run signoff/corner_turn.toml -D partition_views=build/ingress_port/abstract --early build/corner_turn/synth.v --out build/signoff/early-corner_turn
 
 # CONTINUOUS INTEGRATION
 ci:

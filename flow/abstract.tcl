@@ -12,8 +12,8 @@ set ::timing_model_view 1
 read_constraints $::env(SDC_FILE)
 estimate_parasitics -placement
 
-file mkdir $level_dir/views
-write_timing_model -library_name ${level}_$corner $level_dir/views/${level}_$corner.lib
+file mkdir $level_dir/abstract
+write_timing_model -library_name ${level}_$corner $level_dir/abstract/${level}_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $level_dir/views/$level.lef
+  write_abstract_lef -bloat_occupied_layers $level_dir/abstract/$level.lef
 }

@@ -7,7 +7,7 @@ $(BUILD_DIR)/ingress_port/abstract.hash: FORCE $(BUILD_DIR)/ingress_port/place.o
 
 $(ABSTRACT_VIEWS) &: $(BUILD_DIR)/ingress_port/abstract.hash
 	@echo "flow: abstract of ingress_port"
-	@mkdir -p $(BUILD_DIR)/ingress_port/views
+	@mkdir -p $(BUILD_DIR)/ingress_port/abstract
 	$(call logged,$(ingress_port_ENV) VIEW_CORNER=slow $(ODB_TCL) $(FLOW_DIR)/abstract.tcl,$(BUILD_DIR)/ingress_port/abstract_slow.log)
 	$(call logged,$(ingress_port_ENV) VIEW_CORNER=typical $(ODB_TCL) $(FLOW_DIR)/abstract.tcl,$(BUILD_DIR)/ingress_port/abstract_typical.log)
 	$(call logged,$(ingress_port_ENV) VIEW_CORNER=fast $(ODB_TCL) $(FLOW_DIR)/abstract.tcl,$(BUILD_DIR)/ingress_port/abstract_fast.log)

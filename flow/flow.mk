@@ -45,8 +45,10 @@ THREADS_corner_turn ?= 8
 setting = $(shell $(PYTHON) $(FLOW_DIR)/settings.py $(FLOW_DIR)/$(1).toml $(2))
 design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGNS_DIR)/$(1).json)
 
-ABSTRACT_VIEWS := $(BUILD_DIR)/ingress_port/views/ingress_port.lef \
-  $(foreach corner,slow typical fast,$(BUILD_DIR)/ingress_port/views/ingress_port_$(corner).lib)
+# The top is floorplanned and placed on an abstract of the placed partition,
+# and the stages from the clock tree on read the finished partition's views.
+ABSTRACT_VIEWS := $(BUILD_DIR)/ingress_port/abstract/ingress_port.lef \
+  $(foreach corner,slow typical fast,$(BUILD_DIR)/ingress_port/abstract/ingress_port_$(corner).lib)
 
 # CONTENT HASHES
 # A stage runs again only when the hash of its inputs changes. The hash file
@@ -73,9 +75,9 @@ $(1)_SETTINGS := $(FLOW_DIR)/$(1).toml
 $(1)_SDC := constraints/$(1).func.sdc
 $(1)_ODB_TCL = $(OPENROAD) -no_splash -exit -threads $$(THREADS_$(1))
 $(1)_ENV = NUM_THREADS=$$(THREADS_$(1)) LEVEL=$(1) LEVEL_DIR=$$($(1)_DIR) SETTINGS=$$($(1)_SETTINGS) SDC_FILE=$$($(1)_SDC) \
-  MACRO_LEFS="$$(if $$(filter corner_turn,$(1)),$(BUILD_DIR)/ingress_port/views/ingress_port.lef)" \
-  MACRO_LIBS_SLOW="$$(if $$(filter corner_turn,$(1)),$(BUILD_DIR)/ingress_port/views/ingress_port_slow.lib)" \
-  MACRO_LIBS_FAST="$$(if $$(filter corner_turn,$(1)),$(BUILD_DIR)/ingress_port/views/ingress_port_fast.lib)"
+  MACRO_LEFS="$$(if $$(filter corner_turn,$(1)),$(BUILD_DIR)/ingress_port/abstract/ingress_port.lef)" \
+  MACRO_LIBS_SLOW="$$(if $$(filter corner_turn,$(1)),$(BUILD_DIR)/ingress_port/abstract/ingress_port_slow.lib)" \
+  MACRO_LIBS_FAST="$$(if $$(filter corner_turn,$(1)),$(BUILD_DIR)/ingress_port/abstract/ingress_port_fast.lib)"
 
 $$($(1)_DIR)/synth.hash: FORCE $$(call design_files,$(1)) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/wrapper_cells.v
 	$$(call content_hash,$(DONT_USE_CELLS) $(VT_ORDER) $$(call setting,$(1),synth.blackboxes) \

@@ -35,7 +35,7 @@ done
 # EARLY SIGN-OFF ON EACH LEVEL, SIDE BY SIDE
 pids=()
 start early_ingress_port signoff run signoff/ingress_port.toml --early build/ingress_port/place.odb --out build/ci/early-ingress_port
-start early_corner_turn signoff run signoff/corner_turn.toml --early build/corner_turn/synth.v --out build/ci/early-corner_turn
+start early_corner_turn signoff run signoff/corner_turn.toml -D partition_views=build/ingress_port/abstract --early build/corner_turn/synth.v --out build/ci/early-corner_turn
 for name in early_ingress_port early_corner_turn; do
   if wait "${pids[$name]}"; then
     echo "ci: $name passed"

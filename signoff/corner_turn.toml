@@ -2,6 +2,11 @@ include = "signoff/corner_turn.limits.toml"
 design = "designs/corner_turn.json"
 patience = 4
 
+# The finished partition's views; CI, which stops at placement, gives the
+# placed partition's abstract instead.
+[vars]
+partition_views = "build/ingress_port/views"
+
 [files]
 synth = "build/corner_turn/synth.v"
 odb = "build/corner_turn/final.odb"
@@ -21,9 +26,9 @@ model = ["tb/fakeram_256x128.sv"]
 
 [[macro]]
 name = "ingress_port"
-lef = "build/ingress_port/views/ingress_port.lef"
+lef = "$partition_views/ingress_port.lef"
 gds = "build/ingress_port/final.gds"
-lib = { slow = "build/ingress_port/views/ingress_port_slow.lib", fast = "build/ingress_port/views/ingress_port_fast.lib", typical = "build/ingress_port/views/ingress_port_typical.lib" }
+lib = { slow = "$partition_views/ingress_port_slow.lib", fast = "$partition_views/ingress_port_fast.lib", typical = "$partition_views/ingress_port_typical.lib" }
 
 [[timing.port]]
 name = ["div_sync"]
