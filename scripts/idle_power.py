@@ -11,8 +11,13 @@ import sys
 from sim_common import BROKEN, MISS, PASS, ROOT, broken, design_files
 
 # The partition's netlist stands in for u_port0 in the top's RTL, and the
-# activity of its nets is read onto the partition's database.
-SCOPE = "sim_power_tb/bench/dut/u_port0"
+# activity of its nets is read onto the partition's database. The top's netlist
+# runs with the partitions' RTL.
+SCOPES = {
+    "ingress_port": "sim_power_tb/bench/dut/u_port0",
+    "corner_turn": "sim_power_tb/bench/dut",
+}
+PARTITIONS = 4
 BENCH_FILES = ["tb/corner_turn_tb_pkg.sv", "tb/ingress_driver.sv", "tb/egress_checker.sv",
                "tb/corner_turn_tb.sv", "tb/sim_power_tb.sv"]
 SRAM_MODEL = "tb/fakeram_256x128.sv"
@@ -74,8 +79,12 @@ def replace_once(text, old, new, source):
     return text.replace(old, new)
 
 
-def sources(netlist, build_dir):
-    """u_port0 of a copy of the top's RTL takes the netlist, renamed so that the other ports keep the RTL."""
+def sources(level, netlist, build_dir):
+    if level == "corner_turn":
+        files = [ROOT / name for name in design_files("designs/ingress_port.json")]
+        return [ROOT / SRAM_MODEL, netlist] + files + [ROOT / name for name in BENCH_FILES]
+
+    # u_port0 of a copy of the top's RTL takes the netlist, renamed so that the other ports keep the RTL.
     renamed = build_dir / "ingress_port_netlist.v"
     renamed.write_text(replace_once(netlist.read_text(), "module ingress_port (", "module ingress_port_netlist (",
                                     netlist))
@@ -125,7 +134,7 @@ def window_saif(raw, saif, start_ns, end_ns):
     run as DURATION and lumps the time before it into T0, so both are cut to the
     window. It also writes every package as a top instance, which OpenSTA does not
     read, so only the bench's own tree is kept."""
-    root = SCOPE.split("/")[0]
+    root = SCOPES["corner_turn"].split("/")[0]
     duration = round((end_ns - start_ns) * 1000)
     before = round(start_ns * 1000)
     header = []
@@ -192,9 +201,11 @@ def annotated_share(annotation):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--database", required=True, help="the partition's database")
+    parser.add_argument("--level", choices=sorted(SCOPES), default="ingress_port")
+    parser.add_argument("--database", required=True, help="the level's placed or routed database")
     parser.add_argument("--spef", default="", help="parasitics; without, estimated from placement")
-    parser.add_argument("--sdc", default="constraints/ingress_port.func.sdc")
+    parser.add_argument("--macro-lib", action="append", default=[], help="typical Liberty of a hardened partition")
+    parser.add_argument("--partition-result", help="the partition's result.json, for the top's flat figure")
     parser.add_argument("--max-ratio", type=float, required=True, help="idle over load, percent")
     parser.add_argument("--build", default="build/sim/idle_power")
     parser.add_argument("--workload-activity", help="a SAIF of an earlier workload run, instead of a new one")
@@ -211,12 +222,17 @@ def main():
     database = pathlib.Path(args.database).resolve()
     if not database.is_file():
         broken(f"no database {database}")
+    for path in args.macro_lib + [args.partition_result or "", args.spef]:
+        if path and not pathlib.Path(path).is_file():
+            broken(f"no file {path}")
+    if args.level == "corner_turn" and not (args.macro_lib and args.partition_result):
+        broken("the top needs the partition's Liberty and result")
     build_dir = pathlib.Path(args.build).resolve()
     build_dir.mkdir(parents=True, exist_ok=True)
     libraries = environment("TYPICAL_LIBS").split()
     environment("PLATFORM_DIR")
 
-    # SIMULATIONS ON THE PARTITION'S NETLIST
+    # SIMULATIONS ON THE LEVEL'S NETLIST
     given = {"workload": args.workload_activity, "idle": args.idle_activity}
     saifs = {}
     for name, path in given.items():
@@ -226,11 +242,11 @@ def main():
                 broken(f"no activity file {path}")
             print(f"idle-power: {name} activity taken from {saifs[name]}")
     if len(saifs) < 2:
-        netlist = build_dir / "ingress_port.v"
+        netlist = build_dir / f"{args.level}.v"
         models = build_dir / "cell_models.v"
         write_netlist(database, netlist, args.threads)
         write_models([lib for lib in libraries if "fakeram" not in lib], models)
-        binary = build(models, sources(netlist, build_dir), build_dir, args.threads)
+        binary = build(models, sources(args.level, netlist, build_dir), build_dir, args.threads)
     for window in ("workload", "idle"):
         if window in saifs:
             continue
@@ -239,27 +255,46 @@ def main():
         saifs[window] = build_dir / f"{window}.saif"
         window_saif(raw, saifs[window], start, end)
 
-    # POWER OF U_PORT0 ON THE DATABASE
-    level_args = {"DATABASE": str(database), "SPEF": args.spef, "SDC": args.sdc, "MACRO_LIBS": ""}
+    # STANDARD-CELL POWER ON THE DATABASE
+    level_args = {"DATABASE": str(database), "SPEF": args.spef, "SDC": f"constraints/{args.level}.func.sdc",
+                  "MACRO_LIBS": " ".join(str(pathlib.Path(lib).resolve()) for lib in args.macro_lib)}
     results = {}
     for name, saif in saifs.items():
-        power, annotation = report_power(level_args, saif, SCOPE, build_dir / f"power_{name}", args.threads)
+        power, annotation = report_power(level_args, saif, SCOPES[args.level], build_dir / f"power_{name}",
+                                         args.threads)
         cells, groups = standard_cell_power(power)
         annotated, pins = annotated_share(annotation)
         share = 100.0 * annotated / pins
-        results[name] = cells
+        results[name] = 1000 * cells
         print(f"idle-power: {name}: standard cells {1000 * cells:.3f} mW (sequential {1000 * groups['sequential']:.3f}, "
               f"combinational {1000 * groups['combinational']:.3f}, clock {1000 * groups['clock']:.3f}); "
-              f"SRAM macros {1000 * groups['macro']:.3f} mW left out")
+              f"macros {1000 * groups['macro']:.3f} mW left out")
         print(f"idle-power: {name}: simulated activity on {annotated} of {pins} pins ({share:.1f}%)")
         if share < args.min_annotated:
             broken(f"activity from the {name} run reached {share:.1f}% of the pins, below {args.min_annotated}%")
     if results["workload"] <= 0:
         broken("no standard-cell power under the workload")
-
-    ratio = 100.0 * results["idle"] / results["workload"]
+    (build_dir / "result.json").write_text(json.dumps({"level": args.level, "database": str(database),
+                                                       "workload_mw": results["workload"],
+                                                       "idle_mw": results["idle"]}, indent=2) + "\n")
     parasitics = f"parasitics from {args.spef}" if args.spef else "parasitics estimated from placement, not extracted"
     print(f"idle-power: {database}, {parasitics}")
+
+    # FLAT FIGURE OF THE TOP
+    # Every partition is taken at the power of u_port0, whose netlist was simulated
+    # under the same workload on all four ports.
+    ratio = 100.0 * results["idle"] / results["workload"]
+    if args.level == "corner_turn":
+        partition = json.loads(pathlib.Path(args.partition_result).read_text())
+        if partition.get("level") != "ingress_port":
+            broken(f"{args.partition_result} is not a partition result")
+        print(f"idle-power: top's own cells {ratio:.2f}% idle over load")
+        workload = results["workload"] + PARTITIONS * partition["workload_mw"]
+        idle = results["idle"] + PARTITIONS * partition["idle_mw"]
+        ratio = 100.0 * idle / workload
+        print(f"idle-power: flat, top and {PARTITIONS} partitions of {partition['database']}: "
+              f"{idle:.3f} mW idle, {workload:.3f} mW under the workload")
+
     if ratio <= args.max_ratio:
         print(f"idle-power: PASS idle standard-cell power {ratio:.2f}% of the workload's, limit {args.max_ratio}%")
         return PASS

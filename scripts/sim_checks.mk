@@ -9,9 +9,12 @@ UTILIZATION_MAX ?= 53.5
 SLVT_MAX ?= 35
 IDLE_RATIO_MAX ?= 15
 
-# The placed partition stands in until the routed one and its SPEF exist.
-POWER_DB ?= $(BUILD_DIR)/ingress_port/place.odb
-POWER_SPEF ?=
+# The placed levels stand in until the routed ones and their SPEF exist.
+POWER_DB_ingress_port ?= $(BUILD_DIR)/ingress_port/place.odb
+POWER_DB_corner_turn ?= $(BUILD_DIR)/corner_turn/place.odb
+POWER_SPEF_ingress_port ?=
+POWER_SPEF_corner_turn ?=
+PARTITION_TYPICAL_LIB := $(BUILD_DIR)/ingress_port/views/ingress_port_typical.lib
 
 SIM_COMMON := scripts/sim_common.py tb/fakeram_256x128.sv $(call design_files,corner_turn)
 
@@ -27,23 +30,41 @@ clock-phase: $(SIM_COMMON) scripts/sim_clock_phase.py tb/sim_clock_phase_tb.sv
 	$(PYTHON) scripts/sim_clock_phase.py --build $(SIM_DIR)/clock_phase
 
 # LAYOUT FIGURES
+define layout_checks
+utilization-$(1): $(BUILD_DIR)/$(1)/place.odb scripts/utilization.py
+	$(ODB_PYTHON) scripts/utilization.py $$< --min $(UTILIZATION_MIN) --max $(UTILIZATION_MAX)
+
+vt-mix-$(1): $(BUILD_DIR)/$(1)/place.odb scripts/vt_mix.py
+	$(ODB_PYTHON) scripts/vt_mix.py $$< --max-slvt $(SLVT_MAX)
+
+.PHONY: utilization-$(1) vt-mix-$(1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call layout_checks,$(level))))
+
 utilization: $(foreach level,$(LEVELS),utilization-$(level))
-
-utilization-%: $(BUILD_DIR)/%/place.odb scripts/utilization.py
-	$(ODB_PYTHON) scripts/utilization.py $< --min $(UTILIZATION_MIN) --max $(UTILIZATION_MAX)
-
 vt-mix: $(foreach level,$(LEVELS),vt-mix-$(level))
 
-vt-mix-%: $(BUILD_DIR)/%/place.odb scripts/vt_mix.py
-	$(ODB_PYTHON) scripts/vt_mix.py $< --max-slvt $(SLVT_MAX)
-
-.PHONY: $(foreach level,$(LEVELS),utilization-$(level) vt-mix-$(level))
-
 # IDLE POWER
-idle-power: $(POWER_DB) $(POWER_SPEF) $(SIM_COMMON) scripts/idle_power.py scripts/idle_power.tcl \
-    tb/sim_power_tb.sv tb/corner_turn_tb.sv tests/cases/workload_stimulus.memh
-	$(PYTHON) scripts/idle_power.py --database $(POWER_DB) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) \
-	  --max-ratio $(IDLE_RATIO_MAX) --threads $(SIM_THREADS) --build $(SIM_DIR)/idle_power
+# The top's figure is flat: its own cells and the four partitions.
+POWER_INPUTS := $(SIM_COMMON) scripts/idle_power.py scripts/idle_power.tcl tb/sim_power_tb.sv \
+  tb/corner_turn_tb.sv tests/cases/workload_stimulus.memh
+
+idle-power: idle-power-ingress_port idle-power-corner_turn
+
+idle-power-ingress_port: $(POWER_DB_ingress_port) $(POWER_SPEF_ingress_port) $(POWER_INPUTS)
+	$(PYTHON) scripts/idle_power.py --level ingress_port --database $(POWER_DB_ingress_port) \
+	  $(if $(POWER_SPEF_ingress_port),--spef $(POWER_SPEF_ingress_port)) --max-ratio $(IDLE_RATIO_MAX) \
+	  --threads $(SIM_THREADS) --build $(SIM_DIR)/idle_power/ingress_port
+
+idle-power-corner_turn: idle-power-ingress_port $(POWER_DB_corner_turn) $(POWER_SPEF_corner_turn) \
+    $(PARTITION_TYPICAL_LIB) $(POWER_INPUTS)
+	$(PYTHON) scripts/idle_power.py --level corner_turn --database $(POWER_DB_corner_turn) \
+	  $(if $(POWER_SPEF_corner_turn),--spef $(POWER_SPEF_corner_turn)) --macro-lib $(PARTITION_TYPICAL_LIB) \
+	  --partition-result $(SIM_DIR)/idle_power/ingress_port/result.json --max-ratio $(IDLE_RATIO_MAX) \
+	  --threads $(SIM_THREADS) --build $(SIM_DIR)/idle_power/corner_turn
+
+.PHONY: idle-power-ingress_port idle-power-corner_turn
 
 # FAILING CASES
 # Each check must end with a miss (exit 1), not pass and not break (exit 2).
@@ -59,7 +80,8 @@ endef
 
 sim-checks-failing: $(SIM_COMMON) scripts/sim_four_state.py tb/sim_four_state_tb.sv scripts/sim_clock_phase.py \
     tb/sim_clock_phase_tb.sv $(BUILD_DIR)/ingress_port/place.odb scripts/utilization.py scripts/vt_mix.py \
-    scripts/idle_power.py scripts/idle_power.tcl $(POWER_DB) $(SIM_DIR)/idle_power/workload.saif
+    scripts/idle_power.py scripts/idle_power.tcl $(POWER_DB_ingress_port) \
+    $(SIM_DIR)/idle_power/ingress_port/workload.saif
 	$(call expect_miss,four_state_axi_address_held,$(PYTHON) scripts/sim_four_state.py \
 	  --build $(SIM_DIR)/failing/four_state --mutant axi_address_held,MISS axi_awready unknown)
 	$(call expect_miss,four_state_skid_out_valid,$(PYTHON) scripts/sim_four_state.py \
@@ -78,10 +100,10 @@ sim-checks-failing: $(SIM_COMMON) scripts/sim_four_state.py tb/sim_four_state_tb
 	  --swap-share 0.5 --output $(SIM_DIR)/failing/vt_mix_slvt.odb > $(SIM_DIR)/failing/vt_mix_swap.log 2>&1
 	$(call expect_miss,vt_mix_swapped,$(ODB_PYTHON) scripts/vt_mix.py $(SIM_DIR)/failing/vt_mix_slvt.odb \
 	  --max-slvt $(SLVT_MAX),vt-mix: FAIL)
-	$(call expect_miss,idle_power_busy_idle,$(PYTHON) scripts/idle_power.py --database $(POWER_DB) \
+	$(call expect_miss,idle_power_busy_idle,$(PYTHON) scripts/idle_power.py --database $(POWER_DB_ingress_port) \
 	  --max-ratio $(IDLE_RATIO_MAX) --threads $(SIM_THREADS) --build $(SIM_DIR)/failing/idle_power \
-	  --workload-activity $(SIM_DIR)/idle_power/workload.saif \
-	  --idle-activity $(SIM_DIR)/idle_power/workload.saif,idle-power: FAIL)
+	  --workload-activity $(SIM_DIR)/idle_power/ingress_port/workload.saif \
+	  --idle-activity $(SIM_DIR)/idle_power/ingress_port/workload.saif,idle-power: FAIL)
 
-$(SIM_DIR)/idle_power/workload.saif:
-	@echo "sim-checks: $@ comes from make idle-power, which has not run"; exit 1
+$(SIM_DIR)/idle_power/ingress_port/workload.saif:
+	@echo "sim-checks: $@ comes from make idle-power-ingress_port, which has not run"; exit 1
