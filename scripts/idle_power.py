@@ -13,9 +13,10 @@ from sim_common import BROKEN, MISS, PASS, ROOT, broken, design_files
 # The partition's netlist stands in for u_port0 in the top's RTL, and the
 # activity of its nets is read onto the partition's database. The top's netlist
 # runs with the partitions' RTL.
+BENCH_TOP = "sim_power_tb"
 SCOPES = {
-    "ingress_port": "sim_power_tb/bench/dut/u_port0",
-    "corner_turn": "sim_power_tb/bench/dut",
+    "ingress_port": f"{BENCH_TOP}/bench/dut/u_port0",
+    "corner_turn": f"{BENCH_TOP}/bench/dut",
 }
 PARTITIONS = 4
 BENCH_FILES = ["tb/corner_turn_tb_pkg.sv", "tb/ingress_driver.sv", "tb/egress_checker.sv",
@@ -99,13 +100,13 @@ def sources(level, netlist, build_dir):
 # to keep the build near a quarter of an hour on two jobs.
 def build(models, files, build_dir, threads):
     obj = build_dir / "obj"
-    command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "--top-module", "sim_power_tb",
+    command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "--top-module", BENCH_TOP,
                "--trace-saif", "--trace-underscore", "--x-initial", "unique", "--x-assign", "unique",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MULTITOP", "-Wno-ZERODLY",
                "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0", "--output-split", "20000",
-               "--build-jobs", str(threads), "--Mdir", str(obj), "-o", "sim_power_tb"]
+               "--build-jobs", str(threads), "--Mdir", str(obj), "-o", BENCH_TOP]
     run(command + [str(models)] + [str(name) for name in files], build_dir / "build.log")
-    return obj / "sim_power_tb"
+    return obj / BENCH_TOP
 
 
 def simulate(binary, window, saif, build_dir, timeout):
@@ -134,7 +135,6 @@ def window_saif(raw, saif, start_ns, end_ns):
     run as DURATION and lumps the time before it into T0, so both are cut to the
     window. It also writes every package as a top instance, which OpenSTA does not
     read, so only the bench's own tree is kept."""
-    root = SCOPES["corner_turn"].split("/")[0]
     duration = round((end_ns - start_ns) * 1000)
     before = round(start_ns * 1000)
     header = []
@@ -146,7 +146,7 @@ def window_saif(raw, saif, start_ns, end_ns):
         for line in file:
             opening = line.lstrip().startswith("(INSTANCE ")
             if depth == 1 and opening:
-                keep = line.split()[1] == root
+                keep = line.split()[1] == BENCH_TOP
                 trees += keep
             if depth == 0 or (depth == 1 and not opening and not keep):
                 header.append(line)
@@ -157,7 +157,7 @@ def window_saif(raw, saif, start_ns, end_ns):
             if depth == 1:
                 keep = False
     if depth != 0 or trees != 1:
-        broken(f"{raw} does not close, or has {trees} trees named {root}")
+        broken(f"{raw} does not close, or has {trees} trees named {BENCH_TOP}")
     text = "".join(header[:-1] + kept + header[-1:])
     if "(TIMESCALE 1ps)" not in text:
         broken(f"{raw} is not in picoseconds")
