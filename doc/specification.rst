@@ -350,13 +350,22 @@ corner_turn, S = 32    57,813              18,422    T04
 The planned size of the partition is therefore 46,000 instances, and that of
 the top's own logic 58,000, of which 4,400 are buffers and ties.
 
-Outlines follow from 53% starting utilization. The partition counts its
-cells (8,065 um2) and its four SRAMs (5,618 um2) over its core, which gives
-25,816 um2 at 2:1, a core of 113.6 x 229.0 um and a die of 117.9 x 233.3 um.
-The top counts its own cells (9,262 um2), its 16 SRAMs and the four partitions
-as macros (132,520 um2 together) over its core, which gives a core of
-517.5 x 518.4 um and a die of 521.9 x 522.7 um. The plan's 90 x 180 um and
-410 to 425 um assumed the estimated sizes.
+Outlines follow from 53% starting utilization, with every flop counted at
+the area of the scan flop that replaces it. The partition counts its cells
+(9,470 um2) and its four SRAMs (5,618 um2) over its core, which gives
+28,469 um2 at 2:1, a core of 119.7 x 239.8 um and a die of 124.0 x 244.1 um.
+The top counts its own cells (10,629 um2), its 16 SRAMs and the four
+partitions as macros (143,520 um2 together) over its core, which gives a core
+of 539.6 x 540.0 um and a die of 543.9 x 544.3 um. The plan's 90 x 180 um and
+410 to 425 um assumed the estimated sizes. These are the outlines of the
+frozen RTL (runs P06 and T05).
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen from the commit that records runs P06 and T05. From there,
+an RTL change needs a reason from a report, a review finding or a failing
+test, and the change names it.
 
 Budgets
 -------

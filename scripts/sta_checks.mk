@@ -7,8 +7,9 @@ STA_STAGE ?= routed
 STA_DIR ?= $(BUILD_DIR)/sta/$(STA_STAGE)
 STA_DATABASE := $(if $(filter routed,$(STA_STAGE)),final,place)
 STA_NETLISTS := $(STA_DIR)/corner_turn.v $(STA_DIR)/ingress_port.v
+# The kit has one set of extraction rules, so one SPEF a level serves both corners.
 STA_SPEFS := $(if $(filter routed,$(STA_STAGE)), \
-  $(foreach level,corner_turn ingress_port,$(foreach corner,slow fast,$(BUILD_DIR)/$(level)/$(corner).spef)))
+  $(foreach level,corner_turn ingress_port,$(BUILD_DIR)/$(level)/final.spef))
 
 # LIMITS
 # A driver without parasitics is tolerated only up to this count.
@@ -33,7 +34,7 @@ rm -rf $(5); \
 FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_STAGE=$(STA_STAGE) FLAT_SDC="$(4)" FLAT_OUT=$(5) \
   FLAT_LIBS="$(call sta_libs,$(3))" \
   FLAT_TOP_NETLIST=$(STA_DIR)/corner_turn.v FLAT_PARTITION_NETLIST=$(STA_DIR)/ingress_port.v \
-  FLAT_TOP_SPEF=$(BUILD_DIR)/corner_turn/$(3).spef FLAT_PARTITION_SPEF=$(BUILD_DIR)/ingress_port/$(3).spef \
+  FLAT_TOP_SPEF=$(BUILD_DIR)/corner_turn/final.spef FLAT_PARTITION_SPEF=$(BUILD_DIR)/ingress_port/final.spef \
   FLAT_UNANNOTATED_LIMIT=$(STA_UNANNOTATED_LIMIT) \
   CLOCK_INSERTION_LIMITS="$(CLOCK_INSERTION_LIMITS)" CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) $(6) \
   $(STA_RUN) scripts/$(1).tcl > $(5).log 2>&1

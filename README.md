@@ -11,58 +11,73 @@ contiguous, at 131 Gb/s a port. It is built in ASAP7 for 1.024 GHz (SS, 0.63 V,
 
 ![Placed ingress_port partition](runs/images/ingress_port_place.png)
 
-The picture is the placed partition of run P04: SRAM columns on the west and
+The picture is the placed partition of run P06: SRAM columns on the west and
 east edges with their pins turned to the logic, ingress pins on the south
-edge, link and configuration pins on the north edge.
+edge, link, configuration and scan pins on the north edge.
 
-**Status: not signed off.** The design is at the trial-netlist stage: RTL,
-bench, constraints and the flow through global and detailed placement exist at
-both levels. There is no clock tree, routing, GDS or hand-off view yet, so
-`signoff run` has only been run with `--only` and `--early`.
+**Status: not signed off.** The RTL is frozen (see the specification's
+"RTL freeze"). Both levels are placed with full scan and meet setup at SS
+with ideal clocks. The first clock tree of the partition stopped in hold
+repair (run C01), so there is no routed database, GDS or hand-off view yet,
+and `signoff run` has only been run with `--only` and `--early`. Figures below
+come from commit `4bc9f9c` and the later runs named.
 
 ## Targets and results
 
 Figures come from the runs named in the last column; `runs/README.rst` gives
-the commit of each run, and the records beside it the reports. Placement timing is at SS with ideal clocks, 5% derates
-and the specification's uncertainty.
+the commit of each run, and the records beside it the reports. Placement
+timing is at SS with ideal clocks, 5% derates and the specification's
+uncertainty. Top figures rest on the placed partition's abstract and are
+estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Port rate, smallest of 8 ports | 100% | 100% | bench workload, B02 |
-| CI from a clean clone | passes | 5 of 5 steps in 23 minutes | CI2 |
+| Port rate, smallest of 8 ports | 100% | 100% | bench workload, B03 |
 | Bench runs | all pass | 12 of 12 | B03 |
-| Mutants caught, all / control | 85% / 70% | 90% / 80% | M02 |
+| Mutants caught, all / control | 85% / 70% | 93% / 85% (28/30, 17/20) | M03 |
+| Coverage, lines / branches | 90% | top 100% / 99.8%, partition 100% / 99.6% | V01 |
 | Partition size (synthesis) | 24,000 est.; lock 48,000 x 1.5 | 45,872 instances | P04 |
 | Top own size (synthesis) | 18,000 est.; lock 36,000 x 1.5 | 57,813 instances, 53,390 without buffers and ties | T04 |
-| Partition setup WNS at placement, clk_core / clk_half / clk_qtr | >= 0 | +144 / +289 / +752 ps | P04 |
-| Top setup WNS at placement, clk_core / clk_half / clk_qtr | >= 0 | +24 / +596 / +110 ps | T04 |
-| Starting utilization | 53% | 52.9% partition, 53.3% top | P04, T04 |
-| Plain channels between partitions | <= 12 um | 12 um (flow setting) | T04 |
-| SLVT share | <= 35% of instances | 2.2% partition, 1.9% top | P04, T04 |
-| Insertion delay, skew | 600 / 710 ps, 100 ps | not measured: no clock tree | |
-| Idle power | <= 15% of load | not measured | |
+| Partition setup WNS at placement, clk_core / clk_half / clk_qtr | >= 0 | +32 / +226 / +29 ps | P06 |
+| Top setup WNS at placement, clk_core / clk_half / clk_qtr | >= 0 | +46 / +251 / +76 ps | T05 |
+| Starting utilization (floorplan) | 53% | 52.6% partition, 52.9% top | P06, T05 |
+| Utilization after placement | | 54.1% partition, 53.4% top | P06, T05 |
+| Plain channels between partitions | <= 12 um | 12 um (flow setting) | T05 |
+| SLVT share | <= 35% of instances | 2.2% partition, 1.7% top | P06, T05 |
+| Scan chains | about 1,000 flops at most | 24 a level, longest 831 (partition) and 806 (top) | P06, T05 |
+| Scan shift simulation | every chain shifts | 24 of 24 partition, 120 of 120 flat top (placed, RTL of T03 at the top) | P05 |
+| Reset: no unknown control output (four-state) | none | none after rst_n and each domain reset (RTL) | `make four-state` |
+| Divided edges on clk_core edges after reset and shift | all | all (RTL) | `make clock-phase` |
+| Insertion delay, skew | 600 / 710 ps, 100 ps | partition alone: clk_core 207 to 471 ps at SS, spread 264 ps (missed) | C01 |
+| Idle power | <= 15% of load | 2.63% (placed netlists, TT, no clock tree: estimate) | `make idle-power` |
 | Static IR drop | 0.5% partition, 2.5% top | not measured | |
-| Sign-off, both levels, both modes | SIGNOFF PASS | not run | |
+| Sign-off, both levels, both modes | SIGNOFF PASS | not run whole; `--early` passes on both | P06, T05 |
 
 ## What is closed and what is open
 
 Closed:
-- Specification, interface, review table, integration notes (doc/).
+- Specification, interface, review table (R1 to R18), integration notes
+  (doc/). RTL freeze, with the outlines of both levels.
 - Reference model and self-checking bench; all 12 runs pass with the port
-  rate at 100%. The mutant bars pass.
+  rate at 100%. The mutant and coverage bars pass.
 - Constraints of both levels in `func` and `shift`. `signoff run --early`
   passes on the placed partition and on the top's netlist.
-- Synthesis, floorplan, SRAM and pin placement, power grid and placement of
-  both levels, with the top placed on an abstract of the placed partition;
-  setup meets at placement on both (runs P04 and T04).
+- Synthesis, floorplan, scan swap and stitching, SRAM and pin placement, power
+  grid and placement of both levels, with the top placed on an abstract of
+  the placed partition; setup meets at placement on both.
+- Own checks written, each seen to fail on a bad input: flat timing, clock
+  tree, four-state reset, clock phase, utilization, Vt mix, idle power, scan
+  shift.
 
 Open (see `signoff/pending` and `runs/`):
+- Clock trees: the partition's first tree misses the skew target by more than
+  twice and stops hold repair (C01).
+- Routing, ECO, fill, GDS and hand-off views: stages written, not yet run on
+  the scanned design.
+- `signoff run` whole on both levels and both modes; the IR drop; the own
+  checks on routed databases (flat timing, clock tree, idle power, scan shift).
 - Partition size is about twice the requirements' estimate of 24,000
   instances, and STREAMS barely moves it (see the specification's sizes).
-- Scan insertion, clock trees, routing, GDS, hand-off views and the full
-  `signoff run` at both levels.
-- Own scripts for flat timing, clock phase after reset and shift, idle power,
-  four-state simulation and scan shift.
 
 ## Using the repository
 
@@ -72,11 +87,19 @@ and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench and mutants, the partition's flow through placement with the floorplan check, the top's synthesis, and `signoff run --early` on both levels |
+| `make ci` | the test command: lock, design, bench, mutants and coverage; the partition's flow through placement with scan and the floorplan check; the top's synthesis; the four-state and clock-phase simulations; and `signoff run --early` on both levels |
 | `make bench` | `signoff run --only lock,design,bench` on the top |
-| `make place-ingress_port`, `make place-corner_turn` | synthesis, floorplan, power grid and placement of a level |
-| `make abstract-ingress_port` | LEF and Liberty of the placed partition, one corner a session |
-| `make check-floorplan` | the placed partition and its settings against the floorplan targets |
+| `make place-ingress_port`, `make place-corner_turn` | synthesis, floorplan, scan swap, power grid, global placement, scan stitching and placement of a level |
+| `make final-<level>`, `make views-<level>` | clock tree, routing, ECO, fill, extraction and GDS of a level, and its hand-off views (LEF, Liberty for each corner, netlist, SPEF, SDC of both modes, GDS) |
+| `make abstract-ingress_port` | LEF and Liberty of the placed partition, one corner a session, on which the top is floorplanned and placed |
+| `make check-floorplan` | the placed partition and its settings against the floorplan and scan targets |
+| `make flat-timing`, `make clock-tree` | own timing across both levels: slack per clock, insertion delay and skew |
+| `make four-state`, `make clock-phase`, `make utilization`, `make vt-mix`, `make idle-power` | own simulations and layout figures |
+| `make scan-shift-<level>` | shift simulation through every chain |
+| `make signoff` | every level to GDS, `signoff run` on both, and all own checks, with a closing table |
+
+The top's stages run at 8 threads and the partition's at 4 (`THREADS_corner_turn`,
+`THREADS_ingress_port`); the thread count is part of each stage's inputs.
 
 Stages redo themselves when the content of their inputs changes. `build/` is
 the only output folder.
