@@ -29,7 +29,7 @@ DRC come with the first routed run; none exists yet.
    P05, 6c82b23, ingress_port, "detailed placement, full scan", +8 / +230 / +76, 0, -12, --, --, "26,112 um2, 59.5%", "47,015 placed", core sized without the scan area; scan pins unconstrained
    P06, 4bc9f9c, ingress_port, "detailed placement, full scan", +32 / +226 / +29, 0, -12, --, --, "28,691 um2, 54.1%", "47,028 placed", setup met; frozen RTL
    T05, 4bc9f9c, corner_turn, "detailed placement, full scan", +46 / +251 / +76, 0, -12, --, --, "291,367 um2, 53.4%", "62,577 placed", setup met; frozen RTL
-   C01, 4bc9f9c, ingress_port, clock tree, "-50 / +230 / +29", "-70", -162, --, --, --, --, "stopped: RSZ-0060 after 10,556 hold buffers; clk_core spread 264 ps"
+   C01, 5d3d7d9, ingress_port, clock tree, "-50 / +230 / +29", "-70", -162, --, --, --, --, "stopped: RSZ-0060 after 10,556 hold buffers; clk_core spread 264 ps"
 
 Records: ``s01-first-synthesis.rst``, ``t02-top-size.rst``,
 ``s02-streams.rst``, ``p03-partition-place.rst``, ``b02-bench-bring-up.rst``,

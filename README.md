@@ -17,7 +17,8 @@ edge, link, configuration and scan pins on the north edge.
 
 **Status: not signed off.** The RTL is frozen (see the specification's
 "RTL freeze"). Both levels are placed with full scan and meet setup at SS
-with ideal clocks. The first clock tree of the partition stopped in hold
+with ideal clocks. The RTL was frozen at commit `5d3d7d9` (its RTL files are
+those of `d08f2e4`). The first clock tree of the partition stopped in hold
 repair (run C01), so there is no routed database, GDS or hand-off view yet,
 and `signoff run` has only been run with `--only` and `--early`. Figures below
 come from commit `4bc9f9c` and the later runs named.
