@@ -134,8 +134,10 @@ Run                 Stimulus                                                    
                                                                                     new start
 ``reset_core``      ``rst_core_n`` twice in mid-traffic, then once while port 1     recovery to exact frames,
                     has stopped for five frames at a frame boundary                 ``XPORT_DISCARDED``, ``XPORT_FRAME``
-``reset_phase``     ``rst_core_n`` four times, 0, 1, 2 and 3 core cycles after      the frame after each pulse exact
-                    a ``clk_qtr`` edge, then ``rst_n`` 1 core cycle after one
+``reset_phase``     ``rst_core_n`` four times, 0, 1, 2 and 3 core cycles after      the frame after each pulse exact;
+                    a ``clk_qtr`` edge, then ``rst_n`` 1 core cycle after one;      the frame of each pulse at rest
+                    ``rst_core_n`` twice more with every F-engine at rest in        exact, with the rows written
+                    round 0, ending on either phase of ``clk_half``                 before it sent as missing
 ``reset_all``       three streams above S on every port before the first lock,      clock phase, register reset,
                     then ``rst_n`` in mid-traffic with a read of port 2's           ``ERROR_BURSTS`` reads 0 in the
                     ``ERROR_BURSTS`` offered during it, ``div_sync`` running        first cycle after ``rst_n``,
@@ -147,8 +149,9 @@ Run                 Stimulus                                                    
                     writes of 8 and 256, counters read during traffic, one
                     wrong burst on each port
 ``errors``          4100 one-beat bursts of streams above S before the first        exact frames, ``ERROR_BURSTS``,
-                    lock; wrong stream, wrong timestamp, stream above S, short      ``MISSING_ROWS``,
-                    bursts, long bursts of 3 and 7 beats, lost rounds on two        ``OVERWRITTEN_ROWS``
+                    lock, then two frames of one-beat bursts in stream order;       ``MISSING_ROWS``,
+                    wrong stream, wrong timestamp, stream above S, short            ``OVERWRITTEN_ROWS``
+                    bursts, long bursts of 3 and 7 beats, lost rounds on two
                     ports, a two-frame outage on port 3 that resumes in
                     mid-round; one-beat bursts over rows written for the same
                     frame after a lowered delay
@@ -157,7 +160,7 @@ Run                 Stimulus                                                    
 Each run ends with a note of how many cycles every ingress port waited on
 ``ready``, so that a stall can be seen to reach the F-engines.
 
-Five directed parts deserve a note:
+Seven directed parts deserve a note:
 
 - ``axi`` writes ``START_LO`` with ``wstrb`` 4'b1011 and the data offered three
   cycles ahead of the address, and reads back that byte 2 kept its old value.
@@ -170,6 +173,25 @@ Five directed parts deserve a note:
   for the same frame, after its delay was lowered from B to 0 or 1. They cover
   every slot of both frame parities. Each of those rows must read as missing
   and count one overwrite. Ports 0 to 2 have one such burst each.
+- After those bursts every port of ``errors`` opens its traffic with two frames
+  of one-beat bursts in stream order, one beat every second ``clk_qtr`` cycle.
+  The first one locks the port and starts its reader, and each later one is
+  counted as short and relocks the port on its successor. The write position
+  therefore moves only through relocks, and the reader must follow it and
+  send both frames as missing rows, 256 ``MISSING_ROWS`` on each port. A
+  port that left its position invalid until the first commit would find its
+  reader more than a frame behind at the first full burst, skip both frames
+  and count none of them.
+- ``reset_phase`` ends with two pulses of ``rst_core_n`` with the block at
+  rest. Every F-engine stops after stream 5 of round 0 of a frame for 600
+  ``clk_qtr`` cycles, so no reader may start that frame, and the pulse comes
+  1400 or 1401 core cycles later, once the frames before it have left the
+  egress ports. Nothing is in flight, so the interface fixes the outcome: the
+  rows of streams 0 to 5 written before the pulse are lost, and the frame goes
+  out whole with those rows sent as missing. The two pulses end on the two
+  phases of ``clk_half``. A partition whose ``clk_half`` logic takes the
+  ``clk_core`` reset late on one phase still clears its rows on the other, so
+  only the pair shows it.
 - In ``reset_core`` port 1 stops at the start of frame n for five frames. The
   other ports run on until both halves of every X-port hold frames n and n+1
   waiting for port 1 and their readers hold frame n+2. ``rst_core_n`` is then
@@ -262,7 +284,9 @@ expected files follow it.
   dropped, the burst is counted once and the port unlocks.
 - A dropped burst moves the write position to the key that was expected, never
   to its own header.
-- The reader starts at the output frame of the first written burst. A write
+- The reader starts at the output frame of the first written burst, which
+  may be a short one, since its header was checked and its first beat written.
+  A write
   never waits for a row of a frame older than the one being read, so rows left
   behind by the first round after reset or by a skipped frame are overwritten.
 - After a frame number has been skipped by every partition, an X-port never
@@ -303,9 +327,11 @@ Limits
   ``REQUEST_CREDITS`` tokens of a group is not checked. A partition that
   ignored it would have at most 16 tokens of a group outstanding, as many as
   its two slots of eight words, and nothing goes wrong at the ports.
-- A damaged frame around a reset is checked for its form (flagged rows, zero
-  samples, beats in order) and not for which rows the reset had to lose. The
-  counters are checked in ``reset_core`` only, after its last pulse.
+- A damaged frame around a reset in traffic is checked for its form (flagged
+  rows, zero samples, beats in order) and not for which rows the reset had to
+  lose. Only the two pulses at rest in ``reset_phase`` fix the lost rows
+  exactly. The counters are checked in ``reset_core`` only, after its last
+  pulse.
 - Whether a counter that counts in the cycle of its read returns the old value
   is not checked exactly. Counters are read repeatedly during traffic and must
   never fall.
@@ -315,7 +341,8 @@ Limits
   each port, not on all 256 rows.
 - In a zero-delay simulation a register clocked on the wrong edge of
   ``clk_half`` can capture the same data as on the right edge, so such a fault
-  in a clock gate is left to the gate-level and timing checks.
+  in a clock gate is left to the timing checks. The gate-level runs have no
+  delays either and do not find it.
 - A relock that meets the reader in mid-block is not run, because the model
   cannot tell which rows the reader reads after the relock. The reader's wait
   for a block in progress before it jumps is therefore not exercised.
@@ -329,6 +356,46 @@ Limits
   reader's restart at an older frame.
 - Counters are never driven to saturation, which needs 2^32 counts.
 - ``scan_mode`` is 0 in every run, so the scan clock muxes are not simulated.
+
+Mutants
+-------
+
+Two mutants of the drawn set are not caught, and we see no port-level check
+that could catch them.
+
+- ``clock_gate.sv``, ``clk_in`` inverted in ``clk_in & enable_latched`` of a
+  row gate in a transpose. The row register then loads on the falling edge of
+  ``clk_half`` in the middle of its cycle. The first-stage read data that it
+  takes changes only on those edges, and the divided clocks come from a
+  ``clk_core`` register, so in a zero-delay simulation the inverted edge comes
+  after the new row has landed. The register holds the same row as with the
+  true edge, and no port differs.
+- ``frame_reader.sv``, reset value of ``stop_request`` inverted. After each
+  reset the reader makes one jump of its own. It is applied four ``clk_half``
+  edges after release while the reader is stopped, and every register that it
+  sets is set again by the start that the first written burst requests. That
+  start cannot come sooner. ``ing_ready`` waits for two ``clk_qtr`` registers
+  to see the ``clk_half`` logic out of reset, so the first beat is taken at
+  least three ``clk_qtr`` edges (six ``clk_half`` edges) after release, and
+  the header check and the start request follow it. While the reader is
+  stopped its frame is not compared with anything, so nothing at the ports
+  changes.
+
+A third, in ``allocator.sv``, holds every partition's accept pointer at X-port
+0, so a partition offered several grants in one cycle always takes the lowest
+X-port. It passes every run, the workload included. We read the cause as
+the request tokens, which reach the top one at a time and seldom leave two
+groups of a partition eligible together, but no run has measured that. The
+specification states the pointer rule but no bound on a wait or a rate that
+the ports could show, and the bench does not reach inside ``corner_turn``, so
+this mutant stands as a survivor.
+
+Two more were caught by the parts above. A stuck ``lock_event`` in the
+position-valid update of ``stream_align.sv`` fails ``errors``
+(``MISSING_ROWS`` and egress rows). An inverted ``core_running`` in
+``ingress_port.sv``, which in a zero-delay simulation keeps the partition's
+``clk_half`` logic out of a ``clk_core`` reset, fails ``reset_phase``, where
+one partition sends its rows written before the pulse at rest as data.
 
 Failures found
 --------------

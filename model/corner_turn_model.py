@@ -98,6 +98,13 @@ class ResetHalf:
     pass
 
 
+# Only for a block at rest: every port paused, nothing in flight and every
+# frame that the readers could finish already sent.
+@dataclass
+class ResetCore:
+    pass
+
+
 @dataclass
 class Row:
     frame: int
@@ -237,7 +244,9 @@ class Partition:
             else:
                 self.outcomes.append("written")
 
-        if self.reader_frame is None and burst.beats >= sizes.B:
+        # A short burst starts the reader too, since its header was checked and
+        # its first beat written.
+        if self.reader_frame is None:
             self.reader_frame = (burst.time + delay) // sizes.F
             self.reader_block = 0
         self.advance_position(header)
@@ -340,6 +349,11 @@ class Partition:
 
     def hard_reset(self):
         self.reset()
+
+    def core_reset(self):
+        """rst_core_n: rows written so far are lost and the port relocks on the next header."""
+        self.rows = {}
+        self.locked = False
 
     def finished(self, frame):
         return frame.blocks_read == self.sizes.F * self.sizes.blocks
@@ -519,6 +533,8 @@ class Block:
                     partition.set_start(item.time)
                 elif isinstance(item, ResetHalf):
                     partition.hard_reset()
+                elif isinstance(item, ResetCore):
+                    partition.core_reset()
                 else:
                     raise ModelError(f"unknown item {item}")
         return xport_frames(self.sizes, self.partitions)

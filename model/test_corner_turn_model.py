@@ -7,7 +7,7 @@ import unittest
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from corner_turn_model import (  # noqa: E402
-    MISSING, Block, Burst, EgressFrame, ModelError, SetDelay, SetStart, Sizes,
+    MISSING, Block, Burst, EgressFrame, ModelError, ResetCore, SetDelay, SetStart, Sizes,
     egress_beats_by_data_path, egress_beats_direct, egress_flag_word, link_word,
     second_stage_address, second_stage_sram, sample)
 
@@ -217,6 +217,28 @@ class Rules(unittest.TestCase):
         bursts[3 + sizes.S].flags = 0x4
         _, sent = run_one_port(sizes, bursts)
         self.assertEqual(sent[0].flags[3], 0x5)
+
+    def test_short_bursts_after_reset_start_the_reader(self):
+        sizes = self.sizes
+        shorts = [Burst(burst.stream, burst.time, 0, 1) for burst in rounds(sizes, 40, 4)]
+        block, sent = run_one_port(sizes, shorts + rounds(sizes, 48, 4))
+        partition = block.partitions[0]
+        self.assertEqual([frame.number for frame in partition.frames], [10, 11, 12, 13])
+        self.assertEqual(partition.missing_rows, 2 * sizes.S * sizes.F)
+        self.assertEqual(partition.error_bursts, 4 * sizes.S)
+        self.assertEqual(sent[0].codes[0], [MISSING] * sizes.F)
+        self.assertEqual(sent[2].codes[0], [0] * sizes.F)
+
+    def test_core_reset_at_rest_loses_the_rows_written(self):
+        sizes = self.sizes
+        bursts = rounds(sizes, 40, 8)
+        index = next(i for i, b in enumerate(bursts) if b.time == 44 and b.stream == 5) + 1
+        block = Block(sizes)
+        items = bursts[:index] + [ResetCore()] + bursts[index:]
+        sent = block.run([items] * 4)
+        self.assertEqual(sent[1].codes[5], [MISSING, MISSING, 0, 0])
+        self.assertEqual(sent[1].codes[6], [0] * sizes.F)
+        self.assertEqual(block.partitions[0].missing_rows, 6 * sizes.B)
 
     def test_timestamps_that_go_back_stall_the_reader(self):
         sizes = self.sizes
