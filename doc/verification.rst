@@ -374,7 +374,7 @@ that could catch them.
   reset the reader makes one jump of its own. It is applied four ``clk_half``
   edges after release while the reader is stopped, and every register that it
   sets is set again by the start that the first written burst requests. That
-  start cannot come sooner. ``ing_ready`` waits for two ``clk_qtr`` registers
+  start cannot come before the jump is applied. ``ing_ready`` waits for two ``clk_qtr`` registers
   to see the ``clk_half`` logic out of reset, so the first beat is taken at
   least three ``clk_qtr`` edges (six ``clk_half`` edges) after release, and
   the header check and the start request follow it. While the reader is
