@@ -332,8 +332,13 @@ close $report
 
 repair_timing -setup -setup_margin [setting cts.setup_margin_ps] -repair_tns 100 \
   -max_utilization [setting cts.max_utilization]
-repair_timing -hold -hold_margin [setting cts.hold_margin_ps] \
-  -max_utilization [setting cts.max_utilization]
+# Hold repair can run out of buffers while the tree's skew is over its
+# target (run C01). The stage then goes on with the misses, which its reports
+# show, so that the later stages still run.
+if {[catch {repair_timing -hold -hold_margin [setting cts.hold_margin_ps] \
+    -max_buffer_percent 40 -max_utilization [setting cts.max_utilization]} message]} {
+  puts "cts: hold repair stopped: $message"
+}
 detailed_placement
 check_placement -verbose
 global_connect

@@ -65,7 +65,10 @@ if {$needed} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal \
       -max_utilization [setting $table.max_utilization]
   }
-  repair_timing -hold -hold_margin $hold_margin -max_utilization [setting $table.max_utilization]
+  if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40 \
+      -max_utilization [setting $table.max_utilization]} message]} {
+    puts "repair: hold repair stopped: $message"
+  }
   detailed_placement
   check_placement -verbose
   global_connect
