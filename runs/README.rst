@@ -31,6 +31,7 @@ DRC come with the first routed run; none exists yet.
    T05, 4bc9f9c, corner_turn, "detailed placement, full scan", +46 / +251 / +76, 0, -12, --, --, "291,367 um2, 53.4%", "62,577 placed", setup met; frozen RTL
    C01, 5d3d7d9, ingress_port, clock tree, "-50 / +230 / +29", "-70", -162, --, --, --, --, "stopped: RSZ-0060 after 10,556 hold buffers; clk_core spread 264 ps"
    CI3, 90bc429, both, CI dry run from a clean clone, --, --, --, --, --, --, --, "6 of 6 steps, 26.5 minutes beside other runs"
+   M04, a78f14f, corner_turn, mutants, --, --, --, --, --, --, --, "28/30 all, 19/20 control; #103 and #104 now caught"
 
 Records: ``s01-first-synthesis.rst``, ``t02-top-size.rst``,
 ``s02-streams.rst``, ``p03-partition-place.rst``, ``b02-bench-bring-up.rst``,

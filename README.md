@@ -36,7 +36,7 @@ estimates.
 | Port rate, smallest of 8 ports | 100% | 100% | bench workload, B03 |
 | CI from a clean clone | passes | 6 of 6 steps in 26.5 minutes | CI3 |
 | Bench runs | all pass | 12 of 12 | B03 |
-| Mutants caught, all / control | 85% / 70% | 93% / 85% (28/30, 17/20) | M03 |
+| Mutants caught, all / control | 85% / 70% | 93% / 95% (28/30, 19/20) | M04 |
 | Coverage, lines / branches | 90% | top 100% / 99.8%, partition 100% / 99.6% | V01 |
 | Partition size (synthesis) | 24,000 est.; lock 48,000 x 1.5 | 45,872 instances | P04 |
 | Top own size (synthesis) | 18,000 est.; lock 36,000 x 1.5 | 57,813 instances, 53,390 without buffers and ties | T04 |
