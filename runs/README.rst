@@ -32,8 +32,11 @@ DRC come with the first routed run; none exists yet.
    C01, 5d3d7d9, ingress_port, clock tree, "-50 / +230 / +29", "-70", -162, --, --, --, --, "stopped: RSZ-0060 after 10,556 hold buffers; clk_core spread 264 ps"
    CI3, 90bc429, both, CI dry run from a clean clone, --, --, --, --, --, --, --, "6 of 6 steps, 26.5 minutes beside other runs"
    M04, a78f14f, corner_turn, mutants, --, --, --, --, --, --, --, "28/30 all, 19/20 control; #103 and #104 now caught"
+   C02, c13c0b9, ingress_port, clock tree, "+14 / +187 / +29", 0, -133, --, --, "28,691 um2, 60.9%", "66,953", "hold repair stopped at 13,150 buffers; clk_core spread 264 ps"
+   R01, c13c0b9, ingress_port, global route and repair, "+21 / +82 / +38", 0, "+1.6", 0, --, "28,691 um2, 61.3%", "68,450", "no overflow; setup and hold met on global-route parasitics"
 
 Records: ``s01-first-synthesis.rst``, ``t02-top-size.rst``,
 ``s02-streams.rst``, ``p03-partition-place.rst``, ``b02-bench-bring-up.rst``,
 ``m02-mutants.rst``, ``t03-top-place.rst``, ``t04-top-place.rst``, ``p05-scan.rst``,
-``p06-t05-freeze-place.rst``, ``c01-partition-cts.rst``.
+``p06-t05-freeze-place.rst``, ``c01-partition-cts.rst``,
+``c02-r01-partition-tree-route.rst``.

@@ -18,9 +18,11 @@ edge, link, configuration and scan pins on the north edge.
 **Status: not signed off.** The RTL is frozen (see the specification's
 "RTL freeze"). Both levels are placed with full scan and meet setup at SS
 with ideal clocks. The RTL was frozen at commit `5d3d7d9` (its RTL files are
-those of `d08f2e4`). The first clock tree of the partition stopped in hold
-repair (run C01), so there is no routed database, GDS or hand-off view yet,
-and `signoff run` has only been run with `--only` and `--early`. Figures below
+those of `d08f2e4`). The partition's first clock tree misses the skew target,
+and its hold misses were covered by 17,400 hold buffers (runs C01, C02). It
+then routed globally without overflow and met setup and hold on global-route
+parasitics (R01). No level has a detailed-routed database, GDS or hand-off
+view yet, and `signoff run` has only been run with `--only` and `--early`. Figures below
 come from commit `4bc9f9c` and the later runs named.
 
 ## Targets and results
@@ -42,6 +44,7 @@ estimates.
 | Top own size (synthesis) | 18,000 est.; lock 36,000 x 1.5 | 57,813 instances, 53,390 without buffers and ties | T04 |
 | Partition setup WNS at placement, clk_core / clk_half / clk_qtr | >= 0 | +32 / +226 / +29 ps | P06 |
 | Top setup WNS at placement, clk_core / clk_half / clk_qtr | >= 0 | +46 / +251 / +76 ps | T05 |
+| Partition after global route: setup SS / hold FF, overflow | >= 0, 0 | +20.8 / +82.1 / +38.2 ps, hold +1.6 ps, no overflow, utilization 61.3% | R01 |
 | Starting utilization (floorplan) | 53% | 52.6% partition, 52.9% top | P06, T05 |
 | Utilization after placement | | 54.1% partition, 53.4% top | P06, T05 |
 | Plain channels between partitions | <= 12 um | 12 um (flow setting) | T05 |
@@ -50,7 +53,7 @@ estimates.
 | Scan shift simulation | every chain shifts | 24 of 24 partition, 120 of 120 flat top (placed, RTL of T03 at the top) | P05 |
 | Reset: no unknown control output (four-state) | none | none after rst_n and each domain reset (RTL) | `make four-state` |
 | Divided edges on clk_core edges after reset and shift | all | all (RTL) | `make clock-phase` |
-| Insertion delay, skew | 600 / 710 ps, 100 ps | partition alone: clk_core 207 to 471 ps at SS, spread 264 ps (missed) | C01 |
+| Insertion delay, skew | 600 / 710 ps, 100 ps | partition alone: clk_core 207 to 471 ps at SS, spread 264 ps (missed) | C01, C02 |
 | Idle power | <= 15% of load | 2.63% (placed netlists, TT, no clock tree: estimate) | `make idle-power` |
 | Static IR drop | 0.5% partition, 2.5% top | not measured | |
 | Sign-off, both levels, both modes | SIGNOFF PASS | not run whole; `--early` passes on both | P06, T05 |
