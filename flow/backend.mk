@@ -1,16 +1,127 @@
-# PARTITION ABSTRACT
-# One session for each corner, because a session with several corners gives
-# every view the slow clock-to-output.
+# Hash of one settings table, so that a stage runs again only when its own
+# settings change.
+table_hash = $(shell $(PYTHON) $(FLOW_DIR)/settings.py $(FLOW_DIR)/$(1).toml $(2) | sha256sum | cut -c1-16)
+
+KLAYOUT ?= klayout
+
+# The top is built on the views of the routed, finished partition. CI, which
+# stops at the partition's placement, asks for an abstract of the placed
+# partition instead, with estimated parasitics and ideal clocks.
+ABSTRACT_SOURCE ?= final
+BACKEND_TCL := $(FLOW_DIR)/settings.py $(FLOW_DIR)/common.tcl $(FLOW_DIR)/backend.tcl
+VIEW_CORNERS := slow typical fast
+
+define backend_rules
+$(1)_SHIFT_SDC := constraints/$(1).shift.sdc
+$(1)_BACKEND_ENV = $$($(1)_ENV) SHIFT_SDC_FILE=$$($(1)_SHIFT_SDC) \
+  MACRO_LIBS_TYPICAL="$$(if $$(filter corner_turn,$(1)),$(BUILD_DIR)/ingress_port/views/ingress_port_typical.lib)"
+
+# CLOCK TREE
+# The tree and the func repair, then a hold pass in shift.
+$$($(1)_DIR)/cts.hash: FORCE $$($(1)_DIR)/place.odb $$($(1)_SDC) $$($(1)_SHIFT_SDC) $(BACKEND_TCL) \
+    $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/repair.tcl
+	$$(call content_hash,$(NUM_THREADS) $$(call table_hash,$(1),cts) $$(call table_hash,$(1),repair))
+
+$$($(1)_DIR)/cts.odb: $$($(1)_DIR)/cts.hash
+	@echo "flow: clock tree of $(1)"
+	$$(call logged,$$($(1)_BACKEND_ENV) $(ODB_TCL) $(FLOW_DIR)/cts.tcl,$$($(1)_DIR)/cts.log)
+	$$(call logged,$$($(1)_BACKEND_ENV) REPAIR_MODE=shift REPAIR_INPUT=cts_func REPAIR_OUTPUT=cts REPAIR_REPORT=cts_shift \
+	  REPAIR_PARASITICS=placement REPAIR_TABLE=cts $(ODB_TCL) $(FLOW_DIR)/repair.tcl,$$($(1)_DIR)/cts_shift.log)
+
+# ROUTING
+$$($(1)_DIR)/route.hash: FORCE $$($(1)_DIR)/cts.odb $$($(1)_SDC) $(BACKEND_TCL) $(FLOW_DIR)/route.tcl \
+    $(FLOW_DIR)/extract.tcl
+	$$(call content_hash,$(NUM_THREADS) $$(call table_hash,$(1),route) $$(call table_hash,$(1),routing))
+
+$$($(1)_DIR)/route.odb: $$($(1)_DIR)/route.hash
+	@echo "flow: routing of $(1)"
+	$$(call logged,$$($(1)_BACKEND_ENV) $(ODB_TCL) $(FLOW_DIR)/route.tcl,$$($(1)_DIR)/route.log)
+	$$(call logged,$$($(1)_BACKEND_ENV) EXTRACT_INPUT=route $(ODB_TCL) $(FLOW_DIR)/extract.tcl,$$($(1)_DIR)/route_extract.log)
+
+# ECO
+# Repair on extracted parasitics with incremental routing, func then shift.
+$$($(1)_DIR)/eco.hash: FORCE $$($(1)_DIR)/route.odb $$($(1)_SDC) $$($(1)_SHIFT_SDC) $(BACKEND_TCL) \
+    $(FLOW_DIR)/repair.tcl
+	$$(call content_hash,$(NUM_THREADS) $$(call table_hash,$(1),repair) $$(call table_hash,$(1),route))
+
+$$($(1)_DIR)/eco.odb: $$($(1)_DIR)/eco.hash
+	@echo "flow: ECO of $(1)"
+	$$(call logged,$$($(1)_BACKEND_ENV) REPAIR_MODE=func REPAIR_INPUT=route REPAIR_OUTPUT=eco_func REPAIR_REPORT=eco_func \
+	  REPAIR_PARASITICS=extracted REPAIR_TABLE=repair $(ODB_TCL) $(FLOW_DIR)/repair.tcl,$$($(1)_DIR)/eco_func.log)
+	$$(call logged,$$($(1)_BACKEND_ENV) REPAIR_MODE=shift REPAIR_INPUT=eco_func REPAIR_OUTPUT=eco REPAIR_REPORT=eco_shift \
+	  REPAIR_PARASITICS=extracted REPAIR_TABLE=repair $(ODB_TCL) $(FLOW_DIR)/repair.tcl,$$($(1)_DIR)/eco_shift.log)
+
+# FINISH
+$$($(1)_DIR)/final.hash: FORCE $$($(1)_DIR)/eco.odb $$($(1)_SDC) $(BACKEND_TCL) $(FLOW_DIR)/finish.tcl
+	$$(call content_hash,$(NUM_THREADS) $$(call table_hash,$(1),finish) $$(call table_hash,$(1),macros))
+
+$$($(1)_DIR)/final.odb: $$($(1)_DIR)/final.hash
+	@echo "flow: fill, extraction and reports of $(1)"
+	$$(call logged,$$($(1)_BACKEND_ENV) $(ODB_TCL) $(FLOW_DIR)/finish.tcl,$$($(1)_DIR)/final.log)
+
+$$($(1)_DIR)/final.gds: $$($(1)_DIR)/final.odb $(FLOW_DIR)/gds.py \
+    $$(if $$(filter corner_turn,$(1)),$(BUILD_DIR)/ingress_port/final.gds)
+	@echo "flow: GDS of $(1)"
+	$$(call logged,$$($(1)_BACKEND_ENV) \
+	  MACRO_GDS="$$(if $$(filter corner_turn,$(1)),$(BUILD_DIR)/ingress_port/final.gds)" \
+	  $(KLAYOUT) -zz -r $(FLOW_DIR)/gds.py,$$($(1)_DIR)/final_gds.log)
+
+# HAND-OFF VIEWS
+# Liberty and LEF one corner a session, then the netlist and the constraints
+# of each mode. The placed partition's abstract, when asked for, owns the
+# partition's LEF and Liberty, and the hand-off views then refuse to build.
+$(1)_VIEWS := $$(foreach corner,$(VIEW_CORNERS),$$($(1)_DIR)/views/$(1)_$$(corner).lib) \
+  $$($(1)_DIR)/views/$(1).lef $$($(1)_DIR)/views/$(1).v \
+  $$($(1)_DIR)/views/$(1).func.sdc $$($(1)_DIR)/views/$(1).shift.sdc
+$(1)_BUILT_VIEWS := $$(filter-out $$(if $$(filter place,$(ABSTRACT_SOURCE)),$(ABSTRACT_VIEWS)),$$($(1)_VIEWS))
+
+$$($(1)_DIR)/views.hash: FORCE $$($(1)_DIR)/final.odb $$($(1)_SDC) $$($(1)_SHIFT_SDC) \
+    $(BACKEND_TCL) $(FLOW_DIR)/views.tcl
+	$$(call content_hash,$$(call table_hash,$(1),views))
+
+$$($(1)_BUILT_VIEWS) &: $$($(1)_DIR)/views.hash
+	@echo "flow: hand-off views of $(1)"
+	$$(call logged,$$($(1)_BACKEND_ENV) VIEW_KIND=slow VIEW_SOURCE=final \
+	  $(ODB_TCL) $(FLOW_DIR)/views.tcl,$$($(1)_DIR)/views_slow.log)
+	$$(call logged,$$($(1)_BACKEND_ENV) VIEW_KIND=typical VIEW_SOURCE=final \
+	  $(ODB_TCL) $(FLOW_DIR)/views.tcl,$$($(1)_DIR)/views_typical.log)
+	$$(call logged,$$($(1)_BACKEND_ENV) VIEW_KIND=fast VIEW_SOURCE=final \
+	  $(ODB_TCL) $(FLOW_DIR)/views.tcl,$$($(1)_DIR)/views_fast.log)
+	$$(call logged,$$($(1)_BACKEND_ENV) VIEW_KIND=func VIEW_SOURCE=final \
+	  $(ODB_TCL) $(FLOW_DIR)/views.tcl,$$($(1)_DIR)/views_func.log)
+	$$(call logged,$$($(1)_BACKEND_ENV) VIEW_KIND=shift VIEW_SOURCE=final \
+	  $(ODB_TCL) $(FLOW_DIR)/views.tcl,$$($(1)_DIR)/views_shift.log)
+
+views-$(1): $$($(1)_VIEWS) $$($(1)_DIR)/final.gds
+	@if [ "$(ABSTRACT_SOURCE)" = place ] && [ "$(1)" = ingress_port ]; then \
+	  echo "flow: hand-off views need ABSTRACT_SOURCE=final"; exit 1; fi
+	cp $$($(1)_DIR)/final.gds $$($(1)_DIR)/views/$(1).gds
+	$$(foreach corner,$(VIEW_CORNERS),ln -f $$($(1)_DIR)/final.spef $$($(1)_DIR)/views/$(1)_$$(corner).spef;)
+
+cts-$(1): $$($(1)_DIR)/cts.odb
+route-$(1): $$($(1)_DIR)/route.odb
+eco-$(1): $$($(1)_DIR)/eco.odb
+final-$(1): $$($(1)_DIR)/final.odb $$($(1)_DIR)/final.gds
+.PHONY: cts-$(1) route-$(1) eco-$(1) final-$(1) views-$(1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call backend_rules,$(level))))
+
+# PLACED PARTITION ABSTRACT
+ifeq ($(ABSTRACT_SOURCE),place)
 $(BUILD_DIR)/ingress_port/abstract.hash: FORCE $(BUILD_DIR)/ingress_port/place.odb \
-    constraints/ingress_port.func.sdc $(FLOW_DIR)/common.tcl $(FLOW_DIR)/abstract.tcl
-	$(call content_hash,)
+    constraints/ingress_port.func.sdc $(FLOW_DIR)/common.tcl $(FLOW_DIR)/views.tcl
+	$(call content_hash,place)
 
 $(ABSTRACT_VIEWS) &: $(BUILD_DIR)/ingress_port/abstract.hash
-	@echo "flow: abstract of ingress_port"
-	@mkdir -p $(BUILD_DIR)/ingress_port/views
-	$(call logged,$(ingress_port_ENV) VIEW_CORNER=slow $(ODB_TCL) $(FLOW_DIR)/abstract.tcl,$(BUILD_DIR)/ingress_port/abstract_slow.log)
-	$(call logged,$(ingress_port_ENV) VIEW_CORNER=typical $(ODB_TCL) $(FLOW_DIR)/abstract.tcl,$(BUILD_DIR)/ingress_port/abstract_typical.log)
-	$(call logged,$(ingress_port_ENV) VIEW_CORNER=fast $(ODB_TCL) $(FLOW_DIR)/abstract.tcl,$(BUILD_DIR)/ingress_port/abstract_fast.log)
+	@echo "flow: abstract of the placed ingress_port"
+	$(call logged,$(ingress_port_BACKEND_ENV) VIEW_KIND=slow VIEW_SOURCE=place \
+	  $(ODB_TCL) $(FLOW_DIR)/views.tcl,$(BUILD_DIR)/ingress_port/abstract_slow.log)
+	$(call logged,$(ingress_port_BACKEND_ENV) VIEW_KIND=typical VIEW_SOURCE=place \
+	  $(ODB_TCL) $(FLOW_DIR)/views.tcl,$(BUILD_DIR)/ingress_port/abstract_typical.log)
+	$(call logged,$(ingress_port_BACKEND_ENV) VIEW_KIND=fast VIEW_SOURCE=place \
+	  $(ODB_TCL) $(FLOW_DIR)/views.tcl,$(BUILD_DIR)/ingress_port/abstract_fast.log)
+endif
 
 abstract-ingress_port: $(ABSTRACT_VIEWS)
 .PHONY: abstract-ingress_port

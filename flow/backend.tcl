@@ -1,0 +1,96 @@
+# TIMING
+# Worst and total slack of each clock at each loaded corner, one line each.
+# A clock that captures no path stops the stage, since a lost clock would
+# otherwise read as met.
+proc report_slack_summary {report} {
+  set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
+  foreach {side corner} {max slow min fast max fast min slow} {
+    if {$corner ni [get_scenes]} continue
+    foreach clock $clocks {
+      set worst ""
+      set total 0.0
+      set ends [find_timing_paths -path_delay $side -scenes $corner -path_group $clock \
+        -group_path_count 1000000 -endpoint_path_count 1]
+      foreach end $ends {
+        set slack [$end slack]
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+        }
+        if {$slack < 0} {
+          set total [expr {$total + $slack}]
+        }
+      }
+      if {$worst eq ""} {
+        error "reports: no $side paths captured by $clock at $corner"
+      }
+      puts $report [format "%-5s %-4s %-9s endpoints %6d  worst %8.1f ps  total %10.1f ps" \
+        [expr {$side eq "max" ? "setup" : "hold"}] $corner $clock [llength $ends] \
+        [sta::time_sta_ui $worst] [sta::time_sta_ui $total]]
+    }
+  }
+}
+
+# CLOCK TREE
+# The timer's own latency report for each clock and corner, with a line of
+# the rising edge's smallest and largest latency and their spread.
+proc report_clock_latencies {file} {
+  set report [open $file w]
+  foreach corner [get_scenes] {
+    foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+      sta::redirect_string_begin
+      report_clock_latency -clocks $clock -scenes $corner
+      set text [sta::redirect_string_end]
+      if {![regexp {rise -> rise.*?\n\s*([-0-9.]+)\s+([-0-9.]+) latency\n\s+([-0-9.]+) skew} $text -> low high spread]} {
+        error "reports: no rising latency of $clock at $corner"
+      }
+      puts $report [format "latency %-4s %-9s min %6.1f ps  max %6.1f ps  spread %6.1f ps" \
+        $corner $clock $low $high $spread]
+    }
+  }
+  foreach corner [get_scenes] {
+    sta::redirect_string_begin
+    report_clock_latency -scenes $corner
+    puts $report "\n$corner\n[sta::redirect_string_end]"
+  }
+  close $report
+}
+
+# AREA
+proc report_area_summary {report} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+  set area 0.0
+  set logic 0
+  set slvt 0
+  set buffers 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_SPACER}} continue
+    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+    incr logic
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  puts $report [format "utilization %.1f%% of %.1f um2 core" [expr {100.0 * $area / $core_area}] $core_area]
+  puts $report [format "slvt %d of %d instances, %.1f%%" $slvt $logic [expr {100.0 * $slvt / $logic}]]
+}
+
+# MODES
+# The shift pass frees scan_mode and scan_enable, which the shift constraints
+# hold at 1. Held at 1, the clock gates' test enables pass no edge in the
+# timer, and the scan enable pins are never timed. Freed, the gated registers,
+# the scan inputs and the scan enable all get hold repair.
+proc read_mode_constraints {mode} {
+  if {$mode eq "func"} {
+    read_constraints $::env(SDC_FILE)
+  } elseif {$mode eq "shift"} {
+    read_constraints $::env(SHIFT_SDC_FILE)
+    unset_case_analysis [get_ports scan_mode]
+    unset_case_analysis [get_ports scan_enable]
+  } else {
+    error "unknown mode $mode"
+  }
+}

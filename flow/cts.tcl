@@ -1,0 +1,387 @@
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/backend.tcl
+
+read_physical_views
+read_db $level_dir/place.odb
+read_timing_views {slow fast}
+set_cell_limits
+read_constraints $::env(SDC_FILE)
+
+# CLOCK WIRES
+# The tree is routed on M4 to M6, so it is built and timed with M5's
+# resistance instead of the platform's average clock wire, which is more than
+# twice as resistive.
+set_wire_rc -clock -layer [setting cts.wire_layer]
+
+# CLOCK PIN BUFFERS
+# A strong buffer right at each clock pin takes the port's driver off the long
+# wire to the tree's root, which otherwise costs about 90 ps at SS.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set name [get_full_name $source]
+    if {[get_ports -quiet $name] eq ""} continue
+    set bterm [$block findBTerm $name]
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+    insert_buffer -buffer_cell [setting cts.pin_buffer] -net [get_nets $name] \
+      -buffer_name ${name}_pin_buffer -net_name ${name}_buffered \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
+}
+
+# CLOCK GATE PLACEMENT
+# The placer leaves each clock gate where its enable logic pulls it, and the
+# gate then drives a long wire to the root of its own tree, which the tree
+# builder puts at the middle of the gate's loads. Each gate is moved there,
+# the innermost gates first so that an outer gate sees where its inner gates
+# went.
+set gate_cells [setting cts.clock_gate_cells]
+set gates {}
+foreach inst [$block getInsts] {
+  if {![string match $gate_cells [[$inst getMaster] getName]]} continue
+  set depth 0
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL" && $depth < 8} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match $gate_cells [[[$driver getInst] getMaster] getName]]} break
+    incr depth
+    set net [[[$driver getInst] findITerm CLK] getNet]
+  }
+  lappend gates [list $depth $inst]
+}
+set fixed_depth [setting cts.gates_kept_to_depth]
+foreach entry [lsort -integer -decreasing -index 0 $gates] {
+  lassign $entry depth inst
+  if {$depth < $fixed_depth} continue
+  set xs {}
+  set ys {}
+  foreach sink [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$sink isInputSignal]} continue
+    lassign [[$sink getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {![llength $xs]} continue
+  set master [$inst getMaster]
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs] - [$master getWidth]) / 2}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  $inst setLocation $x $y
+}
+puts "cts: [llength $gates] clock gates moved to the middle of their loads"
+detailed_placement
+
+# SRAM CLOCK PINS
+# The tree builder would give the SRAMs a macro tree of their own, timed
+# without regard to the registers around them. Their clock pins are taken off
+# the net here and hung on the register tree once it is built.
+set sram_cells [setting cts.sram_cells]
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![string match $sram_cells [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+    if {$pin eq "NULL" || ![sta::is_clock $pin]} continue
+    lappend macro_clocks $iterm [[$iterm getNet] getName]
+    $iterm disconnect
+  }
+}
+puts "cts: [expr {[llength $macro_clocks] / 2}] macro clock pins taken off their nets"
+
+# CLOCK TREE
+set buffers [setting cts.buffers]
+clock_tree_synthesis -root_buf [setting cts.root_buffer] -buf_list $buffers \
+  -sink_clustering_enable -sink_clustering_size [setting cts.cluster_size] \
+  -sink_clustering_max_diameter [setting cts.cluster_diameter_um] \
+  -macro_clustering_size [setting cts.gate_cluster_size] \
+  -macro_clustering_max_diameter [setting cts.gate_cluster_diameter_um] \
+  -repair_clock_nets -apply_ndr [setting cts.ndr] -dont_use_dummy_load
+
+# MACRO CLOCK BUFFERS
+# Each SRAM is hung on its former net through a buffer of its own beside the
+# net's driver, so that it is clocked near the top of its gate's tree, ahead
+# of the registers. Its inputs need 50 ps of hold, which the early edge gives,
+# while its read data leaves 218 ps after the edge and holds easily.
+set macro_buffer [setting cts.macro_clock_buffer]
+set index 0
+foreach {iterm net_name} $macro_clocks {
+  set net [$block findNet $net_name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_buffer] macro_clock_buffer_$index]
+  set output_net [odb::dbNet_create $block macro_clock_$index]
+  $output_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output_net
+  $iterm connect $output_net
+  $buffer setLocation {*}[[[$net getFirstOutput] getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  incr index
+}
+detailed_placement
+
+# CLOCK NETS
+# Every net from a clock's source down to the register and macro clock pins.
+set register_pins {}
+foreach pin [all_registers -clock_pins] {
+  dict set register_pins [sta::sta_to_db_pin $pin] $pin
+}
+set register_clocks {}
+foreach clock [all_clocks] {
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      dict set register_clocks $iterm [get_name $clock]
+    }
+  }
+}
+
+proc clock_sinks {net register_pins {nets_name ""}} {
+  if {$nets_name ne ""} {
+    upvar $nets_name nets
+  }
+  set found {}
+  set visited {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    if {[dict exists $visited $current]} continue
+    dict set visited $current 1
+    lappend nets $current
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[dict exists $register_pins $iterm]} {
+        lappend found $iterm
+        continue
+      }
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set clock_nets {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set name [get_full_name $source]
+    if {[get_ports -quiet $name] ne ""} {
+      set net [[$block findBTerm $name] getNet]
+    } else {
+      set net [[sta::sta_to_db_pin $source] getNet]
+    }
+    clock_sinks $net $register_pins clock_nets
+  }
+}
+set clock_nets [lsort -unique $clock_nets]
+puts "cts: [llength $clock_nets] clock nets"
+
+# CLOCK CELL THRESHOLD
+# Long-wire repair in the tree builder takes buffers of any threshold, and the
+# tree is kept on LVT.
+foreach net $clock_nets {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {![string match BUF* $master] || [string match *_L $master]} continue
+  regsub {_(R|SL)$} $master _L twin
+  $inst swapMaster [[ord::get_db] findMaster $twin]
+}
+detailed_placement
+
+# Port budgets follow the built tree, so the constraints are read again.
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+estimate_parasitics -placement
+report_clock_latencies $level_dir/cts_latency_tree.txt
+
+# TREE BALANCE
+# The tree builder balances the gated nets of a clock only roughly, so whole
+# gated subtrees arrive early, and the registers hung straight on a root
+# arrive late behind its delay chains. Delay buffers go in front of every
+# clock gate, and then every leaf net, whose registers arrive on average more
+# than the tolerance before their target. A late leaf net is moved up its
+# delay chain.
+proc mean_latency {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    set total [expr {$total + [$path arrival]}]
+  }
+  return [expr {[sta::time_sta_ui $total] / [llength $pins]}]
+}
+
+# Each clock's registers aim at the common target plus the clock's offset.
+# The offset puts the divided clocks after clk_core, so that the gearboxes
+# from clk_half into clk_core, which have no logic between their flops, hold
+# without buffers. The divided clocks have the larger insertion budget.
+sta::worst_slack_cmd max
+set offsets [setting cts.clock_offsets_ps]
+set targets {}
+set base ""
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set latencies {}
+  dict for {iterm pin_clock} $register_clocks {
+    if {$pin_clock eq $name} {
+      lappend latencies [mean_latency [list [dict get $register_pins $iterm]]]
+    }
+  }
+  set median [lindex [lsort -real $latencies] [expr {[llength $latencies] / 2}]]
+  set offset [expr {[dict exists $offsets $name] ? [dict get $offsets $name] : 0.0}]
+  dict set targets $name $offset
+  set base [expr {$base eq "" ? $median - $offset : max($base, $median - $offset)}]
+  puts [format "cts: %s median latency %.1f ps at SS before balance" $name $median]
+}
+dict for {name offset} $targets {
+  dict set targets $name [expr {$base + $offset}]
+  puts [format "cts: %s balanced to %.1f ps" $name [dict get $targets $name]]
+}
+
+set gate_depths {}
+foreach entry $gates {
+  dict set gate_depths [[lindex $entry 1] getName] [lindex $entry 0]
+}
+# A group is the registers behind one clock gate, or on one leaf net. The
+# SRAMs are left where they were hung.
+proc balance_group {kind point iterms register_pins register_clocks targets} {
+  set pins {}
+  foreach iterm $iterms {
+    if {[dict exists $register_clocks $iterm]} {
+      lappend pins [dict get $register_pins $iterm]
+      set clock [dict get $register_clocks $iterm]
+    }
+  }
+  if {![llength $pins]} {
+    return {}
+  }
+  return [list $kind $point $pins [dict get $targets $clock]]
+}
+
+set phases {}
+set leaf_groups {}
+foreach net $clock_nets {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  if {[string match $gate_cells [[$inst getMaster] getName]]} {
+    set group [balance_group gate [$inst findITerm CLK] [clock_sinks $net $register_pins] \
+      $register_pins $register_clocks $targets]
+    if {[llength $group]} {
+      dict lappend phases [dict get $gate_depths [$inst getName]] $group
+    }
+  }
+  set iterms [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set group [balance_group leaf $net $iterms $register_pins $register_clocks $targets]
+  if {[llength $group]} {
+    lappend leaf_groups $group
+  }
+}
+set ordered {}
+foreach depth [lsort -integer [dict keys $phases]] {
+  lappend ordered [dict get $phases $depth]
+}
+lappend ordered $leaf_groups
+
+# A leaf net that arrives late is moved one buffer up the tree builder's own
+# delay chain above it, where there is one below the nearest clock gate.
+proc skip_delay_buffer {net} {
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {[string match delaybuf_* [$inst getName]]} {
+      set upstream [[$inst findITerm A] getNet]
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $upstream
+      }
+      return 1
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      return 0
+    }
+    set loads [list $input]
+    set net [$input getNet]
+  }
+  return 0
+}
+
+set tolerance [setting cts.balance_tolerance_ps]
+set rounds [setting cts.balance_rounds]
+set gate_buffer [setting cts.gate_delay_buffer]
+set leaf_buffer [setting cts.leaf_delay_buffer]
+set inserted 0
+foreach groups $ordered {
+  for {set round 0} {$round < $rounds} {incr round} {
+    set changed 0
+    foreach group $groups {
+      lassign $group kind point pins target
+      set offset [expr {[mean_latency $pins] - $target}]
+      if {$kind eq "leaf" && $offset > $tolerance} {
+        incr changed [skip_delay_buffer $point]
+        continue
+      }
+      if {-$offset <= $tolerance} continue
+      if {$kind eq "gate"} {
+        set location [[$point getInst] getLocation]
+        insert_buffer -buffer_cell $gate_buffer \
+          -load_pins [get_pins [[$point getInst] getName]/[[$point getMTerm] getName]] \
+          -buffer_name balance_buffer_$inserted -net_name balance_clock_$inserted \
+          -location [lmap value $location {ord::dbu_to_microns $value}]
+      } else {
+        set location [[[$point getFirstOutput] getInst] getLocation]
+        insert_buffer -buffer_cell $leaf_buffer -net [get_nets [$point getName]] \
+          -buffer_name balance_buffer_$inserted -net_name balance_clock_$inserted \
+          -location [lmap value $location {ord::dbu_to_microns $value}]
+      }
+      incr inserted
+      incr changed
+    }
+    puts "cts: balance round $round over [llength $groups] groups, $changed delay buffers"
+    if {!$changed} break
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+  }
+}
+puts "cts: $inserted delay buffers in all"
+detailed_placement
+estimate_parasitics -placement
+
+# TIMING REPAIR
+report_clock_latencies $level_dir/cts_latency_before.txt
+set report [open $level_dir/cts_before.txt w]
+report_slack_summary $report
+close $report
+
+repair_timing -setup -setup_margin [setting cts.setup_margin_ps] -repair_tns 100 \
+  -max_utilization [setting cts.max_utilization]
+repair_timing -hold -hold_margin [setting cts.hold_margin_ps] \
+  -max_utilization [setting cts.max_utilization]
+detailed_placement
+check_placement -verbose
+global_connect
+
+# REPORTS
+estimate_parasitics -placement
+report_clock_latencies $level_dir/cts_latency.txt
+set report [open $level_dir/cts_summary.txt w]
+report_slack_summary $report
+report_area_summary $report
+close $report
+puts [exec cat $level_dir/cts_summary.txt]
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} \
+  -format full_clock_expanded > $level_dir/cts_setup_paths.txt
+report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded \
+  > $level_dir/cts_hold_paths.txt
+
+write_db $level_dir/cts_func.odb

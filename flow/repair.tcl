@@ -1,0 +1,124 @@
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/backend.tcl
+
+set mode $::env(REPAIR_MODE)
+set input $::env(REPAIR_INPUT)
+set output $::env(REPAIR_OUTPUT)
+set table $::env(REPAIR_TABLE)
+set routed [expr {$::env(REPAIR_PARASITICS) eq "extracted"}]
+
+read_physical_views
+read_db $level_dir/$input.odb
+read_timing_views {slow fast}
+set_cell_limits
+
+# PARASITICS
+# A routed input comes with the SPEF that a session of its own extracted,
+# since extraction here would drop the router's patches from the database.
+if {$routed} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $level_dir/$input.spef
+  }
+} else {
+  set_wire_rc -clock -layer [setting cts.wire_layer]
+  estimate_parasitics -placement
+}
+set ::clock_tree_built 1
+read_mode_constraints $mode
+
+set report_name $::env(REPAIR_REPORT)
+set report [open $level_dir/${report_name}_before.txt w]
+report_slack_summary $report
+close $report
+
+# REPAIR
+# Each instance's master, place and connections are noted first, so that the
+# nets of every new, moved, resized or rewired cell can be routed again.
+proc cell_states {} {
+  set states {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+      set net [$iterm getNet]
+      lappend pins [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
+      [$inst getOrient] $pins]
+  }
+  return $states
+}
+
+set setup_margin [setting $table.setup_margin_ps]
+set hold_margin [setting $table.hold_margin_ps]
+set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set needed [expr {$worst_hold < $hold_margin || ($mode eq "func" && $worst_setup < $setup_margin)}]
+puts [format "repair: %s worst setup %.1f ps, worst hold %.1f ps" $mode $worst_setup $worst_hold]
+
+if {$needed} {
+  set before [cell_states]
+  if {$routed} {
+    global_route -start_incremental
+  }
+  if {$mode eq "func"} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal \
+      -max_utilization [setting $table.max_utilization]
+  }
+  repair_timing -hold -hold_margin $hold_margin -max_utilization [setting $table.max_utilization]
+  detailed_placement
+  check_placement -verbose
+  global_connect
+
+  set after [cell_states]
+  set touched {}
+  dict for {name state} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $state} {
+      lappend touched {*}[lindex $state 3]
+      if {[dict exists $before $name]} {
+        lappend touched {*}[lindex [dict get $before $name] 3]
+      }
+    }
+  }
+  dict for {name state} $before {
+    if {![dict exists $after $name]} {
+      lappend touched {*}[lindex $state 3]
+    }
+  }
+  set block [ord::get_db_block]
+  set rewired 0
+  foreach name [lsort -unique $touched] {
+    if {$name eq ""} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    incr rewired
+    if {$routed && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "repair: $rewired nets to route again"
+
+  if {$routed} {
+    global_route -end_incremental -congestion_report_file $level_dir/${report_name}_congestion.rpt
+    detailed_route -output_drc $level_dir/${report_name}_drc.rpt -verbose 1
+  }
+}
+
+write_db $level_dir/$output.odb
+
+# REPORTS
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $level_dir/$output.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $level_dir/$output.spef
+  }
+} else {
+  estimate_parasitics -placement
+}
+set report [open $level_dir/${report_name}_summary.txt w]
+report_slack_summary $report
+report_area_summary $report
+close $report
+puts [exec cat $level_dir/${report_name}_summary.txt]

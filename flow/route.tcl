@@ -1,0 +1,62 @@
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/backend.tcl
+
+read_physical_views
+read_db $level_dir/cts.odb
+read_timing_views {slow fast}
+set_cell_limits
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+
+# ROUTING LAYERS
+# Signal routing starts at M2, since M1 holds the cell pins and the rails.
+# Clock nets keep to the layers that the tree was built for.
+set top_layer [setting routing.max_layer]
+set_routing_layers -signal [setting route.signal_bottom_layer]-$top_layer \
+  -clock [setting route.clock_bottom_layer]-$top_layer
+foreach {layer adjustment} [setting route.adjustments] {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# GLOBAL ROUTE
+# Global routing stops on any overflow left after its congestion passes.
+pin_access
+global_route -congestion_report_file $level_dir/route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+set report [open $level_dir/route_global.txt w]
+report_slack_summary $report
+close $report
+
+# REPAIR AFTER GLOBAL ROUTE
+set max_utilization [setting route.max_utilization]
+repair_design -max_utilization $max_utilization
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $level_dir/route_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin [setting route.setup_margin_ps] -repair_tns 100 \
+  -max_utilization $max_utilization
+repair_timing -hold -hold_margin [setting route.hold_margin_ps] -max_utilization $max_utilization
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $level_dir/route_congestion_timing.rpt
+check_placement -verbose
+global_connect
+
+estimate_parasitics -global_routing
+set report [open $level_dir/route_repaired.txt w]
+report_slack_summary $report
+report_area_summary $report
+close $report
+puts [exec cat $level_dir/route_repaired.txt]
+
+# DETAILED ROUTE
+detailed_route -output_drc $level_dir/route_drc.rpt -output_maze $level_dir/route_maze.log -verbose 1
+
+# ANTENNAS
+# The ASAP7 technology LEF states no antenna rules and the kit has no diode
+# cell, so the check is kept and nothing is repaired.
+check_antennas -report_file $level_dir/route_antennas.txt
+
+write_db $level_dir/route.odb

@@ -1,0 +1,45 @@
+source $::env(FLOW_DIR)/common.tcl
+
+set kind $::env(VIEW_KIND)
+set source $::env(VIEW_SOURCE)
+set views $level_dir/views
+file mkdir $views
+
+read_physical_views
+read_db $level_dir/$source.odb
+
+# CONSTRAINTS OF EACH MODE
+# One session for each mode, since the port budgets of the two cannot be
+# replaced in one session once they count from a register's clock pin.
+if {$kind in {func shift}} {
+  read_timing_views slow
+  set_cell_limits
+  read_spef -corner slow $level_dir/$source.spef
+  set ::clock_tree_built 1
+  read_constraints [dict get [list func $::env(SDC_FILE) shift $::env(SHIFT_SDC_FILE)] $kind]
+  write_sdc -no_timestamp $views/$level.$kind.sdc
+  if {$kind eq "func"} {
+    write_verilog -remove_cells [setting views.physical_cells] $views/$level.v
+  }
+  exit
+}
+
+# TIMING MODEL AND ABSTRACT
+# One session for each corner, because a session with several corners gives
+# every view the slow clock-to-output. The models leave out the driving cell
+# of the partition's own ports, since the top's cells drive them.
+set corner $kind
+read_timing_views $corner
+set_cell_limits
+if {$source eq "place"} {
+  estimate_parasitics -placement
+} else {
+  read_spef -corner $corner $level_dir/$source.spef
+  set ::clock_tree_built 1
+}
+set ::timing_model_view 1
+read_constraints $::env(SDC_FILE)
+write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/$level.lef
+}
