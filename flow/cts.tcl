@@ -201,12 +201,12 @@ estimate_parasitics -placement
 report_clock_latencies $level_dir/cts_latency_tree.txt
 
 # TREE BALANCE
-# The tree builder balances each gated net on its own, so whole gated
-# subtrees, and the few registers hung straight on a root, arrive early. Delay
-# buffers go in front of every clock gate, and then every leaf net, whose
-# registers arrive on average more than the tolerance before the target. The
-# target is the latest clock's median latency at SS, which brings the three
-# trees together for the gearboxes between them.
+# The tree builder balances the gated nets of a clock only roughly, so whole
+# gated subtrees arrive early, and the registers hung straight on a root
+# arrive late behind its delay chains. Delay buffers go in front of every
+# clock gate, and then every leaf net, whose registers arrive on average more
+# than the tolerance before their target. A late leaf net is moved up its
+# delay chain.
 proc mean_latency {pins} {
   set total 0.0
   foreach pin $pins {
@@ -288,6 +288,34 @@ foreach depth [lsort -integer [dict keys $phases]] {
 }
 lappend ordered $leaf_groups
 
+# A leaf net that arrives late is moved one buffer up the tree builder's own
+# delay chain above it, where there is one below the nearest clock gate.
+proc skip_delay_buffer {net} {
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {[string match delaybuf_* [$inst getName]]} {
+      set upstream [[$inst findITerm A] getNet]
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $upstream
+      }
+      return 1
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      return 0
+    }
+    set loads [list $input]
+    set net [$input getNet]
+  }
+  return 0
+}
+
 set tolerance [setting cts.balance_tolerance_ps]
 set rounds [setting cts.balance_rounds]
 set gate_buffer [setting cts.gate_delay_buffer]
@@ -298,7 +326,12 @@ foreach groups $ordered {
     set changed 0
     foreach group $groups {
       lassign $group kind point pins target
-      if {$target - [mean_latency $pins] <= $tolerance} continue
+      set offset [expr {[mean_latency $pins] - $target}]
+      if {$kind eq "leaf" && $offset > $tolerance} {
+        incr changed [skip_delay_buffer $point]
+        continue
+      }
+      if {-$offset <= $tolerance} continue
       if {$kind eq "gate"} {
         set location [[$point getInst] getLocation]
         insert_buffer -buffer_cell $gate_buffer \

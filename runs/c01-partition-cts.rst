@@ -17,7 +17,8 @@ The stage stopped in hold repair:
        final |       0 |   10556 |            0 |    +4.7% | -136.119 |  -26630.314 | rst_core_pipe[0]_reg/D
    [ERROR RSZ-0060] Max buffer count reached.
 
-Latency at the flops after the tree and before repair:
+Latency at all clock pins (registers, clock gates and SRAMs) after the tree
+and before repair:
 
 .. code-block:: text
 

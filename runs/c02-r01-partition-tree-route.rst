@@ -40,8 +40,8 @@ Instances              66,953              68,450
 =====================  ==================  ==================
 
 The hold buffers cover skew that the tree should not have had: clk_core still
-spreads 264 ps at SS, against the 100 ps target, and the buffers take seven
-points of utilization. A tree that balances each clock to within 60 ps at SS
-was built on the partition without scan in the same period; it is the next
-step. Detailed routing, ECO, fill, GDS and the whole sign-off run had not
+spreads 264 ps at SS over all its clock pins, against the 100 ps target, and the buffers take seven
+points of utilization. A tree whose registers lie within 53 ps of each other on clk_core at SS was
+built on the partition without scan flops in the same period (C03). Its flow
+change is merged but has not run on the scanned partition. Detailed routing, ECO, fill, GDS and the whole sign-off run had not
 finished when this record was written.
