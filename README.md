@@ -53,7 +53,7 @@ estimates.
 | Scan shift simulation | every chain shifts | 24 of 24 partition, 120 of 120 flat top (placed, RTL of T03 at the top) | P05 |
 | Reset: no unknown control output (four-state) | none | none after rst_n and each domain reset (RTL) | `make four-state` |
 | Divided edges on clk_core edges after reset and shift | all | all (RTL) | `make clock-phase` |
-| Insertion delay, skew | 600 / 710 ps, 100 ps | partition alone: clk_core 207 to 471 ps at SS, spread 264 ps (missed) | C01, C02 |
+| Insertion delay, skew | 600 / 710 ps, 100 ps | partition alone, SS: clk_core 207 to 471 ps over all clock pins (scanned, C01); registers 334 to 387 ps, about 390 ps against the 250 ps share (without scan, C03) | C01, C03 |
 | Idle power | <= 15% of load | 2.63% (placed netlists, TT, no clock tree: estimate) | `make idle-power` |
 | Static IR drop | 0.5% partition, 2.5% top | not measured | |
 | Sign-off, both levels, both modes | SIGNOFF PASS | not run whole; `--early` passes on both | P06, T05 |
