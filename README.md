@@ -15,15 +15,16 @@ The picture is the placed partition of run P06: SRAM columns on the west and
 east edges with their pins turned to the logic, ingress pins on the south
 edge, link, configuration and scan pins on the north edge.
 
-**Status: not signed off.** The RTL is frozen (see the specification's
-"RTL freeze"). Both levels are placed with full scan and meet setup at SS
-with ideal clocks. The RTL was frozen at commit `5d3d7d9` (its RTL files are
-those of `d08f2e4`). The partition's first clock tree misses the skew target,
-and its hold misses were covered by 17,400 hold buffers (runs C01, C02). It
-then routed globally without overflow and met setup and hold on global-route
-parasitics (R01). No level has a detailed-routed database, GDS or hand-off
-view yet, and `signoff run` has only been run with `--only` and `--early`. Figures below
-come from commit `4bc9f9c` and the later runs named.
+**Status: not signed off.** The RTL is frozen at commit `5d3d7d9` (its RTL
+files are those of `d08f2e4`; see the specification's "RTL freeze"). Both
+levels are placed with full scan and meet setup at SS with ideal clocks. The
+scanned partition's first clock tree spreads too far, and its hold misses
+took about 17,400 hold buffers (runs C01, C02); it then routed globally
+without overflow and met setup and hold on global-route parasitics (R01). No
+level has a detailed-routed database, GDS or hand-off view yet, and
+`signoff run` has only been run with `--only` and `--early`. The figures
+below are those of the runs named; runs/README.rst gives each run's commit,
+the latest being R01 on `c13c0b9`.
 
 ## Targets and results
 
@@ -75,9 +76,11 @@ Closed:
   shift.
 
 Open (see `signoff/pending` and `runs/`):
-- Clock trees: the partition's first tree misses the skew target by more than
-  twice and stops hold repair (C01).
-- Routing, ECO, fill, GDS and hand-off views: stages written, not yet run on
+- Clock trees: the scanned partition's tree (C01, C02) leans on hold
+  buffers, the improved balance (C03) has not run on the scanned partition,
+  and the partition's insertion delay is about 390 ps against its 250 ps
+  share. The top's tree is not built.
+- Detailed routing, ECO, fill, GDS and hand-off views: stages written, not yet run through on
   the scanned design.
 - `signoff run` whole on both levels and both modes; the IR drop; the own
   checks on routed databases (flat timing, clock tree, idle power, scan shift).
