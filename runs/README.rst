@@ -35,6 +35,7 @@ DRC come with the first routed run; none exists yet.
    C02, c13c0b9, ingress_port, clock tree, "+14 / +187 / +29", 0, -133, --, --, "28,691 um2, 60.9%", "66,953", "hold repair stopped at 13,150 buffers; clk_core spread 264 ps"
    R01, c13c0b9, ingress_port, global route and repair, "+21 / +82 / +38", 0, "+1.6", 0, --, "28,691 um2, 61.3%", "68,450", "no overflow; setup and hold met on global-route parasitics"
    C03, 5654d8a, ingress_port (no scan flops), clock tree, "+115 / +235 / +649", 0, "+1.9", --, --, "26,112 um2, 57.5%", "55,455", "register latency at SS 334 to 387 ps (clk_core); 7,151 hold buffers"
+   CI4, a3100b2, both, CI dry run from a clean clone, --, --, --, --, --, --, --, "6 of 6 steps, 25.6 minutes beside other runs"
 
 Records: ``s01-first-synthesis.rst``, ``t02-top-size.rst``,
 ``s02-streams.rst``, ``p03-partition-place.rst``, ``b02-bench-bring-up.rst``,
