@@ -761,9 +761,10 @@ def errors(sizes):
     }
     # One-beat bursts over a row that the stream's previous burst wrote for the
     # same frame, after its delay was lowered: (frame, slot, stream). The row
-    # must read as missing. Port 3 has one in every slot of both parities.
+    # must read as missing. Port 3 has one in every slot of both parities, and
+    # port 0 has them in ring positions 6, 5 and 3.
     overwrites = {
-        0: [(9, 2, 12)],
+        0: [(9, 2, 12), (11, 1, 13), (12, 3, 17)],
         1: [(9, 2, 12)],
         2: [(11, 2, 12)],
         3: [(2, 0, 20), (2, 2, 14), (3, 0, 22), (3, 2, 16), (8, 1, 24), (8, 3, 12), (9, 1, 18), (9, 3, 26)],
@@ -773,6 +774,15 @@ def errors(sizes):
             key = (frame, 0 if slot < B else 1)
             assert key not in faults[port] or faults[port][key][0] == "shorts"
             faults[port].setdefault(key, ("shorts", []))[1].append(stream)
+
+    # A row that the reader has read and cleared must not come back. Port 0
+    # reads slot 0 of stream 4 in frame 13, and then one-beat bursts at delay 1
+    # leave that row unwritten in frames 15 and 17. Frame 17 has the tag of
+    # frame 13, so a row left valid there would be sent as data.
+    run.set_delay_before(0, 4, 1)
+    for frame in (14, 16):
+        assert (frame, 1) not in faults[0]
+        faults[0][(frame, 1)] = ("shorts", [4])
 
     for port in range(4):
         for frame in range(base, last):
