@@ -699,8 +699,16 @@ def axi(sizes):
     run.axi_read(START_LO, 0)
     run.axi_read(ID, 0x5443_0001)
 
+    # The start time takes frame base + 1, with bit 15 set, and its low word
+    # is held across a delay write to every partition. Frame base is
+    # discarded.
+    start = run.frame_time(base + 1)
+    run.axi_write(START_LO, start & MASK32)
     for port in range(4):
         run.set_delay_before(port, 17, port % (B + 1))
+    run.axi_write(START_HI, start >> 32)
+    for port in range(4):
+        run.pre_controls[port].append(SetStart(start))
 
     for port in range(4):
         time = run.frame_time(base)
@@ -715,7 +723,8 @@ def axi(sizes):
     run.event(EVENT_AXI_WATCH, dict(address=partition_register(1, ERROR_BURSTS), reads=24), trigger=trigger)
     trigger = run.index_of(0, 9, run.frame_time(base + 4))
     low_start = run.frame_time(base - 3)
-    run.event(EVENT_AXI_MEET, dict(address=START_LO, data=low_start & MASK32, expected_old=0), trigger=trigger)
+    run.event(EVENT_AXI_MEET, dict(address=START_LO, data=low_start & MASK32, expected_old=start & MASK32),
+              trigger=trigger)
     run.axi_read(START_LO, low_start & MASK32, trigger=trigger)
     return run
 
