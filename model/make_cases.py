@@ -586,6 +586,13 @@ def reset_phase(sizes):
         run.reset(which, 0, trigger, 48, model_index=trigger + 1 if which == RESET_ALL else None)
         run.tolerate(base + frame - 1, base + frame, True)
 
+    # rst_core_n for its shortest time, two core cycles. The top leaves reset
+    # before the partitions enter theirs, so it grants tokens that a partition
+    # made before its reset after the partition has left it.
+    trigger = run.index_of(0, S // 2 - 3, run.frame_time(base + 21, 1))
+    run.reset(RESET_CORE, 0, trigger, 2)
+    run.tolerate(base + 20, base + 21, True)
+
     # rst_core_n with the block at rest. Every F-engine stops after stream 5 of
     # round 0, before the reader may start the frame, and the pulse comes once
     # the frames before it have left the egress ports. Nothing is in flight, so
