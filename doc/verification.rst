@@ -137,7 +137,8 @@ Run                 Stimulus                                                    
 ``reset_phase``     ``rst_core_n`` four times, 0, 1, 2 and 3 core cycles after      the frame after each pulse exact;
                     a ``clk_qtr`` edge, then ``rst_n`` 1 core cycle after one;      the frame of each pulse at rest
                     ``rst_core_n`` twice more with every F-engine at rest in        exact, with the rows written
-                    round 0, ending on either phase of ``clk_half``                 before it sent as missing
+                    round 0, ending on either phase of ``clk_half``, and once       before it sent as missing
+                    for 2 core cycles in traffic
 ``reset_all``       three streams above S on every port before the first lock,      clock phase, register reset,
                     then ``rst_n`` in mid-traffic with a read of port 2's           ``ERROR_BURSTS`` reads 0 in the
                     ``ERROR_BURSTS`` offered during it, ``div_sync`` running        first cycle after ``rst_n``,
@@ -147,32 +148,46 @@ Run                 Stimulus                                                    
                     round, a write and a read of one register in one cycle,
                     responses held by ``bready`` and ``rready``, ``DELAY``
                     writes of 8 and 256, counters read during traffic, one
-                    wrong burst on each port
+                    wrong burst on each port, a start time with bit 15 set
+                    whose low word waits across delay writes
 ``errors``          4100 one-beat bursts of streams above S before the first        exact frames, ``ERROR_BURSTS``,
                     lock, then two frames of one-beat bursts in stream order;       ``MISSING_ROWS``,
                     wrong stream, wrong timestamp, stream above S, short            ``OVERWRITTEN_ROWS``
                     bursts, long bursts of 3 and 7 beats, lost rounds on two
                     ports, a two-frame outage on port 3 that resumes in
                     mid-round; one-beat bursts over rows written for the same
-                    frame after a lowered delay
+                    frame after a lowered delay; a row that was read left
+                    unwritten until its tag comes back
 ==================  ==============================================================  ====================================
 
 Each run ends with a note of how many cycles every ingress port waited on
 ``ready``, so that a stall can be seen to reach the F-engines.
 
-Seven directed parts deserve a note:
+Eight directed parts deserve a note:
 
 - ``axi`` writes ``START_LO`` with ``wstrb`` 4'b1011 and the data offered three
   cycles ahead of the address, and reads back that byte 2 kept its old value.
   It also offers an address ahead of its data. The interface lets the two
   write channels arrive in any order, so a target that holds the strobes
   badly while it waits for the address shows up here.
+- Before its traffic ``axi`` writes ``START_LO`` for frame 13001, whose bit 15
+  is set, then a ``DELAY`` word of every partition, and only then
+  ``START_HI``. Each partition must hold its whole low word across the other
+  write, and frame 13000 must be discarded below the start time. The partition
+  start-time words cannot be read back, so this is the only place where a
+  held bit that is lost shows.
 - In ``errors`` every port first sends 4100 one-beat bursts of a stream above
   S, so ``ERROR_BURSTS`` passes 4096 and its bit 12 is read as 1. Port 3 then
   sends eight one-beat bursts over rows that the stream's previous burst wrote
   for the same frame, after its delay was lowered from B to 0 or 1. They cover
   every slot of both frame parities. Each of those rows must read as missing
-  and count one overwrite. Ports 0 to 2 have one such burst each.
+  and count one overwrite. Port 0 has three, at ring positions 6, 5 and 3
+  (streams 12, 13 and 17), and ports 1 and 2 one each.
+- Also in ``errors``, stream 4 of port 0 runs at delay 1 and sends one-beat
+  bursts in round 1 of frames 14 and 16. The row of slot 0 that the reader
+  read in frame 13 is then not written again in frames 15 and 17, and frame
+  17 reads it with the tag of frame 13. A row that the reader did not clear
+  would be sent there as data, and it must be missing.
 - After those bursts every port of ``errors`` opens its traffic with two frames
   of one-beat bursts in stream order, one beat every second ``clk_qtr`` cycle.
   The first one locks the port and starts its reader, and each later one is
@@ -182,7 +197,7 @@ Seven directed parts deserve a note:
   port that left its position invalid until the first commit would find its
   reader more than a frame behind at the first full burst, skip both frames
   and count none of them.
-- ``reset_phase`` ends with two pulses of ``rst_core_n`` with the block at
+- ``reset_phase`` has two pulses of ``rst_core_n`` with the block at
   rest. Every F-engine stops after stream 5 of round 0 of a frame for 600
   ``clk_qtr`` cycles, so no reader may start that frame, and the pulse comes
   1400 or 1401 core cycles later, once the frames before it have left the
@@ -191,7 +206,11 @@ Seven directed parts deserve a note:
   out whole with those rows sent as missing. The two pulses end on the two
   phases of ``clk_half``. A partition whose ``clk_half`` logic takes the
   ``clk_core`` reset late on one phase still clears its rows on the other, so
-  only the pair shows it.
+  only the pair shows it. The run ends with a pulse of 2 core cycles in
+  traffic. The top leaves that reset before the partitions enter theirs, 12
+  core cycles later, so it grants tokens made before a partition's reset after
+  the partition has left it. The partition must send no word for them, and
+  the frame after the pulse must be exact.
 - In ``reset_core`` port 1 stops at the start of frame n for five frames. The
   other ports run on until both halves of every X-port hold frames n and n+1
   waiting for port 1 and their readers hold frame n+2. ``rst_core_n`` is then
@@ -338,7 +357,11 @@ Limits
 - ``STATUS`` is checked for the locked bit at the end of a run only.
 - Only S = 32 is simulated. The model and its unit checks cover the other sizes.
 - The row state is exercised for overwrites by short bursts on a few rows of
-  each port, not on all 256 rows.
+  each port, not on all 256 rows, and for a row that the reader must clear on
+  one row of port 0 only.
+- Clock-gate enables that only save power, and the partition's check that a
+  grant has a word, change nothing at the ports while the top keeps the link
+  rules. The bench cannot see them (see the partition's own draw below).
 - In a zero-delay simulation a register clocked on the wrong edge of
   ``clk_half`` can capture the same data as on the right edge, so such a fault
   in a clock gate is left to the timing checks. The gate-level runs have no
@@ -411,21 +434,59 @@ run passes (review finding R18).
 The partition's own draw
 ------------------------
 
-The partition's whole sign-off run (SG1) draws its own 30 mutants over the
-partition's modules and tests them through the top's bench, all four copies.
-It caught 24 of 30 (80%, against 85%); the control draw passes. The
-survivors, not yet examined, are:
+The partition's sign-off configuration draws its own 30 mutants over the
+partition's modules and 20 more in control logic, and tests them through the
+top's bench in ``dut.u_port0``. The first whole run (SG1) caught 24 of 30.
+After the start-time, overwrite and read-clear parts above, 26 of 30 and 19
+of 20 are caught (run M05). Two survivors of each draw are caught now:
 
-- ``link_tx.sv`` line 153, bit 1 of a constant inverted in ``slot_valid[g]``
-  (in the logic of ``occupancy_stale``);
-- ``frame_reader.sv`` line 190, ``row_write[0]`` stuck at 0 in ``|row_write``
-  (in the logic of ``gate_enable``);
-- ``port_registers.sv`` line 83, ``start_low[15]`` stuck at 0 in
-  ``start_low <= cfg_wdata``;
-- ``link_tx.sv`` line 78, ``slot_valid[g][send_pointer[g][3]]`` stuck at 1;
-- ``link_tx.sv`` line 152, ``slots_busy | slot_valid[g][0] |
-  slot_valid[g][1]`` stuck at 1;
-- ``stream_align.sv`` line 486, ``update_ring == POS_BITS'(p)`` stuck at 0.
+- ``port_registers.sv`` line 83, ``start_low[15]`` stuck at 0 when another
+  word is written, fails ``axi``;
+- ``stream_align.sv`` line 486, ``update_ring == POS_BITS'(p)`` stuck at 0,
+  and its twin in the control draw (line 485), leave row (5, 13) or (3, 17)
+  valid under a one-beat burst, and fail ``errors``;
+- ``stream_align.sv`` line 487, the reader's clear of row (4, 4) lost, fails
+  ``errors`` in frame 17.
 
-They stand in ``signoff/pending`` until the bench catches them or each is
-shown to make no difference at the ports.
+Five stand, and we see no port-level check that could catch them.
+
+- ``link_tx.sv`` line 153, bit 1 of a group index inverted in
+  ``occupancy_stale``. The term only keeps the link clock gate open while the
+  occupancy register is behind, and ``slots_busy`` holds the gate open
+  whenever any slot is full. With every slot empty both reads give 0, so the
+  gate enable is the same in every state.
+- ``frame_reader.sv`` line 190, ``row_write[0]`` stuck at 0 in the gate
+  enable. Row 1 of a block is issued on the edge after row 0, and a
+  ``clk_core`` reset clears the row stages and ``row_write`` together, so
+  ``stage2_valid`` is high in every cycle in which ``row_write[0]`` is. The
+  enable does not change.
+- ``link_tx.sv`` line 152, ``slots_busy`` stuck at 1, which leaves the link
+  clock ungated. Every register of the group state then loads what it holds,
+  except ``grant_q``, which would take a grant that came while the partition
+  is idle. The top grants only words that it has a token for, and the tokens
+  of a partition's words keep a slot full until the word is sent.
+- ``link_tx.sv`` line 78, the slot check of ``send_word`` stuck at 1. It
+  differs only for a grant that finds the slot empty, which the same rule
+  excludes.
+- ``link_tx.sv`` line 68, ``~write_slot`` inverted in ``capture`` (control
+  draw). The block is taken on the ``clk_half`` edge instead of the edge
+  between, so the link words leave one core cycle later. In a zero-delay
+  simulation the registers that change on that edge are still read with
+  their old values, so the slots take the same data. In silicon this is a
+  hold race with the transposes, left to the timing checks.
+
+We found one case in which the top grants a partition a word that the
+partition no longer has. After a ``rst_core_n`` pulse of 2 core cycles the top
+leaves reset before the partition enters its own, 12 core cycles later, and
+then grants the tokens that the partition made in between. Scratch runs that
+looked inside the partition saw two or three such grants for each pulse of 2
+to 4 core cycles and none for 5 to 12. They come about four core cycles after
+the partition leaves reset, while its slots are empty and its link clock is
+gated, so nothing is sent. A block needs at least 11 ``clk_half`` cycles
+from its first row to its offer, and that margin is all that keeps such a
+grant away from a full slot. ``reset_phase`` now has such a pulse. With each of the four gate and grant mutants applied by
+hand to a copy of the RTL, every egress beat and ``ing_ready`` of
+``workload``, ``egress_stall``, ``reset_core`` and ``reset_phase`` was the
+same as without it, cycle by cycle. With the capture mutant the beats were
+the same, some one ``clk_qtr`` cycle later, and in ``reset_core`` two beats of
+frames cut short by a reset were not sent, which the interface allows.
