@@ -57,6 +57,7 @@ global routing's; DRC is the detailed router's count.
    SG2, 16e4dd8, ingress_port, "signoff run whole, --record", "+39", 0, -19.0, --, 0, "28,691 um2, 61.8%", "70,242", "SIGNOFF OPEN: 22 passed; open: mutants, rtl, slack, clocks, electrical (each in signoff/pending); crossings pass with the clocks related"
    CI7, 575bcb1, both, CI dry run from a clean clone, --, --, --, --, --, --, --, "6 of 6 steps, 26 minutes at low priority beside the top's detailed route"
    R03, 4a2c6e4, corner_turn, global and detailed route, "-199 / +12 / -97", -6524, -507, 0, "3,363", "291,367 um2, 54.0%", "81,576", "hold buffers taken off the ingress ports; no overflow; detailed routing resumed from its global-route database and stopped after two passes: 26,262 and then 3,363 violations (236 shorts); no antenna violation"
+   M05, 12ef946, ingress_port, mutants, --, --, --, --, --, --, --, "26/30 all (bar 26), 19/20 control; #13, #29, #93 and #94 now caught"
 
 Records: ``s01-first-synthesis.rst``, ``t02-top-size.rst``,
 ``s02-streams.rst``, ``p03-partition-place.rst``, ``b02-bench-bring-up.rst``,
@@ -65,4 +66,4 @@ Records: ``s01-first-synthesis.rst``, ``t02-top-size.rst``,
 ``c02-r01-partition-tree-route.rst``, ``c03-partition-tree-noscan.rst``,
 ``c04-r02-partition-tree-route.rst``, ``t06-c05-top-tree.rst``,
 ``e01-f01-partition-finish.rst``, ``c09-r03-top-tree-route.rst``,
-``sg1-sg2-partition-signoff.rst``.
+``sg1-sg2-partition-signoff.rst``, ``m05-mutants.rst``.
