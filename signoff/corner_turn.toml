@@ -54,6 +54,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL declares the ports and ties its own scan_out bits low"
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "The registers are 32 bits wide and word-addressed, so the two low address bits are not decoded."
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "The slave answers only OKAY (00) or SLVERR (10), so bit 0 of each response is always 0."
+
 # COVERAGE EXCLUSIONS
 [[coverage.exclude]]
 module = "clock_mux"
