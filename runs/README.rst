@@ -58,6 +58,10 @@ global routing's; DRC is the detailed router's count.
    CI7, 575bcb1, both, CI dry run from a clean clone, --, --, --, --, --, --, --, "6 of 6 steps, 26 minutes at low priority beside the top's detailed route"
    R03, 4a2c6e4, corner_turn, global and detailed route, "-199 / +12 / -97", -6524, -507, 0, "3,363", "291,367 um2, 54.0%", "81,576", "hold buffers taken off the ingress ports; no overflow; detailed routing resumed from its global-route database and stopped after two passes: 26,262 and then 3,363 violations (236 shorts); no antenna violation"
    M05, 12ef946, ingress_port, mutants, --, --, --, --, --, --, --, "26/30 all (bar 26), 19/20 control; #13, #29, #93 and #94 now caught"
+   Q01, edab6f9, ingress_port, "RTL comparison of the synthesis netlist, with and without -nofsm", --, --, --, --, --, --, "45,872 / 45,640", "660 of 19,526 registers differ with Yosys's state-machine recoding; 7 of 7 items pass with -nofsm"
+   CT2, edab6f9, corner_turn, "raw clock tree trials on T06's placed top", --, --, --, --, --, --, --, "clk_core registers at a median of about 900 ps with or without the builder's delay buffers; gates beside the middle: 812 to 967 ps; buffered divided muxes: u_port3's clk_qtr pin 905 to 630 ps"
+   F02, edab6f9, corner_turn, "fill, extraction, GDS, views (no ECO)", "-118 / +81 / -10", -337, -461, --, "3,363", "291,367 um2, 54.0%", "81,576", "3,927,610 fillers; GDS 519 MB; flat timing on both routed levels fails hold by up to 653 ps; clock-tree check: insertion 957 / 1,055 / 1,205 ps; scan shift 120 of 120 chains"
+   E02, e99a994, ingress_port, "ECO on R02, moved pins' nets only", --, --, --, --, "2,458 at 30%", --, --, "1,191 hold buffers, 9,166 nets to route again; stopped at 30% of the first pass (24.8 GB) beside SG3"
 
 Records: ``s01-first-synthesis.rst``, ``t02-top-size.rst``,
 ``s02-streams.rst``, ``p03-partition-place.rst``, ``b02-bench-bring-up.rst``,
@@ -66,4 +70,5 @@ Records: ``s01-first-synthesis.rst``, ``t02-top-size.rst``,
 ``c02-r01-partition-tree-route.rst``, ``c03-partition-tree-noscan.rst``,
 ``c04-r02-partition-tree-route.rst``, ``t06-c05-top-tree.rst``,
 ``e01-f01-partition-finish.rst``, ``c09-r03-top-tree-route.rst``,
-``sg1-sg2-partition-signoff.rst``, ``m05-mutants.rst``.
+``sg1-sg2-partition-signoff.rst``, ``m05-mutants.rst``, ``q01-rtl-nofsm.rst``,
+``ct2-top-tree-trials.rst``, ``f02-top-finish.rst``, ``e02-partition-eco.rst``.

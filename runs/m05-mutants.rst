@@ -50,8 +50,7 @@ M05, on ``12ef946``, 9 min 20 s at 4 jobs:
 
 The report gives ``all`` as 86.667% (26 of 30, 1 proved equivalent) and
 ``control`` as 95% (19 of 20). The one failing item is the pending row
-``ingress_port:mutants:all``, which must now be removed. That file was not
-changed here.
+``ingress_port:mutants:all``, which was removed with this record.
 
 ==========  ============  ==============  ==================================
 Draw        SG1           M05             Caught by

@@ -21,6 +21,7 @@ set_clock_uncertainty -hold 0 [all_clocks]
 set sinks [concat [all_registers -clock_pins] [get_pins -quiet -of_objects $gates -filter "is_clock==1"]]
 set latest {}
 set arrivals {}
+set count {}
 set unclocked {}
 foreach pin $sinks {
   set clocks [get_property $pin clocks]

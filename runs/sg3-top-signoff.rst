@@ -1,0 +1,62 @@
+SG3: the top's first whole sign-off run
+=======================================
+
+``signoff run signoff/corner_turn.toml -j 6 --record`` on ``92ffd2c``, on
+F02's finished top and the finished partition's views and GDS (SG2's
+partition). A first start at 8 jobs, beside the flat timing, the top's scan
+shift and a partition ECO trial, lost its RTL comparison to the kernel's
+out-of-memory killer and failed ``structure`` on six AXI bits. It was
+stopped, the six bits were listed under ``[[allow]]`` with their reasons (the
+registers are word-addressed, and the slave answers only OKAY or SLVERR),
+and the run was started again.
+
+Results
+-------
+
+At the time of writing the run was still in ``drc``, whose 605 windows (a
+fifth of the die's, as ``signoff`` draws them) took about 2.5 minutes a
+window at 5 at a time. The checks that had ended:
+
+.. code-block:: text
+
+   PASS  lock, design, bench (16 of 16), coverage, size, structure, equiv,
+         gatesim (24 of 24), placement, mutants (top draw), grid, parasitics,
+         corners
+   N/A   frozen, rebuilt, antenna (the kit has no antenna rules)
+   ERROR rtl          yosys killed for memory (31 GB resident) while reading the
+                      written netlist
+   FAIL  electrical   slew/SS: 186 pins over, worst clone_2_u_clock_divider.u_qtr_mux/B2
+                      1.91 ns (at most 0.32), u_axi_gate/SE 1.543 ns;
+                      port_buffers: 4,816 ports meet logic with no buffer
+   FAIL  slack        setup/func/SS -50.1 ps, scan_in[1] to u_clock_divider.count[1]_reg/SI
+                      output_setup/func/SS -119.1 ps, u_port3/scan_out[3] to scan_out[99]
+                      hold/func -653.0 / -530.6 / -461.3 ps at SS / TT / FF
+                      (u_clock_divider.count[0]_reg/QN to sync_sampled_reg/SI;
+                      6,355 / 8,155 / 9,594 of 41,890 endpoints)
+                      hold/shift the same worst path, 2,240 / 4,608 / 7,853 endpoints
+                      output_hold/shift -44.4 ps, u_port0/scan_out[20] to scan_out[44]
+
+The RTL comparison was run again alone (``--only rtl``, 1 job, with 32 GB of
+swap added to the machine) while the whole run went on; see below.
+
+Reading
+-------
+
+- Slack and the clock-tree misses are the tree's (C09, CT2, F02). The worst
+  hold path is the divider's own: its counter hangs on the root net beside
+  the clock pin while ``sync_sampled_reg``, which the counter's output feeds
+  in scan, is clocked about 650 ps later on the tree.
+- The scan-port misses come from the scan_in and scan_out budgets of 0 to
+  0.15 ns in func that the partitions' chains keep through the top.
+- The slew misses are on nets that no repair reaches at the top: the scan
+  clock's inputs of the tree builder's mux clones, and the clock gates' test
+  enables on scan_mode (the repair after global routing now releases the
+  scan controls, ``8929107``).
+- The port-buffer miss counts every top port whose net meets a cell or a
+  partition pin directly. The top has no rows between the die's edge and the
+  partitions, so its ports face the partitions' pins across the 2 um margin
+  and cannot be buffered (R03a). The next floorplan needs those rows.
+
+Not run or not ended at the time of writing: drc, lvs, ir, power, routing,
+macros, crossings, clocks, sdc, constrained, exceptions, levels, goals,
+faults and record.

@@ -16,22 +16,28 @@ east edges with their pins turned to the logic, ingress pins on the south
 edge, link, configuration and scan pins on the north edge.
 
 **Status: not signed off.** The RTL is frozen at commit `5d3d7d9` (its RTL
-files are those of `d08f2e4`; see the specification's "RTL freeze"). The
-partition is finished: clock tree, routing without a detailed-routing
-violation, fill, GDS and hand-off views (C04, R02, F01), and its whole
-`signoff run` (SG2) ends in SIGNOFF OPEN with 22 checks passed and five open,
-each in `signoff/pending`: hold misses at every corner (worst -19.0 ps at
-FF, since its ECO was stopped, E01), slew on the scan_mode tree, port skew
-and clock slew, its own mutant draw at 80%, and an RTL comparison that
-points at Yosys's state-machine recoding, not proven. Its IR drop is 0.26%
-against 0.5%, and DRC and LVS pass. The top's tree (C09) puts its registers about 1,000 ps after the clock pin and
-leaves hold misses of up to 493 ps at FF that hold buffers do not mend. The
-top routes globally without overflow once the hold buffers of its ingress
-ports are taken off (R03); its detailed route, stopped after two passes,
-leaves 3,363 violations (236 shorts). Its fill, GDS and views were running
-when these figures were written, and it has no sign-off run. The figures below are those of the runs
-named; runs/README.rst gives each run's commit, the latest being SG2 on
-`16e4dd8`, C09 on `5e74d97` and R03 on `4a2c6e4`.
+files are those of `d08f2e4`; see the specification's "RTL freeze"). Both
+levels have been carried to GDS, hand-off views and a whole `signoff run`,
+with every failing item listed in `signoff/pending`.
+
+The partition is finished (C04, R02, F01) and its run SG2 ends in SIGNOFF
+OPEN: setup is met at every corner, while hold misses by up to 19.0 ps at FF
+(its ECO was stopped, E01 and E02), the scan_mode tree and 39 ports lack
+buffers, and port skew and clock slew miss by a few ps. Its own mutant draw
+passes since M05 (26 of 30). Its RTL comparison fails because Yosys recoded
+a state register; without that recoding the comparison passes (Q01), and
+`flow/synth.tcl` now synthesizes so. The port buffers and the scan_mode
+repair are in the flow too. These flow changes take effect at the next
+synthesis and placement, and the built databases predate them.
+
+The top is routed with 3,363 detailed-routing violations left (R03) and
+finished (F02), and its first whole run SG3 is recorded in
+`runs/sg3-top-signoff.rst`. Its clock tree is the main open item: the own
+measurement on the routed databases of both levels (F02, finding R6) reads
+insertion delays of 957 / 1,055 / 1,205 ps against 600 / 710 ps, and skews
+of 138 to 770 ps against 100 ps, and the flat timing misses hold by up to
+653 ps. CT2 shows where the delay goes and what the tree needs. The figures
+below are those of the runs named; `runs/README.rst` gives each run's commit.
 
 ## Targets and results
 
@@ -46,7 +52,7 @@ estimates.
 | Port rate, smallest of 8 ports | 100% | 100% | bench workload, B03 |
 | CI from a clean clone | passes | 6 of 6 steps in 26 minutes, at low priority beside the top's detailed route | CI7 |
 | Bench runs | all pass | 12 of 12 | B03 |
-| Mutants caught, all / control | 85% / 70% | 93% / 95% (28/30, 19/20) | M04 |
+| Mutants caught, all / control | 85% / 70% | top's draw 93% / 95% (28/30, 19/20); partition's own draw 87% / 95% (26/30, 19/20) | M04, M05 |
 | Coverage, lines / branches | 90% | top 100% / 99.8%, partition 100% / 99.6% | V01 |
 | Partition size (synthesis) | 24,000 est.; lock 48,000 x 1.5 | 45,872 instances | P04 |
 | Top own size (synthesis) | 18,000 est.; lock 36,000 x 1.5 | 57,813 instances, 53,390 without buffers and ties | T04 |
@@ -58,6 +64,8 @@ estimates.
 | Partition static IR drop, power | 0.5% | 0.26% (1.84 mV), 32.1 mW on the workload (SRAMs 23.3 mW) | SG1, SG2 |
 | Partition DRC, LVS | clean | pass (DRC on 65 of 325 windows; LVS traced metal to the cells' pins, the kit has no LVS deck) | SG1, SG2 |
 | Top detailed route | 0 violations | 3,363 after two passes (26,262 after the first; 236 shorts), no antenna violation | R03 |
+| Top finished: setup SS / hold FF (own extraction) | >= 0 | -118.4 / +81.1 / -10.2 ps, hold -461.3 / -225.1 / -225.4 ps, 3,927,610 fillers, GDS and views built | F02 |
+| Flat timing, both routed levels | >= 0 | setup -87.5 ps (SS, clk_core), hold -653.0 ps (SS) and -461.3 ps (FF) in both modes; 50 drivers without parasitics (limit 10) | F02 |
 | Top global route | 0 overflow | 0 after taking the hold buffers off 2,173 ingress ports (1.77 million before) | R03a, R03 |
 | Starting utilization (floorplan) | 53% | 52.6% partition, 52.9% top | P06, T05 |
 | Utilization after placement | | 54.1% partition, 53.4% top | P07, T06 |
@@ -65,13 +73,13 @@ estimates.
 | Plain channels between partitions | <= 12 um | 12 um (flow setting) | T05 |
 | SLVT share | <= 35% of instances | 2.2% partition, 1.7% top | P06, T05 |
 | Scan chains | about 1,000 flops at most | 24 a level, longest 831 (partition) and 806 (top) | P06, T05 |
-| Scan shift simulation | every chain shifts | 24 of 24 on the finished partition (F01); 120 of 120 flat top on placed databases (P05) | F01, P05 |
+| Scan shift simulation | every chain shifts | 24 of 24 on the finished partition (F01); 120 of 120 on the flat finished top (F02) | F01, F02 |
 | Reset: no unknown control output (four-state) | none | none after rst_n and each domain reset (RTL) | `make four-state` |
 | Divided edges on clk_core edges after reset and shift | all | all (RTL) | `make clock-phase` |
-| Insertion delay, skew | 600 / 710 ps, 100 ps | partition alone, extracted, SS: clk_core 171 to 407 ps over all clock pins, mean register arrival 349 / 373 / 377 ps, skew 139 ps (F01, SG1); top: registers aimed at 980 / 1,030 ps, clk_core 85 to 1,080 ps over all clock pins (C09) | SG1, C09 |
-| Idle power | <= 15% of load | 2.63% (placed netlists, TT, no clock tree: estimate) | `make idle-power` |
+| Insertion delay, skew (finding R6) | 600 / 710 ps, 100 ps | flat on both routed levels, SS: insertion 957.1 / 1,054.9 / 1,204.9 ps; skew within each clock 770.2 / 137.8 / 434.6 ps, between clk_core and the divided clocks 147.6 to 410.1 ps | F02 |
+| Idle power | <= 15% of load | 11.63% flat on both finished levels with SPEF (partition alone 4.16%) | F02 |
 | Static IR drop | 0.5% partition, 2.5% top | partition 0.26%; top not measured | SG1 |
-| Sign-off, both levels, both modes | SIGNOFF PASS | partition: SIGNOFF OPEN, 22 checks passed, 5 open (SG2; SG1 failed also crossings, since the clocks were not declared related); top: not run | SG1, SG2 |
+| Sign-off, both levels, both modes | SIGNOFF PASS | partition: SIGNOFF OPEN, 22 checks passed, 5 open (SG2); top: see SG3 (runs/sg3-top-signoff.rst) | SG2, SG3 |
 
 ## What is closed and what is open
 
@@ -90,30 +98,41 @@ Closed:
   scan chains shifting on the finished netlist (F01), and its first whole
   sign-off run (SG2, SIGNOFF OPEN): setup met at every corner, IR drop, DRC,
   LVS, power, crossings, equivalence, gate-level simulation and the bench
-  pass.
+  pass. Its own mutant draw passes since M05.
+- The top through fill, GDS and hand-off views (F02), with its 120 flat
+  chains shifting on the finished databases, and idle power at 11.6% of the
+  workload's, flat on both finished levels.
 - Own checks written, each seen to fail on a bad input: flat timing, clock
   tree, four-state reset, clock phase, utilization, Vt mix, idle power, scan
   shift.
 
 Open (see `signoff/pending` and `runs/`):
-- The top's clock tree (C05 to C09): the tree builder delays the ungated
-  registers to the slowest gated subtree, the divided clocks reach the
-  partitions 300 to 500 ps after clk_core, and the registers come about
-  1,000 ps after the clock pin. Hold repair at the fast corner alone (C09)
-  put in 8,511 and 9,361 buffers at their caps and left hold at FF of -493
-  ps (func) and -471 ps (shift); the misses come from the tree's spread,
-  and the tree has to change (runs/c09-r03-top-tree-route.rst).
+- The top's clock tree (C05 to C09, CT2, F02). Measured flat on both routed
+  levels, insertion is 957 / 1,055 / 1,205 ps against 600 / 710 ps, and the
+  skews reach 770 ps within clk_core and 410 ps between clk_qtr and
+  clk_core against 100 ps; hold misses by up to 653 ps at SS and 461 ps at FF
+  in both modes. CT2 found the delay in the structure, not the balance: a
+  173 ps trunk from the west pin, clock gates whose own trees cross their
+  slices after the root tree, and divided clocks started by weak cells and
+  hung behind the builder's tree. The tree has to be rebuilt, with a trunk
+  of our own, gates at their units' roots and buffered divided muxes, and
+  the partition's share brought to the planned 250 ps.
 - The top's detailed routing (R03) stops after two passes with 3,363
-  violations, 236 of them shorts, most on M2 and M3; its fill, GDS and views
-  were running when these figures were written, and its sign-off run, the
-  flat timing and clock-tree checks and the IR drop at the top have not run. The hold buffers of 2,173 ingress
-  ports were taken off to route it: the ports face their partition pins
-  across a 2 um margin with no rows between, a floorplan fault.
+  violations, 236 of them shorts, most on M2 and M3. The hold buffers of
+  2,173 ingress ports were taken off to route it, and no top port has a
+  buffer: the ports face their partition pins across a 2 um margin with no
+  rows between, a floorplan fault.
+- The top's sign-off run SG3 (runs/sg3-top-signoff.rst): slack, electrical
+  and, on its first start, the RTL comparison (out of memory) failed; the
+  run was still in DRC when these lines were written.
 - The partition's open sign-off items (SG2, each in `signoff/pending`): hold
-  misses at every corner (its ECO was stopped: the incremental detailed
-  route met as many violations as the whole route, E01), slew on the
-  scan_mode tree, port skew, clock slew, its own mutant draw (80%), and an
-  RTL comparison whose points lie where Yosys recoded state registers.
+  misses at every corner (its ECO was stopped twice: the incremental
+  detailed route costs about as much as the whole route, E01 and E02), slew
+  on the scan_mode tree, port buffers, port skew, clock slew, and the RTL
+  comparison. Flow fixes for the RTL comparison (synthesis without
+  state-machine recoding, Q01), the port buffers and the scan_mode slew
+  (scan controls released for the repair after global routing) are in,
+  placed once (P08), and not yet carried through routing.
 - The partition's routing is slow (4 h 8 min at 8 threads, the first passes
   crowded on M2 by about 20,600 hold buffers).
 - Partition size is about twice the requirements' estimate of 24,000
