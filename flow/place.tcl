@@ -14,6 +14,9 @@ check_constraints $level_dir/place_check_setup.txt
 # unbuffered. They are released for the electrical repair alone.
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_enable scan_mode}]
+if {[setting place.buffer_ports]} {
+  buffer_ports
+}
 repair_design
 set_case_analysis 0 [get_ports {scan_enable scan_mode}]
 detailed_placement

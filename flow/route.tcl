@@ -127,8 +127,13 @@ report_slack_summary $report
 close $report
 
 # REPAIR AFTER GLOBAL ROUTE
+# The scan controls are released for the electrical repair, as at placement,
+# since the clock tree moved the gates that scan_mode feeds (SG1: 40 slew
+# misses on its net).
 set max_utilization [setting route.max_utilization]
+unset_case_analysis [get_ports {scan_enable scan_mode}]
 repair_design -max_utilization $max_utilization
+set_case_analysis 0 [get_ports {scan_enable scan_mode}]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $level_dir/route_congestion_design.rpt

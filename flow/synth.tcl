@@ -40,7 +40,9 @@ foreach module $::env(BLACKBOXES) {
 # GENERIC SYNTHESIS
 # Carry chains become Kogge-Stone trees. A ripple chain costs about 25 ps a
 # bit at SS, so a 48-bit timestamp adder alone would exceed a core period.
-synth -top $top -flatten -noabc -extra-map +/choices/kogge-stone.v
+# State registers keep the RTL's encoding, so that each register of the
+# netlist has its partner in the RTL comparison (run Q01).
+synth -top $top -flatten -noabc -nofsm -extra-map +/choices/kogge-stone.v
 chformal -remove
 opt_clean -purge
 
