@@ -62,6 +62,8 @@ global routing's; DRC is the detailed router's count.
    CT2, edab6f9, corner_turn, "raw clock tree trials on T06's placed top", --, --, --, --, --, --, --, "clk_core registers at a median of about 900 ps with or without the builder's delay buffers; gates beside the middle: 812 to 967 ps; buffered divided muxes: u_port3's clk_qtr pin 905 to 630 ps"
    F02, edab6f9, corner_turn, "fill, extraction, GDS, views (no ECO)", "-118 / +81 / -10", -337, -461, --, "3,363", "291,367 um2, 54.0%", "81,576", "3,927,610 fillers; GDS 519 MB; flat timing on both routed levels fails hold by up to 653 ps; clock-tree check: insertion 957 / 1,055 / 1,205 ps; scan shift 120 of 120 chains"
    E02, e99a994, ingress_port, "ECO on R02, moved pins' nets only", --, --, --, --, "2,458 at 30%", --, --, "1,191 hold buffers, 9,166 nets to route again; stopped at 30% of the first pass (24.8 GB) beside SG3"
+   P08, 8929107, ingress_port, "detailed placement, synth -nofsm and port buffers, 4 threads", +8.9 / +175 / -6.9, -6.9, -12.3, --, --, "28,691 um2, 53.9%", "47,348 placed", "971 port buffers; clk_qtr misses by 6.9 ps on one endpoint; floorplan check 35 of 35"
+   SG3, 92ffd2c, corner_turn, signoff run whole (first start stopped), -50.1, --, -653.0, --, --, --, "81,576", "running in drc at the time of writing; slack and electrical fail; rtl out of memory"
 
 Records: ``s01-first-synthesis.rst``, ``t02-top-size.rst``,
 ``s02-streams.rst``, ``p03-partition-place.rst``, ``b02-bench-bring-up.rst``,
@@ -71,4 +73,5 @@ Records: ``s01-first-synthesis.rst``, ``t02-top-size.rst``,
 ``c04-r02-partition-tree-route.rst``, ``t06-c05-top-tree.rst``,
 ``e01-f01-partition-finish.rst``, ``c09-r03-top-tree-route.rst``,
 ``sg1-sg2-partition-signoff.rst``, ``m05-mutants.rst``, ``q01-rtl-nofsm.rst``,
-``ct2-top-tree-trials.rst``, ``f02-top-finish.rst``, ``e02-partition-eco.rst``.
+``ct2-top-tree-trials.rst``, ``f02-top-finish.rst``, ``e02-partition-eco.rst``,
+``p08-partition-next-flow.rst``, ``sg3-top-signoff.rst``.

@@ -39,7 +39,7 @@ netlist as both ``synth`` and ``odb`` (3 jobs each, side by side):
 
 The control repeats SG2's failure exactly on the synthesis netlist alone, so
 layout plays no part in it, and ``-nofsm`` removes it. ``flow/synth.tcl``
-calls ``synth -nofsm`` from the commit that records this run. The built
+calls ``synth -nofsm`` from ``8929107``. The built
 databases of both levels predate it, so the change takes effect with the
 next synthesis. Timing and area of the ``-nofsm`` netlist were not run
 further than synthesis.
