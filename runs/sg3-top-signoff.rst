@@ -36,8 +36,24 @@ window at 5 at a time. The checks that had ended:
                       hold/shift the same worst path, 2,240 / 4,608 / 7,853 endpoints
                       output_hold/shift -44.4 ps, u_port0/scan_out[20] to scan_out[44]
 
-The RTL comparison was run again alone (``--only rtl``, 1 job, with 32 GB of
-swap added to the machine) while the whole run went on; see below.
+The RTL comparison was run again alone (``--only rtl``, 1 job, ``--out
+build/signoff/corner_turn-rtl``) while the whole run went on, after a 32 GB
+swap file was added to the machine. Yosys again held about 30 GB while it
+read the written netlist, and the check then ran in 48 minutes:
+
+.. code-block:: text
+
+   FAIL  rtl          5 of 6 items passed, 2881 s
+           fail registers: 36 of 18460 registers' next states differ from the RTL:
+                u_registers.read_kind[1], u_registers.read_kind[2], read_data[0], ...
+           note: 1 registers of the RTL have no partner: u_registers.read_kind[0]
+           note: 4 registers of the final netlist have no partner:
+                u_registers.read_kind[3]_reg ... read_kind[6]_reg
+
+The top's synthesis log shows ``Found FSM state register
+corner_turn.u_registers.read_kind`` and its recoding, the cause that Q01
+proved at the partition. The flow synthesizes with ``-nofsm`` since
+``8929107``, and the built top predates it.
 
 Reading
 -------

@@ -50,7 +50,7 @@ estimates.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Port rate, smallest of 8 ports | 100% | 100% | bench workload, B03 |
-| CI from a clean clone | passes | 6 of 6 steps in 26 minutes, at low priority beside the top's detailed route | CI7 |
+| CI from a clean clone | passes | 6 of 6 steps in 34 minutes, at low priority beside the top's sign-off run | CI8 |
 | Bench runs | all pass | 12 of 12 | B03 |
 | Mutants caught, all / control | 85% / 70% | top's draw 93% / 95% (28/30, 19/20); partition's own draw 87% / 95% (26/30, 19/20) | M04, M05 |
 | Coverage, lines / branches | 90% | top 100% / 99.8%, partition 100% / 99.6% | V01 |
@@ -122,9 +122,11 @@ Open (see `signoff/pending` and `runs/`):
   2,173 ingress ports were taken off to route it, and no top port has a
   buffer: the ports face their partition pins across a 2 um margin with no
   rows between, a floorplan fault.
-- The top's sign-off run SG3 (runs/sg3-top-signoff.rst): slack, electrical
-  and, on its first start, the RTL comparison (out of memory) failed; the
-  run was still in DRC when these lines were written.
+- The top's sign-off run SG3 (runs/sg3-top-signoff.rst): slack and
+  electrical fail, and the RTL comparison, run again alone once the machine
+  had swap (it needs about 30 GB), fails on 36 registers around a state
+  register that Yosys recoded, as at the partition (Q01). The run was still
+  in DRC when these lines were written.
 - The partition's open sign-off items (SG2, each in `signoff/pending`): hold
   misses at every corner (its ECO was stopped twice: the incremental
   detailed route costs about as much as the whole route, E01 and E02), slew
