@@ -25,6 +25,7 @@ Trials
    H, "F, the 62 outermost clock gates beside the middle of the top's logic", 455 / 943 / 1057 / 1130, 917 / 957, 420 / 909, 0
    I, "A, the 62 outermost clock gates beside the middle", 812 / 873 / 905 / 967, 959 / 980, 421 / 905, 251
    J, "I, a BUFx16f behind the clk_half and clk_qtr muxes", 812 / 873 / 905 / 967, 990 / 1016, 420 / 630, 296
+   K, "J, divider cells upsized (counter SDFHx4, inverter INVx4, clock buffers BUFx16f)", 813 / 874 / 906 / 968, 949 / 975, 421 / 589, 296
 
 Trials D and E (C with ``-no_insertion_delay`` or a derate of 0.01) are left
 out of the table: the buffer behind the clk_core mux hid the root net from
@@ -57,7 +58,9 @@ Findings
   registers to the gated branches (median 990 ps).
 - The divided clocks start 200 ps after the clk_core mux: the counter's scan
   flop (82 ps clock-to-output), an INVx1 and a BUFx4 that drives the long
-  wire to the builder's first buffer (51 ps at 80 ps slew).
+  wire to the builder's first buffer (51 ps at 80 ps slew). Upsizing those
+  cells (K) brings the divided muxes' outputs from 295 / 305 ps to 257 / 263
+  ps and the partitions' divided pins about 40 ps earlier.
 - Moving the outermost gates beside the middle of the logic (I) narrows
   clk_core from 831 to 1,054 ps to 812 to 967 ps, but the gates' own trees
   then cross the whole slice, so the top stays near 900 ps.
