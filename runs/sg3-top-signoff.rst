@@ -13,9 +13,8 @@ and the run was started again.
 Results
 -------
 
-At the time of writing the run was still in ``drc``, whose 605 windows (a
-fifth of the die's, as ``signoff`` draws them) took about 2.5 minutes a
-window at 5 at a time. The checks that had ended:
+The deck's 605 windows (a fifth of the die's, as ``signoff`` draws them)
+took about 3.4 hours at 5 at a time. The checks that had ended by then:
 
 .. code-block:: text
 
@@ -35,6 +34,22 @@ window at 5 at a time. The checks that had ended:
                       6,355 / 8,155 / 9,594 of 41,890 endpoints)
                       hold/shift the same worst path, 2,240 / 4,608 / 7,853 endpoints
                       output_hold/shift -44.4 ps, u_port0/scan_out[20] to scan_out[44]
+
+Later in the run:
+
+.. code-block:: text
+
+   PASS  crossings    3 of 3 items passed, 15943 s
+   FAIL  drc          3 of 11 items passed, 18427 s
+           fail rule/M4.AUX.3: 30 of 'M4 may not bend' ...
+           fail rule/M4.S.1: 34, rule/M4.S.2: 42, rule/M5.S.2: 2, rule/V3.S.1: 1,
+                rule/V3.S.2: 8, rule/V4.S.1-2-3: 36, rule/V5.S.1-2-3: 4
+           note: the deck ran on 605 of the die's 3025 windows; --seed draws others
+           note: 305023 markers lie in 16 rules that stock blocks break too, and are not judged
+
+The DRC markers are spacing and via-spacing errors on M4 to M6, of the kinds
+that R03's stopped detailed route leaves. They were not matched one by one
+against its violation report.
 
 The RTL comparison was run again alone (``--only rtl``, 1 job, ``--out
 build/signoff/corner_turn-rtl``) while the whole run went on, after a 32 GB

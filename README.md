@@ -125,8 +125,10 @@ Open (see `signoff/pending` and `runs/`):
 - The top's sign-off run SG3 (runs/sg3-top-signoff.rst): slack and
   electrical fail, and the RTL comparison, run again alone once the machine
   had swap (it needs about 30 GB), fails on 36 registers around a state
-  register that Yosys recoded, as at the partition (Q01). The run was still
-  in DRC when these lines were written.
+  register that Yosys recoded, as at the partition (Q01). DRC finds 157
+  markers in 8 spacing rules on M4 to M6 in its sampled windows, where the
+  detailed route was stopped; crossings pass. The run was still in its
+  timing audits when these lines were written.
 - The partition's open sign-off items (SG2, each in `signoff/pending`): hold
   misses at every corner (its ECO was stopped twice: the incremental
   detailed route costs about as much as the whole route, E01 and E02), slew
