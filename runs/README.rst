@@ -64,7 +64,7 @@ global routing's; DRC is the detailed router's count.
    E02, e99a994, ingress_port, "ECO on R02, moved pins' nets only", --, --, --, --, "2,458 at 30%", --, --, "1,191 hold buffers, 9,166 nets to route again; stopped at 30% of the first pass (24.8 GB) beside SG3"
    P08, 8929107, ingress_port, "detailed placement, synth -nofsm and port buffers, 4 threads", +8.9 / +175 / -6.9, -6.9, -12.3, --, --, "28,691 um2, 53.9%", "47,348 placed", "971 port buffers; clk_qtr misses by 6.9 ps on one endpoint; floorplan check 35 of 35"
    C10, 8929107, ingress_port, "clock tree with balance, 4 threads", "+12 / +119 / +18", 0, -45, --, --, "28,691 um2, 60.1%", "64,834", "placement's clk_qtr miss recovered; hold at FF short of the margin as in C04; shift hold +1.9 ps"
-   SG3, 92ffd2c, corner_turn, signoff run whole (first start stopped), -50.1, --, -653.0, --, --, --, "81,576", "running in drc at the time of writing; slack and electrical fail; rtl, out of memory in the run, fails alone on 36 registers that Yosys recoded"
+   SG3, 92ffd2c, corner_turn, signoff run whole (first start stopped), -50.1, --, -653.0, --, --, --, "81,576", "no verdict: still in its timing audits at the session's end; slack, electrical and drc (157 markers) fail, crossings pass; rtl, out of memory in the run, fails alone on 36 registers that Yosys recoded"
    CI8, a5abe82, both, CI dry run from a clean clone, --, --, --, --, --, --, --, "6 of 6 steps, 34 minutes at low priority beside SG3 and a run of rtl alone"
 
 Records: ``s01-first-synthesis.rst``, ``t02-top-size.rst``,

@@ -88,6 +88,10 @@ Reading
   partitions, so its ports face the partitions' pins across the 2 um margin
   and cannot be buffered (R03a). The next floorplan needs those rows.
 
-Not run or not ended at the time of writing: drc, lvs, ir, power, routing,
-macros, crossings, clocks, sdc, constrained, exceptions, levels, goals,
-faults and record.
+Not reported when the session ended: lvs, ir, power, routing, macros,
+clocks, sdc, constrained, exceptions, levels, goals, faults and record. The
+run was then in its timing audit of func at SS, whose shift twin had taken
+almost three hours (11:05 to 13:54 by its files). The run has no verdict,
+and its ``--record`` row was not written. A whole run of the top takes
+more than six hours on this machine; the next one should start as soon as
+the top's databases are built.

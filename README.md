@@ -128,7 +128,8 @@ Open (see `signoff/pending` and `runs/`):
   register that Yosys recoded, as at the partition (Q01). DRC finds 157
   markers in 8 spacing rules on M4 to M6 in its sampled windows, where the
   detailed route was stopped; crossings pass. The run was still in its
-  timing audits when these lines were written.
+  timing audits when the session ended, so it has no verdict, and its
+  IR drop, LVS, clock and constraint checks are not reported.
 - The partition's open sign-off items (SG2, each in `signoff/pending`): hold
   misses at every corner (its ECO was stopped twice: the incremental
   detailed route costs about as much as the whole route, E01 and E02), slew
