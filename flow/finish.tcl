@@ -6,8 +6,8 @@ read_db $level_dir/eco.odb
 read_timing_views {slow fast}
 
 # FILL
-# Fillers alone close the rows. Decap cells carry M1 shapes that can break
-# spacing to wires that are already routed.
+# Decap cells, then fillers, close the rows; [finish] in the settings says why
+# decaps are safe beside the routed wires.
 filler_placement [setting finish.fill_cells]
 global_connect
 
