@@ -66,6 +66,7 @@ global routing's; DRC is the detailed router's count.
    C10, 8929107, ingress_port, "clock tree with balance, 4 threads", "+12 / +119 / +18", 0, -45, --, --, "28,691 um2, 60.1%", "64,834", "placement's clk_qtr miss recovered; hold at FF short of the margin as in C04; shift hold +1.9 ps"
    SG3, 92ffd2c, corner_turn, signoff run whole (first start stopped), -50.1, --, -653.0, --, --, --, "81,576", "no verdict: still in its timing audits at the session's end; slack, electrical and drc (157 markers) fail, crossings pass; rtl, out of memory in the run, fails alone on 36 registers that Yosys recoded"
    CI8, a5abe82, both, CI dry run from a clean clone, --, --, --, --, --, --, --, "6 of 6 steps, 34 minutes at low priority beside SG3 and a run of rtl alone"
+   F03, f5bc9b9, corner_turn, "fill again on F02's routed database, decaps first", --, --, --, --, "3,363", "291,367 um2, 54.0%", "81,576", "430,238 fill instances (3,927,610 in F02); final.odb 289 MB (1.06 GB), GDS 273 MB; DRC counts unchanged in four side windows"
 
 Records: ``s01-first-synthesis.rst``, ``t02-top-size.rst``,
 ``s02-streams.rst``, ``p03-partition-place.rst``, ``b02-bench-bring-up.rst``,
@@ -76,4 +77,5 @@ Records: ``s01-first-synthesis.rst``, ``t02-top-size.rst``,
 ``e01-f01-partition-finish.rst``, ``c09-r03-top-tree-route.rst``,
 ``sg1-sg2-partition-signoff.rst``, ``m05-mutants.rst``, ``q01-rtl-nofsm.rst``,
 ``ct2-top-tree-trials.rst``, ``f02-top-finish.rst``, ``e02-partition-eco.rst``,
-``p08-partition-next-flow.rst``, ``sg3-top-signoff.rst``.
+``p08-partition-next-flow.rst``, ``sg3-top-signoff.rst``,
+``f03-top-refill.rst``.
