@@ -140,6 +140,18 @@ for inst in flops:
     members = [inst] + ([follower[inst.getName()]] if inst.getName() in follower else [])
     units[tree_of[inst.getName()]].append((centre(members[-1]), members))
 
+
+# CLOCK GROUPS
+# The flops behind one clock gate, or on one root net, hang on one branch of
+# the tree and see the clock within a few ps of each other. Between branches
+# the tree leaves 30 to 60 ps, and a shift path from one branch to another
+# then needs hold buffers: in run C10, 11,642 of the partition's 14,969 hold
+# buffers sat in front of scan inputs. A chain therefore takes a group's
+# flops one after another and changes branch once a group.
+def group_of(item):
+    net = item[1][-1].findITerm("CLK").getNet()
+    return net.getName()
+
 # CHAINS PER TREE
 # Each tree gets the chains that its flops need at the longest length, and
 # the remaining chains go one at a time to the tree with the longest chains.
@@ -206,19 +218,38 @@ def serpentine(items, outward):
     return ordered
 
 
+def mean(values):
+    values = list(values)
+    return sum(values) / len(values)
+
+
+# A tree's groups are taken in order of their centres along the edge, each
+# group's flops in short serpentine rows, and that sequence is cut into
+# stripes of equal count. A stripe's pieces of groups are then dealt in turn,
+# in order of distance from the edge, to the outward and the return lane.
 planned = []
 for tree in sorted(units):
-    items = sorted(units[tree], key=lambda item: along(item[0])[0])
+    groups = collections.defaultdict(list)
+    for item in units[tree]:
+        groups[group_of(item)].append(item)
+    order = sorted(groups, key=lambda net: (mean(along(point)[0] for point, _ in groups[net]),
+                                            mean(along(point)[1] for point, _ in groups[net]), net))
+    sequence = [(net, item) for net in order for item in serpentine(groups[net], True)]
     count = shares[tree]
     stripes = [[] for _ in range(count)]
     done = 0
-    for item in items:
-        stripes[min(count - 1, done * count // sizes[tree])].append(item)
+    for net, item in sequence:
+        stripes[min(count - 1, done * count // sizes[tree])].append((net, item))
         done += len(item[1])
     for members in stripes:
-        half = len(members) // 2
-        centre_u = sum(along(point)[0] for point, _ in members) / len(members)
-        planned.append({"tree": tree, "lanes": (members[:half], members[half:]), "u": centre_u})
+        pieces = collections.defaultdict(list)
+        for net, item in members:
+            pieces[net].append(item)
+        by_distance = sorted(pieces.values(), key=lambda piece: mean(along(point)[1] for point, _ in piece))
+        out = [item for piece in by_distance[0::2] for item in serpentine(piece, True)]
+        back = [item for piece in reversed(by_distance[1::2]) for item in serpentine(piece, False)]
+        centre_u = mean(along(point)[0] for _, (point, _) in members)
+        planned.append({"tree": tree, "lanes": (out, back), "u": centre_u})
 
 # Chains and port pairs are matched in order along the edge. A chain goes out
 # along the lane nearer its scan_in pin.
@@ -230,7 +261,7 @@ for chain, (index, scan_in, scan_out) in zip(planned, ports):
         out, back = back, out
     chain["index"] = index
     chain["ports"] = (scan_in, scan_out)
-    chain["flops"] = [inst for _, members in serpentine(out, True) + serpentine(back, False) for inst in members]
+    chain["flops"] = [inst for _, members in out + back for inst in members]
 
 # STITCH
 # SI of every scan flop leaves the D net it shared since the swap. scan_out
@@ -299,10 +330,13 @@ def wire(chain):
 
 planned.sort(key=lambda chain: chain["index"])
 with open(os.path.join(folder, "scan_chains.txt"), "w") as report:
-    report.write(f"{'chain':>5}  {'tree':9}  {'length':>6}  {'wire_um':>8}  first flop -> last flop\n")
+    report.write(f"{'chain':>5}  {'tree':9}  {'length':>6}  {'wire_um':>8}  {'branch_changes':>14}  "
+                 "first flop -> last flop\n")
     for chain in planned:
+        nets = [inst.findITerm("CLK").getNet().getId() for inst in chain["flops"]]
+        changes = sum(a != b for a, b in zip(nets, nets[1:]))
         report.write(f"{chain['index']:5d}  {chain['tree']:9}  {len(chain['flops']):6d}  {wire(chain):8.0f}  "
-                     f"{chain['flops'][0].getName()} -> {chain['flops'][-1].getName()}\n")
+                     f"{changes:14d}  {chain['flops'][0].getName()} -> {chain['flops'][-1].getName()}\n")
     for tree in sorted(sizes):
         lengths = [len(chain["flops"]) for chain in planned if chain["tree"] == tree]
         report.write(f"tree {tree}: {sizes[tree]} flops, {len(lengths)} chains of {min(lengths)} to {max(lengths)}\n")
