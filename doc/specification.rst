@@ -317,7 +317,9 @@ between them follows the data flow from ``ingress_rx`` at the south edge to
 configuration, clock, reset and scan pins on the north edge.
 
 The top is roughly square. The partitions sit in a row along its south edge,
-port 0 at the west, with plain channels of at most 12 um. Above them a band
+port 0 at the west, with plain channels of at most 12 um. Rows 8.64 um deep
+lie between the die's south edge and the partitions and hold the buffers of
+the ingress ports, which face the partitions' pins. Above the partitions a band
 holds the link receivers, the allocator and the crossbar. The four X-port
 slices sit along the north edge in port order, each with its four SRAMs and its
 egress pins above it. AXI4-Lite, clocks, resets and the divider are on the west

@@ -57,7 +57,7 @@ else:
     partition_height = partition.getHeight() / dbu
     width = height = math.sqrt(core_area)
     least_width = 4 * partition_width
-    least_height = partition_height + sram_height + floorplan["least_band_um"]
+    least_height = partition_height + macros.get("partition_offset_um", 0.0) + sram_height + floorplan["least_band_um"]
     if width < least_width:
         print(f"floorplan: width {width:.2f} um is raised to {least_width:.2f} um for the partition row")
         width = least_width

@@ -73,11 +73,12 @@ else:
     partition_width = partitions[0].getMaster().getWidth()
     channel = min(um(macros["partition_channel_um"]), (core.dx() - 4 * partition_width) // 3)
     channel = snap_down(channel, grid_x)
+    row_bottom = core.yMin() + um(macros.get("partition_offset_um", 0.0))
     for index, inst in enumerate(partitions):
-        place(inst, core.xMin() + index * (partition_width + channel), core.yMin(), "R0")
+        place(inst, core.xMin() + index * (partition_width + channel), row_bottom, "R0")
 
     # Channels between partitions carry routing alone.
-    partition_top = core.yMin() + partitions[0].getMaster().getHeight()
+    partition_top = row_bottom + partitions[0].getMaster().getHeight()
     for index in range(3):
         left = partitions[index].getBBox().xMax()
         right = partitions[index + 1].getBBox().xMin()
