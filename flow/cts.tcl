@@ -499,6 +499,9 @@ lappend ordered $leaf_groups
 # delay chain above it, where there is one below the nearest clock gate.
 proc skip_delay_buffer {net} {
   set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {![llength $loads]} {
+    return 0
+  }
   for {set depth 0} {$depth < 32} {incr depth} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
@@ -544,8 +547,14 @@ foreach groups $ordered {
         set latency [mean_latency $pins]
       }
       set offset [expr {$latency - $target}]
+      # The parasitics are estimated again after each move, since a later
+      # group read on stale ones lost its clock arrival in one of two runs of
+      # the same database.
       if {$kind eq "leaf" && $offset > $tolerance} {
-        incr changed [skip_delay_buffer $point]
+        if {[skip_delay_buffer $point]} {
+          estimate_parasitics -placement
+          incr changed
+        }
         continue
       }
       if {-$offset <= $tolerance} continue
