@@ -351,6 +351,10 @@ proc mean_latency {pins} {
   foreach pin $pins {
     set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
     if {$path eq "NULL"} {
+      sta::worst_slack_cmd max
+      set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    }
+    if {$path eq "NULL"} {
       error "cts: no clock arrival at [get_full_name $pin]"
     }
     set total [expr {$total + [$path arrival]}]
@@ -547,12 +551,13 @@ foreach groups $ordered {
         set latency [mean_latency $pins]
       }
       set offset [expr {$latency - $target}]
-      # The parasitics are estimated again after each move, since a later
-      # group read on stale ones lost its clock arrival in one of two runs of
-      # the same database.
+      # A move leaves the arrivals of the registers below it unset until the
+      # timing is updated, so the parasitics and arrivals are brought up to
+      # date after each one.
       if {$kind eq "leaf" && $offset > $tolerance} {
         if {[skip_delay_buffer $point]} {
           estimate_parasitics -placement
+          sta::worst_slack_cmd max
           incr changed
         }
         continue
