@@ -67,6 +67,11 @@ global routing's; DRC is the detailed router's count.
    SG3, 92ffd2c, corner_turn, signoff run whole (first start stopped), -50.1, --, -653.0, --, --, --, "81,576", "no verdict: still in its timing audits at the session's end; slack, electrical and drc (157 markers) fail, crossings pass; rtl, out of memory in the run, fails alone on 36 registers that Yosys recoded"
    CI8, a5abe82, both, CI dry run from a clean clone, --, --, --, --, --, --, --, "6 of 6 steps, 34 minutes at low priority beside SG3 and a run of rtl alone"
    F03, f5bc9b9, corner_turn, "fill again on F02's routed database, decaps first", --, --, --, --, "3,363", "291,367 um2, 54.0%", "81,576", "430,238 fill instances (3,927,610 in F02); final.odb 289 MB (1.06 GB), GDS 273 MB; DRC counts unchanged in four side windows"
+   CI9, 28e4750, both, CI dry run from a clean clone, --, --, --, --, --, --, --, "6 of 6 steps, 20 minutes at low priority beside the partition's placement"
+   P09, 0ab2832, ingress_port, "detailed placement, chains by clock branch, 8 threads", -0.4 / +219 / +57, -0.4, -9.4, --, --, "28,691 um2, 53.9%", "47,402 placed", "rebuilt from synthesis on a new machine; 24 chains change branch 341 times, 84,404 um of chain wire"
+   C11a, 28e4750, ingress_port, clock tree, --, --, --, --, --, --, --, "stopped in the third leaf balance round: a register without a clock arrival after EST-0104"
+   C11b, 63e4bc2, ingress_port, clock tree, --, --, --, --, --, --, --, "stopped in the first leaf balance round: arrivals unset after a leaf was moved"
+   C11, 0519a4f, ingress_port, clock tree with balance, "+10.1 / +86.8 / +23.8", 0, "+2.0", --, --, "28,691 um2, 56.9%", "52,346", "hold met at FF in func and shift with 2,453 and 1,200 hold buffers (C10: 11,037 in func)"
 
 Records: ``s01-first-synthesis.rst``, ``t02-top-size.rst``,
 ``s02-streams.rst``, ``p03-partition-place.rst``, ``b02-bench-bring-up.rst``,
@@ -78,4 +83,4 @@ Records: ``s01-first-synthesis.rst``, ``t02-top-size.rst``,
 ``sg1-sg2-partition-signoff.rst``, ``m05-mutants.rst``, ``q01-rtl-nofsm.rst``,
 ``ct2-top-tree-trials.rst``, ``f02-top-finish.rst``, ``e02-partition-eco.rst``,
 ``p08-partition-next-flow.rst``, ``sg3-top-signoff.rst``,
-``f03-top-refill.rst``.
+``f03-top-refill.rst``, ``p09-c11-partition-branch-chains.rst``.
