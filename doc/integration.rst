@@ -16,17 +16,20 @@ behind them in *Tondern-CT specification*.
 Status
 ------
 
-No level has been synthesized, placed or routed yet. Every size, delay and
-power figure below is a target of the specification or a planning estimate
-(est.), and none has been measured. No hand-off view has been produced.
+Both levels have been carried to GDS and hand-off views once, and neither is
+signed off. The README gives what is closed and what is open, and the run
+records give the measured figures. A figure marked (est.) below is a target
+or a planning estimate.
 
 Outline and pins
 ----------------
 
-The top is roughly square, about 410 to 425 um on a side (est.), with the
-partitions in a row along its south edge, port 0 at the west. A partition is
-about 90 x 180 um (est.). Both outlines are to be derived from the first
-synthesis at 53% starting utilization. The top routes M1 to M7 and the partitions M1 to M6.
+The outlines follow from 53% starting utilization of the frozen RTL (see the
+specification's sizes and outlines). The top's die is 543.9 x 544.3 um, with
+the partitions in a row along its south edge, port 0 at the west, 8.64 um
+above the core's edge so that rows below them hold the ingress ports'
+buffers. A partition's die is 124.0 x 244.1 um. The top routes M1 to M7 and
+the partitions M1 to M6.
 
 ===============================  ===============  ========  ==========  ============================================
 Interface                        Ports            Pins      Clock       Edge
@@ -64,8 +67,8 @@ Sign-off allows 30, 60 and 120 ps of setup uncertainty on ``clk_core``,
 chip-level skew beyond that are not covered. Insertion delay is counted from
 the ``clk_core`` pin: at most 600 ps to ``clk_core`` flops and 710 ps to
 divided-clock flops, with 300 ps of the ``clk_core`` budget in the top and
-250 ps in a partition. These are targets; the trees built so far miss them
-(runs C04 to C06), and no routed tree has been measured.
+250 ps in a partition. These are targets; the trees built so far miss them,
+and the routed tree of run F02 measured 957 ps on ``clk_core``.
 
 Divider phase
 -------------
@@ -142,8 +145,9 @@ Bits                 Chains of
 With ``scan_mode`` at 1 all three clock trees run from ``clk_scan``, the
 divider is bypassed and every clock gate is open. Both scan controls must be
 0 in functional operation. After a scan session, pulse ``div_sync`` and then
-``rst_n``. The chains are stitched by the flow after placement, and until then
-the RTL ties ``scan_out`` low. Chain lengths are not known yet.
+``rst_n``. The chains are stitched by the flow after placement, by clock
+branch within each clock tree, and hold at most 1,000 flops each (831 in the
+partition, run P09).
 
 AXI4-Lite
 ---------
