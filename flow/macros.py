@@ -83,7 +83,7 @@ else:
         left = partitions[index].getBBox().xMax()
         right = partitions[index + 1].getBBox().xMin()
         if right > left:
-            odb.dbBlockage_create(block, left, core.yMin(), right, partition_top)
+            odb.dbBlockage_create(block, left, row_bottom, right, partition_top)
 
     slice_width = core.dx() // 4
     pair_channel = um(macros["pair_channel_um"])
