@@ -72,6 +72,9 @@ global routing's; DRC is the detailed router's count.
    C11a, 28e4750, ingress_port, clock tree, --, --, --, --, --, --, --, "stopped in the third leaf balance round: a register without a clock arrival after EST-0104"
    C11b, 63e4bc2, ingress_port, clock tree, --, --, --, --, --, --, --, "stopped in the first leaf balance round: arrivals unset after a leaf was moved"
    C11, 0519a4f, ingress_port, clock tree with balance, "+10.1 / +86.8 / +23.8", 0, "+2.0", --, --, "28,691 um2, 56.9%", "52,346", "hold met at FF in func and shift with 2,453 and 1,200 hold buffers (C10: 11,037 in func)"
+   T07a, fc3a1fa, corner_turn, "detailed placement, rows below the partitions, port buffers", --, --, --, --, --, --, --, "stopped: DPL-0036 on 20 corner egress port buffers, then 10 at the east corner (T07a, T07b)"
+   T07c, 7e78e44, corner_turn, "detailed placement, SRAM pairs 13.6 um apart", --, --, --, --, --, --, --, "stopped: DPL-0004 on 26 tap cells of the new rows under the channel blockages"
+   T07, 072457e, corner_turn, "detailed placement, rows below the partitions, port buffers", -29.0 / +263 / +109, -478, -5.3, --, --, "291,367 um2, 53.5%", "67,681 placed", "5,338 port buffers; clk_core misses inside a link receiver's queue"
 
 Records: ``s01-first-synthesis.rst``, ``t02-top-size.rst``,
 ``s02-streams.rst``, ``p03-partition-place.rst``, ``b02-bench-bring-up.rst``,
@@ -83,4 +86,5 @@ Records: ``s01-first-synthesis.rst``, ``t02-top-size.rst``,
 ``sg1-sg2-partition-signoff.rst``, ``m05-mutants.rst``, ``q01-rtl-nofsm.rst``,
 ``ct2-top-tree-trials.rst``, ``f02-top-finish.rst``, ``e02-partition-eco.rst``,
 ``p08-partition-next-flow.rst``, ``sg3-top-signoff.rst``,
-``f03-top-refill.rst``, ``p09-c11-partition-branch-chains.rst``.
+``f03-top-refill.rst``, ``p09-c11-partition-branch-chains.rst``,
+``t07-top-place-rows.rst``.
