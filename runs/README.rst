@@ -75,6 +75,9 @@ global routing's; DRC is the detailed router's count.
    T07a, fc3a1fa, corner_turn, "detailed placement, rows below the partitions, port buffers", --, --, --, --, --, --, --, "stopped: DPL-0036 on 20 corner egress port buffers, then 10 at the east corner (T07a, T07b)"
    T07c, 7e78e44, corner_turn, "detailed placement, SRAM pairs 13.6 um apart", --, --, --, --, --, --, --, "stopped: DPL-0004 on 26 tap cells of the new rows under the channel blockages"
    T07, 072457e, corner_turn, "detailed placement, rows below the partitions, port buffers", -29.0 / +263 / +109, -478, -5.3, --, --, "291,367 um2, 53.5%", "67,681 placed", "5,338 port buffers; clk_core misses inside a link receiver's queue"
+   R04, 0519a4f, ingress_port, global and detailed route, "+14.9 / +59.8 / +7.3", 0, -11.2, 0, 0, "28,691 um2, 57.3%", "53,894", "routed clean in 2 h 43 min at 8 threads, seven passes; no antenna violation; hold misses at FF on extracted parasitics"
+   F04, 0519a4f, ingress_port, "fill, extraction, GDS, views (no ECO)", "+14.9 / +59.8 / +7.3", 0, -11.2, --, 0, "28,691 um2, 57.3%", "53,894", "80,363 decap and filler cells; 111 MB database; scan shift 24 of 24 chains"
+   SG5, f5d599f, ingress_port, "signoff run whole, --record", "+7.3", 0, -11.6, --, 0, "28,691 um2, 57.3%", "53,894", "SIGNOFF FAIL: 23 passed; rtl and electrical fail only on pending rows with nothing left under them; open: slack, clocks"
 
 Records: ``s01-first-synthesis.rst``, ``t02-top-size.rst``,
 ``s02-streams.rst``, ``p03-partition-place.rst``, ``b02-bench-bring-up.rst``,
@@ -87,4 +90,5 @@ Records: ``s01-first-synthesis.rst``, ``t02-top-size.rst``,
 ``ct2-top-tree-trials.rst``, ``f02-top-finish.rst``, ``e02-partition-eco.rst``,
 ``p08-partition-next-flow.rst``, ``sg3-top-signoff.rst``,
 ``f03-top-refill.rst``, ``p09-c11-partition-branch-chains.rst``,
-``t07-top-place-rows.rst``.
+``t07-top-place-rows.rst``, ``r04-f04-partition-route-finish.rst``,
+``sg5-sg6-partition-signoff.rst``.

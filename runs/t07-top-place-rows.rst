@@ -49,6 +49,8 @@ Results
 
 The fourth run (``072457e``) placed the top:
 
+.. image:: images/corner_turn_place_t07.png
+
 .. code-block:: text
 
    [INFO RSZ-0027] Inserted 2415 BUFx2_ASAP7_75t_L input buffers.
