@@ -19,6 +19,7 @@ set block [ord::get_db_block]
 # A strong buffer right at each clock pin takes the port's driver off the long
 # wire to the tree's root, which otherwise costs about 90 ps at SS.
 set core [$block getCoreArea]
+set pin_buffers {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
     set name [get_full_name $source]
@@ -30,6 +31,7 @@ foreach clock [all_clocks] {
     insert_buffer -buffer_cell [setting cts.pin_buffer] -net [get_nets $name] \
       -buffer_name ${name}_pin_buffer -net_name ${name}_buffered \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    dict set pin_buffers $name [[lindex [[$bterm getNet] getITerms] 0] getInst]
   }
 }
 
@@ -96,8 +98,8 @@ puts "cts: [expr {[llength $macro_clocks] / 2}] macro clock pins taken off their
 # At the top, two kinds of clock pin must see the clock ahead of the tree:
 # the divider's counter flops, which start the divided clocks, and the
 # partitions' clock pins, behind which the partitions' own trees take their
-# share of the insertion delay. Both are taken off before the tree and hung
-# on the root net after it. The partition has neither.
+# share of the insertion delay. Both are taken off here and hung on the
+# trunks below. The partition has neither.
 set root_sink_patterns [optional_setting cts.root_sinks {}]
 set block_cells [optional_setting cts.block_cells {}]
 set root_sinks {}
@@ -125,48 +127,324 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [expr {[llength $root_sinks] / 2}] root sinks and [expr {[llength $block_pins] / 2}] partition clock pins taken off their nets"
 
-# CLOCK TREE
-set buffers [setting cts.buffers]
-clock_tree_synthesis -root_buf [setting cts.root_buffer] -buf_list $buffers \
-  -sink_clustering_enable -sink_clustering_size [setting cts.cluster_size] \
-  -sink_clustering_max_diameter [setting cts.cluster_diameter_um] \
-  -macro_clustering_size [setting cts.gate_cluster_size] \
-  -macro_clustering_max_diameter [setting cts.gate_cluster_diameter_um] \
-  -repair_clock_nets -apply_ndr [setting cts.ndr] -dont_use_dummy_load
-
-# DELAY CHAINS AHEAD OF THE CLOCK MUXES
-# At the top, the divided clocks start at their buffers ahead of the scan
-# muxes. The tree builder builds their trees from there, clones the muxes,
-# and balances the clones with delay chains ahead of them, which the
-# partitions' clock pins, hung on the muxes' outputs, would inherit (450 ps
-# on clk_qtr in a trial on the placed top). Those chains come out; the
-# balance step below aims the registers again. The partition has no muxes.
+# CLOCK SOURCES
+# At the top, the scan muxes and the divider's cells between its counter and
+# the muxes go beside the clk_core pin buffer, and the divider's cells take
+# the strongest masters of their kind. The divided clocks then start one
+# strong flop delay after clk_core, where the synthesized cells and their
+# wires took 200 ps (run CT2).
 set root_cells [optional_setting cts.root_cells {}]
-set removed {}
+set root_sink_insts [lsort -unique [lmap {iterm net_name} $root_sinks {$iterm getInst}]]
+set source_masters [optional_setting cts.source_masters {}]
+set source_cells {}
 foreach name $root_cells {
   set root [$block findInst $name]
   if {$root eq "NULL"} {
     error "cts: no root cell $name"
   }
+  lappend source_cells $root
   foreach input [$root getITerms] {
     if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+    set path {}
     set net [$input getNet]
-    for {set hop 0} {$hop < 64} {incr hop} {
+    for {set hop 0} {$hop < 8} {incr hop} {
       set driver [$net getFirstOutput]
       if {$driver eq "NULL"} break
       set inst [$driver getInst]
-      if {![string match BUF* [[$inst getMaster] getName]]} break
-      if {[string match delaybuf_* [$inst getName]] && ![regexp {[][*?\\]} [$inst getName]]} {
-        lappend removed [$inst getName]
+      lappend path $inst
+      if {$inst in $root_sink_insts} {
+        lappend source_cells {*}$path
+        break
       }
-      set net [[$inst findITerm A] getNet]
+      set inputs [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      if {[llength $inputs] != 1} break
+      set net [[lindex $inputs 0] getNet]
     }
   }
 }
-if {[llength $removed]} {
-  remove_buffers {*}$removed
+if {[llength $root_cells]} {
+  lassign [[dict get $pin_buffers [setting cts.source_anchor]] getLocation] anchor_x anchor_y
+  foreach inst $source_cells {
+    foreach {pattern master} $source_masters {
+      if {[string match $pattern [[$inst getMaster] getName]]} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        break
+      }
+    }
+    $inst setLocation $anchor_x $anchor_y
+    $inst setPlacementStatus PLACED
+  }
+  puts "cts: [llength $source_cells] scan mux and divider cells beside the [setting cts.source_anchor] pin buffer"
 }
-puts "cts: [llength $removed] delay buffers taken from ahead of the clock muxes"
+
+# TAPS
+# At the top, the trunks end at taps: every clock gate on a scan mux's net,
+# at the largest drive, and a buffer for each square of cts.tap_grid_um that
+# holds ungated registers. The tree builder builds only the nets below the
+# taps, so that a gate's tree replaces part of the root tree instead of
+# following it.
+proc place_clock_buffer {master input x y prefix} {
+  set block [ord::get_db_block]
+  dict incr ::clock_buffer_counts $prefix
+  set index [dict get $::clock_buffer_counts $prefix]
+  set inst [odb::dbInst_create $block $master ${prefix}_buffer_$index]
+  set output [odb::dbNet_create $block ${prefix}_$index]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  $inst setLocation [expr {int($x) - [$master getWidth] / 2}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  return $output
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+set tree_nets {}
+set taps {}
+set trunk_buffer [optional_setting cts.trunk_buffer ""]
+if {$trunk_buffer ne ""} {
+  set trunk_master [[ord::get_db] findMaster $trunk_buffer]
+  set outer_gate_master [[ord::get_db] findMaster [setting cts.outer_gate_master]]
+  set grid [ord::microns_to_dbu [setting cts.tap_grid_um]]
+  foreach name $root_cells {
+    set root_net [output_net [$block findInst $name]]
+    set clock [$root_net getName]
+    set squares {}
+    foreach iterm [$root_net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match $gate_cells [[$inst getMaster] getName]]} {
+        $inst swapMaster $outer_gate_master
+        dict lappend taps $clock $iterm
+      } else {
+        lassign [$inst getLocation] x y
+        dict lappend squares "[expr {$x / $grid}] [expr {$y / $grid}]" $iterm
+      }
+    }
+    dict for {square iterms} $squares {
+      set xs [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 0}]
+      set ys [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 1}]
+      set net [place_clock_buffer $trunk_master $root_net \
+        [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+        [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}] ${clock}_tap]
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      lappend tree_nets [$net getName]
+      dict lappend taps $clock [[[$net getFirstOutput] getInst] findITerm A]
+    }
+  }
+  foreach entry $gates {
+    lappend tree_nets [[output_net [lindex $entry 1]] getName]
+  }
+  detailed_placement
+  puts "cts: [llength $tree_nets] nets below the taps left to the tree builder"
+}
+
+# CLOCK TREE
+set buffers [setting cts.buffers]
+set tree_options [optional_setting cts.tree_options {}]
+if {[llength $tree_nets]} {
+  lappend tree_options -clk_nets [join [lsort -unique $tree_nets] " "]
+}
+clock_tree_synthesis -root_buf [setting cts.root_buffer] -buf_list $buffers \
+  -sink_clustering_enable -sink_clustering_size [setting cts.cluster_size] \
+  -sink_clustering_max_diameter [setting cts.cluster_diameter_um] \
+  -macro_clustering_size [setting cts.gate_cluster_size] \
+  -macro_clustering_max_diameter [setting cts.gate_cluster_diameter_um] \
+  -repair_clock_nets -apply_ndr [setting cts.ndr] -dont_use_dummy_load {*}$tree_options
+
+# TRUNKS
+# Each scan mux drives buffers of its own beside it, which head trunks to the
+# top's taps and to the partitions' pins. A trunk is a
+# spine along x with a buffer every step, and from the spine a branch to
+# each tap along x and then y, with a buffer every step, so that every tap
+# is reached over the shortest distance from the pin. Each tap first moves
+# beside the root buffer of the tree below it. Taps more than a step from
+# the spine's line get a trunk of their own, so that the many short
+# branches above the partitions do not load the spine to the X-port slices.
+# A spine point drives its longest branches itself, and the others through
+# a hub buffer beside it, which drives them through further hubs where they
+# are many.
+# Each tap is a list of pins and the point where its branch ends. The result
+# gives each tap's first branch buffer, in the order of the taps.
+proc clock_trunk {net x0 y0 taps master step fanout hub_fanout prefix} {
+  set by_node {}
+  set index 0
+  foreach tap $taps {
+    lassign $tap iterms x y
+    set node [expr {int(double($x - $x0) / $step)}]
+    set length [expr {abs($x - $x0 - $node * $step) + abs($y - $y0)}]
+    dict lappend by_node $node [list $index $iterms $x $y $length]
+    incr index
+  }
+  set nodes [dict create 0 $net]
+  set heads {}
+  dict for {node node_taps} $by_node {
+    set direction [expr {$node < 0 ? -1 : 1}]
+    for {set k $direction} {abs($k) <= abs($node)} {incr k $direction} {
+      if {![dict exists $nodes $k]} {
+        dict set nodes $k [place_clock_buffer $master [dict get $nodes [expr {$k - $direction}]] \
+          [expr {$x0 + $k * $step}] $y0 ${prefix}_spine]
+      }
+    }
+    set x_node [expr {$x0 + $node * $step}]
+    set node_taps [lsort -real -decreasing -index 4 $node_taps]
+    set sources [lrepeat [expr {min($fanout, [llength $node_taps])}] [dict get $nodes $node]]
+    set rest [expr {[llength $node_taps] - $fanout}]
+    if {$rest > 0} {
+      set hub [place_clock_buffer $master [dict get $nodes $node] $x_node $y0 ${prefix}_hub]
+      if {$rest <= $hub_fanout} {
+        lappend sources {*}[lrepeat $rest $hub]
+      } else {
+        for {set k 0} {$k < $rest} {incr k} {
+          if {$k % $hub_fanout == 0} {
+            set sub_hub [place_clock_buffer $master $hub $x_node $y0 ${prefix}_hub]
+          }
+          lappend sources $sub_hub
+        }
+      }
+    }
+    foreach tap $node_taps source $sources {
+      lassign $tap index iterms x y length
+      set dx [expr {$x - $x_node}]
+      set dy [expr {$y - $y0}]
+      set count [expr {max(1, int(ceil(double($length) / $step)))}]
+      set driving $source
+      set head ""
+      for {set k 0} {$k < $count} {incr k} {
+        set along [expr {double($length) * $k / $count}]
+        if {$along <= abs($dx)} {
+          set bx [expr {$x_node + ($dx < 0 ? -$along : $along)}]
+          set by $y0
+        } else {
+          set bx $x
+          set by [expr {$y0 + ($dy < 0 ? -1 : 1) * ($along - abs($dx))}]
+        }
+        set driving [place_clock_buffer $master $driving $bx $by ${prefix}_branch]
+        if {$head eq ""} {
+          set head [[[$driving getFirstOutput] getInst] getName]
+        }
+      }
+      foreach iterm $iterms {
+        if {[$iterm getNet] ne "NULL"} {
+          $iterm disconnect
+        }
+        $iterm connect $driving
+      }
+      dict set heads $index $head
+    }
+  }
+  return [lmap index [lsort -integer [dict keys $heads]] {dict get $heads $index}]
+}
+
+set chain_heads {}
+if {$trunk_buffer ne ""} {
+  # The tree builder's wire repair buffers the mux nets too, which the
+  # trunks replace, so those buffers come out first.
+  set repair_buffers {}
+  foreach name $root_cells {
+    set pending [list [output_net [$block findInst $name]]]
+    while {[llength $pending]} {
+      set pending [lassign $pending net]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+        if {[string match *_tap_buffer_* [$inst getName]] || [regexp {[][*?\\]} [$inst getName]]} continue
+        lappend repair_buffers [$inst getName]
+        lappend pending [output_net $inst]
+      }
+    }
+  }
+  if {[llength $repair_buffers]} {
+    remove_buffers {*}$repair_buffers
+  }
+  puts "cts: [llength $repair_buffers] tree builder buffers taken off the mux nets"
+
+  set step [ord::microns_to_dbu [setting cts.trunk_step_um]]
+  set fanout [setting cts.trunk_fanout]
+  set hub_fanout [setting cts.trunk_hub_fanout]
+  set clearance [ord::microns_to_dbu 2.0]
+  foreach name $root_cells {
+    set root [$block findInst $name]
+    set root_net [output_net $root]
+    set clock [$root_net getName]
+    lassign [$root getLocation] x0 y0
+
+    # Top taps
+    set points {}
+    foreach iterm [expr {[dict exists $taps $clock] ? [dict get $taps $clock] : {}}] {
+      set inst [$iterm getInst]
+      set output [output_net $inst]
+      set root_buffer [$block findInst clkbuf_0_[$output getName]]
+      if {$root_buffer ne "NULL"} {
+        $inst setLocation {*}[$root_buffer getLocation]
+      }
+      lassign [$inst getLocation] x y
+      lappend points [expr {abs($y - $y0) > $step ? "far" : "near"}] [list [list $iterm] $x $y]
+    }
+    set heads {}
+    foreach kind {far near} {
+      set kind_points [lmap {point_kind point} $points {expr {$point_kind eq $kind ? $point : [continue]}}]
+      if {![llength $kind_points]} continue
+      set head [place_clock_buffer $trunk_master $root_net $x0 $y0 ${clock}_${kind}_trunk]
+      clock_trunk $head $x0 $y0 $kind_points $trunk_master $step $fanout $hub_fanout ${clock}_${kind}_trunk
+      lappend heads $head
+      puts "cts: $clock trunk to [llength $kind_points] $kind taps"
+    }
+
+    # Root sinks go on the first head's net beside it.
+    foreach {iterm net_name} $root_sinks {
+      if {$net_name ne $clock} continue
+      $iterm connect [lindex $heads 0]
+      [$iterm getInst] setLocation $x0 $y0
+      [$iterm getInst] setPlacementStatus PLACED
+    }
+
+    # Partition pins
+    # Each branch ends just outside the partition, off the edge that holds
+    # the pin.
+    set points {}
+    set pins {}
+    foreach {iterm net_name} $block_pins {
+      if {$net_name ne $clock} continue
+      set pin_box [$iterm getBBox]
+      set x1 [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+      set y1 [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+      set outline [[$iterm getInst] getBBox]
+      set edges [list \
+        [expr {$x1 - [$outline xMin]}] [list [expr {[$outline xMin] - $clearance}] $y1] \
+        [expr {[$outline xMax] - $x1}] [list [expr {[$outline xMax] + $clearance}] $y1] \
+        [expr {$y1 - [$outline yMin]}] [list $x1 [expr {[$outline yMin] - $clearance}]] \
+        [expr {[$outline yMax] - $y1}] [list $x1 [expr {[$outline yMax] + $clearance}]]]
+      set nearest ""
+      foreach {distance point} $edges {
+        if {$nearest eq "" || $distance < $nearest} {
+          set nearest $distance
+          lassign $point x y
+        }
+      }
+      lappend points [list [list $iterm] $x $y]
+      lappend pins $iterm
+    }
+    if {[llength $points]} {
+      set head [place_clock_buffer $trunk_master $root_net $x0 $y0 ${clock}_partition_trunk]
+      foreach iterm $pins first [clock_trunk $head $x0 $y0 $points $trunk_master $step $fanout $hub_fanout \
+          ${clock}_partition_trunk] {
+        dict set chain_heads $iterm $first
+      }
+    }
+  }
+  detailed_placement
+}
 
 # MACRO CLOCK BUFFERS
 # Each SRAM is hung on its former net through a buffer of its own beside the
@@ -187,77 +465,6 @@ foreach {iterm net_name} $macro_clocks {
   $buffer setPlacementStatus PLACED
   incr index
 }
-detailed_placement
-
-# ROOT SINKS AND PARTITION CLOCK PINS
-# The divider's flops go back on the root net beside its driver. Each
-# partition clock pin is driven from the root net's driver through a chain of
-# buffers along the way to the pin, one buffer a step, so that the partition
-# sees the clock as early as the distance allows.
-foreach {iterm net_name} $root_sinks {
-  set net [$block findNet $net_name]
-  $iterm connect $net
-  [$iterm getInst] setLocation {*}[[[$net getFirstOutput] getInst] getLocation]
-  [$iterm getInst] setPlacementStatus PLACED
-}
-if {[llength $block_pins]} {
-  set chain_master [[ord::get_db] findMaster [setting cts.block_buffer]]
-  set step [ord::microns_to_dbu [setting cts.block_buffer_step_um]]
-  set clearance [ord::microns_to_dbu 2.0]
-}
-set index 0
-set chain_heads {}
-foreach {iterm net_name} $block_pins {
-  set net [$block findNet $net_name]
-  lassign [[[$net getFirstOutput] getInst] getLocation] x0 y0
-  # The chain ends just outside the partition, off the edge that holds the pin.
-  set pin_box [$iterm getBBox]
-  set x1 [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set y1 [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set outline [[$iterm getInst] getBBox]
-  set edges [list \
-    [expr {$x1 - [$outline xMin]}] [list [expr {[$outline xMin] - $clearance}] $y1] \
-    [expr {[$outline xMax] - $x1}] [list [expr {[$outline xMax] + $clearance}] $y1] \
-    [expr {$y1 - [$outline yMin]}] [list $x1 [expr {[$outline yMin] - $clearance}]] \
-    [expr {[$outline yMax] - $y1}] [list $x1 [expr {[$outline yMax] + $clearance}]]]
-  set nearest ""
-  foreach {distance point} $edges {
-    if {$nearest eq "" || $distance < $nearest} {
-      set nearest $distance
-      lassign $point x1 y1
-    }
-  }
-  # Along x first, then y.
-  set dx [expr {$x1 - $x0}]
-  set dy [expr {$y1 - $y0}]
-  set length [expr {abs($dx) + abs($dy)}]
-  set count [expr {max(1, int(ceil(double($length) / $step)))}]
-  set driving $net
-  for {set k 0} {$k < $count} {incr k} {
-    set along [expr {double($length) * $k / $count}]
-    if {$along <= abs($dx)} {
-      set x [expr {$x0 + ($dx < 0 ? -$along : $along)}]
-      set y $y0
-    } else {
-      set x $x1
-      set y [expr {$y0 + ($dy < 0 ? -1 : 1) * ($along - abs($dx))}]
-    }
-    set buffer [odb::dbInst_create $block $chain_master partition_clock_buffer_$index]
-    if {$k == 0} {
-      dict set chain_heads $iterm [$buffer getName]
-    }
-    set output_net [odb::dbNet_create $block partition_clock_$index]
-    $output_net setSigType CLOCK
-    [$buffer findITerm A] connect $driving
-    [$buffer findITerm Y] connect $output_net
-    $buffer setLocation [expr {int($x) - [$chain_master getWidth] / 2}] [expr {int($y)}]
-    $buffer setPlacementStatus PLACED
-    set driving $output_net
-    incr index
-  }
-  $iterm connect $driving
-}
-puts "cts: $index buffers on the partitions' clock chains"
 detailed_placement
 
 # CLOCK NETS
