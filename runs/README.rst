@@ -67,6 +67,7 @@ global routing's; DRC is the detailed router's count.
    SG3, 92ffd2c, corner_turn, signoff run whole (first start stopped), -50.1, --, -653.0, --, --, --, "81,576", "no verdict: still in its timing audits at the session's end; slack, electrical and drc (157 markers) fail, crossings pass; rtl, out of memory in the run, fails alone on 36 registers that Yosys recoded"
    CI8, a5abe82, both, CI dry run from a clean clone, --, --, --, --, --, --, --, "6 of 6 steps, 34 minutes at low priority beside SG3 and a run of rtl alone"
    F03, f5bc9b9, corner_turn, "fill again on F02's routed database, decaps first", --, --, --, --, "3,363", "291,367 um2, 54.0%", "81,576", "430,238 fill instances (3,927,610 in F02); final.odb 289 MB (1.06 GB), GDS 273 MB; DRC counts unchanged in four side windows"
+   CT3, cb0fa53, corner_turn, "clock tree trials and whole stage, own trunks (on a placement of our own)", "-60 / +25 / +10", -60, -173, --, --, "291,367 um2, 54.6%", "98,534", "registers at SS 849 / 897 / 898 ps median, 942 / 949 / 934 ps max; shift hold met; partitions' registers 831 to 980 ps"
 
 Records: ``s01-first-synthesis.rst``, ``t02-top-size.rst``,
 ``s02-streams.rst``, ``p03-partition-place.rst``, ``b02-bench-bring-up.rst``,
@@ -78,4 +79,4 @@ Records: ``s01-first-synthesis.rst``, ``t02-top-size.rst``,
 ``sg1-sg2-partition-signoff.rst``, ``m05-mutants.rst``, ``q01-rtl-nofsm.rst``,
 ``ct2-top-tree-trials.rst``, ``f02-top-finish.rst``, ``e02-partition-eco.rst``,
 ``p08-partition-next-flow.rst``, ``sg3-top-signoff.rst``,
-``f03-top-refill.rst``.
+``f03-top-refill.rst``, ``ct3-top-tree-trunk.rst``.
