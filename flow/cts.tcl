@@ -558,6 +558,10 @@ proc mean_latency {pins} {
   foreach pin $pins {
     set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
     if {$path eq "NULL"} {
+      sta::worst_slack_cmd max
+      set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    }
+    if {$path eq "NULL"} {
       error "cts: no clock arrival at [get_full_name $pin]"
     }
     set total [expr {$total + [$path arrival]}]
@@ -706,6 +710,9 @@ lappend ordered $leaf_groups
 # delay chain above it, where there is one below the nearest clock gate.
 proc skip_delay_buffer {net} {
   set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {![llength $loads]} {
+    return 0
+  }
   for {set depth 0} {$depth < 32} {incr depth} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
@@ -751,8 +758,15 @@ foreach groups $ordered {
         set latency [mean_latency $pins]
       }
       set offset [expr {$latency - $target}]
+      # A move leaves the arrivals of the registers below it unset until the
+      # timing is updated, so the parasitics and arrivals are brought up to
+      # date after each one.
       if {$kind eq "leaf" && $offset > $tolerance} {
-        incr changed [skip_delay_buffer $point]
+        if {[skip_delay_buffer $point]} {
+          estimate_parasitics -placement
+          sta::worst_slack_cmd max
+          incr changed
+        }
         continue
       }
       if {-$offset <= $tolerance} continue
