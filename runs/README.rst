@@ -76,6 +76,7 @@ global routing's; DRC is the detailed router's count.
    T07c, 7e78e44, corner_turn, "detailed placement, SRAM pairs 13.6 um apart", --, --, --, --, --, --, --, "stopped: DPL-0004 on 26 tap cells of the new rows under the channel blockages"
    T07, 072457e, corner_turn, "detailed placement, rows below the partitions, port buffers", -29.0 / +263 / +109, -478, -5.3, --, --, "291,367 um2, 53.5%", "67,681 placed", "5,338 port buffers; clk_core misses inside a link receiver's queue"
    CT3, cb0fa53, corner_turn, "clock tree trials and whole stage, own trunks (on a placement of our own)", "-60 / +25 / +10", -60, -173, --, --, "291,367 um2, 54.6%", "98,534", "registers at SS 849 / 897 / 898 ps median, 942 / 949 / 934 ps max; shift hold met; partitions' registers 831 to 980 ps"
+   C12, f9b55b6, corner_turn, "clock tree with own trunks on T07, 8 threads", "-40.6 / +16.1 / +13.0", -66, -225.9, --, --, "291,367 um2, 54.7%", "101,624", "registers at SS 886 / 925 / 939 ps median, 958 / 948 / 1,015 ps max; partition pins 492 to 552 ps; shift hold -75.7 ps"
 
 Records: ``s01-first-synthesis.rst``, ``t02-top-size.rst``,
 ``s02-streams.rst``, ``p03-partition-place.rst``, ``b02-bench-bring-up.rst``,

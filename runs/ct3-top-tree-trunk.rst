@@ -229,10 +229,46 @@ What the tree needs next
 - A balance that closes gaps of 300 to 500 ps at the near taps, which one
   buffer a gate a round does not; those gaps are now the hold misses.
 
+The whole stage on the placed top (C12)
+---------------------------------------
+
+The same stage ran once more on T07's placement (``072457e``, rows below the
+partitions and port buffers), merged with the trunk structure (``f9b55b6``),
+8 threads, in a build folder of its own with the placement and the
+partition's clock-tree abstract held (``make -o``). It took 38 minutes.
+
+.. code-block:: text
+
+   setup slow clk_core  endpoints  30026  worst    -40.6 ps  total      -66.1 ps
+   setup slow clk_half  endpoints   1044  worst     16.1 ps  total        0.0 ps
+   setup slow clk_qtr   endpoints  13737  worst     13.0 ps  total        0.0 ps
+   hold  fast clk_core  endpoints  30026  worst   -225.9 ps  total  -113770.8 ps   (after the func pass)
+   hold  fast clk_half  endpoints   1044  worst    -59.7 ps  total    -3771.3 ps
+   hold  fast clk_qtr   endpoints  13737  worst    -77.2 ps  total  -149262.1 ps
+   hold  fast clk_scan  endpoints  63498  worst    -75.7 ps  total   -13529.6 ps   (after the shift pass)
+   utilization 54.7% of 291366.7 um2 core, 101,624 instances
+
+Register clock latency at SS on ``cts.odb`` (the same reading as above):
+
+======================  ===================================  ======================
+Clock                   Top registers, min / median / 95% /  Partition pins (ps)
+                        max (ps)
+======================  ===================================  ======================
+clk_core                110 / 886 / 935 / 958                498 to 504
+clk_half                591 / 925 / 947 / 948                492 to 534
+clk_qtr                 596 / 939 / 964 / 1,015              500 to 552
+======================  ===================================  ======================
+
+With the partitions' balanced share the partition registers come at about
+880 to 985 ps. On this placement the func hold pass left -225.9 ps on
+clk_core and the shift pass did not meet its margin (-75.7 ps), where the
+placement of our own met it; the port buffers and their hold buffers below
+the partitions now count among the endpoints. Every clock is over its limit,
+as on the placement of our own.
+
 Not run
 -------
 
-- The whole stage on the rebuild's placed top, which came too late.
 - Routing, extraction, ``make clock-tree`` and sign-off on the new tree.
 - Trunks on M6 or with a wider rule, which the placement estimate cannot
   show (M6 took 0.42 ps/um in the buffer chain).
