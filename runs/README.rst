@@ -80,6 +80,8 @@ global routing's; DRC is the detailed router's count.
    R04, 0519a4f, ingress_port, global and detailed route, "+14.9 / +59.8 / +7.3", 0, -11.2, 0, 0, "28,691 um2, 57.3%", "53,894", "routed clean in 2 h 43 min at 8 threads, seven passes; no antenna violation; hold misses at FF on extracted parasitics"
    F04, 0519a4f, ingress_port, "fill, extraction, GDS, views (no ECO)", "+14.9 / +59.8 / +7.3", 0, -11.2, --, 0, "28,691 um2, 57.3%", "53,894", "80,363 decap and filler cells; 111 MB database; scan shift 24 of 24 chains"
    SG5, f5d599f, ingress_port, "signoff run whole, --record", "+7.3", 0, -11.6, --, 0, "28,691 um2, 57.3%", "53,894", "SIGNOFF FAIL: 23 passed; rtl and electrical fail only on pending rows with nothing left under them; open: slack, clocks"
+   SG6, 20c8de6, ingress_port, "signoff run whole, --record", "+7.3", 0, -11.6, --, 0, "28,691 um2, 57.3%", "53,894", "SIGNOFF OPEN: 24 passed; open: slack (hold at FF -11.6 ps), clocks (port skew, clock slew at TT), electrical (six slew misses at SS)"
+   CI10, 21a62b0, both, CI dry run from a clean clone, --, --, --, --, --, --, --, "6 of 6 steps, 13 minutes at low priority beside SG6"
 
 Records: ``s01-first-synthesis.rst``, ``t02-top-size.rst``,
 ``s02-streams.rst``, ``p03-partition-place.rst``, ``b02-bench-bring-up.rst``,

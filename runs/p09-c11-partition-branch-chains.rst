@@ -74,4 +74,21 @@ RSZ-0064). The register latency at SS spans 246 to 448 ps on clk_core and
 363 to 483 ps on the divided clocks, as before: the partition's share of
 the insertion delay is still about 380 ps against the plan's 250 ps.
 
-Not run here: routing of this database (started after the record).
+The register at the median of the stage's clk_core latency reading
+(``u_link_tx.g_group[2].g_slot[0].words_q[493]_reg``, 384 ps) shows where
+that share goes. Its capture clock path in a setup report at SS on C11's
+database (placement parasitics) takes 328 ps from the pin:
+
+.. code-block:: text
+
+   clk_core_pin_buffer (BUFx16f)                        22.0
+   u_link_tx.u_root_gate (ICGx2)                        50.7
+   three tree buffers to the slot gate                  84.8
+   u_slot_gate (ICGx2)                                  18.9
+   four tree buffers to the register                   146.7
+
+Two gated trees of three and four levels, each built by the tree builder for
+its own gate, take 232 ps. A share of 250 ps needs a shallower tree below
+the gates (fewer, larger clusters or stronger leaves).
+
+Routing of this database is recorded in R04.

@@ -56,3 +56,22 @@ passed. The own scan shift simulation on ``final.odb`` (the commands of
 ``make scan-shift-ingress_port SCAN_STAGE=final``, run by hand beside the
 make run) moved the pattern through 24 of 24 chains, and a chain broken on
 purpose (chain 5) failed.
+
+SG6
+---
+
+The same run on ``20c8de6``, with the two rows removed and the others
+carrying SG5's figures, took 21 minutes:
+
+.. code-block:: text
+
+   SIGNOFF OPEN ingress_port (not signed off): 24 passed; open: slack,
+   clocks, electrical; not applicable: frozen, antenna, rebuilt, levels,
+   goals, faults, record
+
+Every failing item stands under its pending row with the figures of SG5,
+which SG6 repeated exactly, and the recorded figures in
+``runs/signoff.csv`` did not change. The RTL comparison passed 7 of 7.
+
+Not run: the ECO's hold and slew repairs, and the clock-tree changes that the
+clock slew and port skew call for.
