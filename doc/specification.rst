@@ -427,17 +427,18 @@ The divided clocks arrive one divider delay after clk_core. The clk_core
 branches that feed gearbox flops are therefore built to the divided trees'
 latency, so that skew between exchanging flops stays within 100 ps.
 
-As built so far (runs C04 to C06), the flow does this in the clock tree
-stage: a BUFx16f at each clock pin; SRAM clock pins taken off before the tree
-and hung one buffer below their gate after it; at the top, the divider's
-counter flops on the root net, and each partition clock pin driven from the
-root net through a chain of BUFx16f, one every 80 um, with delay buffers at
-the head of a chain whose partition's registers come early; then a balance
-step on measured latencies that aims each clock's registers at a common
+As built so far, the flow does this in the clock tree stage: a BUFx16f at
+each clock pin, and SRAM clock pins taken off before the tree and hung one
+buffer below their gate after it. At the top (run C12), the scan muxes and
+the divider's cells, upsized, sit beside the clk_core pin buffer; each outer
+clock gate and each square of ungated registers is a tap, the tree builder
+builds only the nets below the taps, and trunks of BUFx12f, one every 120 um
+on M5, run from each mux to the taps and to the partition pins. A balance
+step on measured latencies then aims each clock's registers at a common
 target, the divided clocks 50 ps after clk_core. The partition's registers
-come at about 377 ps (clk_core) and 427 ps (divided) at SS, over the 250 ps
-share, and the top's at about 900 ps, over the 600 ps limit, set by its gated
-subtrees. Neither tree meets the budget yet.
+come at about 381 ps (clk_core) and 431 ps (divided) at SS (run C11), over
+the 250 ps share, and the top's at a median of about 890 to 940 ps, over the
+600 ps limit. Neither tree meets the budget yet.
 
 Idle power is held down by clock gates near each unit's clock root, enabled by
 traffic in flight and by the domain's reset, with the test enable tied to
@@ -451,3 +452,6 @@ clk_half and clk_qtr trees, and none ends on a synchronizer's first stage.
 Chains hold about 1,000 flops at most. A partition has about 19,300 flops, so
 it gets 24 chains, and the top's own 18,400 flops get 24 more. Each clock
 tree gets as many chains as its flops need, and the rest go to the largest.
+Within a tree, a chain takes the flops of one clock branch (one gate's
+output or one root net) in turn, so that shift paths rarely cross between
+branches, where they would need hold buffers.
