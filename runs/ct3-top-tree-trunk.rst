@@ -266,6 +266,22 @@ placement of our own met it; the port buffers and their hold buffers below
 the partitions now count among the endpoints. Every clock is over its limit,
 as on the placement of our own.
 
+A global route of C12's database alone (R05a: the routing stage's layers and
+adjustments, ``pin_access`` and ``global_route``, 6 threads, 4 minutes of
+routing) found no overflow, where R03a's first attempt had 1.77 million with
+the ports unbuffered and their hold buffers above the partitions:
+
+.. code-block:: text
+
+   M2 15.6%, M3 14.9%, M4 11.1%, M5 8.9%, M6 13.3%, M7 1.0%, overflow 0
+   setup slow clk_core  endpoints  30026  worst   -340.4 ps  total   -41397.2 ps
+   setup slow clk_half  endpoints   1044  worst    -92.8 ps  total      -92.8 ps
+   setup slow clk_qtr   endpoints  13737  worst    -59.6 ps  total    -3312.5 ps
+
+Setup on global-route parasitics is 300 ps worse on clk_core than on the
+stage's placement estimate; its paths were not read. The hold figures of
+that session mix both corners and are left out.
+
 Not run
 -------
 
