@@ -74,7 +74,7 @@ estimates.
 | Top detailed route | 0 violations | 3,363 after two passes (26,262 after the first; 236 shorts), no antenna violation | R03 |
 | Top finished: setup SS / hold FF (own extraction) | >= 0 | -118.4 / +81.1 / -10.2 ps, hold -461.3 / -225.1 / -225.4 ps, 3,927,610 fillers, GDS and views built | F02 |
 | Flat timing, both routed levels | >= 0 | setup -87.5 ps (SS, clk_core), hold -653.0 ps (SS) and -461.3 ps (FF) in both modes; 50 drivers without parasitics (limit 10) | F02 |
-| Top global route | 0 overflow | 0 after taking the hold buffers off 2,173 ingress ports (1.77 million before) | R03a, R03 |
+| Top global route | 0 overflow | 0 on the rebuilt top's tree database with every port buffered in the rows below the partitions (trial); 1.77 million in R03a before the rows | R05a, R03a |
 | Starting utilization (floorplan) | 53% | 52.6% partition, 52.9% top | P06, T05 |
 | Utilization after placement | | 53.9% partition, 53.5% top | P09, T07 |
 | Utilization after the clock tree and hold repair | | 56.9% partition, 54.7% top | C11, C12 |
