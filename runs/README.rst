@@ -77,7 +77,7 @@ global routing's; DRC is the detailed router's count.
    T07, 072457e, corner_turn, "detailed placement, rows below the partitions, port buffers", -29.0 / +263 / +109, -478, -5.3, --, --, "291,367 um2, 53.5%", "67,681 placed", "5,338 port buffers; clk_core misses inside a link receiver's queue"
    CT3, cb0fa53, corner_turn, "clock tree trials and whole stage, own trunks (on a placement of our own)", "-60 / +25 / +10", -60, -173, --, --, "291,367 um2, 54.6%", "98,534", "registers at SS 849 / 897 / 898 ps median, 942 / 949 / 934 ps max; shift hold met; partitions' registers 831 to 980 ps"
    C12, f9b55b6, corner_turn, "clock tree with own trunks on T07, 8 threads", "-40.6 / +16.1 / +13.0", -66, -225.9, --, --, "291,367 um2, 54.7%", "101,624", "registers at SS 886 / 925 / 939 ps median, 958 / 948 / 1,015 ps max; partition pins 492 to 552 ps; shift hold -75.7 ps"
-   R05a, f9b55b6, corner_turn, "global route alone on C12's database (trial, 6 threads)", "-340.4 / -92.8 / -59.6", "-41,397", -219.0, 0, --, "291,367 um2, 54.7%", "101,624", "no overflow with the port buffers in the rows below the partitions (R03a: 1.77 million); setup on global-route parasitics not yet read; hold with both corners in one session"
+   R05a, f9b55b6, corner_turn, "global route alone on C12's database (trial, 6 threads)", "-340.4 / -92.8 / -59.6", "-41,397", -219.0, 0, --, "291,367 um2, 54.7%", "101,624", "no overflow with the port buffers in the rows below the partitions (R03a: 1.77 million); the worst setup path carries eleven hold buffers from the tree stage into the crossbar gate's enable; hold with both corners in one session"
    R04, 0519a4f, ingress_port, global and detailed route, "+14.9 / +59.8 / +7.3", 0, -11.2, 0, 0, "28,691 um2, 57.3%", "53,894", "routed clean in 2 h 43 min at 8 threads, seven passes; no antenna violation; hold misses at FF on extracted parasitics"
    F04, 0519a4f, ingress_port, "fill, extraction, GDS, views (no ECO)", "+14.9 / +59.8 / +7.3", 0, -11.2, --, 0, "28,691 um2, 57.3%", "53,894", "80,363 decap and filler cells; 111 MB database; scan shift 24 of 24 chains"
    SG5, f5d599f, ingress_port, "signoff run whole, --record", "+7.3", 0, -11.6, --, 0, "28,691 um2, 57.3%", "53,894", "SIGNOFF FAIL: 23 passed; rtl and electrical fail only on pending rows with nothing left under them; open: slack, clocks"

@@ -278,9 +278,26 @@ the ports unbuffered and their hold buffers above the partitions:
    setup slow clk_half  endpoints   1044  worst    -92.8 ps  total      -92.8 ps
    setup slow clk_qtr   endpoints  13737  worst    -59.6 ps  total    -3312.5 ps
 
-Setup on global-route parasitics is 300 ps worse on clk_core than on the
-stage's placement estimate; its paths were not read. The hold figures of
-that session mix both corners and are left out.
+The hold figures of that session mix both corners and are left out. A
+second run of the same steps read the worst setup path at SS: a link
+receiver's reset register (``g_link[0].u_link_rx.g_group[0].u_queue.rst_n_reg``)
+to the enable of the crossbar's clock gate (``u_crossbar_gate/ENA``,
+ICGx8DC, 93.7 ps of setup).
+
+.. code-block:: text
+
+   launch clock: trunk, tap, two tree levels, ten balance buffers    456.6
+   data: eleven hold buffers (hold40032 to hold40045) and four
+         placement buffers, then the enable's logic and net          1772.6 arrival
+   capture clock: trunk, two branches, ten balance buffers           1536.5 at the gate
+   slack                                                             -340.4
+
+The func hold pass at FF put a chain of eleven hold buffers (about 500 ps at
+SS) on this path, since the two ends hang behind different taps that the
+balance had brought to the target by different routes. The skew between
+taps, which the hold pass pays for in the data path, also costs setup once
+the wires are routed, so the balance has to close the taps' gaps before any
+hold repair.
 
 Not run
 -------
