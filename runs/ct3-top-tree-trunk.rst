@@ -289,12 +289,13 @@ ICGx8DC, 93.7 ps of setup).
    launch clock: trunk, tap, two tree levels, ten balance buffers    456.6
    data: eleven hold buffers (hold40032 to hold40045) and four
          placement buffers, then the enable's logic and net          1772.6 arrival
-   capture clock: trunk, two branches, ten balance buffers           1536.5 at the gate
+   capture clock: trunk, two spine and two branch buffers, ten
+                  balance buffers                                    1536.5 at the gate
    slack                                                             -340.4
 
-The func hold pass at FF put a chain of eleven hold buffers (about 500 ps at
-SS) on this path, since the two ends hang behind different taps that the
-balance had brought to the target by different routes. The skew between
+The capture clock comes 103 ps after the launch clock at SS, the two ends
+hanging behind different taps, and the func hold pass at FF put a chain of
+eleven hold buffers (about 500 ps at SS) on the path. The skew between
 taps, which the hold pass pays for in the data path, also costs setup once
 the wires are routed, so the balance has to close the taps' gaps before any
 hold repair.
