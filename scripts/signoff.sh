@@ -50,7 +50,9 @@ step four_state make four-state
 step clock_phase make clock-phase
 step utilization make utilization
 step vt_mix make vt-mix
-step idle_power make idle-power POWER_DB=build/ingress_port/final.odb POWER_SPEF=build/ingress_port/final.spef
+step idle_power make idle-power \
+  POWER_DB_ingress_port=build/ingress_port/final.odb POWER_SPEF_ingress_port=build/ingress_port/final.spef \
+  POWER_DB_corner_turn=build/corner_turn/final.odb POWER_SPEF_corner_turn=build/corner_turn/final.spef
 step sim_failing_cases make sim-checks-failing
 step scan_shift_ingress_port make scan-shift-ingress_port SCAN_STAGE=final
 step scan_shift_corner_turn make scan-shift-corner_turn SCAN_STAGE=final
