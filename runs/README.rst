@@ -89,6 +89,10 @@ global routing's; DRC is the detailed router's count.
    CT5, "faf1d23, branch top-balance", corner_turn, "tree stage alone with balance steps, 4 threads", "-605.8 / -12.5 / -124.1 (before repair)", "-248,023", -523.9, --, --, --, --, "gate and leaf gaps closed in a few rounds, but clk_core overshot to 1,001.7 ps; stopped in the setup repair"
    R05, a89e557, corner_turn, global and detailed route (two passes), "-188.8 / +19.2 / +30.1 (global route)", "-3,348", --, 0, "4,122", "291,367 um2, 54.7%", "102,107", "29,209 violations after the first pass, 4,122 after the second (361 shorts); 0 antenna violations; 1 h 44 min of detailed routing"
    F05, a89e557, corner_turn, "fill, extraction, GDS, views (no ECO)", "-83.9 / +20.2 / +3.2", -499, -208.7, --, "4,122", "291,367 um2, 54.7%", "102,107", "430,118 fill cells; hold at FF -112.4 / -181.0 / -208.7 ps (both corners in one session)"
+   SG7, 8415729, corner_turn, "signoff run whole, --record (stopped in its timing audits)", -83.9, --, -183.7, --, "288 markers", "291,367 um2, 54.7%", "102,107", "no verdict: stopped after 68 minutes, 43 of them in the shift audit at SS; rtl and port buffers now pass; lvs 138 shorts; slack, drc and electrical open or on stale rows"
+   X02, 8415729, both, "own checks on the finished levels (F04, F05)", "-83.9 (flat)", --, "-195.3 (flat, shift)", --, --, "53.9% / 53.5% placed", --, "clock-tree: insertion 924.4 / 969.0 / 946.5 ps, skew up to 495.9 ps; flat timing fails; scan shift 120 of 120; idle power 19.74%; Vt mix passes; partition utilization 53.92% misses"
+   SG7b, 8415729, corner_turn, "signoff run --only ir,macros,routing,clocks,levels", --, --, --, --, --, --, --, "ir passes (1.34% VDD, 1.30% VSS, limit 2.5%), macros pass; routing, clocks and levels still waiting on the timing audits at landing"
+   CI11, eb5fdf1, both, CI dry run from a clean clone, --, --, --, --, --, --, --, "6 of 6 steps, 13 minutes at low priority beside SG7b"
 
 Records: ``s01-first-synthesis.rst``, ``t02-top-size.rst``,
 ``s02-streams.rst``, ``p03-partition-place.rst``, ``b02-bench-bring-up.rst``,
@@ -104,4 +108,4 @@ Records: ``s01-first-synthesis.rst``, ``t02-top-size.rst``,
 ``t07-top-place-rows.rst``, ``ct3-top-tree-trunk.rst``,
 ``r04-f04-partition-route-finish.rst``, ``sg5-sg6-partition-signoff.rst``,
 ``e03-partition-eco.rst``, ``ct4-partition-tree-depth.rst``,
-``c13-r05-f05-top-route-finish.rst``.
+``c13-r05-f05-top-route-finish.rst``, ``sg7-top-signoff.rst``.

@@ -17,35 +17,43 @@ edge, link, configuration and scan pins on the north edge.
 
 **Status: not signed off.** The RTL is frozen at commit `5d3d7d9` (its RTL
 files are those of `d08f2e4`; see the specification's "RTL freeze"). Both
-levels have been carried to GDS, hand-off views and a whole `signoff run`
-once, with every failing item listed in `signoff/pending`.
+levels have been carried to GDS and hand-off views. The partition has had
+whole `signoff run`s; the top's two (SG3, SG7) were stopped in their timing
+audits before a verdict. Every failing item that a run reported is listed
+in `signoff/pending`.
 
-The machine that held the built databases was replaced, and the levels are
-being built again from synthesis on the current flow. The partition has
-been rebuilt, routed clean and finished (P09, C11, R04, F04). Its chains
-now follow the clock branches, which cut the tree stage's hold buffers from
-11,037 to 2,453 and the routing time from 4 h 8 min to 2 h 43 min. Its
-sign-off run on this database (SG6, `runs/sg5-sg6-partition-signoff.rst`)
-ends in SIGNOFF OPEN: setup is met at every corner, while hold at FF misses
-by up to 11.6 ps without the ECO's repairs, and clock slew at TT, one port
-register's skew and six slew limits at SS miss by 16 to 18 ps. The top has
-been placed again (T07) with rows below the partitions and a buffer at
-every port, and its clock tree has been built with trunks of our own (CT3,
-C12). The top's routing, finishing and sign-off run
-of this rebuild have not run, so its sign-off figures (SG3) and the flat
-figures across both levels (F02) come from the databases of the earlier
-flow, which are gone.
+The machine that held the built databases was replaced, and both levels
+have been built again from synthesis on the current flow. The partition is
+routed clean and finished (P09, C11, R04, F04); its chains follow the clock
+branches, which cut the tree stage's hold buffers from 11,037 to 2,453 and
+the routing time from 4 h 8 min to 2 h 43 min. Its sign-off run (SG6,
+`runs/sg5-sg6-partition-signoff.rst`) ends in SIGNOFF OPEN: setup is met at
+every corner, while hold at FF misses by up to 11.6 ps without the ECO's
+repairs, and clock slew at TT, one port register's skew and six slew limits
+at SS miss by 16 to 18 ps. The top has been placed with rows below the
+partitions and a buffer at every port (T07), its tree built with trunks of
+our own (C13), routed with 4,122 detailed-routing violations left after two
+passes (R05), and finished to GDS and hand-off views (F05). Its sign-off run
+on these databases is SG7 (`runs/sg7-top-signoff.rst`). It has no
+verdict: it was stopped in its timing audits, which take hours on the top.
+Of its checks that ended, slack and DRC are open on their pending rows,
+LVS finds 138 shorts (one between VDD and VSS) after the route stopped
+with 361, 21 pins miss the slew limit, and two pending rows had nothing left under
+them, since the RTL comparison and the port buffers now pass. IR drop
+passes (SG7b).
 
 The clock tree is the main open item. Measured flat on both routed levels
-of the earlier flow (F02, finding R6), insertion was 957 / 1,055 / 1,205 ps
-against 600 / 710 ps, and skews 138 to 770 ps against 100 ps, with hold
-misses up to 653 ps. The trunks of CT3 bring the top's own registers to a
-median of 886 ps (clk_core) and the partitions' clock pins to 492 to 552 ps
-(C12), but the partition adds about 380 ps of its own, against the
-specification's 250 ps share, so no top tree on this floorplan meets the
-limits until the partition's tree is shallower. The figures below are those
-of the runs named; `runs/README.rst` gives each run's commit, the latest
-being SG6 (`20c8de6`) and C12 (`f9b55b6`).
+(`make clock-tree`, F05, finding R6), insertion at SS is 924.4 / 969.0 /
+946.5 ps against 600 / 710 ps, skew within each clock 356 to 496 ps and
+between clk_core and the divided clocks 181 to 257 ps against 100 ps, and
+the top's hold misses by up to 183.7 ps at SS in sign-off. About 1,280 of
+the top's registers, on the link receivers' taps near the source, stay 100
+to 400 ps early because the balance adds one buffer a group a round (C13).
+A shallower partition tree (CT4, 327 ps median against 384 ps) and balance
+steps at the top (CT5) were tried and kept on branches until both levels
+are built again. The figures below are those of the runs named;
+`runs/README.rst` gives each run's commit, the latest being SG7 on
+`8415729`.
 
 ## Targets and results
 
@@ -71,23 +79,23 @@ estimates.
 | Partition sign-off: setup / hold, worst of both modes | >= 0 | +7.3 ps / -11.6 ps (FF, shift); 628 and 742 of 39,425 endpoints miss hold at FF | SG6 |
 | Partition static IR drop, power | 0.5% | 0.26% on VDD, 0.31% on VSS, 32.0 mW on the workload | SG5, SG6 |
 | Partition DRC, LVS | clean | pass (DRC on the command's sampled windows; LVS traced metal to the cells' pins, the kit has no LVS deck) | SG5, SG6 |
-| Top detailed route | 0 violations | 3,363 after two passes (26,262 after the first; 236 shorts), no antenna violation | R03 |
-| Top finished: setup SS / hold FF (own extraction) | >= 0 | -118.4 / +81.1 / -10.2 ps, hold -461.3 / -225.1 / -225.4 ps, 3,927,610 fillers, GDS and views built | F02 |
-| Flat timing, both routed levels | >= 0 | setup -87.5 ps (SS, clk_core), hold -653.0 ps (SS) and -461.3 ps (FF) in both modes; 50 drivers without parasitics (limit 10) | F02 |
-| Top global route | 0 overflow | 0 on the rebuilt top's tree database with every port buffered in the rows below the partitions (trial); 1.77 million in R03a before the rows | R05a, R03a |
+| Top detailed route | 0 violations | 4,122 after two passes (29,209 after the first; 361 shorts), no antenna violation | R05 |
+| Top finished: setup SS / hold FF (own extraction) | >= 0 | -83.9 / +20.2 / +3.2 ps, hold -112.4 / -181.0 / -208.7 ps (both corners in one session), 430,118 fill cells, GDS and views built | F05 |
+| Flat timing, both routed levels | >= 0 | func: setup -83.9 ps (SS, clk_core), hold -183.6 ps (SS, clk_qtr) and -115.8 ps (FF); shift: hold -195.3 ps (SS) and -144.0 ps (FF); 44 drivers without parasitics (limit 10) | F05 |
+| Top global route | 0 overflow | 0 (M2 15.7%, M3 15.0%); 1.77 million in R03a before the rows below the partitions | R05, R03a |
 | Starting utilization (floorplan) | 53% | 52.6% partition, 52.9% top | P06, T05 |
-| Utilization after placement | | 53.9% partition, 53.5% top | P09, T07 |
-| Utilization after the clock tree and hold repair | | 56.9% partition, 54.7% top | C11, C12 |
+| Utilization after placement | 52.5% to 53.5% (`make utilization`) | 53.9% partition (misses: its port buffers came after the core was sized), 53.5% top | P09, T07 |
+| Utilization after the clock tree and hold repair | | 56.9% partition, 54.7% top | C11, C13 |
 | Plain channels between partitions | <= 12 um | 11.66 um without rows (the 12 um setting on the 0.432 um macro grid) | T07 |
-| SLVT share | <= 35% of instances | 2.0% partition (finished), 1.6% top (placed), from the flow's summaries | F04, T07 |
+| SLVT share | <= 35% of instances | `make vt-mix` on the placed levels: 2.3% partition, 1.6% top; flow summaries of the finished levels: 2.0% partition, 1.5% top | P09, T07, F04, F05 |
 | Scan chains | about 1,000 flops at most | 24 a level, longest 831 (partition) and 806 (top), stitched by clock branch | P09, T07 |
-| Scan shift simulation | every chain shifts | 24 of 24 on the rebuilt finished partition (F04); 120 of 120 on the flat finished top of the earlier flow (F02) | F04, F02 |
+| Scan shift simulation | every chain shifts | 24 of 24 on the finished partition (F04); 120 of 120 flat on the finished top and partitions (F05) | F04, F05 |
 | Reset: no unknown control output (four-state) | none | none after rst_n and each domain reset (RTL) | `make four-state` |
 | Divided edges on clk_core edges after reset and shift | all | all (RTL) | `make clock-phase` |
-| Insertion delay, skew (finding R6) | 600 / 710 ps, 100 ps | flat on both routed levels, SS: insertion 957.1 / 1,054.9 / 1,204.9 ps; skew within each clock 770.2 / 137.8 / 434.6 ps, between clk_core and the divided clocks 147.6 to 410.1 ps | F02 |
-| Idle power | <= 15% of load | 11.63% flat on both finished levels with SPEF (partition alone 4.16%) | F02 |
-| Static IR drop | 0.5% partition, 2.5% top | partition 0.26% VDD, 0.31% VSS; top not measured | SG6 |
-| Sign-off, both levels, both modes | SIGNOFF PASS | partition: SIGNOFF OPEN, 24 checks passed, 3 open (SG6); top: no verdict on the earlier flow (SG3), the rebuilt top not yet routed | SG6, SG3 |
+| Insertion delay, skew (finding R6) | 600 / 710 ps, 100 ps | flat on both routed levels, SS: insertion 924.4 / 969.0 / 946.5 ps; skew within each clock 495.9 / 409.1 / 356.3 ps, between clk_core and the divided clocks 181.2 to 257.3 ps | F05 |
+| Idle power | <= 15% of load | 19.74% flat on both finished levels with SPEF (the top's clock network 15.95 of its 17.90 mW idle); partition alone 4.29% | F05, F04 |
+| Static IR drop | 0.5% partition, 2.5% top | partition 0.26% VDD, 0.31% VSS; top 1.34% VDD (9.41 mV), 1.30% VSS (9.13 mV), supplies ideal at their M9 pins | SG6, SG7b |
+| Sign-off, both levels, both modes | SIGNOFF PASS | partition: SIGNOFF OPEN, 24 checks passed, 3 open (SG6); top: no verdict (SG7 stopped in its timing audits): 15 checks passed, slack and DRC open, LVS (138 shorts) and electrical (21 slew pins) fail; IR and macros pass (SG7b) | SG6, SG7, SG7b |
 
 ## What is closed and what is open
 
@@ -108,34 +116,38 @@ Closed:
   (SG5) setup, IR drop, DRC, LVS, power, crossings, equivalence, the RTL
   comparison, port buffers, gate-level simulation, the bench, coverage and
   its own mutant draw pass.
-- The top of the earlier flow through fill, GDS and hand-off views (F02),
-  with its 120 flat chains shifting on the finished databases, and idle
-  power at 11.6% of the workload's, flat on both finished levels.
+- The rebuilt top through its tree, routing, fill, GDS and hand-off views
+  (C13, R05, F05), with its 120 flat chains shifting on the finished
+  databases of both levels. In its sign-off run (SG7, stopped in its timing
+  audits) the RTL comparison, port buffers, crossings, equivalence, power,
+  the grid, gate-level simulation, the bench, coverage and its mutant draw
+  pass.
 - Own checks written, each seen to fail on a bad input: flat timing, clock
   tree, four-state reset, clock phase, utilization, Vt mix, idle power, scan
   shift.
 
 Open (see `signoff/pending` and `runs/`):
-- The clock trees. The partition's own tree puts its clk_core registers at
-  246 to 448 ps (C11) against its 250 ps share; the path of a median
-  register runs through two clock gates and seven buffer levels. The top's
-  trunks (CT3, C12) bring its registers to a median of 886 / 925 / 939 ps and
-  the partitions' pins to 492 to 552 ps, still well over 600 / 710 ps. The
-  next steps are a shallower partition tree, shallower gated trees in the
-  X-port slices, and a balance that closes gaps of 300 to 500 ps.
-- Hold at FF. The partition misses by up to 11.6 ps without its ECO's
-  repairs (SG5), which were turned off when the incremental detailed route of
-  E01 met as many violations as a whole route; with far fewer hold buffers
-  the ECO is worth another try. The top misses by 225.9 ps after its tree
-  stage (C12).
+- The clock trees. Flat on both routed levels (F05), insertion is 924 / 969
+  / 947 ps against 600 / 710 ps and skew up to 496 ps against 100 ps. The
+  partition's own tree puts its median clk_core register at 381 ps (C11)
+  against its 250 ps share; CT4 brought it to 327 ps on a branch, with 26%
+  more hold buffers. At the top, about 1,280 registers on the taps nearest
+  the source stay 100 to 400 ps early because the balance adds one buffer a
+  group a round (C13); balance steps (CT5) closed those gaps but overshot.
+- Hold at every corner at the top (SG7: -183.7 ps at SS, -115.9 ps at FF,
+  thousands of endpoints), from those early registers. The partition misses
+  by up to 11.6 ps at FF without its ECO (SG6); the ECO's incremental
+  detailed route still meets thousands of violations in its first pass
+  (E03), with the repair changes kept on a branch.
+- The top's detailed route stopped after two passes with 4,122 violations
+  (R05): SG7 finds 138 shorts in LVS, one between VDD and VSS, and 288 DRC
+  markers in its sampled windows.
+- Idle power at 19.74% flat against 15% (F05): the top's clock network draws
+  15.95 of its 17.90 mW when idle.
 - The partition's clock slew at TT (75.6 ps against 60 ps at 67 pins), one
   port register's skew (65.3 ps against 48.8 ps) and six slew misses at SS up
-  to 337.7 ps.
-- The rebuilt top's routing, finishing and sign-off run. The last top
-  sign-off run (SG3, on the earlier flow, runs/sg3-top-signoff.rst) had no
-  verdict: slack and electrical failed, the RTL comparison failed on 36
-  recoded registers (synthesis runs with `-nofsm` since), and DRC found 157
-  markers where its detailed route had been stopped.
+  to 337.7 ps; the top's 21 slew misses at SS up to 407 ps.
+- The partition's placed utilization, 53.92% against 52.5% to 53.5%.
 - Partition size is about twice the requirements' estimate of 24,000
   instances, and STREAMS barely moves it (see the specification's sizes).
 
