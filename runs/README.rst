@@ -108,4 +108,5 @@ Records: ``s01-first-synthesis.rst``, ``t02-top-size.rst``,
 ``t07-top-place-rows.rst``, ``ct3-top-tree-trunk.rst``,
 ``r04-f04-partition-route-finish.rst``, ``sg5-sg6-partition-signoff.rst``,
 ``e03-partition-eco.rst``, ``ct4-partition-tree-depth.rst``,
-``c13-r05-f05-top-route-finish.rst``, ``sg7-top-signoff.rst``.
+``c13-r05-f05-top-route-finish.rst``, ``sg7-top-signoff.rst``,
+``x02-own-checks-finished.rst``.
