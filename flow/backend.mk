@@ -61,7 +61,8 @@ $$($(1)_DIR)/route.odb: $$($(1)_DIR)/route.hash
 	$$(call logged,$$($(1)_TREE_ENV) EXTRACT_INPUT=route $$($(1)_ODB_TCL) $(FLOW_DIR)/extract.tcl,$$($(1)_DIR)/route_extract.log)
 
 # ECO
-# Repair on extracted parasitics with incremental routing, func then shift.
+# Repair on extracted parasitics, func then shift. The func passes stop at the
+# incremental global route, and the shift pass routes every changed net.
 # A level whose eco.passes is "none" passes its routed database on as it is
 # (the top, whose hold misses come from its tree: runs C05 to C09).
 $(1)_ECO_PASSES := $$(call optional_setting,$(1),eco.passes)
@@ -79,10 +80,10 @@ $$($(1)_DIR)/eco.odb: $$($(1)_DIR)/eco.hash
 	$$(if $$($(1)_ECO_REPAIRS),$$(call logged,$$($(1)_BACKEND_ENV) REPAIR_MODE=func \
 	  REPAIR_INPUT=route REPAIR_OUTPUT=$$(if $$($(1)_HOLD_SESSION),eco_setup,eco_func) \
 	  REPAIR_REPORT=$$(if $$($(1)_HOLD_SESSION),eco_setup,eco_func) \
-	  REPAIR_PARASITICS=extracted REPAIR_TABLE=repair $$($(1)_ODB_TCL) $(FLOW_DIR)/repair.tcl,$$($(1)_DIR)/eco_func.log))
+	  REPAIR_PARASITICS=extracted REPAIR_ROUTE=global REPAIR_TABLE=repair $$($(1)_ODB_TCL) $(FLOW_DIR)/repair.tcl,$$($(1)_DIR)/eco_func.log))
 	$$(if $$($(1)_ECO_REPAIRS),$$(if $$($(1)_HOLD_SESSION),$$(call logged,$$($(1)_BACKEND_ENV) REPAIR_MODE=func \
 	  REPAIR_CORNERS="$$($(1)_HOLD_SESSION)" REPAIR_INPUT=eco_setup REPAIR_OUTPUT=eco_func REPAIR_REPORT=eco_hold \
-	  REPAIR_PARASITICS=extracted REPAIR_TABLE=repair $$($(1)_ODB_TCL) $(FLOW_DIR)/repair.tcl,$$($(1)_DIR)/eco_hold.log)))
+	  REPAIR_PARASITICS=extracted REPAIR_ROUTE=global REPAIR_TABLE=repair $$($(1)_ODB_TCL) $(FLOW_DIR)/repair.tcl,$$($(1)_DIR)/eco_hold.log)))
 	$$(if $$($(1)_ECO_REPAIRS),$$(call logged,$$($(1)_BACKEND_ENV) REPAIR_MODE=shift REPAIR_CORNERS="$$($(1)_SHIFT_CORNERS)" \
 	  REPAIR_INPUT=eco_func REPAIR_OUTPUT=eco REPAIR_REPORT=eco_shift \
 	  REPAIR_PARASITICS=extracted REPAIR_TABLE=repair $$($(1)_ODB_TCL) $(FLOW_DIR)/repair.tcl,$$($(1)_DIR)/eco_shift.log))

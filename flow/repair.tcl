@@ -6,6 +6,11 @@ set input $::env(REPAIR_INPUT)
 set output $::env(REPAIR_OUTPUT)
 set table $::env(REPAIR_TABLE)
 set routed [expr {$::env(REPAIR_PARASITICS) eq "extracted"}]
+# On a routed input, a pass may stop at the global route and leave the
+# detailed route of its changed nets to the next pass of the same ECO. Each
+# detailed route, however small the change, sweeps the whole die in each of
+# its first passes (run E03: 36 minutes a pass at 6 threads).
+set detailed [expr {!$routed || ![info exists ::env(REPAIR_ROUTE)] || $::env(REPAIR_ROUTE) eq "detailed"}]
 # Setup is repaired where the slow corner is loaded, hold as repairs_hold
 # allows.
 set corners [expr {[info exists ::env(REPAIR_CORNERS)] ? $::env(REPAIR_CORNERS) : {slow fast}}]
@@ -153,6 +158,27 @@ if {$needed} {
 
   if {$routed} {
     global_route -end_incremental -congestion_report_file $level_dir/${report_name}_congestion.rpt
+  }
+}
+
+# DETAILED ROUTE
+# Every signal net without wires is routed, including those that an earlier
+# pass left with their guides alone.
+if {$routed} {
+  set unrouted {}
+  set unguided {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL" || [$net getTermCount] < 2} continue
+    lappend unrouted $net
+    if {[llength [$net getGuides]] == 0} {
+      lappend unguided [$net getName]
+    }
+  }
+  if {[llength $unguided]} {
+    error "repair: [llength $unguided] nets have neither wires nor guides, first [lrange $unguided 0 9]"
+  }
+  puts "repair: [llength $unrouted] nets without wires"
+  if {$detailed && [llength $unrouted]} {
     detailed_route -output_drc $level_dir/${report_name}_drc.rpt -verbose 1
   }
 }
@@ -160,7 +186,11 @@ if {$needed} {
 write_db $level_dir/$output.odb
 
 # REPORTS
-if {$routed} {
+# A pass that stops at the global route passes its input's parasitics on:
+# its changed nets have none until the pass that routes them extracts.
+if {$routed && !$detailed} {
+  file copy -force $level_dir/$input.spef $level_dir/$output.spef
+} elseif {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $level_dir/$output.spef
