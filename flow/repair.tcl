@@ -67,18 +67,80 @@ proc cell_states {} {
   return $states
 }
 
+# Between two states: every net of a new, moved, resized or removed cell,
+# and the old and new nets of every pin that moved to another net.
+proc changed_nets {before after} {
+  set nets {}
+  dict for {name state} $after {
+    if {![dict exists $before $name]} {
+      lappend nets {*}[lindex $state 3]
+      continue
+    }
+    set old [dict get $before $name]
+    if {$old eq $state} continue
+    if {[lrange $old 0 2] ne [lrange $state 0 2]} {
+      lappend nets {*}[lindex $state 3] {*}[lindex $old 3]
+      continue
+    }
+    foreach old_net [lindex $old 3] new_net [lindex $state 3] {
+      if {$old_net ne $new_net} {
+        lappend nets $old_net $new_net
+      }
+    }
+  }
+  dict for {name state} $before {
+    if {![dict exists $after $name]} {
+      lappend nets {*}[lindex $state 3]
+    }
+  }
+  return [lsearch -all -inline -not -exact [lsort -unique $nets] ""]
+}
+
 set setup_margin [setting $table.setup_margin_ps]
 set hold_margin [setting $table.hold_margin_ps]
 set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set needed [expr {($repair_hold && $worst_hold < $hold_margin) || ($repair_setup && $worst_setup < $setup_margin)}]
-puts [format "repair: %s at %s, worst setup %.1f ps, worst hold %.1f ps" $mode $corners $worst_setup $worst_hold]
+# The routed func pass also mends max slew, which the sign-off checks on
+# extracted parasitics.
+set repair_slew [expr {$routed && $repair_setup}]
+set slew_misses [expr {$repair_slew ? [sta::max_slew_violation_count] : 0}]
+set needed [expr {($repair_hold && $worst_hold < $hold_margin) || ($repair_setup && $worst_setup < $setup_margin)
+  || $slew_misses > 0}]
+puts [format "repair: %s at %s, worst setup %.1f ps, worst hold %.1f ps, %d slew misses" $mode $corners \
+  $worst_setup $worst_hold $slew_misses]
 
 if {$needed} {
   set before [cell_states]
-  if {$routed} {
-    global_route -start_incremental
+
+  # SLEW
+  # repair_design stops on RSZ-0074 once the incremental global route has
+  # read the routed nets back, so it runs first. The incremental global route
+  # then routes only nets made after it started (run E03: two of its nets
+  # were left without guides), so each net that repair_design changed is
+  # made again under its own name.
+  if {$slew_misses > 0} {
+    repair_design -max_utilization [setting $table.max_utilization]
   }
+  if {$routed} {
+    set block [ord::get_db_block]
+    set renewed [changed_nets $before [cell_states]]
+    global_route -start_incremental
+    foreach name $renewed {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      $net rename ${name}_replaced
+      set fresh [odb::dbNet_create $block $name]
+      foreach iterm [$net getITerms] {
+        $iterm connect $fresh
+      }
+      foreach bterm [$net getBTerms] {
+        $bterm connect $fresh
+      }
+      odb::dbNet_destroy $net
+    }
+  }
+
+  # TIMING
   if {$repair_setup} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal \
       -max_utilization [setting $table.max_utilization]
@@ -119,34 +181,10 @@ if {$needed} {
   # A new, moved or resized cell has all its nets routed again; a cell that
   # only had a pin moved to another net, such as the load of a new hold
   # buffer, has that pin's old and new nets routed again.
-  set after [cell_states]
-  set touched {}
-  dict for {name state} $after {
-    if {![dict exists $before $name]} {
-      lappend touched {*}[lindex $state 3]
-      continue
-    }
-    set old [dict get $before $name]
-    if {$old eq $state} continue
-    if {[lrange $old 0 2] ne [lrange $state 0 2]} {
-      lappend touched {*}[lindex $state 3] {*}[lindex $old 3]
-      continue
-    }
-    foreach old_net [lindex $old 3] new_net [lindex $state 3] {
-      if {$old_net ne $new_net} {
-        lappend touched $old_net $new_net
-      }
-    }
-  }
-  dict for {name state} $before {
-    if {![dict exists $after $name]} {
-      lappend touched {*}[lindex $state 3]
-    }
-  }
+  set touched [changed_nets $before [cell_states]]
   set block [ord::get_db_block]
   set rewired 0
-  foreach name [lsort -unique $touched] {
-    if {$name eq ""} continue
+  foreach name $touched {
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net isSpecial]} continue
     incr rewired
