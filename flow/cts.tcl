@@ -249,6 +249,119 @@ if {$trunk_buffer ne ""} {
   puts "cts: [llength $tree_nets] nets below the taps left to the tree builder"
 }
 
+# SIDE LOADS AND DIRECT NETS
+# In the partition every unit's registers spread over most of the core, so
+# each level of the tree costs a long wire. A clock gate whose subtree holds
+# many registers is driven straight by the gate or clock buffer above it. The
+# registers and small gates beside it hang behind a side buffer, so that the
+# strong driver carries only the gates on the critical branch. Nets of a few
+# gates get no tree of their own; the tree builder works on the other nets
+# alone. The top has trunks instead.
+set direct_fanout [optional_setting cts.direct_fanout 0]
+if {$direct_fanout > 0} {
+  set register_iterms {}
+  foreach pin [all_registers -clock_pins] {
+    dict set register_iterms [sta::sta_to_db_pin $pin] 1
+  }
+  proc registers_below {net register_iterms gate_cells} {
+    set count 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[dict exists $register_iterms $iterm]} {
+        incr count
+      } elseif {[string match $gate_cells [[[$iterm getInst] getMaster] getName]]} {
+        incr count [registers_below [output_net [$iterm getInst]] $register_iterms $gate_cells]
+      }
+    }
+    return $count
+  }
+  set side_registers [setting cts.side_gate_registers]
+  set side_master [[ord::get_db] findMaster [setting cts.side_buffer]]
+  set gate_master [[ord::get_db] findMaster [setting cts.gate_master]]
+  set pending [lmap inst [dict values $pin_buffers] {output_net $inst}]
+  set visited {}
+  set sides 0
+  set direct_nets 0
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {[dict exists $visited $net]} continue
+    dict set visited $net 1
+    set big_gates {}
+    set side_loads {}
+    set other_loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match $gate_cells [[$inst getMaster] getName]]} {
+        lappend pending [output_net $inst]
+        if {[registers_below [output_net $inst] $register_iterms $gate_cells] > $side_registers} {
+          lappend big_gates $iterm
+        } else {
+          lappend side_loads $iterm
+        }
+      } elseif {[dict exists $register_iterms $iterm]} {
+        lappend side_loads $iterm
+      } else {
+        lappend other_loads $iterm
+      }
+    }
+
+    # Side buffer
+    if {[llength $big_gates] && [llength $side_loads]} {
+      set xs [lmap iterm $side_loads {lindex [[$iterm getInst] getLocation] 0}]
+      set ys [lmap iterm $side_loads {lindex [[$iterm getInst] getLocation] 1}]
+      set side_net [place_clock_buffer $side_master $net \
+        [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+        [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}] clock_side]
+      foreach iterm $side_loads {
+        $iterm disconnect
+        $iterm connect $side_net
+      }
+      lappend pending $side_net
+      lappend other_loads [[[$side_net getFirstOutput] getInst] findITerm A]
+      set side_loads {}
+      incr sides
+    }
+
+    # Direct or built
+    set driver [[$net getFirstOutput] getInst]
+    set gate_driver [string match $gate_cells [[$driver getMaster] getName]]
+    set registers [llength [lmap iterm $side_loads {expr {[dict exists $register_iterms $iterm] ? $iterm : [continue]}}]]
+    set loads [expr {[llength $big_gates] + [llength $side_loads] + [llength $other_loads]}]
+    if {$registers == 0 && $loads <= $direct_fanout} {
+      if {$gate_driver} {
+        $driver swapMaster $gate_master
+      }
+      incr direct_nets
+    } else {
+      lappend tree_nets [$net getName]
+    }
+  }
+
+  # Root repeaters
+  # The pin buffer drives the long wire from the pin to the middle of the
+  # partition, and a repeater there drives the unit gates, so that their
+  # input capacitance does not sit at the far end of that wire.
+  set repeater [optional_setting cts.root_repeater ""]
+  if {$repeater ne ""} {
+    set repeater_master [[ord::get_db] findMaster $repeater]
+    foreach {name pin_buffer} $pin_buffers {
+      set net [output_net $pin_buffer]
+      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      set xs [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 0}]
+      set ys [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 1}]
+      set root_net [place_clock_buffer $repeater_master $net \
+        [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] ${name}_root]
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $root_net
+      }
+    }
+  }
+  detailed_placement
+  puts "cts: $sides side buffers, $direct_nets nets driven directly, [llength $tree_nets] nets left to the tree builder"
+}
+
 # CLOCK TREE
 set buffers [setting cts.buffers]
 set tree_options [optional_setting cts.tree_options {}]
