@@ -375,6 +375,61 @@ clock_tree_synthesis -root_buf [setting cts.root_buffer] -buf_list $buffers \
   -macro_clustering_max_diameter [setting cts.gate_cluster_diameter_um] \
   -repair_clock_nets -apply_ndr [setting cts.ndr] -dont_use_dummy_load {*}$tree_options
 
+# UPPER TREE LEVELS
+# Below a clock gate the tree builder starts with a root buffer and a level
+# of branch buffers that each drive two or three loads. The gate, resized,
+# drives the buffers below them itself: one buffer level less on every gated
+# branch. Leaf buffers stay.
+set bypass_fanout [optional_setting cts.bypass_fanout 0]
+if {$bypass_fanout > 0} {
+  set tree_gate_master [[ord::get_db] findMaster [setting cts.tree_gate_master]]
+  set bypassed 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    set drivers {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
+      set driver [[$net getFirstOutput] getInst]
+      if {[string match $gate_cells [[$driver getMaster] getName]] || [string match clock_side_buffer_* [$driver getName]]} {
+        lappend drivers $driver $net
+      }
+    }
+    foreach {driver net} $drivers {
+      set levels {}
+      set total 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match clkbuf_* [$inst getName]] || [string match clkbuf_leaf_* [$inst getName]]} {
+          set levels {}
+          break
+        }
+        set below [output_net $inst]
+        set branches [lmap load [$below getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+        incr total [llength $branches]
+        lappend levels $inst $below $branches
+      }
+      if {![llength $levels] || $total > $bypass_fanout} continue
+      if {[string match $gate_cells [[$driver getMaster] getName]] && [[$driver getMaster] getName] ne [setting cts.gate_master]} {
+        $driver swapMaster $tree_gate_master
+      }
+      foreach {inst below branches} $levels {
+        foreach iterm $branches {
+          $iterm disconnect
+          $iterm connect $net
+        }
+        [$inst findITerm A] disconnect
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $below
+        incr bypassed
+      }
+      set changed 1
+    }
+  }
+  puts "cts: $bypassed upper tree buffers bypassed"
+}
+
 # TRUNKS
 # Each scan mux drives buffers of its own beside it, which head trunks to the
 # top's taps and to the partitions' pins. A trunk is a
