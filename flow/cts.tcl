@@ -909,9 +909,9 @@ set tolerance [setting cts.balance_tolerance_ps]
 set rounds [setting cts.balance_rounds]
 set gate_buffer [setting cts.gate_delay_buffer]
 set leaf_buffer [setting cts.leaf_delay_buffer]
-# At the top, groups lie hundreds of ps from their target, so each round
-# puts in as many buffers as the gap holds at cts.balance_step_ps each; the
-# partition puts in one a round.
+# Groups can lie hundreds of ps from their target (the top, and the
+# partition's side branches), so each round puts in as many buffers as the
+# gap holds at cts.balance_step_ps each.
 set step [optional_setting cts.balance_step_ps 0]
 set inserted 0
 foreach groups $ordered {
@@ -944,6 +944,14 @@ foreach groups $ordered {
           set location [[$point getInst] getLocation]
           set command [list insert_buffer -buffer_cell $gate_buffer \
             -load_pins [get_pins [[$point getInst] getName]/[[$point getMTerm] getName]] \
+            -buffer_name balance_buffer_$inserted -net_name balance_clock_$inserted \
+            -location [lmap value $location {ord::dbu_to_microns $value}]]
+        } elseif {[llength [lmap iterm [$point getITerms] {expr {[$iterm isInputSignal]
+            && [string match $gate_cells [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue]}}]]} {
+          # A leaf net that also drives clock gates is delayed on its
+          # registers alone, since each gate is a group of its own.
+          set location [[[$point getFirstOutput] getInst] getLocation]
+          set command [list insert_buffer -buffer_cell $leaf_buffer -load_pins $pins \
             -buffer_name balance_buffer_$inserted -net_name balance_clock_$inserted \
             -location [lmap value $location {ord::dbu_to_microns $value}]]
         } else {
