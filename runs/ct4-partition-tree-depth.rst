@@ -1,0 +1,235 @@
+CT4: a shallower clock tree for the partition
+=============================================
+
+The plan gives the partition 250 ps of the clock insertion budget, and C11's
+tree put the median clk_core register about 380 ps behind the partition's
+pin. CT4 looks for the cause at each level of that tree and changes
+``flow/cts.tcl`` and the ``[cts]`` table of ``flow/ingress_port.toml``
+only. Placement, RTL, constraints and the chains are those of P09.
+
+Every run started from P09's placed partition (``place.odb``) at 4 threads,
+beside an 8-thread routing run of the top and other helper runs. Trials ran
+the stage's first part (up to the balance, no repair) and were read before
+the balance. The whole stage then ran as ``flow/backend.mk`` runs it: the
+tree, the balance and the func repair (``flow/cts.tcl``), then the shift
+hold pass (``flow/repair.tcl``, ``REPAIR_MODE=shift``). C11's settings were
+run again the same way at 4 threads as the reference (run CT4-0 below). It
+gave C11's figures within a few buffers (2,457 and 1,185 hold buffers
+against 2,453 and 1,200).
+
+Register latencies are the late rising arrival at each register clock pin
+(10,380 on clk_core, 7,222 on clk_half, 1,662 on clk_qtr), from the
+partition's clock pins, on placement parasitics with clock wires at M5's
+resistance. SS and FF were each read in a session with that corner alone.
+SRAM clock pins are counted apart.
+
+Where C11's latency goes
+------------------------
+
+The register at the median of clk_core, read in CT4-0 at SS:
+
+.. code-block:: text
+
+   clk_core pin and pin buffer (BUFx16f)                       30.9
+   wire to the unit gate and u_link_tx.u_root_gate (ICGx2)      59.8
+   gate tree to the slot gate: three buffers                  100.1
+   u_slot_gate (ICGx2)                                          20.8
+   slot tree: root, branch, branch point, leaf buffer         172.7
+   register clock pin                                         384.3
+
+Each level has its own cause.
+
+- The tree builder balances gated branches on its own estimate
+  (``CTS-0033``, 115 delay buffers in C11): chains of up to 17 buffers ahead
+  of the ungated registers (``rst_core_pipe[0]`` at 505 ps in trial A) and a
+  BUFx12 ahead of ``u_first_stage_buffer.u_root_gate``, all to wait for the
+  latest gated branch. The flow's own balance then aims at the median.
+- The unit gates are ICGx2. ``u_first_stage_buffer.u_root_gate`` drove
+  21.8 fF at 140 ps slew (91 ps).
+- Below each unit gate the tree builder builds a separate tree for the
+  gates (clusters of 4) and one for the registers. Between
+  ``u_link_tx.u_root_gate`` and its eight slot gates, which sit within
+  15 um of one another, it put three buffers of fanout 2 or 3.
+- Every gated tree starts with a root buffer beside the gate and a level of
+  branch buffers, each driving two loads (about 30 ps each), and the
+  branch points that drive the leaves took the two-stage BUFx12 at fanouts
+  of 11 to 13 (54 fF, 47 ps and a 71 ps slew into the leaves).
+- The slot registers spread over 61 x 187 um, so each level also pays a long
+  wire, which no setting removes.
+
+Trials
+------
+
+Median register latency at SS before the balance, in ps. Each trial changes
+the one before it unless the row says otherwise.
+
+.. csv-table::
+   :header: Trial, Change, clk_core, clk_half, clk_qtr
+
+   CT4-0, C11's settings, 380.9, 393.5, 376.0
+   A, "CT4-0, unit gates ICGx8DC", 371.9, 384.3, 358.3
+   B, "CT4-0, ``-no_insertion_delay`` alone", 457.5, 370.4, 379.2
+   C, "CT4-0, BUFx12f, BUFx16f and BUFx24 only", 381.1, 400.9, 378.4
+   D, "CT4-0, clusters of 60", 371.3, 392.9, 387.1
+   E, "``-no_insertion_delay``, registers on gate nets behind a buffer, unit gates ICGx8DC driving their gates straight, small gates ICGx4 driving their registers straight", 369.8, 355.5, 359.1
+   F, "E, the tree root below each gate bypassed, the gate ICGx5", 370.2, 358.1, 350.2
+   G, "F, small gates (64 registers or fewer) behind the side buffer too", 334.0, 353.7, 350.2
+   H, "G, root and branch buffers bypassed, inner gates ICGx8DC", 340.0, 382.9, 350.1
+   I, "H with inner gates ICGx5 and strong buffers only", 324.9, 362.1, 347.4
+   J, "H, a BUFx24 repeater after each pin buffer", 348.2, 344.1, 372.0
+   K, "J with inner gates ICGx5, every gate moved to the middle of its loads", 366.6, 314.2, 366.7
+   F1, "I, a BUFx16f repeater", 328.5, 323.4, 364.1
+   L, "F1, BUFx16f leaves", 323.5, 323.6, 360.4
+   M, "F1, clusters of 40", 328.2, 323.5, 359.9
+   N, "CT4, unit gates moved to the middle of their direct loads", 331.6, 318.6, 335.4
+   CT4, "L, the small gates' nets left to the tree builder", 323.5, 330.9, 360.4
+
+B alone is worse: without the split into gate and register trees, the pin
+buffer drives the ungated registers and the unit gates over long wires
+(42 ps of wire, 129 ps slew at the gate). The split has to be done by the
+script instead (E). In G the unit gate of ``u_link_tx`` drives its eight slot gates
+and one side buffer (31 fF) instead of 22 gates and a buffer (78 fF), and
+the slew at the slot gates falls from 176 to 99 ps. Inner gates of ICGx8DC
+(H, J) load the unit gate with 5.75 fF each, and the slew at the slot gates
+rose to 199 and 184 ps. ICGx5 has ICGx2's input capacitance. The repeater
+helps clk_half, whose pin buffer drove seven unit gates and a side buffer at
+the far end of a wire of about 100 um (104 ps of wire, 313 ps slew in I),
+and costs clk_core 4 ps. Moving the unit gates towards their loads (K, N)
+shortens their own wires but lengthens the wire from the pin: the divided
+clocks gain and clk_core, which sets the target of all three, loses 8 to
+18 ps.
+
+The stage
+---------
+
+F1 to F4 ran the whole stage. With the small gates driving their registers
+straight, those registers sat 150 to 200 ps early before the balance, and
+units made of them were delayed at their unit gate (seven BUFx4 ahead of
+``u_port_registers.u_root_gate`` in F2). With one buffer a round (C11's
+setting) four rounds cannot close such gaps, so the step became 25 ps (F1)
+and then 32 ps (F2), about one BUFx4 of a chain at SS. Both put about 3,950
+hold buffers in the func pass against C11's 2,457, and the shift pass took
+2,684 in F1. Letting the tree builder build the small gates' nets again (F4,
+committed as CT4) took the func pass to 3,364 buffers and the shift pass to
+1,708 (1,588 when CT4 ran the same settings again). Where the remaining
+extra hold work comes from was not traced path by path. F3, which delayed a
+gate only as far as its latest register allowed, left the hold repair as it
+was (3,979 buffers) with 1,249 balance buffers. F5 left a gate that drives
+gates straight to the groups below it: 1,267 balance buffers and 4,908 hold
+buffers in the func pass. Both were dropped.
+
+The committed settings (F4, run again as CT4 on the files of ``1f5bca3``):
+
+- no latency balance in the tree builder (``-no_insertion_delay``)
+- registers and gates with 64 registers or fewer beside a bigger gate hang
+  behind a BUFx16f side buffer, and the unit gates (ICGx8DC) drive their big
+  gates and the side buffer with no tree
+- a BUFx16f repeater at the middle of each pin buffer's loads
+- BUFx16f root, BUFx12f, BUFx16f and BUFx24 in the tree, BUFx16f leaves,
+  clusters of 30 within 60 um
+- root and branch buffers below a gate bypassed while their loads come to
+  four or fewer, the gate becoming ICGx5
+- the small gates' nets left to the tree builder
+- a balance step of 32 ps, and a leaf net that also drives gates delayed on
+  its registers alone
+
+The rules the tree followed still hold. The clock gates stay where they
+were, the unit gates where the placer put them and the inner gates at the
+middle of their loads. The root cells are one pin buffer and one repeater
+a clock, both BUFx16f in LVT. The unit gates are ICGx8DC in LVT, ``ICG*``
+stays in the don't-use list so that repair leaves every gate alone, and
+the clock cell threshold step still swaps any other buffer on a clock net
+to its LVT twin. The SRAM clock pins still come off before the tree and
+hang one buffer below their gate, and the chains are P09's.
+
+The median register's clock path in CT4 at SS:
+
+.. code-block:: text
+
+   clk_core pin and pin buffer (BUFx16f)                        31.4
+   wire, repeater (BUFx16f), u_link_tx.u_root_gate (ICGx8DC)    82.8
+   wire to the slot gate                                        28.0
+   u_slot_gate (ICGx5, 28 fF)                                   64.1
+   branch point (BUFx16f, fanout 11) and leaf (BUFx16f, 30)    120.6
+   register clock pin                                          326.8
+
+From ``cts.log``:
+
+.. code-block:: text
+
+   cts: 8 side buffers, 12 nets driven directly, 344 nets left to the tree builder
+   cts: 398 upper tree buffers bypassed
+   cts: clk_core latency 323.5 ps at SS before balance, quantile 0.50 of its registers
+   cts: clk_half latency 330.9 ps at SS before balance, quantile 0.50 of its registers
+   cts: clk_qtr latency 360.4 ps at SS before balance, quantile 0.50 of its registers
+   cts: 309 delay buffers in all
+   [INFO RSZ-0032] Inserted 3364 hold buffers.
+
+From ``cts_summary.txt`` and ``cts_shift_summary.txt``:
+
+.. code-block:: text
+
+   setup slow clk_core  endpoints  21631  worst     11.6 ps  total        0.0 ps
+   setup slow clk_half  endpoints  14792  worst     64.9 ps  total        0.0 ps
+   setup slow clk_qtr   endpoints   3329  worst     42.4 ps  total        0.0 ps
+   hold  fast clk_core  endpoints  21631  worst      2.0 ps  total        0.0 ps
+   hold  fast clk_half  endpoints  14792  worst      2.0 ps  total        0.0 ps
+   hold  fast clk_qtr   endpoints   3329  worst      2.1 ps  total        0.0 ps
+   utilization 57.3% of 28690.6 um2 core
+   hold  fast clk_scan  endpoints  59361  worst      2.0 ps  total        0.0 ps
+   utilization 57.7% of 28690.6 um2 core
+
+Results
+-------
+
+Registers only, min / median / max in ps (``cts.odb`` after the shift pass):
+
+.. csv-table::
+   :header: Figure, CT4-0 (C11's settings), CT4
+
+   "clk_core at SS", 369.1 / 384.3 / 448.3, 311.5 / 326.8 / 419.1
+   "clk_half at SS", 421.5 / 441.8 / 483.2, 363.4 / 377.4 / 447.0
+   "clk_qtr at SS", 420.4 / 441.4 / 479.7, 363.7 / 397.7 / 429.9
+   "clk_core at FF", 218.3 / 236.4 / 269.3, 194.5 / 210.6 / 255.0
+   "clk_half at FF", 250.8 / 264.5 / 290.9, 220.1 / 245.7 / 270.7
+   "clk_qtr at FF", 246.0 / 267.2 / 297.2, 223.3 / 258.7 / 280.7
+   "Spread at SS, 10% to 90% (core / half / qtr)", 41.5 / 21.5 / 45.9, 21.5 / 33.3 / 48.4
+   "SRAM clock pins at SS", 283.5 to 327.4, 250.9 to 293.5
+   "Divided medians after clk_core at SS (half / qtr)", 57.5 / 57.1, 50.6 / 70.9
+   "Balance delay buffers (tree builder's + ours)", 115 + 127, 0 + 309
+   "Hold buffers func / shift", "2,457 / 1,185", "3,364 / 1,588"
+   "Setup at SS after the stage", +10.1 / +86.8 / +23.8, +11.6 / +64.9 / +42.4
+   "Hold at FF after func / shift", +2.0 / +1.4, +2.0 / +2.0
+   "Utilization after the stage", 57.2%, 57.7%
+   "Run time at 4 threads (tree / shift)", 400 s / 75 s, 392 s / 99 s
+
+clk_core's median register comes 58 ps earlier at SS and the divided
+clocks 64 and 44 ps earlier. Peak memory was 1.8 GB for the tree and
+2.1 GB for the shift pass.
+
+Not met and not checked
+-----------------------
+
+- The share is not met: 327 ps at the median against 250. The pins sit on
+  the north edge, the unit gates 60 to 75 um below them, and each slot's
+  registers spread over 187 um of the core's height below a slot gate at
+  their middle, so every level pays a long wire. The slot gate itself now
+  takes 64 ps (ICGx5 at 28 fF and 96 ps input slew). The next step would be
+  trunks of our own below the slot gates, as CT3 built for the top.
+- clk_qtr's median ends 24 ps after its target of 374 ps: the balance put a
+  BUFx4 ahead of ``u_ingress_rx.u_root_gate`` for the early registers of
+  its data gate, which delayed the two big gates beside it as well. F5's
+  remedy cost more hold buffers than it saved.
+- Hold repair grew by 36% (4,952 buffers against 3,642), inside the low
+  thousands, but it did not fall.
+- 57 of the 309 balance buffers sit ahead of clock gates and toggle while
+  the gates are shut, as do the repeaters and side buffers. Idle power was
+  not measured.
+- The top reads the partition's register latency from
+  ``cts.block_latency_ps`` in ``flow/corner_turn.toml`` (380 / 430 / 430 ps,
+  from C04). It was not changed, and the top's tree needs it at about
+  327 / 377 / 398 ps once the partition is rebuilt.
+- Routing, extraction and sign-off of the new tree were not run, nor the
+  scan shift simulation. The flow pins the partition at 8 threads, and every
+  run here used 4. CT4-0 came within 4 and 15 hold buffers of C11, which ran
+  at 8, but a ``make`` rebuild will run the stage again at 8 threads.
