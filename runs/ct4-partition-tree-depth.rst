@@ -201,11 +201,14 @@ Registers only, min / median / max in ps (``cts.odb`` after the shift pass):
    "Setup at SS after the stage", +10.1 / +86.8 / +23.8, +11.6 / +64.9 / +42.4
    "Hold at FF after func / shift", +2.0 / +1.4, +2.0 / +2.0
    "Utilization after the stage", 57.2%, 57.7%
+   "Clock pins over 60 ps slew at TT", 254 of 24740, 188 of 23985
    "Run time at 4 threads (tree / shift)", 400 s / 75 s, 392 s / 99 s
 
 clk_core's median register comes 58 ps earlier at SS and the divided
-clocks 64 and 44 ps earlier. Peak memory was 1.8 GB for the tree and
-2.1 GB for the shift pass.
+clocks 64 and 44 ps earlier. The clock slews were read at TT on placement
+parasitics over every pin of a clock net (sign-off reads the routed
+database). The worst in both is an SRAM's clock pin at 216 ps. Peak memory
+was 1.8 GB for the tree and 2.1 GB for the shift pass.
 
 Not met and not checked
 -----------------------
@@ -229,7 +232,9 @@ Not met and not checked
   ``cts.block_latency_ps`` in ``flow/corner_turn.toml`` (380 / 430 / 430 ps,
   from C04). It was not changed, and the top's tree needs it at about
   327 / 377 / 398 ps once the partition is rebuilt.
+- The port registers' skew against their clock's mean arrival, which
+  sign-off checks, was not read.
 - Routing, extraction and sign-off of the new tree were not run, nor the
-  scan shift simulation. The flow pins the partition at 8 threads, and every
+  scan shift simulation, nor the top's stage on the changed script. The flow pins the partition at 8 threads, and every
   run here used 4. CT4-0 came within 4 and 15 hold buffers of C11, which ran
   at 8, but a ``make`` rebuild will run the stage again at 8 threads.
