@@ -785,6 +785,22 @@ dict for {name offset} $targets {
   puts [format "cts: %s balanced to %.1f ps" $name [dict get $targets $name]]
 }
 
+# GEARBOX BRANCHES
+# The registers behind a gate of cts.gearbox_gates launch into flops of a
+# divided clock with no logic between, so they aim at that clock's target.
+set retargets {}
+foreach {pattern clock} [optional_setting cts.gearbox_gates {}] {
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]] || ![string match $gate_cells [[$inst getMaster] getName]]} continue
+    foreach iterm [clock_sinks [output_net $inst] $register_pins] {
+      dict set retargets $iterm $clock
+      incr count
+    }
+  }
+  puts [format "cts: %d registers behind %s aim at %s's %.1f ps" $count $pattern $clock [dict get $targets $clock]]
+}
+
 proc median_latency {pins} {
   set latencies [lmap pin $pins {mean_latency [list $pin]}]
   return [lindex [lsort -real $latencies] [expr {[llength $latencies] / 2}]]
@@ -833,20 +849,25 @@ set gate_depths {}
 foreach entry $gates {
   dict set gate_depths [[lindex $entry 1] getName] [lindex $entry 0]
 }
-# A group is the registers behind one clock gate, or on one leaf net. The
-# SRAMs are left where they were hung.
-proc balance_group {kind point iterms register_pins register_clocks targets} {
+# A group is the registers behind one clock gate, or on one leaf net, and
+# aims at the mean of their targets. The SRAMs are left where they were hung.
+proc balance_group {kind point iterms register_pins register_clocks targets retargets} {
   set pins {}
+  set total 0.0
   foreach iterm $iterms {
     if {[dict exists $register_clocks $iterm]} {
       lappend pins [dict get $register_pins $iterm]
       set clock [dict get $register_clocks $iterm]
+      if {[dict exists $retargets $iterm]} {
+        set clock [dict get $retargets $iterm]
+      }
+      set total [expr {$total + [dict get $targets $clock]}]
     }
   }
   if {![llength $pins]} {
     return {}
   }
-  return [list $kind $point $pins [dict get $targets $clock]]
+  return [list $kind $point $pins [expr {$total / [llength $pins]}]]
 }
 
 set phases {}
@@ -857,13 +878,13 @@ foreach net $clock_nets {
   set inst [$driver getInst]
   if {[string match $gate_cells [[$inst getMaster] getName]]} {
     set group [balance_group gate [$inst findITerm CLK] [clock_sinks $net $register_pins] \
-      $register_pins $register_clocks $targets]
+      $register_pins $register_clocks $targets $retargets]
     if {[llength $group]} {
       dict lappend phases [dict get $gate_depths [$inst getName]] $group
     }
   }
   set iterms [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  set group [balance_group leaf $net $iterms $register_pins $register_clocks $targets]
+  set group [balance_group leaf $net $iterms $register_pins $register_clocks $targets $retargets]
   if {[llength $group]} {
     lappend leaf_groups $group
   }
