@@ -83,7 +83,7 @@ global routing's; DRC is the detailed router's count.
    SG5, f5d599f, ingress_port, "signoff run whole, --record", "+7.3", 0, -11.6, --, 0, "28,691 um2, 57.3%", "53,894", "SIGNOFF FAIL: 23 passed; rtl and electrical fail only on pending rows with nothing left under them; open: slack, clocks"
    SG6, 20c8de6, ingress_port, "signoff run whole, --record", "+7.3", 0, -11.6, --, 0, "28,691 um2, 57.3%", "53,894", "SIGNOFF OPEN: 24 passed; open: slack (hold at FF -11.6 ps), clocks (port skew, clock slew at TT), electrical (six slew misses at SS)"
    CI10, 21a62b0, both, CI dry run from a clean clone, --, --, --, --, --, --, --, "6 of 6 steps, 13 minutes at low priority beside SG6"
-   CT4, 1f5bca3, ingress_port, "clock tree, 4 threads", +12 / +65 / +42, 0, "+2.0", --, --, "28,691 um2, 57.7%", "54,421", "registers at SS: clk_core 312 / 327 / 419 ps (min / median / max), divided medians 377 and 398 ps; 3,364 + 1,588 hold buffers; 250 ps share not met"
+   CT4, d2023bf, ingress_port, "clock tree, 4 threads", +12 / +65 / +42, 0, "+1.7", --, --, "28,691 um2, 57.6%", "54,061", "registers at SS: clk_core 312 / 327 / 419 ps (min / median / max), divided medians 378 and 398 ps; 3,007 + 1,589 hold buffers; 250 ps share not met"
 
 Records: ``s01-first-synthesis.rst``, ``t02-top-size.rst``,
 ``s02-streams.rst``, ``p03-partition-place.rst``, ``b02-bench-bring-up.rst``,

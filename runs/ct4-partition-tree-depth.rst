@@ -102,23 +102,46 @@ clocks gain and clk_core, which sets the target of all three, loses 8 to
 The stage
 ---------
 
-F1 to F4 ran the whole stage. With the small gates driving their registers
+F1 to F7 ran the whole stage. With the small gates driving their registers
 straight, those registers sat 150 to 200 ps early before the balance, and
 units made of them were delayed at their unit gate (seven BUFx4 ahead of
 ``u_port_registers.u_root_gate`` in F2). With one buffer a round (C11's
 setting) four rounds cannot close such gaps, so the step became 25 ps (F1)
 and then 32 ps (F2), about one BUFx4 of a chain at SS. Both put about 3,950
 hold buffers in the func pass against C11's 2,457, and the shift pass took
-2,684 in F1. Letting the tree builder build the small gates' nets again (F4,
-committed as CT4) took the func pass to 3,364 buffers and the shift pass to
-1,708 (1,588 when CT4 ran the same settings again). Where the remaining
-extra hold work comes from was not traced path by path. F3, which delayed a
-gate only as far as its latest register allowed, left the hold repair as it
-was (3,979 buffers) with 1,249 balance buffers. F5 left a gate that drives
-gates straight to the groups below it: 1,267 balance buffers and 4,908 hold
-buffers in the func pass. Both were dropped.
+2,684 in F1. Letting the tree builder build the small gates' nets again (F4)
+took the func pass to 3,364 buffers and the shift pass to 1,708 (1,588 when
+CT4a ran the same settings again). F3, which delayed a gate only as far as
+its latest register allowed, left the hold repair as it was (3,979 buffers)
+with 1,249 balance buffers. F5 left a gate that drives gates straight to the
+groups below it: 1,267 balance buffers and 4,908 hold buffers in the func
+pass. F6 moved the unit gates to the middle of their direct loads (trial N):
+3,350 and 1,154 hold buffers, with clk_core's median 8 ps later. All three
+were dropped.
 
-The committed settings (F4, run again as CT4 on the files of ``1f5bca3``):
+Two runs stopped before the func repair (H1 with CT4a's settings, H0 with
+C11's) show where the extra hold work lies. At FF 1,223 clk_half D pins
+were below the 2 ps margin in H1 against 344 in H0, and 1,029 of them were
+``block_words``. Their data comes from the first stage's ``row_data``
+registers on clk_core (behind ``u_first_stage_buffer.u_hold_gate``) with one
+inverter and a placement buffer between:
+
+.. code-block:: text
+
+   g_transpose[1].u_transpose.row_data[0]_reg to block_words[1032]_reg, FF
+   H0: launch clock 215.2, capture clock 266.5 ps    slack +14.7 ps
+   H1: launch clock 180.1, capture clock 253.6 ps    slack  -8.0 ps
+
+The balance now set the divided clocks 50 ps after clk_core as intended,
+where C11's tree had left the first stage's registers about 30 ps late
+through the tree builder's own delay buffers. The plan builds the clk_core
+branches that feed gearbox flops to the divided trees' latency, so the first
+stage's hold and capture gates now aim at clk_half's target
+(``cts.gearbox_gates``, F7 and CT4). The two registers' clocks then come 9.3
+ps apart at FF instead of 39.2 (late arrivals), and the func pass took 3,007
+buffers.
+
+The committed settings (CT4, on ``d2023bf``):
 
 - no latency balance in the tree builder (``-no_insertion_delay``)
 - registers and gates with 64 registers or fewer beside a bigger gate hang
@@ -130,8 +153,9 @@ The committed settings (F4, run again as CT4 on the files of ``1f5bca3``):
 - root and branch buffers below a gate bypassed while their loads come to
   four or fewer, the gate becoming ICGx5
 - the small gates' nets left to the tree builder
-- a balance step of 32 ps, and a leaf net that also drives gates delayed on
-  its registers alone
+- a balance step of 32 ps, a leaf net that also drives gates delayed on its
+  registers alone, and the first stage's hold and capture gates aimed at
+  clk_half's target
 
 The rules the tree followed still hold. The clock gates stay where they
 were, the unit gates where the placer put them and the inner gates at the
@@ -147,11 +171,11 @@ The median register's clock path in CT4 at SS:
 .. code-block:: text
 
    clk_core pin and pin buffer (BUFx16f)                        31.4
-   wire, repeater (BUFx16f), u_link_tx.u_root_gate (ICGx8DC)    82.8
-   wire to the slot gate                                        28.0
-   u_slot_gate (ICGx5, 28 fF)                                   64.1
-   branch point (BUFx16f, fanout 11) and leaf (BUFx16f, 30)    120.6
-   register clock pin                                          326.8
+   wire, repeater (BUFx16f), u_link_tx.u_root_gate (ICGx8DC)    82.9
+   wire to the slot gate                                        27.5
+   u_slot_gate (ICGx5, 29 fF)                                   64.5
+   branch point (BUFx16f, fanout 11) and leaf (BUFx16f, 30)    120.7
+   register clock pin                                          326.9
 
 From ``cts.log``:
 
@@ -162,8 +186,10 @@ From ``cts.log``:
    cts: clk_core latency 323.5 ps at SS before balance, quantile 0.50 of its registers
    cts: clk_half latency 330.9 ps at SS before balance, quantile 0.50 of its registers
    cts: clk_qtr latency 360.4 ps at SS before balance, quantile 0.50 of its registers
-   cts: 309 delay buffers in all
-   [INFO RSZ-0032] Inserted 3364 hold buffers.
+   cts: 512 registers behind u_first_stage_buffer.u_hold_gate aim at clk_half's 373.5 ps
+   cts: 512 registers behind u_first_stage_buffer.u_capture_gate aim at clk_half's 373.5 ps
+   cts: 305 delay buffers in all
+   [INFO RSZ-0032] Inserted 3007 hold buffers.
 
 From ``cts_summary.txt`` and ``cts_shift_summary.txt``:
 
@@ -172,43 +198,47 @@ From ``cts_summary.txt`` and ``cts_shift_summary.txt``:
    setup slow clk_core  endpoints  21631  worst     11.6 ps  total        0.0 ps
    setup slow clk_half  endpoints  14792  worst     64.9 ps  total        0.0 ps
    setup slow clk_qtr   endpoints   3329  worst     42.4 ps  total        0.0 ps
-   hold  fast clk_core  endpoints  21631  worst      2.0 ps  total        0.0 ps
-   hold  fast clk_half  endpoints  14792  worst      2.0 ps  total        0.0 ps
+   hold  fast clk_core  endpoints  21631  worst      1.7 ps  total        0.0 ps
+   hold  fast clk_half  endpoints  14792  worst      2.1 ps  total        0.0 ps
    hold  fast clk_qtr   endpoints   3329  worst      2.1 ps  total        0.0 ps
-   utilization 57.3% of 28690.6 um2 core
+   utilization 57.2% of 28690.6 um2 core
    hold  fast clk_scan  endpoints  59361  worst      2.0 ps  total        0.0 ps
-   utilization 57.7% of 28690.6 um2 core
+   utilization 57.6% of 28690.6 um2 core
 
 Results
 -------
 
-Registers only, min / median / max in ps (``cts.odb`` after the shift pass):
+Registers only, min / median / max in ps (``cts.odb`` after the shift pass).
+CT4a is CT4 without the gearbox targets.
 
 .. csv-table::
-   :header: Figure, CT4-0 (C11's settings), CT4
+   :header: Figure, CT4-0 (C11's settings), CT4a, CT4
 
-   "clk_core at SS", 369.1 / 384.3 / 448.3, 311.5 / 326.8 / 419.1
-   "clk_half at SS", 421.5 / 441.8 / 483.2, 363.4 / 377.4 / 447.0
-   "clk_qtr at SS", 420.4 / 441.4 / 479.7, 363.7 / 397.7 / 429.9
-   "clk_core at FF", 218.3 / 236.4 / 269.3, 194.5 / 210.6 / 255.0
-   "clk_half at FF", 250.8 / 264.5 / 290.9, 220.1 / 245.7 / 270.7
-   "clk_qtr at FF", 246.0 / 267.2 / 297.2, 223.3 / 258.7 / 280.7
-   "Spread at SS, 10% to 90% (core / half / qtr)", 41.5 / 21.5 / 45.9, 21.5 / 33.3 / 48.4
-   "SRAM clock pins at SS", 283.5 to 327.4, 250.9 to 293.5
-   "Divided medians after clk_core at SS (half / qtr)", 57.5 / 57.1, 50.6 / 70.9
-   "Balance delay buffers (tree builder's + ours)", 115 + 127, 0 + 309
-   "Hold buffers func / shift", "2,457 / 1,185", "3,364 / 1,588"
-   "Setup at SS after the stage", +10.1 / +86.8 / +23.8, +11.6 / +64.9 / +42.4
-   "Hold at FF after func / shift", +2.0 / +1.4, +2.0 / +2.0
-   "Utilization after the stage", 57.2%, 57.7%
-   "Clock pins over 60 ps slew at TT", 254 of 24740, 188 of 23985
-   "Run time at 4 threads (tree / shift)", 400 s / 75 s, 392 s / 99 s
+   "clk_core at SS", 369.1 / 384.3 / 448.3, 311.5 / 326.8 / 419.1, 311.5 / 326.9 / 419.2
+   "clk_half at SS", 421.5 / 441.8 / 483.2, 363.4 / 377.4 / 447.0, 363.4 / 377.5 / 447.3
+   "clk_qtr at SS", 420.4 / 441.4 / 479.7, 363.7 / 397.7 / 429.9, 363.7 / 397.7 / 429.9
+   "clk_core at FF", 218.3 / 236.4 / 269.3, 194.5 / 210.6 / 255.0, 193.4 / 210.6 / 257.9
+   "clk_half at FF", 250.8 / 264.5 / 290.9, 220.1 / 245.7 / 270.7, 220.1 / 245.7 / 270.9
+   "clk_qtr at FF", 246.0 / 267.2 / 297.2, 223.3 / 258.7 / 280.7, 223.3 / 258.7 / 280.7
+   "Spread at SS, 10% to 90% (core / half / qtr)", 41.5 / 21.5 / 45.9, 21.5 / 33.3 / 48.4, 65.2 / 33.3 / 48.4
+   "SRAM clock pins at SS", 283.5 to 327.4, 250.9 to 293.5, 302.3 to 344.9
+   "Divided medians after clk_core at SS (half / qtr)", 57.5 / 57.1, 50.6 / 70.9, 50.6 / 70.8
+   "Balance delay buffers (tree builder's + ours)", 115 + 127, 0 + 309, 0 + 305
+   "Hold buffers func / shift", "2,457 / 1,185", "3,364 / 1,588", "3,007 / 1,589"
+   "Setup at SS after the stage", +10.1 / +86.8 / +23.8, +11.6 / +64.9 / +42.4, +11.6 / +64.9 / +42.4
+   "Hold at FF after func / shift", +2.0 / +1.4, +2.0 / +2.0, +1.7 / +2.0
+   "Utilization after the stage", 57.2%, 57.7%, 57.6%
+   "Clock pins over 60 ps slew at TT", 254 of 24740, 188 of 23985, 188 of 23977
+   "Run time at 4 threads (tree / shift)", 400 s / 75 s, 392 s / 99 s, 266 s / 69 s
 
-clk_core's median register comes 58 ps earlier at SS and the divided
-clocks 64 and 44 ps earlier. The clock slews were read at TT on placement
-parasitics over every pin of a clock net (sign-off reads the routed
-database). The worst in both is an SRAM's clock pin at 216 ps. Peak memory
-was 1.8 GB for the tree and 2.1 GB for the shift pass.
+clk_core's median register comes 57 ps earlier at SS and the divided
+clocks 64 and 44 ps earlier. The first stage's 1,024 registers now sit with
+the divided clocks, so clk_core's 90th percentile is 383 ps. The clock
+slews were read at TT on placement parasitics over every pin of a clock net
+(sign-off reads the routed database). The worst in all three is an SRAM's
+clock pin at 216 ps. CT4 ran while the machine was less loaded, hence its
+shorter run time. Peak memory was 1.8 GB for the tree and 2.0 GB for the
+shift pass.
 
 Not met and not checked
 -----------------------
@@ -223,15 +253,16 @@ Not met and not checked
   BUFx4 ahead of ``u_ingress_rx.u_root_gate`` for the early registers of
   its data gate, which delayed the two big gates beside it as well. F5's
   remedy cost more hold buffers than it saved.
-- Hold repair grew by 36% (4,952 buffers against 3,642), inside the low
-  thousands, but it did not fall.
-- 57 of the 309 balance buffers sit ahead of clock gates and toggle while
+- Hold repair grew by 26% (4,596 buffers against 3,642). It stays in the
+  low thousands but did not fall. Apart from the first stage, the rest of
+  the growth was not traced path by path.
+- 59 of the 305 balance buffers sit ahead of clock gates and toggle while
   the gates are shut, as do the repeaters and side buffers. Idle power was
   not measured.
 - The top reads the partition's register latency from
   ``cts.block_latency_ps`` in ``flow/corner_turn.toml`` (380 / 430 / 430 ps,
   from C04). It was not changed, and the top's tree needs it at about
-  327 / 377 / 398 ps once the partition is rebuilt.
+  327 / 378 / 398 ps once the partition is rebuilt.
 - The port registers' skew against their clock's mean arrival, which
   sign-off checks, was not read.
 - Routing, extraction and sign-off of the new tree were not run, nor the
