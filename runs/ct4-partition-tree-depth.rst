@@ -137,9 +137,9 @@ where C11's tree had left the first stage's registers about 30 ps late
 through the tree builder's own delay buffers. The plan builds the clk_core
 branches that feed gearbox flops to the divided trees' latency, so the first
 stage's hold and capture gates now aim at clk_half's target
-(``cts.gearbox_gates``, F7 and CT4). The two registers' clocks then come 9.3
-ps apart at FF instead of 39.2 (late arrivals), and the func pass took 3,007
-buffers.
+(``cts.gearbox_gates``, F7 and CT4). The two registers' clocks then come
+9.3 ps apart at FF instead of 39.2 (late arrivals), and the func pass took
+3,007 buffers.
 
 The committed settings (CT4, on ``d2023bf``):
 
