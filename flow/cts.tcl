@@ -249,6 +249,119 @@ if {$trunk_buffer ne ""} {
   puts "cts: [llength $tree_nets] nets below the taps left to the tree builder"
 }
 
+# SIDE LOADS AND DIRECT NETS
+# In the partition every unit's registers spread over most of the core, so
+# each level of the tree costs a long wire. A clock gate whose subtree holds
+# many registers is driven straight by the gate or clock buffer above it. The
+# registers and small gates beside it hang behind a side buffer, so that the
+# strong driver carries only the gates on the critical branch. Nets of a few
+# gates get no tree of their own; the tree builder works on the other nets
+# alone. The top has trunks instead.
+set direct_fanout [optional_setting cts.direct_fanout 0]
+if {$direct_fanout > 0} {
+  set register_iterms {}
+  foreach pin [all_registers -clock_pins] {
+    dict set register_iterms [sta::sta_to_db_pin $pin] 1
+  }
+  proc registers_below {net register_iterms gate_cells} {
+    set count 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[dict exists $register_iterms $iterm]} {
+        incr count
+      } elseif {[string match $gate_cells [[[$iterm getInst] getMaster] getName]]} {
+        incr count [registers_below [output_net [$iterm getInst]] $register_iterms $gate_cells]
+      }
+    }
+    return $count
+  }
+  set side_registers [setting cts.side_gate_registers]
+  set side_master [[ord::get_db] findMaster [setting cts.side_buffer]]
+  set gate_master [[ord::get_db] findMaster [setting cts.gate_master]]
+  set pending [lmap inst [dict values $pin_buffers] {output_net $inst}]
+  set visited {}
+  set sides 0
+  set direct_nets 0
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {[dict exists $visited $net]} continue
+    dict set visited $net 1
+    set big_gates {}
+    set side_loads {}
+    set other_loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match $gate_cells [[$inst getMaster] getName]]} {
+        lappend pending [output_net $inst]
+        if {[registers_below [output_net $inst] $register_iterms $gate_cells] > $side_registers} {
+          lappend big_gates $iterm
+        } else {
+          lappend side_loads $iterm
+        }
+      } elseif {[dict exists $register_iterms $iterm]} {
+        lappend side_loads $iterm
+      } else {
+        lappend other_loads $iterm
+      }
+    }
+
+    # Side buffer
+    if {[llength $big_gates] && [llength $side_loads]} {
+      set xs [lmap iterm $side_loads {lindex [[$iterm getInst] getLocation] 0}]
+      set ys [lmap iterm $side_loads {lindex [[$iterm getInst] getLocation] 1}]
+      set side_net [place_clock_buffer $side_master $net \
+        [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+        [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}] clock_side]
+      foreach iterm $side_loads {
+        $iterm disconnect
+        $iterm connect $side_net
+      }
+      lappend pending $side_net
+      lappend other_loads [[[$side_net getFirstOutput] getInst] findITerm A]
+      set side_loads {}
+      incr sides
+    }
+
+    # Direct or built
+    set driver [[$net getFirstOutput] getInst]
+    set gate_driver [string match $gate_cells [[$driver getMaster] getName]]
+    set registers [llength [lmap iterm $side_loads {expr {[dict exists $register_iterms $iterm] ? $iterm : [continue]}}]]
+    set loads [expr {[llength $big_gates] + [llength $side_loads] + [llength $other_loads]}]
+    if {$registers == 0 && $loads <= $direct_fanout} {
+      if {$gate_driver} {
+        $driver swapMaster $gate_master
+      }
+      incr direct_nets
+    } else {
+      lappend tree_nets [$net getName]
+    }
+  }
+
+  # Root repeaters
+  # The pin buffer drives the long wire from the pin to the middle of the
+  # partition, and a repeater there drives the unit gates, so that their
+  # input capacitance does not sit at the far end of that wire.
+  set repeater [optional_setting cts.root_repeater ""]
+  if {$repeater ne ""} {
+    set repeater_master [[ord::get_db] findMaster $repeater]
+    foreach {name pin_buffer} $pin_buffers {
+      set net [output_net $pin_buffer]
+      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      set xs [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 0}]
+      set ys [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 1}]
+      set root_net [place_clock_buffer $repeater_master $net \
+        [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] ${name}_root]
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $root_net
+      }
+    }
+  }
+  detailed_placement
+  puts "cts: $sides side buffers, $direct_nets nets driven directly, [llength $tree_nets] nets left to the tree builder"
+}
+
 # CLOCK TREE
 set buffers [setting cts.buffers]
 set tree_options [optional_setting cts.tree_options {}]
@@ -261,6 +374,61 @@ clock_tree_synthesis -root_buf [setting cts.root_buffer] -buf_list $buffers \
   -macro_clustering_size [setting cts.gate_cluster_size] \
   -macro_clustering_max_diameter [setting cts.gate_cluster_diameter_um] \
   -repair_clock_nets -apply_ndr [setting cts.ndr] -dont_use_dummy_load {*}$tree_options
+
+# UPPER TREE LEVELS
+# Below a clock gate the tree builder starts with a root buffer and a level
+# of branch buffers that each drive two or three loads. The gate, resized,
+# drives the buffers below them itself: one buffer level less on every gated
+# branch. Leaf buffers stay.
+set bypass_fanout [optional_setting cts.bypass_fanout 0]
+if {$bypass_fanout > 0} {
+  set tree_gate_master [[ord::get_db] findMaster [setting cts.tree_gate_master]]
+  set bypassed 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    set drivers {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
+      set driver [[$net getFirstOutput] getInst]
+      if {[string match $gate_cells [[$driver getMaster] getName]] || [string match clock_side_buffer_* [$driver getName]]} {
+        lappend drivers $driver $net
+      }
+    }
+    foreach {driver net} $drivers {
+      set levels {}
+      set total 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match clkbuf_* [$inst getName]] || [string match clkbuf_leaf_* [$inst getName]]} {
+          set levels {}
+          break
+        }
+        set below [output_net $inst]
+        set branches [lmap load [$below getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+        incr total [llength $branches]
+        lappend levels $inst $below $branches
+      }
+      if {![llength $levels] || $total > $bypass_fanout} continue
+      if {[string match $gate_cells [[$driver getMaster] getName]] && [[$driver getMaster] getName] ne [setting cts.gate_master]} {
+        $driver swapMaster $tree_gate_master
+      }
+      foreach {inst below branches} $levels {
+        foreach iterm $branches {
+          $iterm disconnect
+          $iterm connect $net
+        }
+        [$inst findITerm A] disconnect
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $below
+        incr bypassed
+      }
+      set changed 1
+    }
+  }
+  puts "cts: $bypassed upper tree buffers bypassed"
+}
 
 # TRUNKS
 # Each scan mux drives buffers of its own beside it, which head trunks to the
@@ -617,6 +785,22 @@ dict for {name offset} $targets {
   puts [format "cts: %s balanced to %.1f ps" $name [dict get $targets $name]]
 }
 
+# GEARBOX BRANCHES
+# The registers behind a gate of cts.gearbox_gates launch into flops of a
+# divided clock with no logic between, so they aim at that clock's target.
+set retargets {}
+foreach {pattern clock} [optional_setting cts.gearbox_gates {}] {
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]] || ![string match $gate_cells [[$inst getMaster] getName]]} continue
+    foreach iterm [clock_sinks [output_net $inst] $register_pins] {
+      dict set retargets $iterm $clock
+      incr count
+    }
+  }
+  puts [format "cts: %d registers behind %s aim at %s's %.1f ps" $count $pattern $clock [dict get $targets $clock]]
+}
+
 proc median_latency {pins} {
   set latencies [lmap pin $pins {mean_latency [list $pin]}]
   return [lindex [lsort -real $latencies] [expr {[llength $latencies] / 2}]]
@@ -665,20 +849,25 @@ set gate_depths {}
 foreach entry $gates {
   dict set gate_depths [[lindex $entry 1] getName] [lindex $entry 0]
 }
-# A group is the registers behind one clock gate, or on one leaf net. The
-# SRAMs are left where they were hung.
-proc balance_group {kind point iterms register_pins register_clocks targets} {
+# A group is the registers behind one clock gate, or on one leaf net, and
+# aims at the mean of their targets. The SRAMs are left where they were hung.
+proc balance_group {kind point iterms register_pins register_clocks targets retargets} {
   set pins {}
+  set total 0.0
   foreach iterm $iterms {
     if {[dict exists $register_clocks $iterm]} {
       lappend pins [dict get $register_pins $iterm]
       set clock [dict get $register_clocks $iterm]
+      if {[dict exists $retargets $iterm]} {
+        set clock [dict get $retargets $iterm]
+      }
+      set total [expr {$total + [dict get $targets $clock]}]
     }
   }
   if {![llength $pins]} {
     return {}
   }
-  return [list $kind $point $pins [dict get $targets $clock]]
+  return [list $kind $point $pins [expr {$total / [llength $pins]}]]
 }
 
 set phases {}
@@ -689,13 +878,13 @@ foreach net $clock_nets {
   set inst [$driver getInst]
   if {[string match $gate_cells [[$inst getMaster] getName]]} {
     set group [balance_group gate [$inst findITerm CLK] [clock_sinks $net $register_pins] \
-      $register_pins $register_clocks $targets]
+      $register_pins $register_clocks $targets $retargets]
     if {[llength $group]} {
       dict lappend phases [dict get $gate_depths [$inst getName]] $group
     }
   }
   set iterms [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  set group [balance_group leaf $net $iterms $register_pins $register_clocks $targets]
+  set group [balance_group leaf $net $iterms $register_pins $register_clocks $targets $retargets]
   if {[llength $group]} {
     lappend leaf_groups $group
   }
@@ -741,9 +930,9 @@ set tolerance [setting cts.balance_tolerance_ps]
 set rounds [setting cts.balance_rounds]
 set gate_buffer [setting cts.gate_delay_buffer]
 set leaf_buffer [setting cts.leaf_delay_buffer]
-# At the top, groups lie hundreds of ps from their target, so each round
-# puts in as many buffers as the gap holds at cts.balance_step_ps each; the
-# partition puts in one a round.
+# Groups can lie hundreds of ps from their target (the top, and the
+# partition's side branches), so each round puts in as many buffers as the
+# gap holds at cts.balance_step_ps each.
 set step [optional_setting cts.balance_step_ps 0]
 set inserted 0
 foreach groups $ordered {
@@ -776,6 +965,14 @@ foreach groups $ordered {
           set location [[$point getInst] getLocation]
           set command [list insert_buffer -buffer_cell $gate_buffer \
             -load_pins [get_pins [[$point getInst] getName]/[[$point getMTerm] getName]] \
+            -buffer_name balance_buffer_$inserted -net_name balance_clock_$inserted \
+            -location [lmap value $location {ord::dbu_to_microns $value}]]
+        } elseif {[llength [lmap iterm [$point getITerms] {expr {[$iterm isInputSignal]
+            && [string match $gate_cells [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue]}}]]} {
+          # A leaf net that also drives clock gates is delayed on its
+          # registers alone, since each gate is a group of its own.
+          set location [[[$point getFirstOutput] getInst] getLocation]
+          set command [list insert_buffer -buffer_cell $leaf_buffer -load_pins $pins \
             -buffer_name balance_buffer_$inserted -net_name balance_clock_$inserted \
             -location [lmap value $location {ord::dbu_to_microns $value}]]
         } else {
