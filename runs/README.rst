@@ -83,10 +83,10 @@ global routing's; DRC is the detailed router's count.
    SG5, f5d599f, ingress_port, "signoff run whole, --record", "+7.3", 0, -11.6, --, 0, "28,691 um2, 57.3%", "53,894", "SIGNOFF FAIL: 23 passed; rtl and electrical fail only on pending rows with nothing left under them; open: slack, clocks"
    SG6, 20c8de6, ingress_port, "signoff run whole, --record", "+7.3", 0, -11.6, --, 0, "28,691 um2, 57.3%", "53,894", "SIGNOFF OPEN: 24 passed; open: slack (hold at FF -11.6 ps), clocks (port skew, clock slew at TT), electrical (six slew misses at SS)"
    CI10, 21a62b0, both, CI dry run from a clean clone, --, --, --, --, --, --, --, "6 of 6 steps, 13 minutes at low priority beside SG6"
-   E03, "a89e557, branch eco-trial", ingress_port, "ECO trials on R04 (6 threads)", "+14.9 / +59.8 / +7.3", 0, "+2.0 (before routing)", --, "4,036 (first pass)", "28,691 um2, 57.6%", --, "2,002 hold buffers at 5 ps, 974 at 2 ps; the incremental detailed route stopped in its first pass each time; ECO stays off"
+   E03, "a89e557, merged as 5ca9984", ingress_port, "ECO trials on R04 (6 threads)", "+14.9 / +59.8 / +7.3", 0, "+2.0 (before routing)", --, "4,036 (first pass)", "28,691 um2, 57.6%", --, "2,002 hold buffers at 5 ps, 974 at 2 ps; the incremental detailed route stopped in its first pass each time; ECO stays off"
    C13, a89e557, corner_turn, "clock tree with own trunks on T07, 8 threads", "-39.4 / +16.0 / +12.3", -66, -225.5, --, --, "291,367 um2, 54.7%", "101,627", "repeats C12 within 1.2 ps; about 1,280 link-receiver registers 100 to 400 ps early; 9,403 + 10,348 hold buffers, both passes at their caps"
-   CT4, "faf1d23, branch part-tree", ingress_port, "clock tree, 4 threads", +12 / +65 / +42, 0, "+1.7", --, --, "28,691 um2, 57.6%", "54,061", "registers at SS: clk_core 312 / 327 / 419 ps (min / median / max), divided medians 378 and 398 ps; 3,007 + 1,589 hold buffers; 250 ps share not met"
-   CT5, "faf1d23, branch top-balance", corner_turn, "tree stage alone with balance steps, 4 threads", "-605.8 / -12.5 / -124.1 (before repair)", "-248,023", -523.9, --, --, --, --, "gate and leaf gaps closed in a few rounds, but clk_core overshot to 1,001.7 ps; stopped in the setup repair"
+   CT4, "faf1d23, merged as 1c8eda9", ingress_port, "clock tree, 4 threads", +12 / +65 / +42, 0, "+1.7", --, --, "28,691 um2, 57.6%", "54,061", "registers at SS: clk_core 312 / 327 / 419 ps (min / median / max), divided medians 378 and 398 ps; 3,007 + 1,589 hold buffers; 250 ps share not met"
+   CT5, "faf1d23, not merged", corner_turn, "tree stage alone with balance steps, 4 threads", "-605.8 / -12.5 / -124.1 (before repair)", "-248,023", -523.9, --, --, --, --, "gate and leaf gaps closed in a few rounds, but clk_core overshot to 1,001.7 ps; stopped in the setup repair"
    R05, a89e557, corner_turn, global and detailed route (two passes), "-188.8 / +19.2 / +30.1 (global route)", "-3,348", --, 0, "4,122", "291,367 um2, 54.7%", "102,107", "29,209 violations after the first pass, 4,122 after the second (361 shorts); 0 antenna violations; 1 h 44 min of detailed routing"
    F05, a89e557, corner_turn, "fill, extraction, GDS, views (no ECO)", "-83.9 / +20.2 / +3.2", -499, -208.7, --, "4,122", "291,367 um2, 54.7%", "102,107", "430,118 fill cells; hold at FF -112.4 / -181.0 / -208.7 ps (both corners in one session)"
    SG7, 8415729, corner_turn, "signoff run whole, --record (stopped in its timing audits)", -83.9, --, -183.7, --, "288 markers", "291,367 um2, 54.7%", "102,107", "no verdict: stopped after 68 minutes, 43 of them in the shift audit at SS; rtl and port buffers now pass; lvs 138 shorts; slack, drc and electrical open or on stale rows"

@@ -270,6 +270,8 @@ Not met and not checked
   run here used 4. CT4-0 came within 4 and 15 hold buffers of C11, which ran
   at 8, but a ``make`` rebuild will run the stage again at 8 threads.
 
-The changes stay on the branch ``part-tree``, out of the main line, until
-both levels are built again: ``flow/cts.tcl`` is an input of the tree stage
-at both levels.
+The changes were merged into the main line after these runs (``1c8eda9``),
+with the top's ``cts.block_latency_ps`` set to CT4's medians (327 / 378 /
+398 ps). ``flow/cts.tcl`` is an input of the tree stage at both levels, so
+the next ``make`` builds both trees again; neither level has been built
+through make on the merged scripts.

@@ -133,8 +133,8 @@ detailed route of the whole partition from its kept guides after the
 repair, which R04 suggests takes about 2 h 45 min at 8 threads. DRT-1231 did
 not occur.
 
-The three changes stay on the branch ``eco-trial`` and are not in the main
-line: ``flow/repair.tcl`` and the ``[repair]`` table are inputs of the tree
-stage at both levels, so merging them makes both levels build their trees
-and everything after them again. They go in with the next rebuild of both
-levels.
+The three changes were merged into the main line after these runs
+(``5ca9984``), with the ECO still off. ``flow/repair.tcl`` and the
+``[repair]`` table are inputs of the tree stage at both levels, so the next
+``make`` builds both levels' trees and everything after them again; the
+merged scripts have not routed an ECO yet.

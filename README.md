@@ -49,11 +49,13 @@ between clk_core and the divided clocks 181 to 257 ps against 100 ps, and
 the top's hold misses by up to 183.7 ps at SS in sign-off. About 1,280 of
 the top's registers, on the link receivers' taps near the source, stay 100
 to 400 ps early because the balance adds one buffer a group a round (C13).
-A shallower partition tree (CT4, 327 ps median against 384 ps) and balance
-steps at the top (CT5) were tried and kept on branches until both levels
-are built again. The figures below are those of the runs named;
-`runs/README.rst` gives each run's commit, the latest being SG7 on
-`8415729`.
+A shallower partition tree (CT4, 327 ps median against 384 ps) and the
+ECO's repair changes (E03) were merged after these runs (`1c8eda9`,
+`5ca9984`), so the flow at HEAD differs from the one that built the
+databases, and the next `make` builds both levels' trees and all after
+them again; balance steps at the top (CT5) overshot and were not merged.
+The figures below are those of the runs named; `runs/README.rst` gives
+each run's commit, the latest being SG7 on `8415729`.
 
 ## Targets and results
 
@@ -130,15 +132,16 @@ Open (see `signoff/pending` and `runs/`):
 - The clock trees. Flat on both routed levels (F05), insertion is 924 / 969
   / 947 ps against 600 / 710 ps and skew up to 496 ps against 100 ps. The
   partition's own tree puts its median clk_core register at 381 ps (C11)
-  against its 250 ps share; CT4 brought it to 327 ps on a branch, with 26%
+  against its 250 ps share; CT4 brought it to 327 ps (merged, not yet routed), with 26%
   more hold buffers. At the top, about 1,280 registers on the taps nearest
   the source stay 100 to 400 ps early because the balance adds one buffer a
   group a round (C13); balance steps (CT5) closed those gaps but overshot.
 - Hold at every corner at the top (SG7: -183.7 ps at SS, -115.9 ps at FF,
-  thousands of endpoints), from those early registers. The partition misses
+  thousands of endpoints), with skews of hundreds of picoseconds in the
+  tree (X02); the worst paths were not traced to its taps. The partition misses
   by up to 11.6 ps at FF without its ECO (SG6); the ECO's incremental
   detailed route still meets thousands of violations in its first pass
-  (E03), with the repair changes kept on a branch.
+  (E03); its repair changes are merged but have not routed an ECO yet.
 - The top's detailed route stopped after two passes with 4,122 violations
   (R05): SG7 finds 138 shorts in LVS, one between VDD and VSS, and 288 DRC
   markers in its sampled windows.
