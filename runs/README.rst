@@ -93,6 +93,7 @@ global routing's; DRC is the detailed router's count.
    X02, 8415729, both, "own checks on the finished levels (F04, F05)", "-83.9 (flat)", --, "-195.3 (flat, shift)", --, --, "53.9% / 53.5% placed", --, "clock-tree: insertion 924.4 / 969.0 / 946.5 ps, skew up to 495.9 ps; flat timing fails; scan shift 120 of 120; idle power 19.74%; Vt mix passes; partition utilization 53.92% misses"
    SG7b, 8415729, corner_turn, "signoff run --only ir,macros,routing,clocks,levels", --, --, --, --, --, --, --, "ir passes (1.34% VDD, 1.30% VSS, limit 2.5%), macros pass; routing, clocks and levels still waiting on the timing audits at landing"
    CI11, eb5fdf1, both, CI dry run from a clean clone, --, --, --, --, --, --, --, "6 of 6 steps, 13 minutes at low priority beside SG7b"
+   CI12, 1c8eda9, both, CI dry run from a clean clone after the merges, --, --, --, --, --, --, --, "6 of 6 steps, 14 minutes at low priority beside SG7b"
 
 Records: ``s01-first-synthesis.rst``, ``t02-top-size.rst``,
 ``s02-streams.rst``, ``p03-partition-place.rst``, ``b02-bench-bring-up.rst``,

@@ -68,7 +68,7 @@ estimates.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Port rate, smallest of 8 ports | 100% | 100% | bench workload, B03 |
-| CI from a clean clone | passes | 6 of 6 steps in 13 minutes, at low priority beside a sign-off run | CI10 |
+| CI from a clean clone | passes | 6 of 6 steps in 14 minutes, at low priority beside a sign-off run | CI12 |
 | Bench runs | all pass | 12 of 12 | B03 |
 | Mutants caught, all / control | 85% / 70% | top's draw 93% / 95% (28/30, 19/20); partition's own draw 87% / 95% (26/30, 19/20) | M04, M05 |
 | Coverage, lines / branches | 90% | top 100% / 99.8%, partition 100% / 99.6% | V01 |
