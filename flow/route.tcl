@@ -32,8 +32,12 @@ close $report
 # since the clock tree moved the gates that scan_mode feeds (SG1: 40 slew
 # misses on its net).
 set max_utilization [setting route.max_utilization]
+# route.slew_margin_percent aims the repair below the slew limit, since the
+# extracted wires are slower than the global route's estimate (SG9: a
+# placement buffer's 113-load net at 371.9 ps at SS against 320 ps, after
+# it met the limit here).
 unset_case_analysis [get_ports {scan_enable scan_mode}]
-repair_design -max_utilization $max_utilization
+repair_design -max_utilization $max_utilization -slew_margin [optional_setting route.slew_margin_percent 0]
 set_case_analysis 0 [get_ports {scan_enable scan_mode}]
 global_route -start_incremental
 detailed_placement
