@@ -614,6 +614,65 @@ if {$trunk_buffer ne ""} {
   detailed_placement
 }
 
+# LONG LEAVES
+# The tree builder's sink clusters mostly keep within the cluster diameter,
+# but the link transmitter's slot registers lie in tall strips, and 16 of
+# the partition's 443 leaf nets spanned 70 to 92 um (the tree of run C14):
+# their far pins read 55 to 74 ps of slew at TT on placement parasitics,
+# against 60 ps (SG9: 77.3 ps at 72 pins, all of them slot registers). A
+# leaf net whose loads span more than cts.leaf_split_um along either side is
+# split across its long side: the far half goes to a buffer of the leaf
+# buffer's own master, fed from the same net, and each buffer stands at the
+# centre of its half. The balance below then times the halves as leaf nets
+# of their own.
+proc load_centre {iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] ix iy
+    set x [expr {$x + $ix}]
+    set y [expr {$y + $iy}]
+  }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+set split_span [optional_setting cts.leaf_split_um 0]
+if {$split_span > 0} {
+  set span_dbu [expr {$split_span * [$block getDbUnitsPerMicron]}]
+  set long_leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match clkbuf_leaf_* [$driver getName]]} continue
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] < 2} continue
+    set xs [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 0}]
+    set ys [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 1}]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {max($dx, $dy) > $span_dbu} {
+      lappend long_leaves $driver $net $loads [expr {$dx > $dy ? 0 : 1}]
+    }
+  }
+  foreach {driver net loads axis} $long_leaves {
+    set sorted [lsort -command [list apply {{axis a b} {
+      expr {[lindex [[$a getInst] getLocation] $axis] - [lindex [[$b getInst] getLocation] $axis]}
+    }} $axis] $loads]
+    set half [expr {[llength $sorted] / 2}]
+    set near [lrange $sorted 0 [expr {$half - 1}]]
+    set far [lrange $sorted $half end]
+    lassign [load_centre $far] x y
+    set output [place_clock_buffer [$driver getMaster] [[$driver findITerm A] getNet] $x $y leaf_split]
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    lassign [load_centre $near] x y
+    $driver setLocation [expr {int($x) - [[$driver getMaster] getWidth] / 2}] [expr {int($y)}]
+  }
+  puts "cts: [expr {[llength $long_leaves] / 4}] leaf nets over $split_span um split"
+}
+
 # MACRO CLOCK BUFFERS
 # Each SRAM is hung on its former net through a buffer of its own beside the
 # net's driver, so that it is clocked near the top of its gate's tree, ahead
