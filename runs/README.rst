@@ -105,6 +105,15 @@ global routing's; DRC is the detailed router's count.
    R07, f5e08fe, corner_turn, "global and detailed route (two passes) on C15", --, --, --, 0, "4,263", "291,367 um2, 54.4%", "93,613", "30,936 violations after the first pass, 4,263 after the second (R05: 29,209 and 4,122); 0 antenna violations; 1 h 26 min of detailed routing"
    F07, f5e08fe, corner_turn, "fill, extraction, GDS, views (no ECO), on F06's views", "-92.5 / -8.8 / +29.0", "-3,999", -230.0, --, "4,263", "291,367 um2, 54.4%", "93,613", "hold at FF -110.7 / -116.3 / -230.0 ps, TNS -21k / -3.6k / -537k ps (both corners in one session); no sign-off run yet"
    CT7, "branch tap-balance, not merged", corner_turn, "tree stage with every wire timed at M5 in the balance, func hold pass, 4 threads", "-56.1 / -7.2 / -11.8", -137, -404.5, --, --, --, --, "after the func hold pass (9,218 buffers, cap) hold FF TNS -10.7k / 0 / -28.8k ps against C15's -11.8k / -0.06k / -67.3k; divided clocks miss setup; not routed"
+   T08, 8ba7313, corner_turn, "detailed placement, rebuilt on a new machine", -29.0 / +263 / +109, -478, -5.3, --, --, "291,367 um2, 53.5%", "67,681 placed", "T07 repeated exactly; P09's partition placement too"
+   C16, dcd9796, ingress_port, "clock tree with long leaf nets split, 8 threads", "+10.4 / +71.4 / +18.3", 0, "+1.6", --, --, "28,691 um2, 57.2%", "52,469", "18 leaf nets over 60 um split; worst clock-pin slew at TT 47.0 ps on placement parasitics (C14: 74.4 ps); 3,008 + 1,693 hold buffers"
+   C17, dcd9796, corner_turn, "clock tree as C15 with long leaf nets split, on C16's abstract", "-71.6 / +13.1 / -15.6", -280, -402.2, --, --, "291,367 um2, 54.3%", "93,276", "12 leaf nets split; func hold pass at its cap (9,217); shift hold met with 3,850 buffers"
+   R08a, dcd9796, ingress_port, "global route, hold margin 16 ps on every endpoint", --, --, "-33.9 (before repair)", --, --, --, --, "stopped: hold repair found 17,492 endpoints and had not ended its first iteration after 35 minutes"
+   R09a, dcd9796, corner_turn, "global and detailed route, five passes", "-164.5 / +23.0 / +23.6 (global route)", "-4,117", -208.2, 0, 7, "291,367 um2, 54.4%", "93,840", "30,425, 4,247, 3,389, 138 and 7 violations in 2 h 12 min; 0 antenna violations; the routed database was lost: flow/route.tcl was edited while the run read it"
+   R08, 3642659, ingress_port, "global and detailed route, targeted hold repair", "+6.8 / +38.9 / +18.7 (global route)", 0, -1.5, 0, 0, "28,691 um2, 58.3%", "56,693", "2,450 hold buffers on 1,574 endpoints; 7 passes to 0 violations in 1 h 31 min beside R09a and its swapping; 0 antenna violations"
+   F08, 3642659, ingress_port, "fill, extraction, GDS, views (no ECO)", "+10.4 / +55.3 / +22.5", 0, -2.4, --, 0, "28,691 um2, 58.3%", "56,693", "hold at FF -2.4 / -0.4 / -0.8 ps (F06: -12.0 on clk_qtr); no electrical violation in the flow's report; 24 of 24 chains shift; picture images/ingress_port_final_f08.png"
+   CI15, 3642659, both, CI dry run from a clean clone, --, --, --, --, --, --, --, "6 of 6 steps in about 12 minutes at low priority beside the partition's finish"
+   SG10, 3642659, ingress_port, "signoff run whole, --record (F08)", "+12.1", 0, -9.6, --, 0, "28,691 um2, 58.3%", "56,693", "SIGNOFF FAIL: 24 passed; electrical fails only on its pending row, now removed (no slew miss left); open: slack (hold -9.6 ps on 6 reset-input endpoints), clocks (port skew 96.7 ps, clock slew 61.2 ps at 2 pins)"
 
 Records: ``s01-first-synthesis.rst``, ``t02-top-size.rst``,
 ``s02-streams.rst``, ``p03-partition-place.rst``, ``b02-bench-bring-up.rst``,
@@ -122,4 +131,5 @@ Records: ``s01-first-synthesis.rst``, ``t02-top-size.rst``,
 ``e03-partition-eco.rst``, ``ct4-partition-tree-depth.rst``,
 ``c13-r05-f05-top-route-finish.rst``, ``sg7-top-signoff.rst``,
 ``x02-own-checks-finished.rst``, ``ct6-top-tap-balance.rst``,
-``sg8-top-signoff.rst``, ``c14-r06-f06-sg9-partition-rebuild.rst``.
+``sg8-top-signoff.rst``, ``c14-r06-f06-sg9-partition-rebuild.rst``,
+``c16-r08-f08-sg10-partition-leaf-split.rst``, ``t08-c17-r09-top-rebuild.rst``.
