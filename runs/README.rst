@@ -114,6 +114,7 @@ global routing's; DRC is the detailed router's count.
    F08, 3642659, ingress_port, "fill, extraction, GDS, views (no ECO)", "+10.4 / +55.3 / +22.5", 0, -2.4, --, 0, "28,691 um2, 58.3%", "56,693", "hold at FF -2.4 / -0.4 / -0.8 ps (F06: -12.0 on clk_qtr); no electrical violation in the flow's report; 24 of 24 chains shift; picture images/ingress_port_final_f08.png"
    CI15, 3642659, both, CI dry run from a clean clone, --, --, --, --, --, --, --, "6 of 6 steps in about 12 minutes at low priority beside the partition's finish"
    SG10, 3642659, ingress_port, "signoff run whole, --record (F08)", "+12.1", 0, -9.6, --, 0, "28,691 um2, 58.3%", "56,693", "SIGNOFF FAIL: 24 passed; electrical fails only on its pending row, now removed (no slew miss left); open: slack (hold -9.6 ps on 6 reset-input endpoints), clocks (port skew 96.7 ps, clock slew 61.2 ps at 2 pins)"
+   CI16, c8c3426, both, CI dry run from a clean clone, --, --, --, --, --, --, --, "6 of 6 steps in about 14 minutes at low priority beside the top's resumed detailed route"
 
 Records: ``s01-first-synthesis.rst``, ``t02-top-size.rst``,
 ``s02-streams.rst``, ``p03-partition-place.rst``, ``b02-bench-bring-up.rst``,
