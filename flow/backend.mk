@@ -61,7 +61,8 @@ $$($(1)_DIR)/route.odb: $$($(1)_DIR)/route.hash
 	$$(call logged,$$($(1)_TREE_ENV) EXTRACT_INPUT=route $$($(1)_ODB_TCL) $(FLOW_DIR)/extract.tcl,$$($(1)_DIR)/route_extract.log)
 
 # ECO
-# Repair on extracted parasitics, func then shift. The func passes stop at the
+# Repair on extracted parasitics, func then shift, to the margins of the
+# level's [eco] table. The func passes stop at the
 # incremental global route, and the shift pass routes every changed net.
 # A level whose eco.passes is "none" passes its routed database on as it is
 # (the top, whose hold misses come from its tree: runs C05 to C09).
@@ -70,8 +71,8 @@ $(1)_ECO_REPAIRS = $$(if $$(filter none,$$($(1)_ECO_PASSES)),,yes)
 
 $$($(1)_DIR)/eco.hash: FORCE $$($(1)_DIR)/route.odb $$($(1)_SDC) $$($(1)_SHIFT_SDC) $(BACKEND_TCL) \
     $(FLOW_DIR)/repair.tcl $$($(1)_FINAL_VIEWS)
-	$$(call content_hash,$$(THREADS_$(1)) $$(call table_hash,$(1),repair) $$(call table_hash,$(1),route)$$(if \
-	  $$($(1)_ECO_PASSES), eco $$($(1)_ECO_PASSES)))
+	$$(call content_hash,$$(THREADS_$(1)) $$(call table_hash,$(1),repair) $$(call table_hash,$(1),route) \
+	  $$(call table_hash,$(1),eco))
 
 $$($(1)_DIR)/eco.odb: $$($(1)_DIR)/eco.hash
 	@echo "flow: ECO of $(1)"
@@ -80,13 +81,13 @@ $$($(1)_DIR)/eco.odb: $$($(1)_DIR)/eco.hash
 	$$(if $$($(1)_ECO_REPAIRS),$$(call logged,$$($(1)_BACKEND_ENV) REPAIR_MODE=func \
 	  REPAIR_INPUT=route REPAIR_OUTPUT=$$(if $$($(1)_HOLD_SESSION),eco_setup,eco_func) \
 	  REPAIR_REPORT=$$(if $$($(1)_HOLD_SESSION),eco_setup,eco_func) \
-	  REPAIR_PARASITICS=extracted REPAIR_ROUTE=global REPAIR_TABLE=repair $$($(1)_ODB_TCL) $(FLOW_DIR)/repair.tcl,$$($(1)_DIR)/eco_func.log))
+	  REPAIR_PARASITICS=extracted REPAIR_ROUTE=global REPAIR_TABLE=eco $$($(1)_ODB_TCL) $(FLOW_DIR)/repair.tcl,$$($(1)_DIR)/eco_func.log))
 	$$(if $$($(1)_ECO_REPAIRS),$$(if $$($(1)_HOLD_SESSION),$$(call logged,$$($(1)_BACKEND_ENV) REPAIR_MODE=func \
 	  REPAIR_CORNERS="$$($(1)_HOLD_SESSION)" REPAIR_INPUT=eco_setup REPAIR_OUTPUT=eco_func REPAIR_REPORT=eco_hold \
-	  REPAIR_PARASITICS=extracted REPAIR_ROUTE=global REPAIR_TABLE=repair $$($(1)_ODB_TCL) $(FLOW_DIR)/repair.tcl,$$($(1)_DIR)/eco_hold.log)))
+	  REPAIR_PARASITICS=extracted REPAIR_ROUTE=global REPAIR_TABLE=eco $$($(1)_ODB_TCL) $(FLOW_DIR)/repair.tcl,$$($(1)_DIR)/eco_hold.log)))
 	$$(if $$($(1)_ECO_REPAIRS),$$(call logged,$$($(1)_BACKEND_ENV) REPAIR_MODE=shift REPAIR_CORNERS="$$($(1)_SHIFT_CORNERS)" \
 	  REPAIR_INPUT=eco_func REPAIR_OUTPUT=eco REPAIR_REPORT=eco_shift \
-	  REPAIR_PARASITICS=extracted REPAIR_TABLE=repair $$($(1)_ODB_TCL) $(FLOW_DIR)/repair.tcl,$$($(1)_DIR)/eco_shift.log))
+	  REPAIR_PARASITICS=extracted REPAIR_TABLE=eco $$($(1)_ODB_TCL) $(FLOW_DIR)/repair.tcl,$$($(1)_DIR)/eco_shift.log))
 
 # FINISH
 $$($(1)_DIR)/final.hash: FORCE $$($(1)_DIR)/eco.odb $$($(1)_SDC) $(BACKEND_TCL) $(FLOW_DIR)/finish.tcl \
