@@ -911,9 +911,14 @@ foreach entry $gates {
 # A group is the registers behind one clock gate, or on one leaf net, and
 # aims at the mean of their targets. The SRAMs are left where they were hung.
 proc balance_group {kind point iterms register_pins register_clocks targets retargets} {
+  global gate_cells
   set pins {}
   set total 0.0
   foreach iterm $iterms {
+    # A clock gate's clock pin counts among the registers in OpenSTA, but
+    # the gate is a group of its own, balanced before the leaves: a leaf
+    # group that held it would delay the gate's registers a second time.
+    if {$kind eq "leaf" && [string match $gate_cells [[[$iterm getInst] getMaster] getName]]} continue
     if {[dict exists $register_clocks $iterm]} {
       lappend pins [dict get $register_pins $iterm]
       set clock [dict get $register_clocks $iterm]
@@ -1052,9 +1057,12 @@ foreach groups $ordered {
             -buffer_name balance_buffer_$inserted -net_name balance_clock_$inserted \
             -location [lmap value $location {ord::dbu_to_microns $value}]]
         } elseif {[llength [lmap iterm [$point getITerms] {expr {[$iterm isInputSignal]
-            && [string match $gate_cells [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue]}}]]} {
-          # A leaf net that also drives clock gates is delayed on its
-          # registers alone, since each gate is a group of its own.
+            && $iterm ni [lmap pin $pins {sta::sta_to_db_pin $pin}] ? $iterm : [continue]}}]]} {
+          # A leaf net that also drives anything but its registers (a clock
+          # gate, the delay buffers that a gate's balance put ahead of it,
+          # or those of an earlier round) is delayed on its registers alone,
+          # since each gate is a group of its own, balanced before the
+          # leaves.
           set location [[[$point getFirstOutput] getInst] getLocation]
           set command [list insert_buffer -buffer_cell $leaf_buffer -load_pins $pins \
             -buffer_name balance_buffer_$inserted -net_name balance_clock_$inserted \
