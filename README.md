@@ -34,6 +34,21 @@ endpoints (SG9: 12.0 ps on 350); clock slew at TT is 61.2 ps at 2 pins
 against 60 ps (SG9: 77.3 ps at 72); one group of link-transmitter port
 registers sits 96.7 ps from the others' mean against 48.8 ps.
 
+The machine was replaced once more before the runs of `627b840`: `make`
+repeated T08, C16, C17 and R08's and R09a's global routes exactly (T09,
+C18, C19, R10, R11a; `runs/t09-c18-r10-r11a-rebuild-eco.rst`). The
+partition's ECO on the routed database is now on, at a 4 ps hold margin,
+for SG10's input-port misses; at this commit R10's detailed route was in
+its last passes (23,177, 3,241, 2,470, 94, 7, 4 violations) and the ECO,
+finish and sign-off had not run. The top's route was stopped in its first
+detailed pass, since its sign-off could not have ended in the session.
+CT8 (`runs/ct8-leaf-balance.rst`, merged as `5a9c4a5`) found why the link
+transmitter's port registers sit late: the leaf balance delayed gated
+branches a second time. With the fix, the partition's latest clk_core
+register moves from 422.3 to 398.9 ps at SS and those registers about
+90 ps earlier, on placement parasitics; the top's tree is unchanged by it.
+No level has been routed with the fix yet.
+
 The top's finished databases (T07, C13, R05, F05, on the partition's
 earlier F04 views) had their first whole sign-off run to a verdict, SG8
 (`runs/sg8-top-signoff.rst`): SIGNOFF FAIL in 2 h 37 min, 22 checks
@@ -76,7 +91,7 @@ estimates.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Port rate, smallest of 8 ports | 100% | 100% | bench workload, B03 |
-| CI from a clean clone | passes | 6 of 6 steps in about 12 minutes, at low priority beside the partition's finish | CI15 |
+| CI from a clean clone | passes | 6 of 6 steps in about 28 minutes, at low priority beside the partition's router | CI17 |
 | Bench runs | all pass | 12 of 12 | B03 |
 | Mutants caught, all / control | 85% / 70% | top's draw 93% / 95% (28/30, 19/20); partition's own draw 87% / 95% (26/30, 19/20) | M04, M05 |
 | Coverage, lines / branches | 90% | top 100% / 99.8%, partition 100% / 99.6% | V01 |
@@ -152,7 +167,9 @@ Open (see `signoff/pending` and `runs/`):
   leaves are the X-port gearboxes from clk_core into clk_qtr, 4,334
   endpoints, where the derates on two separate trees of about 900 ps take
   the margin. The partition misses by up to 9.6 ps at FF on a dozen
-  input-port endpoints (SG10), with no repair after routing.
+  input-port endpoints (SG10), with no repair after routing in that build;
+  the ECO on the routed database is now on (`627b840`) and has not yet
+  run to its end.
 - The top's detailed route: the finished F05 stopped after two passes with
   4,122 violations, on which SG8 finds 324 shorts, 138 in LVS (one between
   VDD and VSS) and 288 DRC markers. Five passes came down to 7 violations
@@ -164,7 +181,8 @@ Open (see `signoff/pending` and `runs/`):
   15.95 of its 17.90 mW when idle.
 - The partition's clock slew at TT (61.2 ps against 60 ps at 2 pins) and
   the link transmitter's port registers' skew (96.7 ps against 48.8 ps)
-  (SG10); the top's 21 slew misses at SS up to 407 ps (SG8).
+  (SG10; the skew's cause is mended in the tree stage by CT8, not yet
+  routed); the top's 21 slew misses at SS up to 407 ps (SG8).
 - The partition's placed utilization, 53.92% against 52.5% to 53.5%.
 - Partition size is about twice the requirements' estimate of 24,000
   instances, and STREAMS barely moves it (see the specification's sizes).
