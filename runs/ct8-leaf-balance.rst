@@ -77,4 +77,4 @@ misses come from the trunk targets near 900 ps and the X-port gearboxes
 (``ct6-top-tap-balance.rst``). The trial was stopped in its setup repair.
 
 The change is merged. Neither level has been routed or signed off with it:
-the partition's figures at sign-off stay SG11's, built without it.
+the partition's figures at sign-off stay SG10's.

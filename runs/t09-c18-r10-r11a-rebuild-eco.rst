@@ -49,8 +49,37 @@ in SG8) could not have ended in this session, so R11a was stopped, and the
 partition went on alone to its ECO, finish and sign-off. The top's
 global-route database (``route_global.odb``) was kept in the build folder.
 
-ECO, finish and sign-off
-------------------------
+ECO (E04)
+---------
 
-At this record's commit R10's detailed route was in its fifth pass; the
-ECO (E04), the finish (F09) and the sign-off run (SG11) had not started.
+R10 routed clean in seven passes (23,177, 3,241, 2,470, 94, 7, 4, 0
+violations). The ECO of ``627b840`` then ran on it with R10's own
+extraction:
+
+.. code-block:: text
+
+   func pass, before      setup SS +11.0 / +55.7 / +21.9 ps; hold FF -2.0 /
+                          -4.2 / -0.1 ps (TNS -5.1 / -4.2 / -0.1 ps)
+   func pass              112 endpoints under 4 ps, 111 hold buffers, none
+                          moved more than 3.5 um in legalization; hold FF
+                          +4.0 / +4.0 / +4.3 ps on the new cells without
+                          parasitics; 222 nets to route
+   shift pass, before     hold FF +2.6 ps, SS +14.1 ps (clk_scan)
+   shift pass             1 endpoint, 1 hold buffer; 224 nets without wires
+   detailed route         pin access 13 min; the first pass swept the die at
+                          about 3 minutes for each tenth with 0 violations
+                          at 10%
+
+The func pass read the worst func hold at FF as SG10 did (-4.2 ps, the
+``scan_in`` path). The shift pass read +2.6 ps where SG10 read -9.6 ps on
+``rst_qtr_n`` into ``rst_qtr_q_reg/D``, so this ECO does not see that miss.
+The flow frees ``scan_mode`` and ``scan_enable`` in its shift sessions
+(``read_mode_constraints`` in ``flow/backend.tcl``), so that the clock
+gates' test enables pass edges in the timer, while sign-off holds both at
+1 and times the gated registers on its own; the two readings differ on
+this path by 12.2 ps. Which difference in the clock or data arrival makes
+it was not traced.
+
+At this record's commit the ECO's detailed route was in its first pass.
+The finish (F09) and the sign-off run (SG11) had not run, and would not
+have ended in the session.

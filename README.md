@@ -38,9 +38,12 @@ The machine was replaced once more before the runs of `627b840`: `make`
 repeated T08, C16, C17 and R08's and R09a's global routes exactly (T09,
 C18, C19, R10, R11a; `runs/t09-c18-r10-r11a-rebuild-eco.rst`). The
 partition's ECO on the routed database is now on, at a 4 ps hold margin,
-for SG10's input-port misses; at this commit R10's detailed route was in
-its last passes (23,177, 3,241, 2,470, 94, 7, 4 violations) and the ECO,
-finish and sign-off had not run. The top's route was stopped in its first
+for SG10's input-port misses. R10 routed clean in seven passes; the ECO
+(E04) put in 111 func hold buffers and 1 shift buffer, and its detailed
+route was in its first pass at this commit, so the partition was not
+finished or signed off again. Its shift pass reads the worst shift hold
+at FF as +2.6 ps where SG10 read -9.6 ps on rst_qtr_n, so the flow's shift
+sessions and sign-off still disagree on that path. The top's route was stopped in its first
 detailed pass, since its sign-off could not have ended in the session.
 CT8 (`runs/ct8-leaf-balance.rst`, merged as `5a9c4a5`) found why the link
 transmitter's port registers sit late: the leaf balance delayed gated
