@@ -120,7 +120,7 @@ global routing's; DRC is the detailed router's count.
    C19, 627b840, corner_turn, "clock tree (C17's stage) on C18's abstract", "-71.6 / +13.1 / -15.6", -265, -402.2, --, --, "291,367 um2, 54.3%", "93,276", "C17 repeated; func hold pass at its cap, shift met"
    CT8, "627b840, merged as 5a9c4a5", both, "tree stage alone with the leaf balance on registers only (4 and 6 threads)", "+13.5 / +71.6 / +17.8 (partition)", 0, "+1.7 (partition)", --, --, "28,691 um2, 57.3%", "52,789", "partition: latest clk_core register 422.3 -> 398.9 ps, send_pointer[1][3]_reg 421.7 -> 331.0 ps at SS; top: the same delay buffers in every round, hold before repair as C19; not routed"
    R10, 627b840, ingress_port, global and detailed route, "+6.8 / +38.9 / +18.7 (global route)", 0, -1.5, 0, 0, "28,691 um2, 58.3%", "56,693", "R08's global route repeated; seven passes: 23,177, 3,241, 2,470, 94, 7, 4, 0, far slower than R08's 1 h 31 min (1 h 13 min for the second pass alone)"
-   E04, 627b840, ingress_port, "ECO on R10: func and shift hold at 4 ps", "+11.0 / +55.7 / +21.9 (before)", 0, "-4.2 before, +4.0 after (no parasitics on new nets)", --, --, "28,691 um2", "56,805", "111 func and 1 shift hold buffers; the shift pass reads +2.6 ps where SG10 read -9.6 ps (rst_qtr_n); its detailed route was in its first pass at the landing"
+   E04, 627b840, ingress_port, "ECO on R10: func and shift hold at 4 ps", "+11.0 / +55.7 / +21.9 (before)", 0, "-4.2 before, +4.0 after (no parasitics on new nets)", --, --, "28,691 um2", "56,805", "111 func and 1 shift hold buffers; the shift pass reads +2.6 ps where SG10 read -9.6 ps (rst_qtr_n); its detailed route's first pass had 902 violations at 60% after 30 minutes at the landing"
    R11a, 627b840, corner_turn, "global and detailed route", "-164.5 / +23.0 / +23.6 (global route)", "-4,117", -208.2, 0, "12,717 at 60% of pass 1", "291,367 um2, 54.4%", "93,840", "R09a's global route repeated; stopped in the first detailed pass to leave the machine to the partition, since the top's sign-off could not have ended in the session"
    CI17, 5a9c4a5, both, CI dry run from a clean clone, --, --, --, --, --, --, --, "6 of 6 steps in about 28 minutes at low priority beside the partition's router"
 

@@ -66,9 +66,9 @@ extraction:
                           parasitics; 222 nets to route
    shift pass, before     hold FF +2.6 ps, SS +14.1 ps (clk_scan)
    shift pass             1 endpoint, 1 hold buffer; 224 nets without wires
-   detailed route         pin access 13 min; the first pass swept the die at
-                          about 3 minutes for each tenth with 0 violations
-                          at 10%
+   detailed route         pin access 13 min; the first pass had 0
+                          violations at 10% of the die after 3 minutes and
+                          902 at 60% after 30 minutes
 
 The func pass read the worst func hold at FF as SG10 did (-4.2 ps, the
 ``scan_in`` path). The shift pass read +2.6 ps where SG10 read -9.6 ps on
@@ -81,5 +81,8 @@ this path by 12.2 ps. Which difference in the clock or data arrival makes
 it was not traced.
 
 At this record's commit the ECO's detailed route was in its first pass.
+As in E03, a few hundred new nets among fixed wires cost a whole pass over
+the die and leave violations for later passes; 112 buffers did not change
+that.
 The finish (F09) and the sign-off run (SG11) had not run, and would not
 have ended in the session.
