@@ -68,6 +68,9 @@ $$($(1)_DIR)/route.odb: $$($(1)_DIR)/route.hash
 # (the top, whose hold misses come from its tree: runs C05 to C09).
 $(1)_ECO_PASSES := $$(call optional_setting,$(1),eco.passes)
 $(1)_ECO_REPAIRS = $$(if $$(filter none,$$($(1)_ECO_PASSES)),,yes)
+# The ECO's hold session: eco.hold_session, else the level's repair.hold_session.
+$(1)_ECO_HOLD_SESSION := $$(or $$(call optional_setting,$(1),eco.hold_session),$$($(1)_HOLD_SESSION))
+$(1)_ECO_SHIFT_CORNERS = $$(if $$($(1)_ECO_HOLD_SESSION),$$($(1)_ECO_HOLD_SESSION),slow fast)
 
 $$($(1)_DIR)/eco.hash: FORCE $$($(1)_DIR)/route.odb $$($(1)_SDC) $$($(1)_SHIFT_SDC) $(BACKEND_TCL) \
     $(FLOW_DIR)/repair.tcl $$($(1)_FINAL_VIEWS)
@@ -79,13 +82,13 @@ $$($(1)_DIR)/eco.odb: $$($(1)_DIR)/eco.hash
 	$$(if $$($(1)_ECO_REPAIRS),,cp $$($(1)_DIR)/route.odb $$@)
 	$$(if $$($(1)_ECO_REPAIRS),,cp $$($(1)_DIR)/route.spef $$($(1)_DIR)/eco.spef)
 	$$(if $$($(1)_ECO_REPAIRS),$$(call logged,$$($(1)_BACKEND_ENV) REPAIR_MODE=func \
-	  REPAIR_INPUT=route REPAIR_OUTPUT=$$(if $$($(1)_HOLD_SESSION),eco_setup,eco_func) \
-	  REPAIR_REPORT=$$(if $$($(1)_HOLD_SESSION),eco_setup,eco_func) \
+	  REPAIR_INPUT=route REPAIR_OUTPUT=$$(if $$($(1)_ECO_HOLD_SESSION),eco_setup,eco_func) \
+	  REPAIR_REPORT=$$(if $$($(1)_ECO_HOLD_SESSION),eco_setup,eco_func) \
 	  REPAIR_PARASITICS=extracted REPAIR_ROUTE=global REPAIR_TABLE=eco $$($(1)_ODB_TCL) $(FLOW_DIR)/repair.tcl,$$($(1)_DIR)/eco_func.log))
-	$$(if $$($(1)_ECO_REPAIRS),$$(if $$($(1)_HOLD_SESSION),$$(call logged,$$($(1)_BACKEND_ENV) REPAIR_MODE=func \
-	  REPAIR_CORNERS="$$($(1)_HOLD_SESSION)" REPAIR_INPUT=eco_setup REPAIR_OUTPUT=eco_func REPAIR_REPORT=eco_hold \
+	$$(if $$($(1)_ECO_REPAIRS),$$(if $$($(1)_ECO_HOLD_SESSION),$$(call logged,$$($(1)_BACKEND_ENV) REPAIR_MODE=func \
+	  REPAIR_CORNERS="$$($(1)_ECO_HOLD_SESSION)" REPAIR_INPUT=eco_setup REPAIR_OUTPUT=eco_func REPAIR_REPORT=eco_hold \
 	  REPAIR_PARASITICS=extracted REPAIR_ROUTE=global REPAIR_TABLE=eco $$($(1)_ODB_TCL) $(FLOW_DIR)/repair.tcl,$$($(1)_DIR)/eco_hold.log)))
-	$$(if $$($(1)_ECO_REPAIRS),$$(call logged,$$($(1)_BACKEND_ENV) REPAIR_MODE=shift REPAIR_CORNERS="$$($(1)_SHIFT_CORNERS)" \
+	$$(if $$($(1)_ECO_REPAIRS),$$(call logged,$$($(1)_BACKEND_ENV) REPAIR_MODE=shift REPAIR_CORNERS="$$($(1)_ECO_SHIFT_CORNERS)" \
 	  REPAIR_INPUT=eco_func REPAIR_OUTPUT=eco REPAIR_REPORT=eco_shift \
 	  REPAIR_PARASITICS=extracted REPAIR_TABLE=eco $$($(1)_ODB_TCL) $(FLOW_DIR)/repair.tcl,$$($(1)_DIR)/eco_shift.log))
 

@@ -14,10 +14,34 @@ proc optional_setting {key default} {
 # to 150 ps too large (run C08 read again with the fast corner alone). A
 # level with generated clocks sets repair.hold_session to "fast" and repairs
 # hold only in sessions with the fast corner alone; the others repair hold
-# wherever the fast corner is loaded.
-proc repairs_hold {corners} {
-  set session [optional_setting repair.hold_session ""]
+# wherever the fast corner is loaded. A settings table may name its own
+# session (eco.hold_session): the partition's ECO repairs hold at the fast
+# corner alone, since with both corners loaded its input ports' hold read
+# 2.2 ps better than at the fast corner alone and at sign-off (scan_in[4]
+# into lnk_block[0]_reg/SI: -1.95 against -4.15 ps on R10, SG10 -4.2 ps).
+proc repairs_hold {corners {table repair}} {
+  set session [optional_setting $table.hold_session [optional_setting repair.hold_session ""]]
   return [expr {"fast" in $corners && ($session eq "" || $session eq $corners)}]
+}
+
+# HOLD UNCERTAINTY
+# A table's hold_uncertainty_ps names registers whose hold a repair aims
+# further from the edge, with the hold uncertainty that their clock pins
+# take in place of the SDC's. Returns the pins, for unset_clock_uncertainty
+# once the repair is done.
+proc set_hold_uncertainties {table} {
+  set held_pins {}
+  foreach {pattern uncertainty} [optional_setting $table.hold_uncertainty_ps {}] {
+    set cells [get_cells -hierarchical $pattern]
+    if {![llength $cells]} {
+      error "$table: no register matches $pattern"
+    }
+    set pins [get_pins -of_objects $cells -filter "is_clock==1"]
+    set_clock_uncertainty -hold $uncertainty $pins
+    lappend held_pins {*}$pins
+    puts "$table: hold uncertainty $uncertainty ps at [llength $pins] clock pins of $pattern"
+  }
+  return $held_pins
 }
 
 # TIMING

@@ -15,7 +15,7 @@ set detailed [expr {!$routed || ![info exists ::env(REPAIR_ROUTE)] || $::env(REP
 # allows.
 set corners [expr {[info exists ::env(REPAIR_CORNERS)] ? $::env(REPAIR_CORNERS) : {slow fast}}]
 set repair_setup [expr {$mode eq "func" && "slow" in $corners}]
-set repair_hold [repairs_hold $corners]
+set repair_hold [repairs_hold $corners $table]
 
 read_physical_views
 read_db $level_dir/$input.odb
@@ -98,6 +98,9 @@ proc changed_nets {before after} {
 
 set setup_margin [setting $table.setup_margin_ps]
 set hold_margin [setting $table.hold_margin_ps]
+# A hold pass aims the registers that the table names further from the edge,
+# from here to the end of its hold repair.
+set held_pins [expr {$repair_hold ? [set_hold_uncertainties $table] : {}}]
 set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 # The routed func pass also mends max slew, which the sign-off checks on
@@ -221,6 +224,9 @@ if {$routed} {
   }
 }
 
+if {[llength $held_pins]} {
+  unset_clock_uncertainty -hold $held_pins
+}
 write_db $level_dir/$output.odb
 
 # REPORTS

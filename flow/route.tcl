@@ -48,20 +48,9 @@ repair_timing -setup -setup_margin [setting route.setup_margin_ps] -repair_tns 1
   -max_utilization $max_utilization
 # A level that repairs hold in a session of the fast corner alone does so in
 # its ECO.
-# route.hold_uncertainty_ps names registers whose hold this repair aims
-# further from the edge, with the hold uncertainty that their clock pins
-# take for it in place of the SDC's; the SDC's stands again after it.
-set held_pins {}
-foreach {pattern uncertainty} [optional_setting route.hold_uncertainty_ps {}] {
-  set cells [get_cells -hierarchical $pattern]
-  if {![llength $cells]} {
-    error "route: no register matches $pattern"
-  }
-  set pins [get_pins -of_objects $cells -filter "is_clock==1"]
-  set_clock_uncertainty -hold $uncertainty $pins
-  lappend held_pins {*}$pins
-  puts "route: hold uncertainty $uncertainty ps at [llength $pins] clock pins of $pattern"
-}
+# route.hold_uncertainty_ps aims the hold repair further from the edge at
+# the registers that it names; the SDC's uncertainty stands again after it.
+set held_pins [set_hold_uncertainties route]
 if {[repairs_hold {slow fast}] && [catch {repair_timing -hold -hold_margin [setting route.hold_margin_ps] \
     -max_buffer_percent [optional_setting repair.hold_buffer_percent 40] -max_utilization $max_utilization} message]} {
   puts "route: hold repair stopped: $message"
