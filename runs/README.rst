@@ -123,6 +123,14 @@ global routing's; DRC is the detailed router's count.
    E04, 627b840, ingress_port, "ECO on R10: func and shift hold at 4 ps", "+11.0 / +55.7 / +21.9 (before)", 0, "-4.2 before, +4.0 after (no parasitics on new nets)", --, --, "28,691 um2", "56,805", "111 func and 1 shift hold buffers; the shift pass reads +2.6 ps where SG10 read -9.6 ps (rst_qtr_n); its detailed route's first pass had 902 violations at 60% after 30 minutes at the landing"
    R11a, 627b840, corner_turn, "global and detailed route", "-164.5 / +23.0 / +23.6 (global route)", "-4,117", -208.2, 0, "12,717 at 60% of pass 1", "291,367 um2, 54.4%", "93,840", "R09a's global route repeated; stopped in the first detailed pass to leave the machine to the partition, since the top's sign-off could not have ended in the session"
    CI17, 5a9c4a5, both, CI dry run from a clean clone, --, --, --, --, --, --, --, "6 of 6 steps in about 28 minutes at low priority beside the partition's router"
+   G01, 5a9c4a5, ingress_port, "hold-gap probe on R10's routed database (sessions loaded in five ways)", --, --, "-4.15 (func, fast alone)", --, --, --, --, "the fast corner alone reads scan_in[4] as sign-off does (-4.15 against -1.95 ps with both corners); shift rst_qtr_n +2.63 ps however loaded, against SG10's -9.6 ps"
+   C20, 187764b, ingress_port, "clock tree with the mended leaf balance (CT8)", "+13.4 / +71.6 / +17.9", 0, "+1.6", --, --, "28,691 um2, 57.5%", "53,684", "CT8 repeated in the flow; 3,294 func and 897 shift hold buffers; clk_core 260.2 to 399.3 ps at SS"
+   C21, 187764b, corner_turn, "clock tree on C20's abstract", "-68.6 / +13.1 / -16.1", -277, -402.2, --, --, "291,367 um2, 54.3%", "93,306", "C19 repeated within a few ps; func hold pass at its cap, shift met; not routed"
+   R12, 187764b, ingress_port, global and detailed route, "+26.2 / +40.2 / +14.2 (global route)", 0, -1.1, 0, 0, "28,691 um2, 58.2%", "56,129", "2,379 hold buffers; seven passes: 23,117, 3,419, 2,428, 78, 17, 14, 0 in 3 h 22 min alone; no antenna violation"
+   E05, 187764b, ingress_port, "ECO on R12 (hold at the fast corner alone)", --, --, --, --, --, --, --, "stopped at its start and turned off (2729b07): no time for its whole-die detailed route and a sign-off run in the session"
+   F09, 2729b07, ingress_port, "fill, extraction, GDS, views (no ECO)", "+18.7 / +54.8 / +4.7", 0, -3.1, --, 0, "28,691 um2, 58.2%", "56,129", "24 of 24 chains shift on the finished netlist; GDS and views built"
+   SG11, 2729b07, ingress_port, "signoff run whole, --record (F09)", "+1.3", 0, -6.3, --, 0, "28,691 um2, 58.2%", "56,129", "SIGNOFF FAIL: 25 passed; clocks fail only on the stale slew row (now removed), port skew 53.5 ps at 1 register (SG10: 96.7 ps at 7); open: slack (hold -4.7 ps func, -6.3 ps shift, input ports)"
+   CI18, 187764b, both, CI dry run from a clean clone, --, --, --, --, --, --, --, "6 of 6 steps in 27 minutes at low priority beside the partition's router"
 
 Records: ``s01-first-synthesis.rst``, ``t02-top-size.rst``,
 ``s02-streams.rst``, ``p03-partition-place.rst``, ``b02-bench-bring-up.rst``,
@@ -142,4 +150,5 @@ Records: ``s01-first-synthesis.rst``, ``t02-top-size.rst``,
 ``x02-own-checks-finished.rst``, ``ct6-top-tap-balance.rst``,
 ``sg8-top-signoff.rst``, ``c14-r06-f06-sg9-partition-rebuild.rst``,
 ``c16-r08-f08-sg10-partition-leaf-split.rst``, ``t08-c17-r09-top-rebuild.rst``,
-``ct8-leaf-balance.rst``, ``t09-c18-r10-r11a-rebuild-eco.rst``.
+``ct8-leaf-balance.rst``, ``t09-c18-r10-r11a-rebuild-eco.rst``,
+``c20-r12-f09-sg11-partition-ct8.rst``.

@@ -21,36 +21,29 @@ levels have been carried to GDS and hand-off views and through whole
 `signoff run`s. Every failing item that a run reported is listed in
 `signoff/pending`.
 
-The machine and its build folder were replaced before the latest runs, and
-`make` rebuilt both levels from the committed files: placement repeated P09
-and T07 exactly. The partition was then rebuilt on a tree that splits its
-long leaf nets, with a hold repair aimed at the registers that had missed
-(C16, R08, F08, `runs/c16-r08-f08-sg10-partition-leaf-split.rst`): routed
-clean in seven passes. Its sign-off run (SG10, commit `3642659`) ends in
-SIGNOFF FAIL only on a pending row that has nothing left under it (the slew
-misses of SG9 are gone; the row is now removed), with slack and clocks open:
-setup is met (+12.1 ps); hold misses by up to 9.6 ps on a dozen input-port
-endpoints (SG9: 12.0 ps on 350); clock slew at TT is 61.2 ps at 2 pins
-against 60 ps (SG9: 77.3 ps at 72); one group of link-transmitter port
-registers sits 96.7 ps from the others' mean against 48.8 ps.
+The partition was last built on the tree stage of `5a9c4a5`, whose leaf
+balance no longer delays gated branches a second time (CT8), and routed,
+finished and signed off without an ECO (C20, R12, F09, SG11, commits
+`187764b` and `2729b07`; `runs/c20-r12-f09-sg11-partition-ct8.rst`).
+R12 routed clean in seven passes (3 h 22 min), with no antenna violation.
+Its sign-off run SG11 ends in SIGNOFF FAIL with 25 checks passed: clocks
+fail only on a pending row with nothing left under it (the clock slew at
+TT now passes; the row is removed), and the port skew is 53.5 ps at one
+register against 48.8 ps (SG10: 96.7 ps at seven). Slack is open: setup
+is met (+1.3 ps on a scan input's port path, +22.0 ps elsewhere), and hold
+misses at FF on input-port paths alone, -4.7 ps in func (scan_in[4], 6
+endpoints) and -6.3 ps in shift (rst_qtr_n, 8 endpoints). The ECO that
+would repair them (`187764b`: hold at the fast corner alone, which reads
+the func path as sign-off does) is written but was turned off for this
+build, since its whole-die detailed route and a sign-off run did not both
+fit in the session. In shift, sign-off counts rst_qtr_n's input delay from
+a register behind two clock gates (180.6 ps at FF on F09), where the flow's
+session, which reads the SDC with the scan controls held, took an ungated
+register (189.0 ps on R10; not read on F09); reading the shift SDC with
+them free is the next flow change.
 
-The machine was replaced once more before the runs of `627b840`: `make`
-repeated T08, C16, C17 and R08's and R09a's global routes exactly (T09,
-C18, C19, R10, R11a; `runs/t09-c18-r10-r11a-rebuild-eco.rst`). The
-partition's ECO on the routed database is now on, at a 4 ps hold margin,
-for SG10's input-port misses. R10 routed clean in seven passes; the ECO
-(E04) put in 111 func hold buffers and 1 shift buffer, and its detailed
-route was in its first pass at this commit, so the partition was not
-finished or signed off again. Its shift pass reads the worst shift hold
-at FF as +2.6 ps where SG10 read -9.6 ps on rst_qtr_n, so the flow's shift
-sessions and sign-off still disagree on that path. The top's route was stopped in its first
-detailed pass, since its sign-off could not have ended in the session.
-CT8 (`runs/ct8-leaf-balance.rst`, merged as `5a9c4a5`) found why the link
-transmitter's port registers sit late: the leaf balance delayed gated
-branches a second time. With the fix, the partition's latest clk_core
-register moves from 422.3 to 398.9 ps at SS and those registers about
-90 ps earlier, on placement parasitics; the top's tree is unchanged by it.
-No level has been routed with the fix yet.
+The top's tree was rebuilt on the new partition (C21) and repeated C19
+within a few picoseconds; the top was not routed again.
 
 The top's finished databases (T07, C13, R05, F05, on the partition's
 earlier F04 views) had their first whole sign-off run to a verdict, SG8
@@ -78,8 +71,9 @@ in this README are F05's. Rebuilt with the partition (T08, C17,
 `runs/t08-c17-r09-top-rebuild.rst`), the top's detailed route with five
 passes in place of two came down to 7 violations (R09a: 30,425, 4,247,
 3,389, 138, 7), but that routed database was lost before it was written;
-the detailed route resumed from its global-route database was still running
-at this commit, and the top was not finished again. The
+the detailed route resumed from its global-route database did not end
+before its machine was replaced, R11a was stopped in its first pass, and
+the top has not been routed and finished again since. The
 figures below are those of the runs named; `runs/README.rst` gives each
 run's commit.
 
@@ -94,7 +88,7 @@ estimates.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Port rate, smallest of 8 ports | 100% | 100% | bench workload, B03 |
-| CI from a clean clone | passes | 6 of 6 steps in about 28 minutes, at low priority beside the partition's router | CI17 |
+| CI from a clean clone | passes | 6 of 6 steps in 27 minutes, at low priority beside the partition's router | CI18 |
 | Bench runs | all pass | 12 of 12 | B03 |
 | Mutants caught, all / control | 85% / 70% | top's draw 93% / 95% (28/30, 19/20); partition's own draw 87% / 95% (26/30, 19/20) | M04, M05 |
 | Coverage, lines / branches | 90% | top 100% / 99.8%, partition 100% / 99.6% | V01 |
@@ -102,28 +96,29 @@ estimates.
 | Top own size (synthesis) | 18,000 est.; lock 36,000 x 1.5 | 57,813 instances, 53,390 without buffers and ties | T04 |
 | Partition setup WNS at placement, clk_core / clk_half / clk_qtr | >= 0 | -0.4 / +219 / +57 ps (recovered by the tree stage: +10.1 / +86.8 / +23.8 ps) | P09, C11 |
 | Top setup WNS at placement, clk_core / clk_half / clk_qtr | >= 0 | -29.0 / +263 / +109 ps, with 5,338 port buffers | T07 |
-| Partition after global route: setup SS / hold FF, overflow | >= 0, 0 | +6.8 / +38.9 / +18.7 ps, hold -1.5 / +5.1 / +5.1 ps after 2,450 hold buffers (the first-stage write registers repaired at 24 ps of hold uncertainty), no overflow, utilization 58.3% | R08 |
-| Partition routed: setup SS / hold FF, DRC, antennas | >= 0, 0, 0 | +10.4 / +55.3 / +22.5 ps, hold -2.4 / -0.4 / -0.8 ps (own extraction, both corners in one session, no ECO), 0 violations after 7 passes, 0 antenna violations, utilization 58.3% | R08, F08 |
-| Partition sign-off: setup / hold, worst of both modes | >= 0 | +12.1 ps / -9.6 ps (FF, shift); 5 func and 6 shift endpoints of 39,425 miss hold at FF, all on input ports (rst_qtr_n, scan_in[4]) | SG10 |
-| Partition static IR drop, power | 0.5% | 0.29% on VDD, 0.30% on VSS, 31.9 mW on the workload (F08) | SG10 |
-| Partition DRC, LVS | clean | pass (DRC on the command's sampled windows; LVS traced metal to the cells' pins, the kit has no LVS deck) | SG9, SG10 |
+| Partition after global route: setup SS / hold FF, overflow | >= 0, 0 | +26.2 / +40.2 / +14.2 ps, hold -1.1 / +5.0 / +5.3 ps after 2,379 hold buffers (the first-stage write registers repaired at 24 ps of hold uncertainty), no overflow, utilization 58.2% | R12 |
+| Partition routed: setup SS / hold FF, DRC, antennas | >= 0, 0, 0 | +18.7 / +54.8 / +4.7 ps, hold -2.4 / -3.1 / +1.9 ps (own extraction, both corners in one session, no ECO), 0 violations after 7 passes, 0 antenna violations, utilization 58.2% | R12, F09 |
+| Partition sign-off: setup / hold, worst of both modes | >= 0 | +1.3 ps / -6.3 ps (FF, shift); 6 func and 8 shift endpoints of 39,425 miss hold at FF, all on input ports (scan_in[4] -4.7 ps, rst_qtr_n -6.3 ps) | SG11 |
+| Partition clock slew at TT, port skew at SS | 60 ps, 48.8 ps (clk_core) | 58.2 ps (u_link_tx.word_select[50]_reg); 53.5 ps at 1 of 297 port registers (g_transpose[3].u_transpose.row_data[107]_reg), 42.5 ps at TT | SG11 |
+| Partition static IR drop, power | 0.5% | 0.30% on VDD, 0.30% on VSS, 31.9 mW on the workload (F09) | SG11 |
+| Partition DRC, LVS | clean | pass (DRC on the command's sampled windows; LVS traced metal to the cells' pins, the kit has no LVS deck) | SG10, SG11 |
 | Top detailed route | 0 violations | 7 after five passes (30,425 after the first), 0 antenna violations, database lost before it was written (R09a); the finished F05 and F07 keep 4,122 and 4,263 after two passes | R09a, R05, R07 |
 | Top finished: setup SS / hold FF (own extraction) | >= 0 | -83.9 / +20.2 / +3.2 ps, hold -112.4 / -181.0 / -208.7 ps (both corners in one session), 430,118 fill cells, GDS and views built | F05 |
 | Flat timing, both routed levels | >= 0 | func: setup -83.9 ps (SS, clk_core), hold -183.6 ps (SS, clk_qtr) and -115.8 ps (FF); shift: hold -195.3 ps (SS) and -144.0 ps (FF); 44 drivers without parasitics (limit 10) | F05 |
 | Top global route | 0 overflow | 0 (M2 15.7%, M3 15.0%); 1.77 million in R03a before the rows below the partitions | R05, R03a |
 | Starting utilization (floorplan) | 53% | 52.6% partition, 52.9% top | P06, T05 |
 | Utilization after placement | 52.5% to 53.5% (`make utilization`) | 53.9% partition (misses: its port buffers came after the core was sized), 53.5% top | P09, T07 |
-| Utilization after the clock tree and hold repair | | 57.2% partition (C16), 54.3% top (C17) | C16, C17 |
+| Utilization after the clock tree and hold repair | | 57.5% partition (C20), 54.3% top (C21) | C20, C21 |
 | Plain channels between partitions | <= 12 um | 11.66 um without rows (the 12 um setting on the 0.432 um macro grid) | T07 |
 | SLVT share | <= 35% of instances | `make vt-mix` on the placed levels: 2.3% partition, 1.6% top; flow summaries of the finished levels: 2.0% partition, 1.5% top | P09, T07, F04, F05 |
 | Scan chains | about 1,000 flops at most | 24 a level, longest 831 (partition) and 806 (top), stitched by clock branch | P09, T07 |
-| Scan shift simulation | every chain shifts | 24 of 24 on the finished partition (F04, F06, F08); 120 of 120 flat on the finished top and partitions (F05) | F08, F05 |
+| Scan shift simulation | every chain shifts | 24 of 24 on the finished partition (F04, F06, F08, F09); 120 of 120 flat on the finished top and partitions (F05) | F09, F05 |
 | Reset: no unknown control output (four-state) | none | none after rst_n and each domain reset (RTL) | `make four-state` |
 | Divided edges on clk_core edges after reset and shift | all | all (RTL) | `make clock-phase` |
 | Insertion delay, skew (finding R6) | 600 / 710 ps, 100 ps | flat on both routed levels, SS: insertion 924.4 / 969.0 / 946.5 ps; skew within each clock 495.9 / 409.1 / 356.3 ps, between clk_core and the divided clocks 181.2 to 257.3 ps | F05 |
 | Idle power | <= 15% of load | 19.74% flat on both finished levels with SPEF (the top's clock network 15.95 of its 17.90 mW idle); partition alone 4.29% | F05, F04 |
 | Static IR drop | 0.5% partition, 2.5% top | partition 0.29% VDD, 0.30% VSS (F08); top 1.34% VDD (9.41 mV), 1.30% VSS (9.13 mV), supplies ideal at their M9 pins (F05) | SG10, SG7b, SG8 |
-| Sign-off, both levels, both modes | SIGNOFF PASS | partition: SIGNOFF FAIL, 24 checks passed, electrical failing only on a stale pending row (since removed), slack and clocks open (SG10, F08); top: SIGNOFF FAIL, 22 checks passed, routing and clocks fail, drc, lvs, slack, electrical and levels open (SG8, F05 on F04's views) | SG10, SG8 |
+| Sign-off, both levels, both modes | SIGNOFF PASS | partition: SIGNOFF FAIL, 25 checks passed, clocks failing on a stale pending row (since removed) and port skew 53.5 ps at 1 register against 48.8 ps, slack open on input-port hold (SG11, F09); top: SIGNOFF FAIL, 22 checks passed, routing and clocks fail, drc, lvs, slack, electrical and levels open (SG8, F05 on F04's views) | SG11, SG8 |
 
 ## What is closed and what is open
 
@@ -137,14 +132,14 @@ Closed:
 - Synthesis, floorplan, scan swap and stitching by clock branch, SRAM and pin
   placement, power grid and placement of both levels, with the top placed on
   an abstract of the placed partition and a buffer at every top port.
-- The partition, rebuilt with split leaf nets and a targeted hold repair
-  (C16, R08, F08), through to GDS and hand-off views (LEF, Liberty at three
-  corners one session each, netlist, SPEF, SDC of both modes): routed with
-  no detailed-routing or antenna violation. In its sign-off run (SG10)
-  setup, electrical, IR drop, DRC, LVS, routing, power, crossings,
-  equivalence, the RTL comparison, gate-level simulation, the bench,
-  coverage and its own mutant draw pass. Its 24 chains shift on the
-  finished netlist (`make scan-shift-ingress_port SCAN_STAGE=final`, F08).
+- The partition, rebuilt on the mended leaf balance (C20, R12, F09), through
+  to GDS and hand-off views (LEF, Liberty at three corners one session
+  each, netlist, SPEF, SDC of both modes): routed with no detailed-routing
+  or antenna violation. In its sign-off run (SG11) setup, clock slew,
+  electrical, IR drop, DRC, LVS, routing, power, crossings, equivalence,
+  the RTL comparison, gate-level simulation, the bench, coverage and its
+  own mutant draw pass. Its 24 chains shift on the finished netlist
+  (`make scan-shift-ingress_port SCAN_STAGE=final`, F09).
 - The top through its tree, routing, fill, GDS and hand-off views (C13,
   R05, F05, on F04's views), with its 120 flat chains shifting on the
   finished databases of both levels. Its whole sign-off run (SG8) reached a
@@ -169,23 +164,21 @@ Open (see `signoff/pending` and `runs/`):
   thousands of endpoints). In CT6 most of the misses that the tree stage
   leaves are the X-port gearboxes from clk_core into clk_qtr, 4,334
   endpoints, where the derates on two separate trees of about 900 ps take
-  the margin. The partition misses by up to 9.6 ps at FF on a dozen
-  input-port endpoints (SG10), with no repair after routing in that build;
-  the ECO on the routed database is now on (`627b840`) and has not yet
-  run to its end.
+  the margin. The partition misses by up to 6.3 ps at FF on 14 input-port
+  endpoints (SG11), with no repair after routing in that build; the ECO
+  for them (`187764b`) is written and has not run.
 - The top's detailed route: the finished F05 stopped after two passes with
   4,122 violations, on which SG8 finds 324 shorts, 138 in LVS (one between
   VDD and VSS) and 288 DRC markers. Five passes came down to 7 violations
-  (R09a), but that database was lost; the resumed route had not ended at
-  this commit.
+  (R09a), but that database was lost; no later top route has ended (R09,
+  R11a).
 - The top's port skew at the divider's counter (688 ps against 48.8 ps)
   and its clock slew at TT (164.7 ps at 207 pins) (SG8).
 - Idle power at 19.74% flat against 15% (F05): the top's clock network draws
   15.95 of its 17.90 mW when idle.
-- The partition's clock slew at TT (61.2 ps against 60 ps at 2 pins) and
-  the link transmitter's port registers' skew (96.7 ps against 48.8 ps)
-  (SG10; the skew's cause is mended in the tree stage by CT8, not yet
-  routed); the top's 21 slew misses at SS up to 407 ps (SG8).
+- The partition's port skew at SS, 53.5 ps against 48.8 ps at one
+  transpose register (SG11); the top's 21 slew misses at SS up to 407 ps
+  (SG8).
 - The partition's placed utilization, 53.92% against 52.5% to 53.5%.
 - Partition size is about twice the requirements' estimate of 24,000
   instances, and STREAMS barely moves it (see the specification's sizes).
