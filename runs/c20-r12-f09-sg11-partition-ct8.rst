@@ -151,9 +151,11 @@ counted it from ``rst_half_pipe[1]_reg/CLK`` at 189.0 ps. The flow reads
 the SDC, and with it ``at_mean_arrival``, while scan_mode and scan_enable
 are held at 1, where the gated registers have no clock in OpenSTA, and
 frees them only after; with them free the mean of clk_scan's arrivals is
-4.4 ps earlier (G01). If R12's tree places these two pins as R10's did,
-the choice of reference pin accounts for most of the 12.2 ps gap of E04;
-the flow's pick was not read on F09 itself.
+4.4 ps earlier (G01). Read on F09 itself in the same way (fast corner
+alone, scan controls held or freed after the SDC), the flow counts the
+delay from ``rst_half_pipe[4]_reg/CLK`` at 193.0 ps and reads the path at
++6.0 ps; sign-off's reference pin is 12.4 ps earlier and its slack
+12.3 ps worse, so the choice of reference pin is the whole gap.
 Reading the shift SDC with the scan controls free in the flow's shift
 sessions is the next change; not yet made.
 

@@ -39,8 +39,10 @@ build, since its whole-die detailed route and a sign-off run did not both
 fit in the session. In shift, sign-off counts rst_qtr_n's input delay from
 a register behind two clock gates (180.6 ps at FF on F09), where the flow's
 session, which reads the SDC with the scan controls held, took an ungated
-register (189.0 ps on R10; not read on F09); reading the shift SDC with
-them free is the next flow change.
+register (rst_half_pipe[4]_reg, 193.0 ps on F09): the flow reads +6.0 ps
+where sign-off reads -6.3 ps, and the 12.4 ps between the two reference
+pins is the whole gap. Reading the shift SDC with them free is the next
+flow change.
 
 The top's tree was rebuilt on the new partition (C21) and repeated C19
 within a few picoseconds; the top was not routed again.
