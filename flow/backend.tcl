@@ -129,13 +129,33 @@ proc report_area_summary {report} {
 # hold at 1. Held at 1, the clock gates' test enables pass no edge in the
 # timer, and the scan enable pins are never timed. Freed, the gated registers,
 # the scan inputs and the scan enable all get hold repair.
+# They are free while the SDC is read, too: its at_mean_arrival then takes
+# the gated registers into the mean, as sign-off does. Read with them held,
+# the flow counted the partition's shift input delays from a register
+# 12.4 ps later than sign-off's, and read rst_qtr_n's hold at +6.0 ps where
+# SG11 read -6.3 ps; read with them free, -6.35 ps (run G02, on F09).
 proc read_mode_constraints {mode} {
   if {$mode eq "func"} {
     read_constraints $::env(SDC_FILE)
   } elseif {$mode eq "shift"} {
-    read_constraints $::env(SHIFT_SDC_FILE)
-    unset_case_analysis [get_ports scan_mode]
-    unset_case_analysis [get_ports scan_enable]
+    rename ::set_case_analysis ::set_case_analysis_kept
+    proc ::set_case_analysis {value pins} {
+      set held [lmap object $pins {
+        expr {[get_full_name $object] in {scan_mode scan_enable} ? [continue] : $object}
+      }]
+      if {[llength $held]} {
+        ::set_case_analysis_kept $value $held
+      }
+    }
+    set failed [catch {read_constraints $::env(SHIFT_SDC_FILE)} result]
+    rename ::set_case_analysis {}
+    rename ::set_case_analysis_kept ::set_case_analysis
+    if {$failed} {
+      error $result
+    }
+    if {[llength [get_ports {scan_mode scan_enable}]] != 2} {
+      error "constraints: the shift session needs the ports scan_mode and scan_enable"
+    }
   } else {
     error "unknown mode $mode"
   }

@@ -130,6 +130,7 @@ global routing's; DRC is the detailed router's count.
    E05, 187764b, ingress_port, "ECO on R12 (hold at the fast corner alone)", --, --, --, --, --, --, --, "stopped at its start and turned off (2729b07): no time for its whole-die detailed route and a sign-off run in the session"
    F09, 2729b07, ingress_port, "fill, extraction, GDS, views (no ECO)", "+18.7 / +54.8 / +4.7", 0, -3.1, --, 0, "28,691 um2, 58.2%", "56,129", "24 of 24 chains shift on the finished netlist; GDS and views built"
    SG11, 2729b07, ingress_port, "signoff run whole, --record (F09)", "+1.3", 0, -6.3, --, 0, "28,691 um2, 58.2%", "56,129", "SIGNOFF FAIL: 25 passed; clocks fail only on the stale slew row (now removed), port skew 53.5 ps at 1 register (SG10: 96.7 ps at 7); open: slack (hold -4.7 ps func, -6.3 ps shift, input ports)"
+   G02, b3bfcbe, both, "probe: shift SDC read with the scan controls free (F09, C21)", --, --, "-6.35 (partition, shift, FF)", --, --, --, --, "the flow reads rst_qtr_n as SG11 does (-6.35 against -6.345 ps); top reads; made the flow's shift reading, not yet run through the stages"
    CI18, 187764b, both, CI dry run from a clean clone, --, --, --, --, --, --, --, "6 of 6 steps in 27 minutes at low priority beside the partition's router"
 
 Records: ``s01-first-synthesis.rst``, ``t02-top-size.rst``,

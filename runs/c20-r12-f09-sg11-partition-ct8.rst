@@ -171,3 +171,22 @@ Reading
 - Setup at clk_qtr on the flow's extraction is +4.7 ps (F08: +22.5 ps);
   sign-off reads the partition's worst setup at +1.3 ps on a scan input's
   port path. Both are met.
+
+Shift constraints read with the scan controls free (G02)
+--------------------------------------------------------
+
+``read_mode_constraints`` (``flow/backend.tcl``) now keeps scan_mode and
+scan_enable free while the shift SDC is read, where it used to free them
+only after: the SDC's two ``set_case_analysis`` commands on those ports
+are passed over, and every other one stands. Read so on F09 (fast corner
+alone), the flow counts rst_qtr_n's input delay from
+``u_stream_align.successor_time[21]_reg/CLK`` at 180.64 ps, as sign-off
+does, and reads the path at -6.35 ps (SG11: -6.345 ps). The scan-enable
+paths into the SE pins, which the flow times in shift and sign-off does
+not, now read down to -13.35 ps (``cfg_rdata[31]_reg/SE``), so the shift
+hold passes will put buffers on them too. On the top's C21 tree (placement
+parasitics, fast corner alone) the change reads and the worst shift hold
+is -2.3 ps, on X-port egress outputs. The stages have not run with it:
+it takes both levels back to their trees. The ECO's hold uncertainty on
+the reset registers (``187764b``), a stand-in for the untraced gap, is
+taken out again.
