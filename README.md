@@ -41,8 +41,9 @@ a register behind two clock gates (180.6 ps at FF on F09), where the flow's
 session, which reads the SDC with the scan controls held, took an ungated
 register (rst_half_pipe[4]_reg, 193.0 ps on F09): the flow reads +6.0 ps
 where sign-off reads -6.3 ps, and the 12.4 ps between the two reference
-pins is the whole gap. Reading the shift SDC with them free is the next
-flow change.
+pins is the whole gap. The flow's shift sessions now read the SDC with
+them free and read that path as sign-off does (G02, `9168b08`); no stage
+has run with this change yet, and it takes both levels back to their trees.
 
 The top's tree was rebuilt on the new partition (C21) and repeated C19
 within a few picoseconds; the top was not routed again.
