@@ -132,6 +132,8 @@ global routing's; DRC is the detailed router's count.
    SG11, 2729b07, ingress_port, "signoff run whole, --record (F09)", "+1.3", 0, -6.3, --, 0, "28,691 um2, 58.2%", "56,129", "SIGNOFF FAIL: 25 passed; clocks fail only on the stale slew row (now removed), port skew 53.5 ps at 1 register (SG10: 96.7 ps at 7); open: slack (hold -4.7 ps func, -6.3 ps shift, input ports)"
    G02, b3bfcbe, both, "probe: shift SDC read with the scan controls free (F09, C21)", --, --, "-6.35 (partition, shift, FF)", --, --, --, --, "the flow reads rst_qtr_n as SG11 does (-6.35 against -6.345 ps); top reads; made the flow's shift reading, not yet run through the stages"
    CI18, 187764b, both, CI dry run from a clean clone, --, --, --, --, --, --, --, "6 of 6 steps in 27 minutes at low priority beside the partition's router"
+   C22, 6d0733d, ingress_port, "clock tree with the shift SDC read with the scan controls free (G02)", "+13.4 / +71.6 / +17.9", 0, "+1.6 (func), +2.0 (shift)", --, --, "28,691 um2, 57.7%", "54,438", "func as C20; the shift pass read -64.1 ps before it (scan-enable and port paths now timed from sign-off's reference pin) and met with 1,652 buffers on 1,233 endpoints (C20: 897); not routed"
+   CI19, 6d0733d, both, CI dry run from a clean clone, --, --, --, --, --, --, --, "6 of 6 steps in 18 minutes beside C22"
 
 Records: ``s01-first-synthesis.rst``, ``t02-top-size.rst``,
 ``s02-streams.rst``, ``p03-partition-place.rst``, ``b02-bench-bring-up.rst``,

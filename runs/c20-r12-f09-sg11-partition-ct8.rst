@@ -190,3 +190,11 @@ is -2.3 ps, on X-port egress outputs. The stages have not run with it:
 it takes both levels back to their trees. The ECO's hold uncertainty on
 the reset registers (``187764b``), a stand-in for the untraced gap, is
 taken out again.
+
+C22, the partition's tree stage with this change (``6d0733d``), repeated
+C20's func results exactly (setup SS +13.4 / +71.6 / +17.9 ps, hold FF
++1.6 / +2.0 / +2.0 ps). Its shift pass read hold at FF as -64.1 ps before
+repair (TNS -21,247.7 ps) and met it (+2.0 ps) with 1,652 hold buffers on
+1,233 endpoints, against C20's 897; 54,438 instances, 57.7% of the core.
+Which of the new endpoints are scan-enable paths and which port or gated
+paths was not counted. C22 was not routed.

@@ -42,8 +42,9 @@ session, which reads the SDC with the scan controls held, took an ungated
 register (rst_half_pipe[4]_reg, 193.0 ps on F09): the flow reads +6.0 ps
 where sign-off reads -6.3 ps, and the 12.4 ps between the two reference
 pins is the whole gap. The flow's shift sessions now read the SDC with
-them free and read that path as sign-off does (G02, `9168b08`); no stage
-has run with this change yet, and it takes both levels back to their trees.
+them free and read that path as sign-off does (G02, `9168b08`). Only the
+partition's tree stage has run with it (C22: 1,652 shift hold buffers
+where C20 had 897); it was not routed.
 
 The top's tree was rebuilt on the new partition (C21) and repeated C19
 within a few picoseconds; the top was not routed again.
@@ -91,7 +92,7 @@ estimates.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Port rate, smallest of 8 ports | 100% | 100% | bench workload, B03 |
-| CI from a clean clone | passes | 6 of 6 steps in 27 minutes, at low priority beside the partition's router | CI18 |
+| CI from a clean clone | passes | 6 of 6 steps in 18 minutes, at low priority beside a tree stage | CI19 |
 | Bench runs | all pass | 12 of 12 | B03 |
 | Mutants caught, all / control | 85% / 70% | top's draw 93% / 95% (28/30, 19/20); partition's own draw 87% / 95% (26/30, 19/20) | M04, M05 |
 | Coverage, lines / branches | 90% | top 100% / 99.8%, partition 100% / 99.6% | V01 |
