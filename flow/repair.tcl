@@ -96,6 +96,25 @@ proc changed_nets {before after} {
   return [lsearch -all -inline -not -exact [lsort -unique $nets] ""]
 }
 
+# Each named net is made again under its own name, without wires, so that
+# an incremental global route that has started routes it.
+proc renew_nets {names} {
+  set block [ord::get_db_block]
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    $net rename ${name}_replaced
+    set fresh [odb::dbNet_create $block $name]
+    foreach iterm [$net getITerms] {
+      $iterm connect $fresh
+    }
+    foreach bterm [$net getBTerms] {
+      $bterm connect $fresh
+    }
+    odb::dbNet_destroy $net
+  }
+}
+
 set setup_margin [setting $table.setup_margin_ps]
 set hold_margin [setting $table.hold_margin_ps]
 # A hold pass aims the registers that the table names further from the edge,
@@ -128,19 +147,7 @@ if {$needed} {
     set block [ord::get_db_block]
     set renewed [changed_nets $before [cell_states]]
     global_route -start_incremental
-    foreach name $renewed {
-      set net [$block findNet $name]
-      if {$net eq "NULL" || [$net isSpecial]} continue
-      $net rename ${name}_replaced
-      set fresh [odb::dbNet_create $block $name]
-      foreach iterm [$net getITerms] {
-        $iterm connect $fresh
-      }
-      foreach bterm [$net getBTerms] {
-        $bterm connect $fresh
-      }
-      odb::dbNet_destroy $net
-    }
+    renew_nets $renewed
   }
 
   # TIMING
@@ -219,8 +226,40 @@ if {$routed} {
     error "repair: [llength $unguided] nets have neither wires nor guides, first [lrange $unguided 0 9]"
   }
   puts "repair: [llength $unrouted] nets without wires"
-  if {$detailed && [llength $unrouted]} {
-    detailed_route -output_drc $level_dir/${report_name}_drc.rpt -verbose 1
+  # The router can stop on a pin that has no access point left (DRT-1231),
+  # on a net that the repair did not touch (run E06: the scan-enable pin of
+  # u_stream_align.row_flags[2][94]_reg, 20% into the first pass). The nets
+  # of the pins that it names are then made again, routed globally, and the
+  # router runs again, four times at most.
+  set block [ord::get_db_block]
+  for {set attempt 1} {$detailed && [llength $unrouted]} {incr attempt} {
+    set command [list detailed_route -output_drc $level_dir/${report_name}_drc.rpt -verbose 1]
+    if {![catch {tee -variable route_output $command} message]} break
+    set pins [lmap {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_output] {
+      set pin
+    }]
+    if {$message ne "DRT-1231" || ![llength $pins] || $attempt >= 4} {
+      error $message
+    }
+    set nets {}
+    foreach pin $pins {
+      # The router names the pin as the database does, brackets escaped;
+      # the name is also tried without the escapes.
+      set cut [string last / $pin]
+      set name [string range $pin 0 [expr {$cut - 1}]]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $name]]
+      }
+      if {$inst eq "NULL"} {
+        error "repair: no instance for $pin"
+      }
+      lappend nets [[[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet] getName]
+    }
+    puts "repair: detailed route stopped at [join $pins], attempt $attempt; nets [join $nets] routed again"
+    global_route -start_incremental
+    renew_nets [lsort -unique $nets]
+    global_route -end_incremental -congestion_report_file $level_dir/${report_name}_congestion_$attempt.rpt
   }
 }
 
