@@ -50,14 +50,30 @@ $$($(1)_DIR)/cts.odb: $$($(1)_DIR)/cts.hash
 	  REPAIR_PARASITICS=placement REPAIR_TABLE=cts $$($(1)_ODB_TCL) $(FLOW_DIR)/repair.tcl,$$($(1)_DIR)/cts_shift.log)
 
 # ROUTING
-$$($(1)_DIR)/route.hash: FORCE $$($(1)_DIR)/cts.odb $$($(1)_SDC) $(BACKEND_TCL) $(FLOW_DIR)/route.tcl \
-    $(FLOW_DIR)/extract.tcl $$($(1)_TREE_VIEWS)
+# Global route and its setup repair; a level whose route.hold_session is
+# "fast" then repairs hold on the global route in sessions of the fast corner
+# alone, func and then shift, as sign-off reads it; then the detailed route.
+$(1)_ROUTE_HOLD_SESSION := $$(call optional_setting,$(1),route.hold_session)
+$(1)_ROUTED_INPUT = $$(if $$($(1)_ROUTE_HOLD_SESSION),route_hold,route_global)
+$$($(1)_DIR)/route.hash: FORCE $$($(1)_DIR)/cts.odb $$($(1)_SDC) $$($(1)_SHIFT_SDC) $(BACKEND_TCL) \
+    $(FLOW_DIR)/route.tcl $(FLOW_DIR)/route_detail.tcl $(FLOW_DIR)/repair.tcl $(FLOW_DIR)/extract.tcl \
+    $$($(1)_TREE_VIEWS)
 	$$(call content_hash,$$(THREADS_$(1)) $$(call table_hash,$(1),route) $$(call table_hash,$(1),routing) \
 	  $$(call table_hash,$(1),repair))
 
 $$($(1)_DIR)/route.odb: $$($(1)_DIR)/route.hash
 	@echo "flow: routing of $(1)"
 	$$(call logged,$$($(1)_TREE_ENV) $$($(1)_ODB_TCL) $(FLOW_DIR)/route.tcl,$$($(1)_DIR)/route.log)
+	$$(if $$($(1)_ROUTE_HOLD_SESSION),$$(call logged,$$($(1)_TREE_ENV) REPAIR_MODE=func \
+	  REPAIR_CORNERS="$$($(1)_ROUTE_HOLD_SESSION)" REPAIR_INPUT=route_global REPAIR_OUTPUT=route_hold_func \
+	  REPAIR_REPORT=route_hold_func REPAIR_PARASITICS=global REPAIR_TABLE=route \
+	  $$($(1)_ODB_TCL) $(FLOW_DIR)/repair.tcl,$$($(1)_DIR)/route_hold_func.log))
+	$$(if $$($(1)_ROUTE_HOLD_SESSION),$$(call logged,$$($(1)_TREE_ENV) REPAIR_MODE=shift \
+	  REPAIR_CORNERS="$$($(1)_ROUTE_HOLD_SESSION)" REPAIR_INPUT=route_hold_func REPAIR_OUTPUT=route_hold \
+	  REPAIR_REPORT=route_hold_shift REPAIR_PARASITICS=global REPAIR_TABLE=route \
+	  $$($(1)_ODB_TCL) $(FLOW_DIR)/repair.tcl,$$($(1)_DIR)/route_hold_shift.log))
+	$$(call logged,$$($(1)_TREE_ENV) ROUTE_INPUT=$$($(1)_ROUTED_INPUT) \
+	  $$($(1)_ODB_TCL) $(FLOW_DIR)/route_detail.tcl,$$($(1)_DIR)/route_detail.log)
 	$$(call logged,$$($(1)_TREE_ENV) EXTRACT_INPUT=route $$($(1)_ODB_TCL) $(FLOW_DIR)/extract.tcl,$$($(1)_DIR)/route_extract.log)
 
 # ECO

@@ -24,6 +24,19 @@ proc repairs_hold {corners {table repair}} {
   return [expr {"fast" in $corners && ($session eq "" || $session eq $corners)}]
 }
 
+# ROUTING LAYERS
+# Signal routing starts at route.signal_bottom_layer, since M1 holds the cell
+# pins and the rails; clock nets keep to the layers that the tree was built
+# for. The global router's adjustments come with them.
+proc set_route_layers {} {
+  set top_layer [setting routing.max_layer]
+  set_routing_layers -signal [setting route.signal_bottom_layer]-$top_layer \
+    -clock [setting route.clock_bottom_layer]-$top_layer
+  foreach {layer adjustment} [setting route.adjustments] {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+
 # HOLD UNCERTAINTY
 # A table's hold_uncertainty_ps names registers whose hold a repair aims
 # further from the edge, with the hold uncertainty that their clock pins

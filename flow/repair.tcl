@@ -6,6 +6,9 @@ set input $::env(REPAIR_INPUT)
 set output $::env(REPAIR_OUTPUT)
 set table $::env(REPAIR_TABLE)
 set routed [expr {$::env(REPAIR_PARASITICS) eq "extracted"}]
+# On a globally routed input, the session routes globally again and repairs
+# on the global route's parasitics; the detailed route comes after it.
+set global [expr {$::env(REPAIR_PARASITICS) eq "global"}]
 # On a routed input, a pass may stop at the global route and leave the
 # detailed route of its changed nets to the next pass of the same ECO. Each
 # detailed route, however small the change, sweeps the whole die in each of
@@ -31,12 +34,12 @@ if {$routed} {
   }
   # The routing stage's layers and adjustments, for the incremental global
   # route and the detailed route below.
-  set top_layer [setting routing.max_layer]
-  set_routing_layers -signal [setting route.signal_bottom_layer]-$top_layer \
-    -clock [setting route.clock_bottom_layer]-$top_layer
-  foreach {layer adjustment} [setting route.adjustments] {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
+  set_route_layers
+} elseif {$global} {
+  set_route_layers
+  pin_access
+  global_route -congestion_report_file $level_dir/$::env(REPAIR_REPORT)_congestion_global.rpt
+  estimate_parasitics -global_routing
 } else {
   set_wire_rc -clock -layer [setting cts.wire_layer]
   estimate_parasitics -placement
@@ -177,6 +180,9 @@ if {$needed} {
   # default (run C09's shift pass: one flop found no site within it among
   # the hold buffers of the egress crossings).
   set displacement [optional_setting repair.max_displacement_um ""]
+  if {$global} {
+    global_route -start_incremental
+  }
   if {$displacement eq ""} {
     detailed_placement
   } else {
@@ -204,8 +210,34 @@ if {$needed} {
   }
   puts "repair: $rewired nets to route again"
 
-  if {$routed} {
+  if {$routed || $global} {
     global_route -end_incremental -congestion_report_file $level_dir/${report_name}_congestion.rpt
+  }
+}
+
+# On the global route, legalization and the incremental global route can
+# leave a hold miss that the repair had met (trial R14a: one endpoint at
+# -4.8 ps after 2,368 buffers had met 5 ps everywhere), so a second round
+# repairs what is left.
+if {$global && $repair_hold} {
+  estimate_parasitics -global_routing
+  set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  puts [format "repair: worst hold %.1f ps after legalization" $worst_hold]
+  if {$worst_hold < 0} {
+    set displacement [optional_setting repair.max_displacement_um ""]
+    global_route -start_incremental
+    if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent [optional_setting repair.hold_buffer_percent 40] \
+        -max_utilization [setting $table.max_utilization]} message]} {
+      puts "repair: second hold round stopped: $message"
+    }
+    if {$displacement eq ""} {
+      detailed_placement
+    } else {
+      detailed_placement -max_displacement $displacement
+    }
+    check_placement -verbose
+    global_connect
+    global_route -end_incremental -congestion_report_file $level_dir/${report_name}_congestion_second.rpt
   }
 }
 
@@ -280,6 +312,8 @@ if {$routed && !$detailed} {
   foreach corner $corners {
     read_spef -corner $corner $level_dir/$output.spef
   }
+} elseif {$global} {
+  estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
 }

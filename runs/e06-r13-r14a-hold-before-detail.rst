@@ -1,0 +1,124 @@
+E06, R13, R14a: the partition's ECO, the top's route, and hold repair before the detailed route
+===============================================================================================
+
+The build folder of the last session was still on the machine. The
+partition's routed database was R12's (on C20's tree, ``187764b``), its
+tree stage C22's (``6d0733d``), and the top's tree C21's. The runs below
+were started with make's ``-o`` on the databases that were not to be
+built again (the partition's ``route.odb``, the top's ``cts.odb``), so
+E06 repaired R12's routed database and R13 routed C21's tree on C22's
+clock-tree abstract. A clean rebuild routes the partition from C22 and
+the top from a tree built again at the current commit.
+
+ECO on R12 (E06, stopped)
+-------------------------
+
+``4dc9203`` turned the partition's ECO on. Its three sessions read R12's
+own extraction (``route.spef``):
+
+.. code-block:: text
+
+   session               corners      worst hold before      repair
+   func, setup pass      slow, fast   -3.1 ps (clk_half)     none needed (setup +4.7 ps)
+   func, hold pass       fast         -4.7 / -3.1 / -0.4 ps  168 buffers on 173 endpoints,
+                                                             then +4.0 / +4.1 / +4.3 ps
+   shift, hold pass      fast         -13.3 ps (31 ends)     17 buffers
+
+The func pass at the fast corner alone read the same three worst paths
+as SG11 on F09 (-4.7 / -3.1 / -0.4 ps, clk_core / clk_half / clk_qtr).
+
+The shift pass left 367 nets to route. Its detailed route stopped 20%
+into its first pass on DRT-1231 (no access point for
+``u_stream_align.row_flags[2][94]_reg/SE``, a pin on the scan-enable net
+``net6957`` that the repair had not touched), the first time without a
+remedy. ``flow/repair.tcl`` now catches that error, reads the pin from the
+router's output (``tee``), makes its net again and routes it globally, and
+runs the router once more, four times at most. Run again, the shift pass
+went past the same point without the error. But the router's first pass
+then took 50 minutes (beside R13's router, with 3 to 6 GB of swap in use)
+and ended with 23,227 violations, as R12's own first pass did (23,117): it
+redoes the whole die, so the ECO costs about a whole detailed route. It
+was stopped 30% into its second pass, and the ECO is off again
+(``77d3c3f``). F09 and SG11 stay the partition's latest finished database
+and sign-off run.
+
+Top route on C21 (R13)
+----------------------
+
+R13 runs ``route.tcl`` on C21's tree with C22's clock-tree abstract of the
+partition, at 8 threads, with up to ten detailed passes (``4dc9203``):
+
+.. code-block:: text
+
+   global route      0 overflow
+   after it          setup SS -151.3 / -61.5 / -206.9 ps, hold FF -77.8 / -98.3 / -244.1 ps
+   repair            476 buffers and 41 resized cells on 304 slew misses; setup repair
+                     119 buffers, 599 resized (431 of them Vt swaps), 14 pin swaps, 7 clones
+   after repair      setup SS -140.1 / -11.6 / -35.9 ps (g_xport[3].u_core_gate/ENA),
+                     hold FF -75.5 / -95.1 / -258.9 ps (no hold repair: the top repairs
+                     hold at the fast corner alone, and its ECO is off)
+                     93,892 instances, 54.4% of the core, SLVT 1.7%
+   detailed route    pass 0: 30,639 violations in 1 h 30 min
+                     pass 1: 4,540 in 1 h 48 min
+                     (R09a: 30,425, 4,247, 3,389, 138, 7 in 2 h 12 min)
+
+Both routers ran beside each other until E06 was stopped; their peaks were
+25.9 GB (R13) and 25.3 GB (E06) on a 47 GB machine.
+
+Hold repair on the global route at the fast corner alone (R14a, R14b, trials)
+-----------------------------------------------------------------------------
+
+E06 showed that a session of the fast corner alone reads the partition's
+hold as sign-off does, and that a repair after the detailed route costs
+another detailed route. The trial moves that repair before the detailed
+route. ``route.tcl`` ends at the global route and its setup repair and
+writes ``route_global.odb``; a level whose ``route.hold_session`` is
+``"fast"`` then repairs hold in two sessions of ``repair.tcl`` with the
+fast corner alone, func and shift, each of which routes globally again
+and repairs on the global route's parasitics; ``route_detail.tcl`` then
+routes the result. The top has no ``route.hold_session`` and runs as
+before, without the hold sessions.
+
+The trial ran in a folder of its own (flow copy, 6 threads) on C22's tree:
+
+.. code-block:: text
+
+   route.tcl         setup SS +27.1 / +68.7 / +20.7 ps at the global route, no repair needed;
+                     hold FF (both corners) -19.1 / +0.4 / -33.1 ps, not repaired here
+   func, fast        -46.8 ps before (the first-stage write registers carry 24 ps of
+                     hold uncertainty), 2,368 buffers on 1,518 endpoints, +5.0 ps at the
+                     repair's end; after legalization and the incremental global route
+                     -4.8 / +5.0 / +5.2 ps, one endpoint under 0
+   shift, fast       -3.2 ps before, 155 buffers on 154 endpoints, +5.0 ps after
+   route_detail.tcl  read route_hold.odb and began pin access; stopped there, since a
+                     detailed route would not have ended in the session
+
+R12's route stage, with both corners in its one hold repair, put in 2,379
+buffers. The one endpoint that legalization left at -4.8 ps led to a
+second round in the global sessions: when the worst hold after
+legalization is negative, the repair runs once more (R14b).
+
+R14b repeated the func session with that round, from the same
+``route_global.odb``: the first round repeated R14a exactly (2,368 buffers,
+-4.8 ps after legalization); the second found 11 endpoints, put in 11
+buffers, and left +5.0 / +5.0 / +5.2 ps after its own legalization and
+incremental global route. The change (``route.tcl``, ``route_detail.tcl``,
+the global sessions in ``repair.tcl``, ``route.hold_session = "fast"`` for
+the partition) is in the flow; the shift session did not run again with
+the second round, since R14a's shift session met hold with no endpoint
+left. Neither trial went through the detailed route, extraction or
+sign-off.
+
+Reading
+-------
+
+- The partition's hold at sign-off is left on a few input-port and
+  cross-clock paths by 0.4 to 6.3 ps. Repaired at the fast corner alone,
+  where the flow reads them as sign-off does, they take a few hundred
+  buffers; after the detailed route, that costs another whole detailed
+  route (E06), before it, one more global route a session (R14a).
+- The top's detailed route on this machine takes about twice as long a
+  pass as R09a's did.
+- Not run: the partition's route with the hold sessions through detailed
+  routing, finish and sign-off; the top's finish, views and sign-off on
+  R13; the own checks on R13.

@@ -47,7 +47,30 @@ partition's tree stage has run with it (C22: 1,652 shift hold buffers
 where C20 had 897); it was not routed.
 
 The top's tree was rebuilt on the new partition (C21) and repeated C19
-within a few picoseconds; the top was not routed again.
+within a few picoseconds.
+
+Commit `4dc9203` turned the partition's ECO on, on R12's routed database
+(E06, `runs/e06-r13-r14a-hold-before-detail.rst`). Its func hold pass at
+the fast corner alone read the same worst paths as SG11 (-4.7 / -3.1 /
+-0.4 ps) and met them with 168 buffers, but its detailed route redid the
+whole die (23,227 violations after a 50-minute first pass), so it was
+stopped and the ECO is off again (`77d3c3f`). The router's stop on a pin
+without an access point (DRT-1231), met on the way, is now retried in the
+flow. The flow now repairs the partition's hold before the detailed route
+instead: after the global route, two sessions with the fast corner alone,
+func and shift, repair on the global route's parasitics, with a second
+round where legalization leaves a miss. Trials on C22's tree (R14a,
+R14b) met hold there at +5.0 / +5.0 / +5.2 ps (2,379 func and 155 shift
+buffers); neither was detailed-routed, and the partition has not been
+rebuilt with the change. F09 and SG11 stay its latest finished database
+and sign-off run.
+
+The top was routed again on C21 (R13, `4dc9203`): no overflow, setup
+after repair at SS -140.1 / -11.6 / -35.9 ps, hold at FF down to
+-258.9 ps (not repaired), and 4,540 violations after the second of up to
+ten detailed passes, each of which takes about twice as long as R09a's
+did. It was still routing at this landing; it has not been finished or
+signed off.
 
 The top's finished databases (T07, C13, R05, F05, on the partition's
 earlier F04 views) had their first whole sign-off run to a verdict, SG8
@@ -92,7 +115,7 @@ estimates.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Port rate, smallest of 8 ports | 100% | 100% | bench workload, B03 |
-| CI from a clean clone | passes | 6 of 6 steps in 18 minutes, at low priority beside a tree stage | CI19 |
+| CI from a clean clone | passes | 6 of 6 steps in 26 minutes, at low priority beside the top's router | CI20 |
 | Bench runs | all pass | 12 of 12 | B03 |
 | Mutants caught, all / control | 85% / 70% | top's draw 93% / 95% (28/30, 19/20); partition's own draw 87% / 95% (26/30, 19/20) | M04, M05 |
 | Coverage, lines / branches | 90% | top 100% / 99.8%, partition 100% / 99.6% | V01 |
@@ -168,14 +191,16 @@ Open (see `signoff/pending` and `runs/`):
   thousands of endpoints). In CT6 most of the misses that the tree stage
   leaves are the X-port gearboxes from clk_core into clk_qtr, 4,334
   endpoints, where the derates on two separate trees of about 900 ps take
-  the margin. The partition misses by up to 6.3 ps at FF on 14 input-port
-  endpoints (SG11), with no repair after routing in that build; the ECO
-  for them (`187764b`) is written and has not run.
+  the margin. The partition misses by up to 6.3 ps at FF on 14 endpoints,
+  most of them input ports (SG11). The ECO that met them on R12 (E06) cost
+  a whole detailed route and was stopped; the hold sessions before the
+  detailed route that replace it have run to the global route only (R14a,
+  R14b).
 - The top's detailed route: the finished F05 stopped after two passes with
   4,122 violations, on which SG8 finds 324 shorts, 138 in LVS (one between
   VDD and VSS) and 288 DRC markers. Five passes came down to 7 violations
-  (R09a), but that database was lost; no later top route has ended (R09,
-  R11a).
+  (R09a), but that database was lost; R13 had 4,540 after two passes and
+  was still running at this landing.
 - The top's port skew at the divider's counter (688 ps against 48.8 ps)
   and its clock slew at TT (164.7 ps at 207 pins) (SG8).
 - Idle power at 19.74% flat against 15% (F05): the top's clock network draws
