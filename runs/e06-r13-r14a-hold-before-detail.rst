@@ -60,6 +60,7 @@ partition, at 8 threads, with up to ten detailed passes (``4dc9203``):
                      93,892 instances, 54.4% of the core, SLVT 1.7%
    detailed route    pass 0: 30,639 violations in 1 h 30 min
                      pass 1: 4,540 in 1 h 48 min
+                     pass 2: 3,327; pass 3: 131 (about 35 minutes each)
                      (R09a: 30,425, 4,247, 3,389, 138, 7 in 2 h 12 min)
 
 Both routers ran beside each other until E06 was stopped; their peaks were

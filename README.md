@@ -67,9 +67,9 @@ and sign-off run.
 
 The top was routed again on C21 (R13, `4dc9203`): no overflow, setup
 after repair at SS -140.1 / -11.6 / -35.9 ps, hold at FF down to
--258.9 ps (not repaired), and 4,540 violations after the second of up to
-ten detailed passes, each of which takes about twice as long as R09a's
-did. It was still routing at this landing; it has not been finished or
+-258.9 ps (not repaired), and 30,639, 4,540, 3,327 and 131 violations
+after its first four of up to ten detailed passes, the first two of
+which took about twice as long as R09a's did. It was still routing at this landing; it has not been finished or
 signed off.
 
 The top's finished databases (T07, C13, R05, F05, on the partition's
@@ -115,7 +115,7 @@ estimates.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Port rate, smallest of 8 ports | 100% | 100% | bench workload, B03 |
-| CI from a clean clone | passes | 6 of 6 steps in 26 minutes, at low priority beside the top's router | CI20 |
+| CI from a clean clone | passes | 6 of 6 steps in 26 minutes, at low priority beside the top's router | CI21 |
 | Bench runs | all pass | 12 of 12 | B03 |
 | Mutants caught, all / control | 85% / 70% | top's draw 93% / 95% (28/30, 19/20); partition's own draw 87% / 95% (26/30, 19/20) | M04, M05 |
 | Coverage, lines / branches | 90% | top 100% / 99.8%, partition 100% / 99.6% | V01 |
@@ -199,7 +199,7 @@ Open (see `signoff/pending` and `runs/`):
 - The top's detailed route: the finished F05 stopped after two passes with
   4,122 violations, on which SG8 finds 324 shorts, 138 in LVS (one between
   VDD and VSS) and 288 DRC markers. Five passes came down to 7 violations
-  (R09a), but that database was lost; R13 had 4,540 after two passes and
+  (R09a), but that database was lost; R13 had 131 after four passes and
   was still running at this landing.
 - The top's port skew at the divider's counter (688 ps against 48.8 ps)
   and its clock slew at TT (164.7 ps at 207 pins) (SG8).
