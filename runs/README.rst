@@ -135,7 +135,7 @@ global routing's; DRC is the detailed router's count.
    C22, 6d0733d, ingress_port, "clock tree with the shift SDC read with the scan controls free (G02)", "+13.4 / +71.6 / +17.9", 0, "+1.6 (func), +2.0 (shift)", --, --, "28,691 um2, 57.7%", "54,438", "func as C20; the shift pass read -64.1 ps before it (scan-enable and port paths now timed from sign-off's reference pin) and met with 1,652 buffers on 1,233 endpoints (C20: 897); not routed"
    CI19, 6d0733d, both, CI dry run from a clean clone, --, --, --, --, --, --, --, "6 of 6 steps in 18 minutes beside C22"
    E06, "4dc9203, stopped; off again in 77d3c3f", ingress_port, "ECO on R12: setup pass at both corners, func and shift hold at the fast corner alone", "+18.7 / +54.8 / +4.7 (before)", 0, "-4.7 before (func, fast alone, as SG11), +4.0 after the func pass", --, "23,227 after pass 0", "28,691 um2, 58.2%", "56,314", "168 func and 17 shift hold buffers; the router stopped on DRT-1231 (now retried in flow/repair.tcl), then redid the whole die in its first pass (50 min); stopped in pass 1"
-   R13, 4dc9203, corner_turn, "global and detailed route on C21 (up to ten passes), on C22's abstract", "-140.1 / -11.6 / -35.9 (global route, after repair)", "-4,213", -258.9, 0, "131 after pass 3", "291,367 um2, 54.4%", "93,892", "30,639, 4,540, 3,327 and 131 violations after passes 0 to 3 (1 h 30 min and 1 h 48 min for the first two); no hold repair (the top's hold is repaired at the fast corner alone, its ECO is off); running at the landing"
+   R13, 4dc9203, corner_turn, "global and detailed route on C21 (up to ten passes), on C22's abstract", "-140.1 / -11.6 / -35.9 (global route, after repair)", "-4,213", -258.9, 0, 0, "291,367 um2, 54.4%", "93,892", "seven passes: 30,639, 4,540, 3,327, 131, 2, 2, 0 in 4 h 37 min (1 h 30 min and 1 h 48 min for the first two); 0 antenna violations; no hold repair (the top's hold is repaired at the fast corner alone, its ECO is off)"
    R14a, "trial flow copy on 77d3c3f", ingress_port, "global route on C22 with hold sessions at the fast corner alone, func and shift (6 threads)", "+27.1 / +68.7 / +20.7 (global route)", 0, "-4.8 after the func session (one endpoint), shift +5.0", 0, --, "28,691 um2, 58.4%", "57,023", "2,368 func and 155 shift hold buffers; the detailed route began on the result and was stopped in pin access"
    R14b, "trial flow copy on 77d3c3f", ingress_port, "R14a's func hold session with a second round after legalization (6 threads)", --, --, "+5.0 / +5.0 / +5.2 after the second round", --, --, "28,691 um2", --, "the first round repeated R14a; the second put in 11 buffers on 11 endpoints; the change is in the flow"
    CI20, 77d3c3f, both, CI dry run from a clean clone, --, --, --, --, --, --, --, "6 of 6 steps in 26 minutes at low priority beside R13's router"

@@ -60,7 +60,9 @@ partition, at 8 threads, with up to ten detailed passes (``4dc9203``):
                      93,892 instances, 54.4% of the core, SLVT 1.7%
    detailed route    pass 0: 30,639 violations in 1 h 30 min
                      pass 1: 4,540 in 1 h 48 min
-                     pass 2: 3,327; pass 3: 131 (about 35 minutes each)
+                     pass 2: 3,327 in 41 min; pass 3: 131 in 29 min;
+                     passes 4 to 6: 2, 2, 0 in 10 min
+                     clean in seven passes, 4 h 37 min in all; 0 antenna violations
                      (R09a: 30,425, 4,247, 3,389, 138, 7 in 2 h 12 min)
 
 Both routers ran beside each other until E06 was stopped; their peaks were
@@ -118,8 +120,8 @@ Reading
   where the flow reads them as sign-off does, they take a few hundred
   buffers; after the detailed route, that costs another whole detailed
   route (E06), before it, one more global route a session (R14a).
-- The top's detailed route on this machine takes about twice as long a
-  pass as R09a's did.
+- The top routed clean for the first time, in seven passes; its first
+  two passes took about twice as long as R09a's on this machine.
 - Not run: the partition's route with the hold sessions through detailed
   routing, finish and sign-off; the top's finish, views and sign-off on
   R13; the own checks on R13.

@@ -67,10 +67,10 @@ and sign-off run.
 
 The top was routed again on C21 (R13, `4dc9203`): no overflow, setup
 after repair at SS -140.1 / -11.6 / -35.9 ps, hold at FF down to
--258.9 ps (not repaired), and 30,639, 4,540, 3,327 and 131 violations
-after its first four of up to ten detailed passes, the first two of
-which took about twice as long as R09a's did. It was still routing at this landing; it has not been finished or
-signed off.
+-258.9 ps (not repaired), and a clean detailed route in seven passes
+(30,639, 4,540, 3,327, 131, 2, 2, 0; 4 h 37 min) with no antenna
+violation: the top's first clean route. It has not been finished or
+signed off at this commit.
 
 The top's finished databases (T07, C13, R05, F05, on the partition's
 earlier F04 views) had their first whole sign-off run to a verdict, SG8
@@ -129,7 +129,7 @@ estimates.
 | Partition clock slew at TT, port skew at SS | 60 ps, 48.8 ps (clk_core) | 58.2 ps (u_link_tx.word_select[50]_reg); 53.5 ps at 1 of 297 port registers (g_transpose[3].u_transpose.row_data[107]_reg), 42.5 ps at TT | SG11 |
 | Partition static IR drop, power | 0.5% | 0.30% on VDD, 0.30% on VSS, 31.9 mW on the workload (F09) | SG11 |
 | Partition DRC, LVS | clean | pass (DRC on the command's sampled windows; LVS traced metal to the cells' pins, the kit has no LVS deck) | SG10, SG11 |
-| Top detailed route | 0 violations | 7 after five passes (30,425 after the first), 0 antenna violations, database lost before it was written (R09a); the finished F05 and F07 keep 4,122 and 4,263 after two passes | R09a, R05, R07 |
+| Top detailed route | 0 violations | 0 after seven passes (30,639 after the first), 0 antenna violations, not yet finished (R13); the finished F05 and F07 keep 4,122 and 4,263 after two passes | R13, R05, R07 |
 | Top finished: setup SS / hold FF (own extraction) | >= 0 | -83.9 / +20.2 / +3.2 ps, hold -112.4 / -181.0 / -208.7 ps (both corners in one session), 430,118 fill cells, GDS and views built | F05 |
 | Flat timing, both routed levels | >= 0 | func: setup -83.9 ps (SS, clk_core), hold -183.6 ps (SS, clk_qtr) and -115.8 ps (FF); shift: hold -195.3 ps (SS) and -144.0 ps (FF); 44 drivers without parasitics (limit 10) | F05 |
 | Top global route | 0 overflow | 0 (M2 15.7%, M3 15.0%); 1.77 million in R03a before the rows below the partitions | R05, R03a |
@@ -199,8 +199,8 @@ Open (see `signoff/pending` and `runs/`):
 - The top's detailed route: the finished F05 stopped after two passes with
   4,122 violations, on which SG8 finds 324 shorts, 138 in LVS (one between
   VDD and VSS) and 288 DRC markers. Five passes came down to 7 violations
-  (R09a), but that database was lost; R13 had 131 after four passes and
-  was still running at this landing.
+  (R09a), but that database was lost. R13 routed clean in seven passes,
+  but has not been finished or signed off.
 - The top's port skew at the divider's counter (688 ps against 48.8 ps)
   and its clock slew at TT (164.7 ps at 207 pins) (SG8).
 - Idle power at 19.74% flat against 15% (F05): the top's clock network draws
