@@ -138,6 +138,9 @@ global routing's; DRC is the detailed router's count.
    R13, 4dc9203, corner_turn, "global and detailed route on C21 (up to ten passes), on C22's abstract", "-140.1 / -11.6 / -35.9 (global route, after repair)", "-4,213", -258.9, 0, 0, "291,367 um2, 54.4%", "93,892", "seven passes: 30,639, 4,540, 3,327, 131, 2, 2, 0 in 4 h 37 min (1 h 30 min and 1 h 48 min for the first two); 0 antenna violations; no hold repair (the top's hold is repaired at the fast corner alone, its ECO is off)"
    R14a, "trial flow copy on 77d3c3f", ingress_port, "global route on C22 with hold sessions at the fast corner alone, func and shift (6 threads)", "+27.1 / +68.7 / +20.7 (global route)", 0, "-4.8 after the func session (one endpoint), shift +5.0", 0, --, "28,691 um2, 58.4%", "57,023", "2,368 func and 155 shift hold buffers; the detailed route began on the result and was stopped in pin access"
    R14b, "trial flow copy on 77d3c3f", ingress_port, "R14a's func hold session with a second round after legalization (6 threads)", --, --, "+5.0 / +5.0 / +5.2 after the second round", --, --, "28,691 um2", --, "the first round repeated R14a; the second put in 11 buffers on 11 endpoints; the change is in the flow"
+   F10, 8ea24f2, corner_turn, "fill, extraction, GDS (no ECO) on R13, with F09's views", "-59.8 / +63.4 / -17.0", "-3,406", -217.6, --, 0, "291,367 um2, 54.4%", "93,892", "429,950 fill cells; hold at FF -82.2 / -106.8 / -217.6 ps and 184 slew pins at SS (worst 549.7 ps), both corners in one session; picture images/corner_turn_final_f10.png"
+   X03, 8ea24f2, both, "own checks on the finished levels (F10, F09)", --, --, --, --, --, --, --, "clock-tree: insertion 922.0 / 971.1 / 961.6 ps at SS, skew within clk_core 738.2 ps (divider counter), clk_half 148.2, clk_qtr 103.2, between clocks 76.8 to 202.4 ps; flat-timing: func setup -59.8 ps at SS, hold -159.4 ps at SS and -125.3 ps at FF, shift hold -207.6 / -125.9 ps; 4 drivers without parasitics (F05: 44)"
+   SG13, 8ea24f2, corner_turn, "signoff run --only routing, antenna, placement, macros, grid, lvs (F10)", --, --, --, --, --, "291,367 um2, 54.4%", "93,892", "placement, grid and macros pass; antenna N/A; lvs fails only on the stale shorts row (SG8: 138 shorts), now removed; routing had not ended at the landing (126 markers in its first 13 tile reports)"
    CI20, 77d3c3f, both, CI dry run from a clean clone, --, --, --, --, --, --, --, "6 of 6 steps in 26 minutes at low priority beside R13's router"
    CI21, 8ea24f2, both, CI dry run from a clean clone, --, --, --, --, --, --, --, "6 of 6 steps in 26 minutes at low priority beside R13's router"
 

@@ -1,5 +1,5 @@
-E06, R13, R14a: the partition's ECO, the top's route, and hold repair before the detailed route
-===============================================================================================
+E06, R13, F10, X03, SG13, R14a, R14b: the partition's ECO, the top routed clean and finished, and hold repair before the detailed route
+=======================================================================================================================================
 
 The build folder of the last session was still on the machine. The
 partition's routed database was R12's (on C20's tree, ``187764b``), its
@@ -67,6 +67,72 @@ partition, at 8 threads, with up to ten detailed passes (``4dc9203``):
 
 Both routers ran beside each other until E06 was stopped; their peaks were
 25.9 GB (R13) and 25.3 GB (E06) on a 47 GB machine.
+
+Top finish on R13 (F10) and own clock-tree check (X03)
+------------------------------------------------------
+
+F10 ran make's ECO (off at the top: a copy of R13), fill, extraction and
+GDS on R13, with the partition's F09 views (``make -o`` on them, so that
+they were not written again), in 15 minutes. The flow's report, both
+corners in one session:
+
+.. code-block:: text
+
+   setup SS     -59.8 / +63.4 / -17.0 ps, TNS -3,226.7 / 0 / -179.2 ps
+   hold FF      -82.2 / -106.8 / -217.6 ps, TNS -11,392 / -3,195 / -483,080 ps
+   hold SS      -91.1 / -63.5 / -175.0 ps
+   slew         184 pins over the limit at SS, worst clone59339/A 549.7 ps
+                against 320 ps
+   fill         429,950 filler and decap cells; 93,892 instances, 54.4%,
+                SLVT 1.7%
+
+Picture: ``images/corner_turn_final_f10.png``.
+
+``make clock-tree`` (X03) on F10 and F09, flat, with both levels' SPEF:
+
+.. code-block:: text
+
+                        SS          FF        limit   F05 at SS
+   insertion clk_core   922.0 ps    632.2 ps  600     924.4
+   insertion clk_half   971.1       623.8     710     969.0
+   insertion clk_qtr    961.6       647.0     710     946.5
+   skew clk_core        738.2       430.8     100     495.9
+   skew clk_half        148.2       129.0     100     409.1
+   skew clk_qtr         103.2        80.8     100     356.3
+   clk_core > clk_half   76.8        39.5     100
+   clk_half > clk_core  102.7        70.8     100
+   clk_core > clk_qtr   202.4       119.3     100
+   clk_qtr > clk_core   113.0        75.3     100
+
+Within clk_core the skew is set by the divider's counter
+(``u_clock_divider.count[0]_reg`` at -76.7 ps against
+``sync_sampled_reg`` at 820.7 ps, SS), which is clocked at the head of
+the trunk on purpose (see ``sg8-top-signoff.rst``); within clk_half and
+clk_qtr the skew is a third or less of F05's. Four drivers lack
+parasitics (limit 10), against 44 on F05.
+
+``make flat-timing`` (X03) on the same databases fails:
+
+.. code-block:: text
+
+   func  SS  setup  -59.8 / +91.7 / +68.5 ps (eligible[6]_reg/D)
+   func  SS  hold   -91.1 / -84.5 / -159.4 ps
+   func  FF  hold   -89.6 / -65.3 / -125.3 ps
+   shift SS  hold   -207.6 ps;  FF  -125.9 ps
+   (F05: func setup -83.9 ps; hold SS -97.3 / -156.2 / -183.6 ps,
+    FF -112.4 / -94.1 / -115.8 ps; shift -195.3 / -144.0 ps)
+
+``signoff run signoff/corner_turn.toml --only
+routing,antenna,placement,macros,grid,lvs -j 6`` on F10 (SG13): placement
+(4 of 4), grid (7 of 7) and macros (11 of 11) pass; antenna is N/A (the
+kit has no antenna rules); lvs passes all but one item, which fails only
+because the pending row for SG8's 138 shorts has nothing left under it
+(the row is removed). The routing check had not ended at the
+landing: its tile reports written by then (13, in two regions) held 126
+markers that the router had not reported (78 end-of-line keep-outs, 16
+metal spacings, 11 corner spacings, 11 end-of-line spacings, 10 minimum
+widths, on M3 and M4). Not run on F10: drc, the timing groups, ir, power
+and the function checks; the top's last whole run is still SG8 on F05.
 
 Hold repair on the global route at the fast corner alone (R14a, R14b, trials)
 -----------------------------------------------------------------------------

@@ -70,7 +70,17 @@ after repair at SS -140.1 / -11.6 / -35.9 ps, hold at FF down to
 -258.9 ps (not repaired), and a clean detailed route in seven passes
 (30,639, 4,540, 3,327, 131, 2, 2, 0; 4 h 37 min) with no antenna
 violation: the top's first clean route. It has not been finished or
-signed off at this commit.
+signed off. It was finished without an ECO (F10, `8ea24f2`, on the
+partition's F09 views): setup at SS -59.8 / +63.4 / -17.0 ps, hold at FF
+down to -217.6 ps, 184 slew pins at SS. Flat on F10 and F09 (X03), the
+own clock-tree check reads insertion 922.0 / 971.1 / 961.6 ps at SS, skew
+within clk_half and clk_qtr 148.2 and 103.2 ps (F05: 409.1 and 356.3),
+and within clk_core 738.2 ps, set by the divider's counter at the head of
+the trunk. A sign-off run of the layout checks alone on F10 (SG13) finds
+LVS clean of shorts (SG8 on F05: 138); its routing check had not ended
+at this landing, and its first tile reports hold 126 markers that the
+router did not report. Drc, timing, IR drop and the rest have not run on
+F10.
 
 The top's finished databases (T07, C13, R05, F05, on the partition's
 earlier F04 views) had their first whole sign-off run to a verdict, SG8
@@ -130,8 +140,8 @@ estimates.
 | Partition static IR drop, power | 0.5% | 0.30% on VDD, 0.30% on VSS, 31.9 mW on the workload (F09) | SG11 |
 | Partition DRC, LVS | clean | pass (DRC on the command's sampled windows; LVS traced metal to the cells' pins, the kit has no LVS deck) | SG10, SG11 |
 | Top detailed route | 0 violations | 0 after seven passes (30,639 after the first), 0 antenna violations, not yet finished (R13); the finished F05 and F07 keep 4,122 and 4,263 after two passes | R13, R05, R07 |
-| Top finished: setup SS / hold FF (own extraction) | >= 0 | -83.9 / +20.2 / +3.2 ps, hold -112.4 / -181.0 / -208.7 ps (both corners in one session), 430,118 fill cells, GDS and views built | F05 |
-| Flat timing, both routed levels | >= 0 | func: setup -83.9 ps (SS, clk_core), hold -183.6 ps (SS, clk_qtr) and -115.8 ps (FF); shift: hold -195.3 ps (SS) and -144.0 ps (FF); 44 drivers without parasitics (limit 10) | F05 |
+| Top finished: setup SS / hold FF (own extraction) | >= 0 | -59.8 / +63.4 / -17.0 ps, hold -82.2 / -106.8 / -217.6 ps (both corners in one session), 429,950 fill cells, GDS built, views not written | F10 |
+| Flat timing, both routed levels | >= 0 | func: setup -59.8 ps (SS, clk_core), hold -159.4 ps (SS, clk_qtr) and -125.3 ps (FF); shift: hold -207.6 ps (SS) and -125.9 ps (FF); 4 drivers without parasitics (limit 10) | X03 (F10, F09) |
 | Top global route | 0 overflow | 0 (M2 15.7%, M3 15.0%); 1.77 million in R03a before the rows below the partitions | R05, R03a |
 | Starting utilization (floorplan) | 53% | 52.6% partition, 52.9% top | P06, T05 |
 | Utilization after placement | 52.5% to 53.5% (`make utilization`) | 53.9% partition (misses: its port buffers came after the core was sized), 53.5% top | P09, T07 |
@@ -142,7 +152,7 @@ estimates.
 | Scan shift simulation | every chain shifts | 24 of 24 on the finished partition (F04, F06, F08, F09); 120 of 120 flat on the finished top and partitions (F05) | F09, F05 |
 | Reset: no unknown control output (four-state) | none | none after rst_n and each domain reset (RTL) | `make four-state` |
 | Divided edges on clk_core edges after reset and shift | all | all (RTL) | `make clock-phase` |
-| Insertion delay, skew (finding R6) | 600 / 710 ps, 100 ps | flat on both routed levels, SS: insertion 924.4 / 969.0 / 946.5 ps; skew within each clock 495.9 / 409.1 / 356.3 ps, between clk_core and the divided clocks 181.2 to 257.3 ps | F05 |
+| Insertion delay, skew (finding R6) | 600 / 710 ps, 100 ps | flat on both routed levels, SS: insertion 922.0 / 971.1 / 961.6 ps; skew within each clock 738.2 (the divider's counter) / 148.2 / 103.2 ps, between clk_core and the divided clocks 76.8 to 202.4 ps | X03 (F10, F09) |
 | Idle power | <= 15% of load | 19.74% flat on both finished levels with SPEF (the top's clock network 15.95 of its 17.90 mW idle); partition alone 4.29% | F05, F04 |
 | Static IR drop | 0.5% partition, 2.5% top | partition 0.29% VDD, 0.30% VSS (F08); top 1.34% VDD (9.41 mV), 1.30% VSS (9.13 mV), supplies ideal at their M9 pins (F05) | SG10, SG7b, SG8 |
 | Sign-off, both levels, both modes | SIGNOFF PASS | partition: SIGNOFF FAIL, 25 checks passed, clocks failing on a stale pending row (since removed) and port skew 53.5 ps at 1 register against 48.8 ps, slack open on input-port hold (SG11, F09); top: SIGNOFF FAIL, 22 checks passed, routing and clocks fail, drc, lvs, slack, electrical and levels open (SG8, F05 on F04's views) | SG11, SG8 |
@@ -178,8 +188,9 @@ Closed:
   shift.
 
 Open (see `signoff/pending` and `runs/`):
-- The clock trees. Flat on both routed levels (F05), insertion is 924 / 969
-  / 947 ps against 600 / 710 ps and skew up to 496 ps against 100 ps. The
+- The clock trees. Flat on both routed levels (X03 on F10 and F09),
+  insertion is 922 / 971 / 962 ps against 600 / 710 ps and skew up to
+  738 ps (the divider's counter) against 100 ps. The
   partition's tree puts its median clk_core register at 324 ps (C16)
   against its 250 ps share. At the top, CT6 (merged) leaves no register
   100 to 400 ps early, but the divided clocks, behind the divider's flop
