@@ -140,7 +140,7 @@ global routing's; DRC is the detailed router's count.
    R14b, "trial flow copy on 77d3c3f", ingress_port, "R14a's func hold session with a second round after legalization (6 threads)", --, --, "+5.0 / +5.0 / +5.2 after the second round", --, --, "28,691 um2", --, "the first round repeated R14a; the second put in 11 buffers on 11 endpoints; the change is in the flow"
    F10, 8ea24f2, corner_turn, "fill, extraction, GDS (no ECO) on R13, with F09's views", "-59.8 / +63.4 / -17.0", "-3,406", -217.6, --, 0, "291,367 um2, 54.4%", "93,892", "429,950 fill cells; hold at FF -82.2 / -106.8 / -217.6 ps and 184 slew pins at SS (worst 549.7 ps), both corners in one session; picture images/corner_turn_final_f10.png"
    X03, 8ea24f2, both, "own checks on the finished levels (F10, F09)", --, --, --, --, --, --, --, "clock-tree: insertion 922.0 / 971.1 / 961.6 ps at SS, skew within clk_core 738.2 ps (divider counter), clk_half 148.2, clk_qtr 103.2, between clocks 76.8 to 202.4 ps; flat-timing: func setup -59.8 ps at SS, hold -159.4 ps at SS and -125.3 ps at FF, shift hold -207.6 / -125.9 ps; 4 drivers without parasitics (F05: 44)"
-   SG13, 8ea24f2, corner_turn, "signoff run --only routing, antenna, placement, macros, grid, lvs (F10)", --, --, --, --, --, "291,367 um2, 54.4%", "93,892", "placement, grid and macros pass; antenna N/A; lvs fails only on the stale shorts row (SG8: 138 shorts), now removed; routing had not ended at the landing (126 markers in its first 13 tile reports)"
+   SG13, 8ea24f2, corner_turn, "signoff run --only routing, antenna, placement, macros, grid, lvs (F10)", --, --, --, --, --, "291,367 um2, 54.4%", "93,892", "placement, grid and macros pass; antenna N/A; lvs fails only on the stale shorts row (SG8: 138 shorts), now removed; routing fails only on the stale rows of SG8 (3,108 markers, 324 shorts), now removed; SIGNOFF FAIL on stale rows alone"
    CI20, 77d3c3f, both, CI dry run from a clean clone, --, --, --, --, --, --, --, "6 of 6 steps in 26 minutes at low priority beside R13's router"
    CI21, 8ea24f2, both, CI dry run from a clean clone, --, --, --, --, --, --, --, "6 of 6 steps in 26 minutes at low priority beside R13's router"
 

@@ -127,11 +127,13 @@ routing,antenna,placement,macros,grid,lvs -j 6`` on F10 (SG13): placement
 (4 of 4), grid (7 of 7) and macros (11 of 11) pass; antenna is N/A (the
 kit has no antenna rules); lvs passes all but one item, which fails only
 because the pending row for SG8's 138 shorts has nothing left under it
-(the row is removed). The routing check had not ended at the
-landing: its tile reports written by then (13, in two regions) held 126
-markers that the router had not reported (78 end-of-line keep-outs, 16
-metal spacings, 11 corner spacings, 11 end-of-line spacings, 10 minimum
-widths, on M3 and M4). Not run on F10: drc, the timing groups, ir, power
+(the row is removed). The routing check (55 minutes)
+passes all its items on the layout; it fails only because the pending
+rows for SG8's 3,108 router markers and 324 shorts have nothing left
+under them (both rows removed). Its tile reports had listed 126 markers
+on M3 and M4 in two regions, which the check does not count against the
+layout in its verdict. SG13 ends in SIGNOFF FAIL on those stale rows
+alone, with 3 checks passed and the rest not run. Not run on F10: drc, the timing groups, ir, power
 and the function checks; the top's last whole run is still SG8 on F05.
 
 Hold repair on the global route at the fast corner alone (R14a, R14b, trials)

@@ -77,10 +77,9 @@ own clock-tree check reads insertion 922.0 / 971.1 / 961.6 ps at SS, skew
 within clk_half and clk_qtr 148.2 and 103.2 ps (F05: 409.1 and 356.3),
 and within clk_core 738.2 ps, set by the divider's counter at the head of
 the trunk. A sign-off run of the layout checks alone on F10 (SG13) finds
-LVS clean of shorts (SG8 on F05: 138); its routing check had not ended
-at this landing, and its first tile reports hold 126 markers that the
-router did not report. Drc, timing, IR drop and the rest have not run on
-F10.
+routing and LVS clean (SG8 on F05: 324 routing shorts, 138 in LVS); it
+fails only on those checks' stale pending rows, now removed. Drc,
+timing, IR drop and the rest have not run on F10.
 
 The top's finished databases (T07, C13, R05, F05, on the partition's
 earlier F04 views) had their first whole sign-off run to a verdict, SG8
