@@ -209,8 +209,9 @@ Open (see `signoff/pending` and `runs/`):
 - The top's detailed route: the finished F05 stopped after two passes with
   4,122 violations, on which SG8 finds 324 shorts, 138 in LVS (one between
   VDD and VSS) and 288 DRC markers. Five passes came down to 7 violations
-  (R09a), but that database was lost. R13 routed clean in seven passes,
-  but has not been finished or signed off.
+  (R09a), but that database was lost. R13 routed clean in seven passes
+  and F10 finished it; sign-off's routing and LVS checks pass on F10
+  (SG13), but no whole sign-off run has read it yet.
 - The top's port skew at the divider's counter (688 ps against 48.8 ps)
   and its clock slew at TT (164.7 ps at 207 pins) (SG8).
 - Idle power at 19.74% flat against 15% (F05): the top's clock network draws
