@@ -107,9 +107,8 @@ high                                   ``clk_half`` and ``clk_qtr`` logic runs f
                                        first rising edge of its clock after edge k+2
 =====================================  ==================================================
 
-The interface does not give a minimum low time yet. The pipeline alone needs
-the input low for four core cycles (one ``clk_qtr`` cycle) so that every
-domain register sees it.
+The minimum low time of ``rst_n`` is given in *Tondern-CT interface*
+(Clocks and resets).
 
 No port accepts a transfer while the logic behind it is in reset:
 
@@ -125,9 +124,9 @@ synchronized by two registers of its own clock and then resets its domain in
 the top and in all four partitions, while the other domains keep running. The
 interface document gives what each does to traffic in flight. The block
 returns to full rate by itself, but registers that ``rst_half_n`` clears
-(``DELAY`` and the start time) must be written again. A low pulse should last at
-least two cycles of its domain clock so that the synchronizer is sure to see
-it. The interface gives no minimum. Tie the three high if they are not used.
+(``DELAY`` and the start time) must be written again. Their minimum low times
+are given in *Tondern-CT interface* (Clocks and resets). Tie the three high if
+they are not used.
 
 Scan
 ----
