@@ -123,16 +123,20 @@ Ingress header checks
 The port keeps an expected header (stream, timestamp). After an accepted or
 discarded burst (s, t) it expects (s+1, t) if s < S-1 and (0, t+B) otherwise.
 
-=========================================  =================================================
+=========================================  ===================================================================
 Burst on a locked port                     Outcome
-=========================================  =================================================
+=========================================  ===================================================================
 Header equals the expected one             written
 Round start other than the expected one    written, the port relocks on it, not counted
 Other header that differs                  dropped, counted, the port unlocks
-Next first beat before B beats (short)     dropped, counted, rows it wrote read as missing
-More than B beats (long)                   first B beats written, counted once, port unlocks
-Stream S or above                          dropped, counted
-=========================================  =================================================
+Next first beat before B beats (short)     dropped, counted, rows it wrote read as missing, the port unlocks
+More than B beats (long)                   first B beats written, counted once, the port unlocks
+Stream S or above                          dropped, counted, the port unlocks
+=========================================  ===================================================================
+
+Beats with ``first`` low before the first burst after reset, and extra beats of
+a dropped burst, are ignored and not counted. A short or long burst below the
+start time is counted.
 
 A round start is a header with stream 0 and a timestamp that is a multiple of
 B. After reset the port is unlocked. An unlocked port locks on a round start, or
@@ -155,9 +159,22 @@ of its own frame counts in ``OVERWRITTEN_ROWS`` when it is written, even if its
 burst then turns out short. A beat with ``first`` low that
 follows a complete burst belongs to a long burst.
 
-When the port relocks at a frame other than the one being read or the next,
-including a timestamp that went backwards, every row is made invalid and the
-reader restarts at the frame of the lock point.
+After a reset of the ``clk_half`` domain the reader starts at the frame of the
+first written burst, or at the frame after the last one sent on the link, if
+that is later. When the port relocks at a frame other than the one being read
+or the next, including a timestamp that went backwards, every row is made
+invalid and the reader restarts in the same way, at the frame of the lock
+point, or at the frame after the last one sent on the link, if that is later.
+Either way it sends nothing until the data reaches that frame. The frame being
+read is the frame of the next block that the reader starts.
+
+The last frame sent on the link is the later of two records: the last frame of
+which the reader has started a block since the ``clk_half`` domain left reset,
+and the last frame of which the link transmitter has taken a block since the
+``clk_core`` domain left reset. Frames therefore go out in increasing order
+(see `Link words`_), and a frame that an X-port had partly received from the
+partition goes out with that partition's words as zero samples flagged missing
+(see `Egress ports`_).
 
 Egress ports
 ------------
@@ -234,7 +251,9 @@ and ``arready`` are low while the ``clk_half`` domain is in reset and high in
 the first cycle after it. Address bits [1:0] are ignored. A write with a
 ``wstrb`` other than 4'hF writes only the enabled bytes. An access to an
 unmapped address answers SLVERR (2'b10) and a read of it returns 0. A write to a
-read-only register is ignored and answers OKAY.
+read-only register is ignored and answers OKAY. ``rst_half_n`` and ``rst_n``
+reset the target, and an access in progress is lost without a response, so the
+master must be held in reset with it.
 
 Accesses that meet:
 
@@ -242,8 +261,12 @@ Accesses that meet:
   first. A read of the written register returns the new value.
 - A counter that counts in the cycle in which it is read returns the value
   before that count.
-- A write of ``DELAY[s]`` while stream s is in a burst takes effect at the
-  stream's next first beat.
+- A write of ``DELAY[s]`` applies from the first beat of stream s that the
+  header check reads after the write reaches the partition. The partition
+  samples the write at the second ``clk_half`` edge after the target accepts
+  it. The header check reads a first beat at the second ``clk_half`` edge after
+  it is taken at ``ing<p>_`` at the earliest, and later while the beat waits
+  behind a first-stage write.
 - A write of the start time takes effect for the next burst whose first beat
   is checked after the write reaches the partition.
 
@@ -271,19 +294,21 @@ takes effect with the ``START_HI`` write.
 
 Partition registers, at 0x1000 + 1024p + 4w for word w:
 
-======  ====================  ====  ==========================================
+======  ====================  ====  ==================================================
 Word    Name                  Type  Contents
-======  ====================  ====  ==========================================
+======  ====================  ====  ==================================================
 0 - 39  ``DELAY[s]``          RW    [2:0] delay of stream s in spectra, 0 to B
 48      ``ERROR_BURSTS``      RO    bursts dropped by the header checks
 49      ``OVERWRITTEN_ROWS``  RO    rows written again for the same frame
 50      ``MISSING_ROWS``      RO    rows sent as missing
-51      ``STATUS``            RO    [0] locked, [1] reader waiting
+51      ``STATUS``            RO    [0] locked, [1] reader waiting for ingress data
 52      ``START_LO``          RW    start time bits 31:0, held until word 53
 53      ``START_HI``          RW    [15:0] start time bits 47:32
-======  ====================  ====  ==========================================
+======  ====================  ====  ==================================================
 
-A ``DELAY`` write above B stores B. Words from S to 39 read 0 and ignore
+A ``DELAY`` write whose 32-bit value is above B stores B (0x109 stores B).
+Bytes that ``wstrb`` leaves out count as zero in that value, and a write with
+``wstrb[0]`` low leaves ``DELAY`` unchanged. Words from S to 39 read 0 and ignore
 writes. Words 40 to 47 and 52 to 255 of a partition's window answer SLVERR:
 the partition's start-time words are written only through ``START_LO`` and
 ``START_HI``. Counters are 32 bits and saturate. The partition counters are cleared
@@ -313,8 +338,13 @@ that registers cleared by ``rst_half_n`` must be written again. A frame that is
 damaged by the reset is sent with its lost parts flagged as missing, or not
 sent, or, for the frame on the egress port when the reset comes, cut short:
 ``rst_qtr_n`` loses at most the beat in the egress port register, and
-``rst_core_n`` and ``rst_n`` end the frame being read, after at most one more
-beat. ``rst_half_n`` touches nothing on the egress path. The frames after it are exact.
+``rst_core_n`` and ``rst_n`` end the frame being read. The top's ``clk_core``
+logic enters reset at core edge k+2 when either is sampled low on core edge k.
+After ``rst_core_n`` the egress port still sends the beat that it holds when
+the ``clk_core`` logic enters reset, and at most one more. ``rst_n`` does the
+same, except that its reset of the ``clk_qtr`` domain can also lose the beat in
+the egress port register. ``rst_half_n`` touches nothing on the egress path.
+The frames after a reset are exact.
 
 Partition ports
 ---------------
@@ -380,6 +410,9 @@ Configuration bus
 
 When ``cfg_valid`` is sampled high, the partition performs the access. For a
 read, ``cfg_rvalid`` is high with ``cfg_rdata`` exactly two ``clk_half``
-cycles later, for one cycle. A write returns nothing. The top issues at most
+cycles later, for one cycle. A write returns nothing, and the registers take it
+at the edge that samples it, so a ``DELAY[s]`` write applies from the next
+first beat of stream s that the header check reads (see `AXI4-Lite`_). The top
+issues at most
 one access per cycle to each partition, and a write to the start time goes to
 all four in the same cycle.

@@ -114,13 +114,15 @@ that the header checks completed, whether it was written, discarded or dropped,
 and the key of the lock point after a resynchronization. It starts block (t, b)
 of frame f only when the position has passed stream 8b+7 in the round that holds
 input spectrum fF+t. Every row of the block then holds its final data for
-frame f, whatever the delays, because d >= 0. An ingress pause only delays the
-reader, which holds its requests meanwhile.
+frame f, whatever the delays, because d >= 0. A row written after the position
+has passed its place may be read as written or as missing. An ingress pause
+only delays the reader, which holds its requests meanwhile.
 
-After reset the reader starts at the frame of the first written burst. When the
-port relocks more than one frame ahead of the reader, every row is made invalid
-and the reader skips to the frame of the lock point. The skipped frames are not
-sent, and no stale row can alias with a later frame's two-bit tag.
+The frame at which the reader starts after reset or a relock is given in the
+interface document (Ingress header checks). It is never at or below the last
+frame sent on the link, as defined there, because the X-ports count each
+partition's words of a frame, and a frame sent twice would be counted twice. When the reader restarts, every row is made invalid, so no stale row can
+alias with a later frame's two-bit tag. The skipped frames are not sent.
 
 Header checks
 ~~~~~~~~~~~~~
