@@ -422,7 +422,20 @@ def port_skew(sizes):
             jump_ahead(run, port, resume, port_jump, last, 2 * pause)
         else:
             run.rounds(port, run.frame_time(resume), 2 * (last - resume), FLAGS_SPARSE)
+    offset_start(run, last)
     return run
+
+
+def offset_start(run, first):
+    """After a rest, the F-engines go on with the same frames, starting 100 clk_qtr cycles apart."""
+    frames = 24
+    rest = 400
+    for port in range(4):
+        run.idle(port, rest + 100 * port)
+        run.rounds(port, run.frame_time(first), 2 * frames, FLAGS_SPARSE)
+    # The early ports are held back for about four frames, until the late one
+    # paces them, so the measured frames start later.
+    run.measure = (first + 8, first + frames - 1)
 
 
 def jump_ahead(run, port, first, jump, last, pause):

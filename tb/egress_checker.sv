@@ -385,8 +385,30 @@ module egress_checker
                                        || (tolerant(open_index) && beats_may_drop(open_index)));
   end
 
+  // STEADY RATE
+  // Between the first beats of the first and the last measured frame, every
+  // clk_qtr cycle with ready high must carry a beat. It samples after the beat
+  // handling above, so that a window that opens in this cycle is already open.
+  int steady_gaps;
+
+  initial begin
+    steady_gaps = 0;
+    forever begin
+      @(posedge tb_qtr);
+      #2.0;
+      if (measuring && measure_first_cycle >= 0 && measure_last_cycle < 0 && ready && !valid) begin
+        steady_gaps++;
+        report($sformatf("no beat in clk_qtr cycle %0d with ready high, within the measured frames %0d to %0d",
+                         qtr_cycle, measure_first_frame, measure_last_frame));
+      end
+    end
+  end
+
   initial begin
     wait (closing);
+    if (measuring)
+      $display("BENCH NOTE egress %0d: %0d clk_qtr cycles with ready high and no beat within the measured frames",
+               group, steady_gaps);
     close_frame();
     for (int index = next_index; index < frame_count; index++)
       if (!tolerant(index))
