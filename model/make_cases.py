@@ -476,7 +476,24 @@ def reset_qtr(sizes):
     run.event(EVENT_EGRESS_STALL, dict(ports=0x5, cycles=12), trigger=trigger)
     run.reset(RESET_QTR, 0, trigger + 2, 48)
     run.tolerate(base + 8, base + 12, True)
+    qtr_reset_at_rest(run, base + 16, 4)
     return run
+
+
+def qtr_reset_at_rest(run, frame, frames):
+    """rst_qtr_n for two clk_qtr cycles while every F-engine rests after stream 5.
+    The wait puts the first beat of stream 6 in the cycle before the reset acts in
+    the partitions. Nothing is held in the block, so that beat must wait for the
+    reset to end, and every frame must be exact."""
+    S = run.sizes.S
+    rest_stream = 6
+    for port in range(4):
+        run.regular(port, 0, run.frame_time(frame), rest_stream, FLAGS_SPARSE)
+        run.idle(port, 600)
+        run.regular(port, rest_stream, run.frame_time(frame), 2 * frames * S - rest_stream, FLAGS_SPARSE)
+    trigger = run.index_of(0, rest_stream - 1, run.frame_time(frame))
+    run.event(EVENT_WAIT, dict(cycles=2390), trigger=trigger)
+    run.reset(RESET_QTR, 0, trigger, 7)
 
 
 def reset_half(sizes):

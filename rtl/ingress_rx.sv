@@ -52,9 +52,11 @@ module ingress_rx (
     flush_n <= port_running;
   end
 
+  // The skid buffer clears its ready only at the edge at which its reset acts, so
+  // the reset register itself also holds ing_ready low in the cycle before.
   assign port_running = half_running_q & core_running_q;
   assign buffer_rst_n = rst_n & flush_n;
-  assign ing_ready = buffer_ready & port_running;
+  assign ing_ready = buffer_ready & port_running & rst_n;
 
   // CLOCK GATES
   assign gate_enable = ing_valid | take | ~ing_ready | ~buffer_rst_n;
