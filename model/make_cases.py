@@ -285,6 +285,10 @@ def encode_event(event):
         word |= args["which"] | (args["length"] << 8)
         if args["read_address"] is not None:
             word |= (args["read_address"] << 24) | (args["read_expected"] << 40) | (1 << 72)
+        if args.get("write"):
+            word |= 1 << 73
+        if args.get("edge_phase") is not None:
+            word |= (1 << 74) | (args["edge_phase"] << 75)
     elif kind in (EVENT_EGRESS_STALL, EVENT_EGRESS_RANDOM):
         word |= args["ports"] | (args["cycles"] << 8)
     elif kind == EVENT_AXI_MEET:
@@ -497,7 +501,7 @@ def qtr_reset_at_rest(run, frame, frames):
 
 
 def reset_half(sizes):
-    S = sizes.S
+    S, B = sizes.S, sizes.B
     base = 7000
     run = Run("reset_half", sizes, 7)
     start_register = run.frame_time(base - 8)
@@ -528,8 +532,31 @@ def reset_half(sizes):
     for port in range(4):
         run.controls[port].setdefault(trigger + 1, []).append(SetStart(run.frame_time(new_start)))
     run.tolerate(stop_frame - 2, stop_frame + 1, False)
+
+    # rst_half_n for two clk_half cycles with a DELAY write offered
+    all_ports_rounds(run, base + 22, 4, FLAGS_SPARSE)
+    short_reset_with_write(run, RESET_HALF, base + 21, 3, 1, 9, B)
     run.check_counters = False
     return run
+
+
+def short_reset_with_write(run, which, frame, length, port, stream, value):
+    """A short reset in mid-traffic with a DELAY write offered during it. The write
+    is taken after the reset, must reach its partition and read back, and the
+    stream's bursts from the next frame on use the new delay. The stream comes
+    before the trigger's in the round, so its next burst is far enough away."""
+    S = run.sizes.S
+    assert stream < S // 2 - 3
+    trigger = run.index_of(port, S // 2 - 3, run.frame_time(frame, 1))
+    deadline = run.index_of(port, stream, run.frame_time(frame + 1))
+    run.event(EVENT_RESET, dict(which=which, length=length, read_address=delay_register(port, stream),
+                                read_expected=value, write=True), port=port, trigger=trigger, deadline=deadline)
+    anchor = run.bursts[port][trigger]
+    for other in range(4):
+        index = run.index_of(other, anchor.stream, anchor.time) + 1
+        run.controls[other].setdefault(index, []).append(ResetHalf())
+    run.controls[port].setdefault(deadline, []).append(SetDelay(stream, value))
+    run.tolerate(frame - 2, frame + 2, which != RESET_HALF)
 
 
 def reset_core(sizes):
@@ -640,6 +667,10 @@ def reset_all(sizes):
                     read_after=(partition_register(2, ERROR_BURSTS), 0), prelude=prelude)
     reset_event = next(event for event in run.events if event["kind"] == EVENT_RESET)
     run.axi_read(START_LO, 0, port=0, trigger=reset_event["trigger"])
+
+    # rst_n for its shortest time with a DELAY write offered
+    all_ports_rounds(run, base + 16, 4, FLAGS_SPARSE)
+    short_reset_with_write(run, RESET_ALL, base + 15, 7, 3, 4, 1)
     return run
 
 
@@ -648,6 +679,7 @@ def axi(sizes):
     run = Run("axi", sizes, 10)
     base = 13000
     frames = 8
+    rst_n_ready_edges(run)
 
     run.axi_read(ID, 0x5443_0001)
     run.axi_read(ID | 3, 0x5443_0001)
@@ -751,6 +783,15 @@ def axi(sizes):
               trigger=trigger)
     run.axi_read(START_LO, low_start & MASK32, trigger=trigger)
     return run
+
+
+def rst_n_ready_edges(run):
+    """rst_n for its shortest time before any traffic, sampled high on each phase
+    of clk_qtr in turn. The ready outputs must rise on the edges that the reset
+    table gives."""
+    for phase in range(4):
+        run.event(EVENT_RESET, dict(which=RESET_ALL, length=7, read_address=None, read_expected=0,
+                                    edge_phase=phase))
 
 
 def errors(sizes):

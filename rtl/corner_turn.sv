@@ -106,6 +106,8 @@ module corner_turn (
   logic       reset_core_n;
   logic       reset_half_n;
   logic       reset_qtr_n;
+  logic       reset_core_top_n;
+  logic       reset_half_top_n;
 
   clock_divider u_clock_divider (
     .clk_core       (clk_core),
@@ -120,17 +122,19 @@ module corner_turn (
   );
 
   reset_control u_reset_control (
-    .clk_core       (clk_core_tree),
-    .clk_half       (clk_half),
-    .clk_qtr        (clk_qtr),
-    .core_half_next (core_half_next),
-    .rst_n          (rst_n),
-    .rst_core_n     (rst_core_n),
-    .rst_half_n     (rst_half_n),
-    .rst_qtr_n      (rst_qtr_n),
-    .reset_core_n   (reset_core_n),
-    .reset_half_n   (reset_half_n),
-    .reset_qtr_n    (reset_qtr_n)
+    .clk_core         (clk_core_tree),
+    .clk_half         (clk_half),
+    .clk_qtr          (clk_qtr),
+    .core_half_next   (core_half_next),
+    .rst_n            (rst_n),
+    .rst_core_n       (rst_core_n),
+    .rst_half_n       (rst_half_n),
+    .rst_qtr_n        (rst_qtr_n),
+    .reset_core_n     (reset_core_n),
+    .reset_half_n     (reset_half_n),
+    .reset_qtr_n      (reset_qtr_n),
+    .reset_core_top_n (reset_core_top_n),
+    .reset_half_top_n (reset_half_top_n)
   );
 
   // PORT ARRAYS
@@ -357,7 +361,7 @@ module corner_turn (
       .STREAMS (STREAMS)
     ) u_link_rx (
       .clk             (clk_core_tree),
-      .rst_n           (reset_core_n),
+      .rst_n           (reset_core_top_n),
       .lnk_request     (lnk_request[p]),
       .lnk_req_time    (lnk_req_time[p]),
       .lnk_grant       (lnk_grant[p]),
@@ -384,7 +388,7 @@ module corner_turn (
 
   allocator u_allocator (
     .clk      (clk_core_tree),
-    .rst_n    (reset_core_n),
+    .rst_n    (reset_core_top_n),
     .eligible (eligible),
     .accept   (accept),
     .granted  (granted)
@@ -403,7 +407,7 @@ module corner_turn (
 
   clock_gate u_crossbar_gate (
     .clk_in      (clk_core_tree),
-    .enable      (crossbar_busy | ~reset_core_n),
+    .enable      (crossbar_busy | ~reset_core_top_n),
     .test_enable (scan_mode),
     .clk_out     (crossbar_clk)
   );
@@ -412,7 +416,7 @@ module corner_turn (
     .TIME_BITS (LOG2F + 1)
   ) u_crossbar (
     .clk       (crossbar_clk),
-    .rst_n     (reset_core_n),
+    .rst_n     (reset_core_top_n),
     .in_valid  (word_valid),
     .in_group  (word_group),
     .in_data   (word_data),
@@ -473,7 +477,7 @@ module corner_turn (
 
     clock_gate u_core_gate (
       .clk_in      (clk_core_tree),
-      .enable      (writer_busy | reader_busy | landing_valid[g] | ~reset_core_n),
+      .enable      (writer_busy | reader_busy | landing_valid[g] | ~reset_core_top_n),
       .test_enable (scan_mode),
       .clk_out     (core_clk)
     );
@@ -489,7 +493,7 @@ module corner_turn (
       .STREAMS (STREAMS)
     ) u_writer (
       .clk             (core_clk),
-      .rst_n           (reset_core_n),
+      .rst_n           (reset_core_top_n),
       .head_valid      (slice_head_valid),
       .head_key        (slice_head_key),
       .eligible        (eligible[g]),
@@ -534,7 +538,7 @@ module corner_turn (
       .STREAMS (STREAMS)
     ) u_reader (
       .clk           (core_clk),
-      .rst_n         (reset_core_n),
+      .rst_n         (reset_core_top_n),
       .phase         (phase),
       .frame_ready   (frame_ready),
       .oldest_half   (oldest_half),
@@ -602,14 +606,14 @@ module corner_turn (
 
   clock_gate u_axi_gate (
     .clk_in      (clk_half),
-    .enable      (slave_busy | registers_busy | ~reset_half_n),
+    .enable      (slave_busy | registers_busy | ~reset_half_top_n),
     .test_enable (scan_mode),
     .clk_out     (axi_clk)
   );
 
   axi_lite_slave u_axi (
     .clk           (axi_clk),
-    .rst_n         (reset_half_n),
+    .rst_n         (reset_half_top_n),
     .axi_awvalid   (axi_awvalid),
     .axi_awready   (axi_awready),
     .axi_awaddr    (axi_awaddr),
@@ -645,9 +649,9 @@ module corner_turn (
     .STREAMS (STREAMS)
   ) u_registers (
     .clk             (axi_clk),
-    .rst_n           (reset_half_n),
+    .rst_n           (reset_half_top_n),
     .clk_core        (clk_core_tree),
-    .rst_core_n      (reset_core_n),
+    .rst_core_n      (reset_core_top_n),
     .core_half_next  (core_half_next),
     .write_request   (write_request),
     .write_address   (write_address),

@@ -51,8 +51,9 @@ module ingress_port #(
   // RESET DISTRIBUTION
   // The clk_core and clk_half logic enters and leaves reset a fixed number of cycles
   // after the ingress receiver sees the reset, so that ing_ready is already low when
-  // the logic behind the port is reset.
-  localparam int CORE_RESET_DELAY = 12;
+  // the logic behind the port is reset. The receiver takes the AND of every stage, so
+  // a pulse shorter than the pipeline still holds ing_ready low until the logic is out.
+  localparam int CORE_RESET_DELAY = 12;   // reset_control in the top holds its own logic as long
   localparam int HALF_RESET_DELAY = 6;
 
   logic [CORE_RESET_DELAY-1:0] rst_core_pipe;
@@ -73,7 +74,7 @@ module ingress_port #(
 
   assign rst_core_q = rst_core_pipe[CORE_RESET_DELAY-1];
   assign rst_half_q = rst_half_pipe[HALF_RESET_DELAY-1];
-  assign half_port_enable = rst_half_pipe[0] & rst_half_q;
+  assign half_port_enable = &rst_half_pipe;
 
   always_ff @(posedge clk_qtr) begin
     rst_qtr_q <= rst_qtr_n;
@@ -119,7 +120,7 @@ module ingress_port #(
   end
 
   assign core_reset_half = ~core_running_half;
-  assign core_port_enable = rst_core_pipe[0] & rst_core_q;
+  assign core_port_enable = &rst_core_pipe;
 
   // INGRESS RECEIVER
   logic         head_valid;

@@ -9,6 +9,11 @@ module corner_turn_tb;
   localparam int SYNC_INTERVAL = 64;      // core cycles between div_sync pulses
   localparam int RESET_SETTLE_QTR = 6;    // clk_qtr cycles for a reset to reach the ports
 
+  // Core edge, counted from the one that samples rst_n high, at which the ready
+  // outputs first rise, by that edge's core cycles since a clk_qtr rising edge.
+  localparam int READY_EDGE_INGRESS [4] = '{24, 27, 26, 25};
+  localparam int READY_EDGE_AXI [4] = '{14, 15, 14, 15};
+
   // CLOCKS
 
   logic clk_core;
@@ -545,6 +550,8 @@ module corner_turn_tb;
   // RESETS
 
   logic reset_active;
+  int   reset_release_cycle;
+  logic write_finished;
   logic check_ready_low;
   logic check_egress_low;
   logic check_axi_low;
@@ -572,9 +579,11 @@ module corner_turn_tb;
 
   // One domain reset in mid-traffic. The ingress drivers keep their beat
   // offered, and a register read is kept offered, so both are taken in the
-  // first cycle that the block accepts them after the reset.
+  // first cycle that the block accepts them after the reset. A write may be
+  // offered instead, which must then read back.
   task automatic pulse_reset(input int which, input int length, input logic read_after,
-                             input logic [15:0] read_address, input logic [31:0] read_expected);
+                             input logic [15:0] read_address, input logic [31:0] read_expected,
+                             input logic write_during, input logic check_edges, input int release_phase);
     logic [31:0] data;
     logic [1:0] response;
     int accepted;
@@ -588,6 +597,15 @@ module corner_turn_tb;
     #(which == RESET_ALL ? 0.2 : 0.37);
     set_reset(which, 1'b0);
     reset_active = 1'b1;
+    reset_release_cycle = -1;
+    write_finished = !(read_after && write_during);
+    if (!write_finished)
+      fork
+        begin
+          write_in_reset(name, read_address, read_expected);
+          write_finished = 1'b1;
+        end
+      join_none
     fork
       begin
         repeat (RESET_SETTLE_QTR) @(posedge tb_qtr);
@@ -603,17 +621,24 @@ module corner_turn_tb;
     check_ready_low = 1'b0;
     check_egress_low = 1'b0;
     check_axi_low = 1'b0;
-    if (read_after) begin
+    if (read_after && !write_during) begin
       @(posedge tb_half);
       axi_claim();
       axi_arvalid = 1'b1;
       axi_araddr = read_address;
     end
-    @(posedge clk_core);
-    #(which == RESET_ALL ? 0.2 : 0.37);
+    forever begin
+      @(posedge clk_core);
+      #(which == RESET_ALL ? 0.2 : 0.37);
+      if (!check_edges || 2'(divider - 2'd1) == 2'(release_phase))
+        break;
+    end
     set_reset(which, 1'b1);
     release_cycle = half_cycle;
-    if (read_after) begin
+    if (check_edges)
+      check_ready_edges(release_phase);
+    reset_release_cycle = release_cycle;
+    if (read_after && !write_during) begin
       forever begin
         @(posedge tb_half);
         #0.7;
@@ -651,6 +676,96 @@ module corner_turn_tb;
       end
     join_none
     wait_ingress_ready(name);
+    wait (write_finished);
+  endtask
+
+  // A write offered once the register target is in reset. It must be taken
+  // after the reset, answered OKAY and read back, so a write that reaches a
+  // partition still in reset shows.
+  task automatic write_in_reset(input string name, input logic [15:0] address, input logic [31:0] data);
+    logic address_done;
+    logic data_done;
+    int offered;
+    axi_claim();
+    for (offered = 0; offered < 16; offered++) begin
+      @(posedge tb_half);
+      #0.7;
+      if (!axi_awready)
+        break;
+    end
+    if (offered == 16)
+      fail($sformatf("AXI4-Lite ready still high 16 clk_half cycles after %s was asserted", name));
+    @(posedge tb_half);
+    axi_awvalid = 1'b1;
+    axi_awaddr = address;
+    axi_wvalid = 1'b1;
+    axi_wdata = data;
+    axi_wstrb = 4'hF;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    forever begin
+      #0.7;
+      if (axi_awready)
+        address_done = 1'b1;
+      if (axi_wready)
+        data_done = 1'b1;
+      if (address_done && data_done)
+        break;
+      if (reset_release_cycle >= 0 && half_cycle - reset_release_cycle > 12) begin
+        fail($sformatf("write not accepted within 12 clk_half cycles after %s", name));
+        break;
+      end
+      @(posedge tb_half);
+      if (address_done)
+        axi_awvalid = 1'b0;
+      if (data_done)
+        axi_wvalid = 1'b0;
+    end
+    $display("BENCH NOTE write offered during %s accepted %0d clk_half cycles after release", name,
+             half_cycle - reset_release_cycle);
+    @(posedge tb_half);
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    forever begin
+      #0.7;
+      if (axi_bvalid)
+        break;
+      @(posedge tb_half);
+    end
+    if (axi_bresp != 2'b00)
+      fail($sformatf("write of %h after %s answered %b", address, name, axi_bresp));
+    @(posedge tb_half);
+    axi_busy = 1'b0;
+    axi_expect_read(address, data, 32'hFFFF_FFFF, 1'b0);
+  endtask
+
+  // Idle ports and no access in flight, so the ready outputs rise as soon as
+  // the logic behind them leaves reset.
+  task automatic check_ready_edges(input int release_phase);
+    int ingress_edge;
+    int axi_edge;
+    logic all_ready;
+    ingress_edge = -1;
+    axi_edge = -1;
+    @(posedge clk_core);
+    for (int edge_index = 0; edge_index < 40; edge_index++) begin
+      #0.2;
+      all_ready = 1'b1;
+      for (int p = 0; p < 4; p++)
+        if (!ing_ready[p])
+          all_ready = 1'b0;
+      if (ingress_edge < 0 && all_ready)
+        ingress_edge = edge_index;
+      if (axi_edge < 0 && axi_awready && axi_wready && axi_arready)
+        axi_edge = edge_index;
+      @(posedge clk_core);
+    end
+    $display("BENCH NOTE rst_n sampled high %0d core cycles after a clk_qtr edge: ingress ready at edge %0d, AXI4-Lite ready at edge %0d",
+             release_phase, ingress_edge, axi_edge);
+    if (ingress_edge != READY_EDGE_INGRESS[release_phase] || axi_edge != READY_EDGE_AXI[release_phase])
+      fail($sformatf("after rst_n at phase %0d the readies rose at edges %0d and %0d, expected %0d and %0d",
+                     release_phase, ingress_edge, axi_edge, READY_EDGE_INGRESS[release_phase],
+                     READY_EDGE_AXI[release_phase]));
   endtask
 
   task automatic wait_ingress_ready(input string name);
@@ -775,7 +890,8 @@ module corner_turn_tb;
       EVENT_AXI_WRITE: axi_expect_write(args[15:0], args[47:16], args[51:48], int'(args[59:52]), int'(args[67:60]),
                                         args[80]);
       EVENT_AXI_READ:  axi_expect_read(args[15:0], args[47:16], args[79:48], args[80]);
-      EVENT_RESET:     pulse_reset(int'(args[1:0]), int'(args[23:8]), args[72], args[39:24], args[71:40]);
+      EVENT_RESET:     pulse_reset(int'(args[1:0]), int'(args[23:8]), args[72], args[39:24], args[71:40], args[73],
+                                   args[74], int'(args[76:75]));
       EVENT_EGRESS_STALL:  egress_hold(args[3:0], int'(args[27:8]), 1'b0);
       EVENT_EGRESS_RANDOM: egress_hold(args[3:0], int'(args[27:8]), 1'b1);
       EVENT_AXI_MEET:  axi_meet(args[15:0], args[47:16], args[79:48]);
