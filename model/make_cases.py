@@ -649,7 +649,24 @@ def reset_phase(sizes):
         run.event(EVENT_WAIT, dict(cycles=wait), trigger=trigger)
         run.reset(RESET_CORE, 0, trigger, 48, model_index=trigger + 1, model_item=ResetCore)
     run.check_counters = False
+    short_core_pulses(run, last, 22)
     return run
+
+
+def short_core_pulses(run, first_frame, frames):
+    """rst_core_n for two core cycles once a frame in full traffic, asserted in the
+    last core cycle before a clk_qtr edge that takes a first beat, at streams and
+    rounds that move the reader's block against the pulse. A row read after a
+    pulse must hold its own samples or be sent as missing."""
+    S = run.sizes.S
+    all_ports_rounds(run, first_frame, frames, FLAGS_SPARSE)
+    for index in range(frames - 2):
+        frame = first_frame + 1 + index
+        stream = (5 * index) % S
+        trigger = run.index_of(0, stream, run.frame_time(frame, index % 2))
+        run.event(EVENT_WAIT, dict(cycles=7), trigger=trigger)
+        run.reset(RESET_CORE, 0, trigger, 1)
+        run.tolerate(frame - 2, frame + 1, True)
 
 
 def reset_all(sizes):

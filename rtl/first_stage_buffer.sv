@@ -63,17 +63,16 @@ module first_stage_buffer (
   // The edge before a write slot loads the write request, and the edge that ends a
   // write slot loads the read request. Each request register of clk_half is therefore
   // sampled once, one core period after it was launched at the earliest.
+  // The clk_core reset stops writes only. The reader sees that reset a few core
+  // cycles late and may still take the rows that it asked for into the transposes,
+  // so every read runs to its end.
   always_ff @(posedge clk_gated) begin
-    if (!rst_n) begin
-      chip_enable <= 1'b0;
-      write_enable <= 1'b0;
-      command_read <= 1'b0;
-    end else if (write_slot) begin
+    if (write_slot) begin
       chip_enable <= read_request & ~read_missing;
       write_enable <= 1'b0;
       command_read <= read_request;
     end else begin
-      chip_enable <= write_request;
+      chip_enable <= write_request & rst_n;
       write_enable <= 1'b1;
       command_read <= 1'b0;
     end
@@ -104,13 +103,8 @@ module first_stage_buffer (
   // The SRAM output is registered before any logic. The second register moves the row
   // to an edge between clk_half edges, where clk_half can take it one core period later.
   always_ff @(posedge clk_gated) begin
-    if (!rst_n) begin
-      read_pending <= 1'b0;
-      result_pending <= 1'b0;
-    end else begin
-      read_pending <= command_read;
-      result_pending <= read_pending;
-    end
+    read_pending <= command_read;
+    result_pending <= read_pending;
   end
 
   always_ff @(posedge clk_gated) begin

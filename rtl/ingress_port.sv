@@ -84,19 +84,19 @@ module ingress_port #(
   logic write_slot;       // clk_core cycle that ends on a clk_half edge
   logic qtr_edge_next;    // clk_half cycle that ends on a clk_qtr edge
 
+  // The toggles take the reset inputs straight, so that after rst_n they run a
+  // few cycles before the logic that reads the phases leaves reset.
   phase_tracker u_core_phase (
     .slow_clk       (clk_half),
-    .slow_rst_n     (rst_half_q),
+    .slow_rst_n     (rst_half_n),
     .fast_clk       (clk_core),
-    .fast_rst_n     (rst_core_q),
     .slow_edge_next (write_slot)
   );
 
   phase_tracker u_half_phase (
     .slow_clk       (clk_qtr),
-    .slow_rst_n     (rst_qtr_q),
+    .slow_rst_n     (rst_qtr_n),
     .fast_clk       (clk_half),
-    .fast_rst_n     (rst_half_q),
     .slow_edge_next (qtr_edge_next)
   );
 

@@ -3,7 +3,6 @@ module phase_tracker (
   input  logic slow_clk,
   input  logic slow_rst_n,
   input  logic fast_clk,
-  input  logic fast_rst_n,
   output logic slow_edge_next   // this fast cycle ends on a slow rising edge
 );
 
@@ -23,23 +22,18 @@ module phase_tracker (
 
   // FAST DOMAIN SAMPLES
   // The toggle is sampled on every fast edge as a plain synchronous path. A change
-  // between two samples marks a cycle that ends on a slow edge. The phase register
-  // runs free between changes, so it stays right while the slow domain is in reset.
+  // between two samples marks a cycle that ends on a slow edge. The fast side has
+  // no reset, so a reset of either domain never moves the phase, and while the
+  // toggle is held the phase register runs free and stays right.
   assign toggle_seen = sample ^ sample_delayed;
 
   always_ff @(posedge fast_clk) begin
-    if (!fast_rst_n) begin
-      sample <= 1'b0;
-      sample_delayed <= 1'b0;
+    sample <= toggle;
+    sample_delayed <= sample;
+    if (toggle_seen) begin
       slow_edge_next <= 1'b0;
     end else begin
-      sample <= toggle;
-      sample_delayed <= sample;
-      if (toggle_seen) begin
-        slow_edge_next <= 1'b0;
-      end else begin
-        slow_edge_next <= ~slow_edge_next;
-      end
+      slow_edge_next <= ~slow_edge_next;
     end
   end
 
