@@ -673,8 +673,9 @@ def reset_all(sizes):
     base = 11000
 
     # Streams out of range ahead of the first lock are counted, so each
-    # ERROR_BURSTS is 3 when rst_n comes. The read in the first cycle after it
-    # reaches a partition that is still in reset and must return 0.
+    # ERROR_BURSTS is 3 when rst_n comes. The read offered during it is taken
+    # in the first cycle that the register target leaves reset, together with
+    # the partitions, and must return 0.
     def prelude(run):
         for port in range(4):
             run.repeat(port, sizes.S + 7, run.frame_time(base - 1), 0, 3, beats=1)
