@@ -697,7 +697,7 @@ def axi(sizes):
     run = Run("axi", sizes, 10)
     base = 13000
     frames = 8
-    rst_n_ready_edges(run)
+    reset_ready_edges(run)
 
     run.axi_read(ID, 0x5443_0001)
     run.axi_read(ID | 3, 0x5443_0001)
@@ -803,13 +803,14 @@ def axi(sizes):
     return run
 
 
-def rst_n_ready_edges(run):
-    """rst_n for its shortest time before any traffic, sampled high on each phase
+def reset_ready_edges(run):
+    """Each reset for 8 core cycles before any traffic, sampled high on each phase
     of clk_qtr in turn. The ready outputs must rise on the edges that the reset
     table gives."""
-    for phase in range(4):
-        run.event(EVENT_RESET, dict(which=RESET_ALL, length=7, read_address=None, read_expected=0,
-                                    edge_phase=phase))
+    for which in (RESET_ALL, RESET_CORE, RESET_HALF, RESET_QTR):
+        for phase in range(4):
+            run.event(EVENT_RESET, dict(which=which, length=7, read_address=None, read_expected=0,
+                                        edge_phase=phase))
 
 
 def errors(sizes):

@@ -9,10 +9,13 @@ module corner_turn_tb;
   localparam int SYNC_INTERVAL = 64;      // core cycles between div_sync pulses
   localparam int RESET_SETTLE_QTR = 6;    // clk_qtr cycles for a reset to reach the ports
 
-  // Core edge, counted from the one that samples rst_n high, at which the ready
-  // outputs first rise, by that edge's core cycles since a clk_qtr rising edge.
-  localparam int READY_EDGE_INGRESS [4] = '{24, 27, 26, 25};
-  localparam int READY_EDGE_AXI [4] = '{14, 15, 14, 15};
+  // Core edge at which the ready outputs first rise, counted from the one that
+  // samples the reset input high, by reset (rst_qtr_n, rst_half_n, rst_core_n,
+  // rst_n) and by that edge's core cycles since a clk_qtr rising edge. 0 is a
+  // ready that the reset leaves high.
+  localparam int READY_EDGE_INGRESS [4][4] = '{'{16, 19, 18, 17}, '{28, 27, 26, 29}, '{24, 27, 26, 25},
+                                              '{24, 27, 26, 25}};
+  localparam int READY_EDGE_AXI [4][4] = '{'{0, 0, 0, 0}, '{16, 17, 16, 17}, '{0, 0, 0, 0}, '{14, 15, 14, 15}};
 
   // CLOCKS
 
@@ -636,7 +639,7 @@ module corner_turn_tb;
     set_reset(which, 1'b1);
     release_cycle = half_cycle;
     if (check_edges)
-      check_ready_edges(release_phase);
+      check_ready_edges(name, which, release_phase);
     reset_release_cycle = release_cycle;
     if (read_after && !write_during) begin
       forever begin
@@ -740,32 +743,42 @@ module corner_turn_tb;
   endtask
 
   // Idle ports and no access in flight, so the ready outputs rise as soon as
-  // the logic behind them leaves reset.
-  task automatic check_ready_edges(input int release_phase);
+  // the logic behind them leaves reset. A short pulse of a domain reset may
+  // reach the ready outputs only after its release, so a ready counts from the
+  // edge at which it rises after it has been seen low.
+  task automatic check_ready_edges(input string name, input int which, input int release_phase);
     int ingress_edge;
     int axi_edge;
+    logic ingress_low;
+    logic axi_low;
     logic all_ready;
     ingress_edge = -1;
     axi_edge = -1;
+    ingress_low = 1'b0;
+    axi_low = 1'b0;
     @(posedge clk_core);
-    for (int edge_index = 0; edge_index < 40; edge_index++) begin
+    for (int edge_index = 0; edge_index < 48; edge_index++) begin
       #0.2;
       all_ready = 1'b1;
       for (int p = 0; p < 4; p++)
         if (!ing_ready[p])
           all_ready = 1'b0;
-      if (ingress_edge < 0 && all_ready)
+      if (ingress_edge < 0 && all_ready && ingress_low)
         ingress_edge = edge_index;
-      if (axi_edge < 0 && axi_awready && axi_wready && axi_arready)
+      if (axi_edge < 0 && axi_awready && axi_wready && axi_arready && axi_low)
         axi_edge = edge_index;
+      ingress_low |= !all_ready;
+      axi_low |= !(axi_awready && axi_wready && axi_arready);
       @(posedge clk_core);
     end
-    $display("BENCH NOTE rst_n sampled high %0d core cycles after a clk_qtr edge: ingress ready at edge %0d, AXI4-Lite ready at edge %0d",
-             release_phase, ingress_edge, axi_edge);
-    if (ingress_edge != READY_EDGE_INGRESS[release_phase] || axi_edge != READY_EDGE_AXI[release_phase])
-      fail($sformatf("after rst_n at phase %0d the readies rose at edges %0d and %0d, expected %0d and %0d",
-                     release_phase, ingress_edge, axi_edge, READY_EDGE_INGRESS[release_phase],
-                     READY_EDGE_AXI[release_phase]));
+    if (!axi_low)
+      axi_edge = 0;
+    $display("BENCH NOTE %s sampled high %0d core cycles after a clk_qtr edge: ingress ready at edge %0d, AXI4-Lite ready at edge %0d",
+             name, release_phase, ingress_edge, axi_edge);
+    if (ingress_edge != READY_EDGE_INGRESS[which][release_phase] || axi_edge != READY_EDGE_AXI[which][release_phase])
+      fail($sformatf("after %s at phase %0d the readies rose at edges %0d and %0d, expected %0d and %0d",
+                     name, release_phase, ingress_edge, axi_edge, READY_EDGE_INGRESS[which][release_phase],
+                     READY_EDGE_AXI[which][release_phase]));
   endtask
 
   task automatic wait_ingress_ready(input string name);
