@@ -747,38 +747,40 @@ module corner_turn_tb;
   // reach the ready outputs only after its release, so a ready counts from the
   // edge at which it rises after it has been seen low.
   task automatic check_ready_edges(input string name, input int which, input int release_phase);
-    int ingress_edge;
+    int ingress_edge [4];
     int axi_edge;
-    logic ingress_low;
+    logic ingress_low [4];
     logic axi_low;
-    logic all_ready;
-    ingress_edge = -1;
+    for (int p = 0; p < 4; p++) begin
+      ingress_edge[p] = -1;
+      ingress_low[p] = 1'b0;
+    end
     axi_edge = -1;
-    ingress_low = 1'b0;
     axi_low = 1'b0;
     @(posedge clk_core);
     for (int edge_index = 0; edge_index < 48; edge_index++) begin
       #0.2;
-      all_ready = 1'b1;
-      for (int p = 0; p < 4; p++)
-        if (!ing_ready[p])
-          all_ready = 1'b0;
-      if (ingress_edge < 0 && all_ready && ingress_low)
-        ingress_edge = edge_index;
+      for (int p = 0; p < 4; p++) begin
+        if (ingress_edge[p] < 0 && ing_ready[p] && ingress_low[p])
+          ingress_edge[p] = edge_index;
+        ingress_low[p] |= !ing_ready[p];
+      end
       if (axi_edge < 0 && axi_awready && axi_wready && axi_arready && axi_low)
         axi_edge = edge_index;
-      ingress_low |= !all_ready;
       axi_low |= !(axi_awready && axi_wready && axi_arready);
       @(posedge clk_core);
     end
     if (!axi_low)
       axi_edge = 0;
-    $display("BENCH NOTE %s sampled high %0d core cycles after a clk_qtr edge: ingress ready at edge %0d, AXI4-Lite ready at edge %0d",
-             name, release_phase, ingress_edge, axi_edge);
-    if (ingress_edge != READY_EDGE_INGRESS[which][release_phase] || axi_edge != READY_EDGE_AXI[which][release_phase])
-      fail($sformatf("after %s at phase %0d the readies rose at edges %0d and %0d, expected %0d and %0d",
-                     name, release_phase, ingress_edge, axi_edge, READY_EDGE_INGRESS[which][release_phase],
-                     READY_EDGE_AXI[which][release_phase]));
+    $display("BENCH NOTE %s sampled high %0d core cycles after a clk_qtr edge: ingress ready at edges %0d %0d %0d %0d, AXI4-Lite ready at edge %0d",
+             name, release_phase, ingress_edge[0], ingress_edge[1], ingress_edge[2], ingress_edge[3], axi_edge);
+    for (int p = 0; p < 4; p++)
+      if (ingress_edge[p] != READY_EDGE_INGRESS[which][release_phase])
+        fail($sformatf("after %s at phase %0d ing%0d_ready rose at edge %0d, expected %0d", name, release_phase, p,
+                       ingress_edge[p], READY_EDGE_INGRESS[which][release_phase]));
+    if (axi_edge != READY_EDGE_AXI[which][release_phase])
+      fail($sformatf("after %s at phase %0d the AXI4-Lite readies rose at edge %0d, expected %0d", name,
+                     release_phase, axi_edge, READY_EDGE_AXI[which][release_phase]));
   endtask
 
   task automatic wait_ingress_ready(input string name);
