@@ -285,6 +285,10 @@ def encode_event(event):
         word |= args["which"] | (args["length"] << 8)
         if args["read_address"] is not None:
             word |= (args["read_address"] << 24) | (args["read_expected"] << 40) | (1 << 72)
+        if args.get("write"):
+            word |= 1 << 73
+        if args.get("edge_phase") is not None:
+            word |= (1 << 74) | (args["edge_phase"] << 75)
     elif kind in (EVENT_EGRESS_STALL, EVENT_EGRESS_RANDOM):
         word |= args["ports"] | (args["cycles"] << 8)
     elif kind == EVENT_AXI_MEET:
@@ -489,11 +493,28 @@ def reset_qtr(sizes):
     run.event(EVENT_EGRESS_STALL, dict(ports=0x5, cycles=12), trigger=trigger)
     run.reset(RESET_QTR, 0, trigger + 2, 48)
     run.tolerate(base + 8, base + 12, True)
+    qtr_reset_at_rest(run, base + 16, 4)
     return run
 
 
+def qtr_reset_at_rest(run, frame, frames):
+    """rst_qtr_n for two clk_qtr cycles while every F-engine rests after stream 5.
+    The wait puts the first beat of stream 6 in the cycle before the reset acts in
+    the partitions. Nothing is held in the block, so that beat must wait for the
+    reset to end, and every frame must be exact."""
+    S = run.sizes.S
+    rest_stream = 6
+    for port in range(4):
+        run.regular(port, 0, run.frame_time(frame), rest_stream, FLAGS_SPARSE)
+        run.idle(port, 600)
+        run.regular(port, rest_stream, run.frame_time(frame), 2 * frames * S - rest_stream, FLAGS_SPARSE)
+    trigger = run.index_of(0, rest_stream - 1, run.frame_time(frame))
+    run.event(EVENT_WAIT, dict(cycles=2390), trigger=trigger)
+    run.reset(RESET_QTR, 0, trigger, 7)
+
+
 def reset_half(sizes):
-    S = sizes.S
+    S, B = sizes.S, sizes.B
     base = 7000
     run = Run("reset_half", sizes, 7)
     start_register = run.frame_time(base - 8)
@@ -524,8 +545,31 @@ def reset_half(sizes):
     for port in range(4):
         run.controls[port].setdefault(trigger + 1, []).append(SetStart(run.frame_time(new_start)))
     run.tolerate(stop_frame - 2, stop_frame + 1, False)
+
+    # rst_half_n for two clk_half cycles with a DELAY write offered
+    all_ports_rounds(run, base + 22, 4, FLAGS_SPARSE)
+    short_reset_with_write(run, RESET_HALF, base + 21, 3, 1, 9, B)
     run.check_counters = False
     return run
+
+
+def short_reset_with_write(run, which, frame, length, port, stream, value):
+    """A short reset in mid-traffic with a DELAY write offered during it. The write
+    is taken after the reset, must reach its partition and read back, and the
+    stream's bursts from the next frame on use the new delay. The stream comes
+    before the trigger's in the round, so its next burst is far enough away."""
+    S = run.sizes.S
+    assert stream < S // 2 - 3
+    trigger = run.index_of(port, S // 2 - 3, run.frame_time(frame, 1))
+    deadline = run.index_of(port, stream, run.frame_time(frame + 1))
+    run.event(EVENT_RESET, dict(which=which, length=length, read_address=delay_register(port, stream),
+                                read_expected=value, write=True), port=port, trigger=trigger, deadline=deadline)
+    anchor = run.bursts[port][trigger]
+    for other in range(4):
+        index = run.index_of(other, anchor.stream, anchor.time) + 1
+        run.controls[other].setdefault(index, []).append(ResetHalf())
+    run.controls[port].setdefault(deadline, []).append(SetDelay(stream, value))
+    run.tolerate(frame - 2, frame + 2, which != RESET_HALF)
 
 
 def reset_core(sizes):
@@ -618,15 +662,33 @@ def reset_phase(sizes):
         run.event(EVENT_WAIT, dict(cycles=wait), trigger=trigger)
         run.reset(RESET_CORE, 0, trigger, 48, model_index=trigger + 1, model_item=ResetCore)
     run.check_counters = False
+    short_core_pulses(run, last, 22)
     return run
+
+
+def short_core_pulses(run, first_frame, frames):
+    """rst_core_n for two core cycles once a frame in full traffic, asserted in the
+    last core cycle before a clk_qtr edge that takes a first beat, at streams and
+    rounds that move the reader's block against the pulse. A row read after a
+    pulse must hold its own samples or be sent as missing."""
+    S = run.sizes.S
+    all_ports_rounds(run, first_frame, frames, FLAGS_SPARSE)
+    for index in range(frames - 2):
+        frame = first_frame + 1 + index
+        stream = (5 * index) % S
+        trigger = run.index_of(0, stream, run.frame_time(frame, index % 2))
+        run.event(EVENT_WAIT, dict(cycles=7), trigger=trigger)
+        run.reset(RESET_CORE, 0, trigger, 1)
+        run.tolerate(frame - 2, frame + 1, True)
 
 
 def reset_all(sizes):
     base = 11000
 
     # Streams out of range ahead of the first lock are counted, so each
-    # ERROR_BURSTS is 3 when rst_n comes. The read in the first cycle after it
-    # reaches a partition that is still in reset and must return 0.
+    # ERROR_BURSTS is 3 when rst_n comes. The read offered during it is taken
+    # in the first cycle that the register target leaves reset, together with
+    # the partitions, and must return 0.
     def prelude(run):
         for port in range(4):
             run.repeat(port, sizes.S + 7, run.frame_time(base - 1), 0, 3, beats=1)
@@ -636,6 +698,10 @@ def reset_all(sizes):
                     read_after=(partition_register(2, ERROR_BURSTS), 0), prelude=prelude)
     reset_event = next(event for event in run.events if event["kind"] == EVENT_RESET)
     run.axi_read(START_LO, 0, port=0, trigger=reset_event["trigger"])
+
+    # rst_n for its shortest time with a DELAY write offered
+    all_ports_rounds(run, base + 16, 4, FLAGS_SPARSE)
+    short_reset_with_write(run, RESET_ALL, base + 15, 7, 3, 4, 1)
     return run
 
 
@@ -644,6 +710,7 @@ def axi(sizes):
     run = Run("axi", sizes, 10)
     base = 13000
     frames = 8
+    reset_ready_edges(run)
 
     run.axi_read(ID, 0x5443_0001)
     run.axi_read(ID | 3, 0x5443_0001)
@@ -747,6 +814,16 @@ def axi(sizes):
               trigger=trigger)
     run.axi_read(START_LO, low_start & MASK32, trigger=trigger)
     return run
+
+
+def reset_ready_edges(run):
+    """Each reset for 8 core cycles before any traffic, sampled high on each phase
+    of clk_qtr in turn. The ready outputs must rise on the edges that the reset
+    table gives."""
+    for which in (RESET_ALL, RESET_CORE, RESET_HALF, RESET_QTR):
+        for phase in range(4):
+            run.event(EVENT_RESET, dict(which=which, length=7, read_address=None, read_expected=0,
+                                        edge_phase=phase))
 
 
 def errors(sizes):
