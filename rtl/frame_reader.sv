@@ -15,8 +15,13 @@ module frame_reader #(
   input  logic [47:0] start_frame_time,
   input  logic        restart_pulse,
   output logic        running,
-  output logic [47:0] frame_time,             // frame of the next block to read
+  output logic [47:0] frame_time,             // frame whose rows are being read
   output logic [47:0] frame_time_next,        // frame_time + F
+  output logic        jump_pending,           // start or restart not yet applied
+
+  // FRAMES PASSED, whose rows are made invalid
+  output logic        retire,
+  output logic [3:0]  retire_tags,            // one bit for each frame number modulo 4
 
   // ROW STATE
   output logic        read_strobe,
@@ -57,6 +62,8 @@ module frame_reader #(
   logic gate_enable;
 
   // next block to start
+  logic [47:0]      next_frame_time;
+  logic [47:0]      next_frame_time_plus;     // next_frame_time + F
   logic [LOG_F-1:0] next_spectrum;
   logic [2:0]       next_block;
   logic             block_ready;
@@ -89,6 +96,7 @@ module frame_reader #(
   logic [47:0]      floor_next;
   logic [47:0]      start_request_next;
   logic             use_floor;
+  logic [3:0]       skip_tags;                // frames from the request up to the floor
   logic [1:0]       jump_age;
 
   // rows in flight and the block in the transposes
@@ -105,7 +113,7 @@ module frame_reader #(
   logic [5:0]  need_stream;
   logic        gate_pass;
 
-  assign need_round_time = (frame_time | 48'(next_spectrum)) & ROUND_MASK;
+  assign need_round_time = (next_frame_time | 48'(next_spectrum)) & ROUND_MASK;
   assign need_stream = {next_block, 3'b111};
   assign gate_pass = position_valid & ({position_round_time, position_stream} >= {need_round_time, need_stream});
 
@@ -124,12 +132,12 @@ module frame_reader #(
   end
 
   // ISSUE
-  logic jump_pending;
   logic apply_jump;
   logic can_start;
   logic start_block;
   logic issue_row;
   logic last_row;
+  logic frame_end;
   logic abort;
   logic offer_next;
   logic [3:0] row_flags;
@@ -141,6 +149,7 @@ module frame_reader #(
   assign issue_row = (issuing & ~core_reset) | start_block;
   assign abort = issuing & core_reset;
   assign last_row = issue_row & (cursor_row == 3'd7);
+  assign frame_end = last_row & (issue_spectrum == LOG_F'(F - 1)) & (issue_block == 3'(BLOCKS - 1));
   assign row_flags = read_missing ? 4'b1000 : read_flags;
 
   assign read_strobe = issue_row;
@@ -174,7 +183,7 @@ module frame_reader #(
     link_last_seen <= link_last_frame_time;
     floor_valid <= issued_valid | link_last_valid_seen;
     if (start_block) begin
-      issued_frame_time <= frame_time;
+      issued_frame_time <= next_frame_time;
     end
     if (issued_valid && (!link_last_valid_seen || issued_next > link_next)) begin
       floor_time <= issued_next;
@@ -184,11 +193,29 @@ module frame_reader #(
     floor_next <= floor_time + 48'(F);
     start_request_next <= start_request_time + 48'(F);
     use_floor <= floor_valid & (start_request_time < floor_time);
+    skip_tags <= skip_tags_next;
+  end
+
+  // A start moved up to the floor passes the frames below it. Rows written for them
+  // since the restart are retired by their two-bit tags, all four once the gap is four
+  // frames or more.
+  logic [47:0] skip_span;
+  logic [3:0]  skip_tags_next;
+
+  assign skip_span = (floor_time - start_request_time) >> LOG_F;
+
+  always_comb begin
+    skip_tags_next = 4'd0;
+    for (int k = 0; k < 4; k++) begin
+      if (skip_span > 48'(k)) begin
+        skip_tags_next[2'(start_request_time[LOG_F+1:LOG_F] + 2'(k))] = 1'b1;
+      end
+    end
   end
 
   // CLOCK GATE
   assign gate_enable = ~rst_n | issuing | pending | stage1_valid | stage2_valid | (|row_write) | offer | missing_event
-                       | jump_pending | start_pulse | restart_pulse | core_reset
+                       | jump_pending | start_pulse | restart_pulse | core_reset | retire
                        | (running & (block_ready | gate_pass));
 
   clock_gate u_root_gate (
@@ -274,7 +301,7 @@ module frame_reader #(
       cursor_block <= 3'd0;
       cursor_row <= 3'd0;
     end else if (last_row) begin
-      cursor_frame <= frame_time[LOG_F+1:LOG_F];
+      cursor_frame <= next_frame_time[LOG_F+1:LOG_F];
       cursor_spectrum <= next_spectrum;
       cursor_block <= next_block;
       cursor_row <= 3'd0;
@@ -285,20 +312,49 @@ module frame_reader #(
 
   always_ff @(posedge clk_gated) begin
     if (!rst_n) begin
+      next_frame_time <= '0;
+      next_frame_time_plus <= 48'(F);
+    end else if (apply_jump && use_floor) begin
+      next_frame_time <= floor_time;
+      next_frame_time_plus <= floor_next;
+    end else if (apply_jump) begin
+      next_frame_time <= start_request_time;
+      next_frame_time_plus <= start_request_next;
+    end else if (start_block && next_block == 3'(BLOCKS - 1) && next_spectrum == LOG_F'(F - 1)) begin
+      next_frame_time <= next_frame_time_plus;
+      next_frame_time_plus <= next_frame_time_plus + 48'(F);
+    end else if (abort) begin
+      next_frame_time <= issue_frame_time;
+      next_frame_time_plus <= issue_frame_time + 48'(F);
+    end
+  end
+
+  // READ FRAME AND RETIREMENT
+  // The read frame moves on only after the last row of a frame has been read, because
+  // a write may wait on any row of that frame. Rows of a frame that the reader has
+  // passed are retired at the same edge: a late write can leave such a row valid
+  // behind the reader, and its two-bit tag would match again four frames later.
+  always_ff @(posedge clk_gated) begin
+    if (!rst_n) begin
       frame_time <= '0;
       frame_time_next <= 48'(F);
-    end else if (apply_jump && use_floor) begin
-      frame_time <= floor_time;
-      frame_time_next <= floor_next;
-    end else if (apply_jump) begin
-      frame_time <= start_request_time;
-      frame_time_next <= start_request_next;
-    end else if (start_block && next_block == 3'(BLOCKS - 1) && next_spectrum == LOG_F'(F - 1)) begin
-      frame_time <= frame_time_next;
-      frame_time_next <= frame_time_next + 48'(F);
-    end else if (abort) begin
-      frame_time <= issue_frame_time;
-      frame_time_next <= issue_frame_time + 48'(F);
+      retire <= 1'b0;
+      retire_tags <= 4'd0;
+    end else begin
+      retire <= frame_end | (apply_jump & use_floor);
+      retire_tags <= 4'd0;
+      if (apply_jump && use_floor) begin
+        frame_time <= floor_time;
+        frame_time_next <= floor_next;
+        retire_tags <= skip_tags;
+      end else if (apply_jump) begin
+        frame_time <= start_request_time;
+        frame_time_next <= start_request_next;
+      end else if (frame_end) begin
+        frame_time <= frame_time_next;
+        frame_time_next <= frame_time_next + 48'(F);
+        retire_tags[frame_time[LOG_F+1:LOG_F]] <= 1'b1;
+      end
     end
   end
 
@@ -307,7 +363,7 @@ module frame_reader #(
       start_request_time <= start_frame_time;
     end
     if (start_block) begin
-      issue_frame_time <= frame_time;
+      issue_frame_time <= next_frame_time;
       issue_spectrum <= next_spectrum;
       issue_block <= next_block;
     end

@@ -165,6 +165,9 @@ module ingress_port #(
   logic                 reader_running;
   logic [47:0]          reader_frame_time;
   logic [47:0]          reader_frame_time_next;
+  logic                 reader_jump_pending;
+  logic                 retire;
+  logic [3:0]           retire_tags;
   logic                 position_valid;
   logic [47:0]          position_round_time;
   logic [5:0]           position_stream;
@@ -201,6 +204,9 @@ module ingress_port #(
     .reader_running         (reader_running),
     .reader_frame_time      (reader_frame_time),
     .reader_frame_time_next (reader_frame_time_next),
+    .reader_jump_pending    (reader_jump_pending),
+    .retire                 (retire),
+    .retire_tags            (retire_tags),
     .position_valid         (position_valid),
     .position_round_time    (position_round_time),
     .position_stream        (position_stream),
@@ -260,6 +266,9 @@ module ingress_port #(
     .running              (reader_running),
     .frame_time           (reader_frame_time),
     .frame_time_next      (reader_frame_time_next),
+    .jump_pending         (reader_jump_pending),
+    .retire               (retire),
+    .retire_tags          (retire_tags),
     .read_strobe          (read_strobe),
     .read_address         (read_address),
     .read_tag             (read_tag),

@@ -33,8 +33,11 @@ module stream_align #(
 
   // WRITE POSITION AND READER CONTROL
   input  logic                 reader_running,
-  input  logic [47:0]          reader_frame_time,        // frame the reader is in
+  input  logic [47:0]          reader_frame_time,        // frame whose rows the reader is reading
   input  logic [47:0]          reader_frame_time_next,   // the frame after it
+  input  logic                 reader_jump_pending,
+  input  logic                 retire,                   // rows of these frames are passed
+  input  logic [3:0]           retire_tags,
   output logic                 position_valid,
   output logic [47:0]          position_round_time,
   output logic [5:0]           position_stream,
@@ -81,13 +84,17 @@ module stream_align #(
   logic [3:0]              burst_flags;
   logic [TAG_POS_BITS-1:0] burst_base;         // output spectrum of beat 0, modulo 4F
   logic [47:0]             burst_round_time;
-  logic [47:0]             burst_output_less;  // output spectrum of beat 0, less F
+  logic [47:0]             burst_output;       // output spectrum of beat 0
+  logic [47:0]             burst_output_less;  // the same, less F
   logic                    successor_valid;    // successor of the previous header
   logic [5:0]              successor_stream;
   logic [47:0]             successor_time;
   logic                    expected_valid;     // expected header, moved on by drops too
   logic [5:0]              expected_stream;
   logic [47:0]             expected_time;
+  logic [B-1:0]            burst_written;      // beats written to the first stage
+  logic [3:0]              burst_tags;         // their frame tags
+  logic                    burst_retired;      // one of those frames was retired
   logic                    need_start;
   logic                    core_reset_seen;
 
@@ -106,7 +113,9 @@ module stream_align #(
   // write stage
   logic                    write_valid;
   logic [TAG_POS_BITS-1:0] write_position;
-  logic [47:0]             write_frame_less;   // output frame of the beat, less F
+  logic [47:0]             write_frame;        // output frame of the beat
+  logic [47:0]             write_frame_less;   // the same, less F
+  logic [2:0]              write_index;
   logic                    write_last;
 
   // row state, one entry for each (ring position, stream)
@@ -128,6 +137,7 @@ module stream_align #(
   logic                    counted_drop;
   logic                    frame_behind;
   logic                    frame_ahead;
+  logic                    jump_in_flight;
   logic                    restart;
   logic [47:0]             start_aligned;
   logic [47:0]             header_round_time;
@@ -136,6 +146,7 @@ module stream_align #(
   logic [47:0]             predecessor_round_time;
   logic [2:0]              header_delay;
   logic [TAG_POS_BITS-1:0] header_base;
+  logic [47:0]             header_output;
   logic [47:0]             header_output_less;
   logic                    long_burst;
   logic                    first_beat;
@@ -167,6 +178,7 @@ module stream_align #(
   // edge later, to keep these compares off the row-state write path.
   assign frame_behind = header_frame_time < reader_frame_time;
   assign frame_ahead = header_frame_time > reader_frame_time_next;
+  assign jump_in_flight = reader_jump_pending | start_pulse | restart_pulse;
   assign restart = first_beat & lock_event & reader_running & ~need_start & (frame_behind | frame_ahead);
 
   assign predecessor_stream = (hdr_stream == 6'd0) ? LAST_STREAM : hdr_stream - 6'd1;
@@ -182,6 +194,7 @@ module stream_align #(
   end
 
   assign header_base = hdr_time[TAG_POS_BITS-1:0] + TAG_POS_BITS'(header_delay);
+  assign header_output = hdr_time + 48'(header_delay);
   assign header_output_less = hdr_time + 48'(header_delay) - 48'(F);
   assign long_burst = next_beat & (burst_beats == 3'(B)) & ((burst_mode == MODE_WRITE) | (burst_mode == MODE_DISCARD));
 
@@ -189,11 +202,13 @@ module stream_align #(
   logic                    beat_write;
   logic [2:0]              beat_index;
   logic [TAG_POS_BITS-1:0] beat_position;
+  logic [47:0]             beat_frame;
   logic [47:0]             beat_frame_less;
 
   assign beat_write = (first_beat & burst_write) | (next_beat & (burst_mode == MODE_WRITE) & (burst_beats < 3'(B)));
   assign beat_index = hdr_first ? 3'd0 : burst_beats;
   assign beat_position = (hdr_first ? header_base : burst_base) + TAG_POS_BITS'(beat_index);
+  assign beat_frame = (hdr_first ? header_output : burst_output + 48'(beat_index)) & FRAME_MASK;
   assign beat_frame_less = (hdr_first ? header_output_less : burst_output_less + 48'(beat_index)) & FRAME_MASK;
 
   // ROW CHECK AND ISSUE
@@ -201,13 +216,20 @@ module stream_align #(
   logic [1:0]             write_tag;
   logic                   target_valid;
   logic [1:0]             target_tag;
+  logic                   target_live;
   logic                   target_older;
   logic                   target_same;
   logic                   target_unread;
+  logic                   behind;
   logic                   issue;
+  logic                   store;
   logic                   commit;
+  logic                   commit_rows;
   logic                   flush;
   logic                   core_reset_start;
+  logic [B-1:0]           written_now;
+  logic [3:0]             tags_now;
+  logic                   retired_now;
   logic [POSITIONS-1:0]   commit_window;
 
   assign write_ring = write_position[POS_BITS-1:0];
@@ -216,18 +238,40 @@ module stream_align #(
   assign target_tag = row_tag[write_ring][burst_stream[STREAM_BITS-1:0]];
   // A write waits for a row of an older frame only while the reader has still to
   // read it, that is, while that frame (two before the beat's) is not behind the
-  // reader. A row behind the reader is stale and is overwritten.
-  assign target_older = target_valid & (target_tag != write_tag);
-  assign target_same = target_valid & (target_tag == write_tag);
-  assign target_unread = reader_running & (write_frame_less >= reader_frame_time_next);
-  assign issue = write_valid & ~(target_older & target_unread) & ~core_reset;
-  assign commit = issue & write_last;
+  // reader. A row behind the reader is stale and is overwritten. A row that is being
+  // cleared at this edge counts as invalid.
   assign core_reset_start = core_reset & ~core_reset_seen;
   assign flush = restart_pulse | core_reset_start;
+  assign target_live = target_valid & ~flush & ~(retire & retire_tags[target_tag]);
+  assign target_older = target_live & (target_tag != write_tag);
+  assign target_same = target_live & (target_tag == write_tag);
+  assign target_unread = reader_running & (write_frame_less >= reader_frame_time_next);
+
+  // A beat for a frame that the reader has passed is not written, because nothing
+  // would read or retire its row. This is judged only once the reader has taken
+  // every jump asked of it.
+  assign behind = reader_running & ~jump_in_flight & (write_frame < reader_frame_time);
+  assign issue = write_valid & ~(target_older & target_unread & ~behind) & ~core_reset;
+  assign store = issue & ~behind;
+  assign commit = issue & write_last;
+
+  // A burst is committed only for the beats that it wrote, and not at all when the
+  // frame of one of them was retired meanwhile.
+  assign written_now = burst_written | (B'(store) << write_index);
+  assign tags_now = burst_tags | ({3'd0, store} << write_tag);
+  assign retired_now = burst_retired | (retire & |(retire_tags & tags_now));
+  assign commit_rows = commit & (|written_now) & ~retired_now;
 
   always_comb begin
     for (int p = 0; p < POSITIONS; p++) begin
-      commit_window[p] = (POS_BITS'(p) - burst_base[POS_BITS-1:0]) < POS_BITS'(B);
+      logic [POS_BITS-1:0] offset;
+      offset = POS_BITS'(p) - burst_base[POS_BITS-1:0];
+      commit_window[p] = 1'b0;
+      for (int k = 0; k < B; k++) begin
+        if (offset == POS_BITS'(k) && written_now[k]) begin
+          commit_window[p] = 1'b1;
+        end
+      end
     end
   end
 
@@ -241,7 +285,7 @@ module stream_align #(
   // CLOCK GATE
   assign gate_enable = ~rst_n | head_valid | take | write_valid | write_request | start_pulse | restart_pulse
                        | read_strobe | clear_pending | update_pending | (|error_count) | overwrite_event
-                       | (core_reset ^ core_reset_seen);
+                       | (core_reset ^ core_reset_seen) | retire;
 
   clock_gate u_root_gate (
     .clk_in      (clk_half),
@@ -329,9 +373,22 @@ module stream_align #(
 
   always_ff @(posedge clk_gated) begin
     if (first_beat) begin
+      burst_written <= '0;
+      burst_tags <= 4'd0;
+      burst_retired <= 1'b0;
+    end else if (write_valid) begin
+      burst_written <= written_now;
+      burst_tags <= tags_now;
+      burst_retired <= retired_now;
+    end
+  end
+
+  always_ff @(posedge clk_gated) begin
+    if (first_beat) begin
       burst_stream <= hdr_stream;
       burst_flags <= hdr_flags;
       burst_base <= header_base;
+      burst_output <= header_output;
       burst_output_less <= header_output_less;
       burst_round_time <= header_round_time;
       successor_stream <= (hdr_stream == LAST_STREAM) ? 6'd0 : hdr_stream + 6'd1;
@@ -398,7 +455,7 @@ module stream_align #(
       write_valid <= 1'b0;
       write_request <= 1'b0;
     end else begin
-      write_request <= issue;
+      write_request <= store;
       if (core_reset_start) begin
         write_valid <= 1'b0;
       end else if (take) begin
@@ -412,7 +469,9 @@ module stream_align #(
   always_ff @(posedge clk_gated) begin
     if (take) begin
       write_position <= beat_position;
+      write_frame <= beat_frame;
       write_frame_less <= beat_frame_less;
+      write_index <= beat_index;
       write_last <= beat_index == 3'(B - 1);
     end
     if (issue) begin
@@ -457,13 +516,13 @@ module stream_align #(
       update_pending <= 1'b0;
       update_commit <= 1'b0;
     end else begin
-      update_pending <= issue;
-      update_commit <= commit;
+      update_pending <= store;
+      update_commit <= commit_rows;
     end
   end
 
   always_ff @(posedge clk_gated) begin
-    if (issue) begin
+    if (store) begin
       update_ring <= write_ring;
       update_stream <= burst_stream[STREAM_BITS-1:0];
       update_tag <= write_tag;
@@ -473,13 +532,22 @@ module stream_align #(
   end
 
   // A row is marked not written when a beat is written to it, and valid for its frame
-  // when the whole burst has been written. The reader clears the rows it reads. A
-  // restart clears the row state one edge after the header that caused it, before
-  // the first update of that header's own burst.
+  // when the whole burst has been written. The reader clears the rows it reads, and
+  // rows of a frame that the reader has passed are retired by their tag, so no row
+  // outlives its frame. A restart clears the row state one edge after the header
+  // that caused it, before the first update of that header's own burst.
+  logic update_retired;
+
+  assign update_retired = retire & retire_tags[update_tag];
+
   always_ff @(posedge clk_gated) begin
     for (int p = 0; p < POSITIONS; p++) begin
       for (int s = 0; s < STREAMS; s++) begin
-        if (!rst_n || flush) begin
+        logic updated;
+        logic retired;
+        updated = update_pending && update_ring == POS_BITS'(p) && update_stream == STREAM_BITS'(s);
+        retired = updated ? update_retired : retire && retire_tags[row_tag[p][s]];
+        if (!rst_n || flush || retired) begin
           row_valid[p][s] <= 1'b0;
         end else if (update_commit && update_window[p] && update_stream == STREAM_BITS'(s)) begin
           row_valid[p][s] <= 1'b1;
@@ -510,7 +578,7 @@ module stream_align #(
       overwrite_event <= 1'b0;
     end else begin
       error_count <= {1'b0, first_beat & burst_short} + {1'b0, first_beat & counted_drop} + {1'b0, long_burst};
-      overwrite_event <= issue & target_same;
+      overwrite_event <= store & target_same;
     end
   end
 
