@@ -143,7 +143,7 @@ module frame_reader #(
   logic [3:0] row_flags;
 
   assign jump_pending = start_request | stop_request;
-  assign apply_jump = ~issuing & jump_pending & (jump_age == 2'd3);
+  assign apply_jump = ~issuing & jump_pending & (jump_age == 2'd3) & ~start_pulse & ~restart_pulse;
   assign can_start = running & block_ready & ~core_reset & ~jump_pending & (~pending | occupancy_ok);
   assign start_block = ~issuing & can_start;
   assign issue_row = (issuing & ~core_reset) | start_block;
@@ -163,7 +163,8 @@ module frame_reader #(
   // START FRAME
   // A start never goes back to a frame that was partly handed to the link, because
   // the X-ports count the words of every frame. The link's record outlives a
-  // clk_half reset. A jump waits three edges so that these registers have settled.
+  // clk_half reset. A jump waits three edges after the last request so that these
+  // registers have settled.
   logic [47:0] issued_next;
   logic [47:0] link_next;
 
@@ -237,7 +238,7 @@ module frame_reader #(
       next_spectrum <= '0;
       next_block <= 3'd0;
     end else begin
-      if (apply_jump | ~jump_pending) begin
+      if (apply_jump | ~jump_pending | start_pulse | restart_pulse) begin
         jump_age <= 2'd0;
       end else if (jump_age != 2'd3) begin
         jump_age <= jump_age + 2'd1;

@@ -137,6 +137,7 @@ module stream_align #(
   logic                    counted_drop;
   logic                    frame_behind;
   logic                    frame_ahead;
+  logic                    own_sequence;
   logic                    jump_in_flight;
   logic                    restart;
   logic [47:0]             start_aligned;
@@ -175,11 +176,17 @@ module stream_align #(
 
   // A lock in a frame other than the reader's or the next makes the row state stale,
   // so it is cleared and the reader restarts. The clear waits for restart_pulse, one
-  // edge later, to keep these compares off the row-state write path.
+  // edge later, to keep these compares off the row-state write path. A lock on the
+  // expected header continues the writer's own sequence and never restarts, even
+  // with the reader two frames behind. Any other lock while a jump is still on its
+  // way to the reader restarts again, since the reader's frame is not yet the one
+  // that the jump will give.
   assign frame_behind = header_frame_time < reader_frame_time;
   assign frame_ahead = header_frame_time > reader_frame_time_next;
+  assign own_sequence = expected_valid & (hdr_stream == expected_stream) & (hdr_time == expected_time);
   assign jump_in_flight = reader_jump_pending | start_pulse | restart_pulse;
-  assign restart = first_beat & lock_event & reader_running & ~need_start & (frame_behind | frame_ahead);
+  assign restart = first_beat & lock_event & ~need_start & ~own_sequence
+                   & (jump_in_flight | (reader_running & (frame_behind | frame_ahead)));
 
   assign predecessor_stream = (hdr_stream == 6'd0) ? LAST_STREAM : hdr_stream - 6'd1;
   assign predecessor_round_time = (hdr_stream == 6'd0) ? header_round_time - 48'(B) : header_round_time;
