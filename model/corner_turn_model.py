@@ -134,6 +134,7 @@ class Partition:
         self.overwritten_rows = 0
         self.missing_rows = 0
         self.outcomes = []
+        self.newest_read = None   # newest frame handed to the link, kept over resets
         self.reset()
 
     def reset(self):
@@ -212,7 +213,8 @@ class Partition:
             self.outcomes.append("dropped" if counted else "ignored")
             return
 
-        if not was_locked or header != expected:
+        # A lock on the expected header continues the port's own sequence.
+        if header != expected:
             self.relock(burst)
         self.locked = True
         self.expected = self.successor(header)
@@ -223,19 +225,21 @@ class Partition:
             return
 
         delay = self.delay[burst.stream]
-        written = min(burst.beats, sizes.B)
-        for beat in range(written):
+        # Beats for a frame that the reader has passed are not written.
+        written = [beat for beat in range(min(burst.beats, sizes.B))
+                   if self.reader_frame is None or (burst.time + beat + delay) // sizes.F >= self.reader_frame]
+        for beat in written:
             self.prepare_row(burst.stream, burst.time + beat + delay)
             self.count_overwrite(burst.stream, burst.time + beat + delay)
 
         if burst.beats < sizes.B:
-            for beat in range(written):
+            for beat in written:
                 self.clear_row(burst.stream, burst.time + beat + delay)
             self.error_bursts += 1
             self.locked = False
             self.outcomes.append("short")
         else:
-            for beat in range(sizes.B):
+            for beat in written:
                 self.commit_row(burst, beat, delay)
             if burst.beats > sizes.B:
                 self.error_bursts += 1
@@ -252,13 +256,23 @@ class Partition:
         self.advance_position(header)
 
     def relock(self, burst):
-        """A port that locks more than one frame ahead of its reader skips to the lock point."""
+        """A lock off the port's own sequence moves the write position back to the lock
+        point. One in a frame other than the reader's or the next clears every row and
+        restarts the reader at the lock point, or past the newest frame handed to the link."""
+        sizes = self.sizes
+        stream, time = burst.stream, burst.time
+        if stream == 0:
+            self.position = (sizes.round_of(time) - 1, sizes.S - 1)
+        else:
+            self.position = (sizes.round_of(time), stream - 1)
         if self.reader_frame is None:
             return
-        lock_frame = burst.time // self.sizes.F
-        if lock_frame > self.reader_frame + 1:
+        lock_frame = time // sizes.F
+        if lock_frame < self.reader_frame or lock_frame > self.reader_frame + 1:
+            self.rows = {}
             self.current = None
-            self.reader_frame = lock_frame
+            floor = lock_frame if self.newest_read is None else self.newest_read + 1
+            self.reader_frame = max(lock_frame, floor)
             self.reader_block = 0
 
     # first-stage rows
@@ -337,6 +351,7 @@ class Partition:
         if self.current is None or self.current.number != frame:
             self.current = PartitionFrame(frame)
             self.frames.append(self.current)
+        self.newest_read = frame
         parity = frame % 2
         for stream in range(8 * antenna_block, 8 * antenna_block + 8):
             row = self.rows.pop((parity, slot, stream), None)

@@ -248,6 +248,86 @@ class Rules(unittest.TestCase):
         self.assertEqual([frame.number for frame in block.partitions[0].frames], [20])
         self.assertEqual(block.partitions[0].reader_frame, 21)
 
+    def test_resent_round_behind_the_reader_does_not_come_back(self):
+        sizes = self.sizes
+        items = rounds(sizes, 40, 1) + rounds(sizes, 40, 2)
+        for first in (48, 56):
+            bursts = rounds(sizes, first, 2)
+            bursts[9] = Burst(9, first + 7, 0, sizes.B)
+            items += rounds(sizes, first - 4, 2) + bursts
+        items += rounds(sizes, 60, 2)
+        block, sent = run_one_port(sizes, items)
+        partition = block.partitions[0]
+        self.assertEqual(partition.error_bursts, 2)
+        self.assertEqual(partition.missing_rows, 8)
+        frame = next(frame for frame in sent if frame.number == 14)
+        self.assertEqual(frame.codes[9], [MISSING, MISSING, 0, 0])
+        self.assertEqual(frame.codes[10], [MISSING, MISSING, 0, 0])
+        self.assertEqual(frame.codes[11], [0] * sizes.F)
+
+    def test_lock_on_own_sequence_keeps_rows_of_a_lagging_reader(self):
+        sizes = self.sizes
+        partition = Block(sizes).partitions[0]
+        read_until = partition.read_until
+        for burst in rounds(sizes, 40, 1):
+            partition.burst(burst)
+        # The link stops taking blocks, so the reader holds frame 10 at slot 2 while
+        # the writer goes on to round 0 of frame 12.
+        partition.read_until = lambda done: None
+        fault = rounds(sizes, 48, 1)
+        fault[3] = Burst(3, 48 + 7, 0, sizes.B)
+        for burst in rounds(sizes, 42, 3) + fault:
+            partition.burst(burst)
+        self.assertEqual(partition.reader_frame, 10)
+        self.assertEqual(partition.error_bursts, 1)
+        partition.read_until = read_until
+        partition.read_until(lambda: False)
+        self.assertEqual([frame.number for frame in partition.frames], [10, 11, 12])
+        self.assertEqual(partition.missing_rows, 2 * sizes.B)
+        for stream in (3, 4):
+            self.assertIsNone(partition.frames[2].rows[(0, stream)])
+        self.assertEqual(partition.frames[2].rows[(0, 5)].frame, 12)
+
+    def test_relock_back_after_a_bad_round_start_resumes_at_the_lock_point(self):
+        sizes = self.sizes
+        offset = 1 << 22
+        for error in (1 << 21, -(1 << 20)):
+            bursts = rounds(sizes, 48 + offset, 4)
+            bursts[0] = Burst(0, 48 + offset + error, 0, sizes.B)
+            clean = rounds(sizes, 40 + offset, 8)
+            block = Block(sizes)
+            sent = block.run([rounds(sizes, 40 + offset, 4) + bursts, clean, clean, clean])
+            partition = block.partitions[0]
+            first = offset // sizes.F + 10
+            self.assertEqual([frame.number for frame in partition.frames], [first, first + 1, first + 2, first + 3])
+            self.assertEqual(partition.error_bursts, 1)
+            self.assertEqual(sent[2].codes[0], [MISSING, MISSING, 0, 0])
+            self.assertEqual(sent[2].codes[1], [MISSING, MISSING, 0, 0])
+            self.assertEqual(sent[2].codes[2], [0] * sizes.F)
+            self.assertEqual(sent[3].codes[0], [0] * sizes.F)
+
+    def test_relock_back_skips_writes_behind_the_reader(self):
+        sizes = self.sizes
+        block = Block(sizes)
+        items = rounds(sizes, 40, 8) + rounds(sizes, 20, 20)
+        block.run([items, [], [], []])
+        partition = block.partitions[0]
+        self.assertEqual([frame.number for frame in partition.frames], [10, 11, 12, 13, 14])
+        self.assertEqual(partition.reader_frame, 15)
+        self.assertEqual(partition.rows, {})
+        self.assertEqual(partition.overwritten_rows, 0)
+
+    def test_relock_ahead_clears_rows_of_the_same_tag_without_count(self):
+        sizes = self.sizes
+        items = [SetDelay(stream, sizes.B) for stream in range(sizes.S)]
+        items += rounds(sizes, 40, 5) + rounds(sizes, 64, 4)
+        block, sent = run_one_port(sizes, items)
+        partition = block.partitions[0]
+        self.assertEqual(partition.overwritten_rows, 0)
+        self.assertEqual([frame.number for frame in partition.frames], [10, 11, 12, 16, 17])
+        frame = next(frame for frame in sent if frame.number == 16)
+        self.assertEqual(frame.codes[0], [MISSING, MISSING, sizes.B, sizes.B])
+
 
 if __name__ == "__main__":
     unittest.main()
