@@ -28,6 +28,7 @@ EVENT_AXI_MEET = 6
 EVENT_AXI_WATCH = 7
 EVENT_WAIT = 8
 EVENT_AXI_PACE = 9
+EVENT_EGRESS_ALTERNATE = 10
 
 BEFORE_TRAFFIC = 0xFFFFF
 AFTER_TRAFFIC = 0xFFFFE
@@ -285,7 +286,7 @@ def encode_event(event):
         word |= args["which"] | (args["length"] << 8)
         if args["read_address"] is not None:
             word |= (args["read_address"] << 24) | (args["read_expected"] << 40) | (1 << 72)
-    elif kind in (EVENT_EGRESS_STALL, EVENT_EGRESS_RANDOM):
+    elif kind in (EVENT_EGRESS_STALL, EVENT_EGRESS_RANDOM, EVENT_EGRESS_ALTERNATE):
         word |= args["ports"] | (args["cycles"] << 8)
     elif kind == EVENT_AXI_MEET:
         word |= args["address"] | (args["data"] << 16) | (args["expected_old"] << 48)
@@ -342,7 +343,23 @@ def delays(sizes):
         run.set_delay_during(3, stream, B if stream % 2 else 0, run.frame_time(base + 9, 1))
     for stream, value in ((3, 0), (9, 0), (30, 1)):
         run.set_delay_during(1, stream, value, run.frame_time(base + 11, 0))
+    slow_egress_last_block(run, base + frames, 12)
     return run
+
+
+def slow_egress_last_block(run, first, frames):
+    """Frames with egress port 0 ready on every other cycle, so that the writers wait
+    two frames ahead of the readers.
+
+    On port 1 stream 25, in the frame's last block, has delay B and stream 24 delay
+    0. Its round-0 write to the last slot then waits on a row of that block alone,
+    which must still be read before the write goes ahead.
+    """
+    run.set_delay_before(1, 25, run.sizes.B)
+    all_ports_rounds(run, first, frames, FLAGS_SPARSE)
+    trigger = run.index_of(0, 0, run.frame_time(first))
+    run.event(EVENT_EGRESS_ALTERNATE, dict(ports=0x1, cycles=frames * run.sizes.beats_per_frame),
+              trigger=trigger)
 
 
 def ingress_pause(sizes):
@@ -378,7 +395,49 @@ def ingress_pause(sizes):
             else:
                 run.rounds(port, run.frame_time(frame), 2, FLAGS_SPARSE)
             frame += 1
+    frame = resent_round(run, base + frames)
+    relock_after_gap(run, frame)
     return run
+
+
+def resent_round(run, first):
+    """Port 0 pauses inside frame first + 1 until its reader has read round 0, then
+    sends that round again and goes on. In frames first + 3 and first + 5 stream 9
+    carries a timestamp 7 too high, so stream 10 is dropped while unlocked and
+    stream 11 relocks. The resent rows lie behind the reader and must not come back
+    as data four frames later, when those rows are not written."""
+    S = run.sizes.S
+    last = first + 7
+    for port in range(1, 4):
+        run.rounds(port, run.frame_time(first), 2 * (last - first), FLAGS_SPARSE)
+    resent = first + 1
+    run.rounds(0, run.frame_time(first), 3, FLAGS_SPARSE)
+    run.idle(0, 900)
+    run.rounds(0, run.frame_time(resent), 2, FLAGS_SPARSE)
+    for frame in range(resent + 1, last):
+        time = run.frame_time(frame)
+        if frame - first in (3, 5):
+            run.regular(0, 0, time, 9, FLAGS_SPARSE)
+            run.single(0, 9, time + 7, burst_flags(0, 9, time, FLAGS_SPARSE))
+            run.regular(0, 10, time, 2 * S - 10, FLAGS_SPARSE)
+        else:
+            run.rounds(0, time, 2, FLAGS_SPARSE)
+    return last
+
+
+def relock_after_gap(run, first):
+    """Port 1, with every delay at B, stops after round 0 of frame first + 1 and resumes
+    four frames on. Its relock finds rows of the frame being read under the same
+    two-bit tag, which the restart clears before the relock burst writes."""
+    gap = first + 1
+    resume = gap + 4
+    last = resume + 3
+    for port in (0, 2, 3):
+        run.rounds(port, run.frame_time(first), 2 * (last - first), FLAGS_SPARSE)
+    run.rounds(1, run.frame_time(first), 3, FLAGS_SPARSE)
+    run.idle(1, 300)
+    run.rounds(1, run.frame_time(resume), 2 * (last - resume), FLAGS_SPARSE)
+    return last
 
 
 def port_skew(sizes):
@@ -450,7 +509,27 @@ def egress_stall(sizes):
     run.event(EVENT_EGRESS_RANDOM, dict(ports=0x4, cycles=400), trigger=at(10, 1, 0))
     run.event(EVENT_EGRESS_STALL, dict(ports=0x8, cycles=350), trigger=at(12, 0, 5))
     run.event(EVENT_EGRESS_STALL, dict(ports=0xF, cycles=200), trigger=at(14, 1, S - 3))
+    relock_while_stalled(run, base + frames)
     return run
+
+
+def relock_while_stalled(run, first):
+    """Every egress port stalls, so the readers lag and the writers run two frames
+    ahead. In round 0 of frame first + 3 port 2 stream 3 carries a wrong timestamp,
+    stream 4 is dropped while unlocked and stream 5 relocks on the port's own
+    sequence. Only the rows of the two dropped bursts may be lost."""
+    S = run.sizes.S
+    last = first + 8
+    fault = first + 3
+    for port in (0, 1, 3):
+        run.rounds(port, run.frame_time(first), 2 * (last - first), FLAGS_SPARSE)
+    run.rounds(2, run.frame_time(first), 2 * (fault - first), FLAGS_SPARSE)
+    time = run.frame_time(fault)
+    run.regular(2, 0, time, 3, FLAGS_SPARSE)
+    run.single(2, 3, time + 5 * run.sizes.F, burst_flags(2, 3, time, FLAGS_SPARSE))
+    run.regular(2, 4, time, 2 * S * (last - fault) - 4, FLAGS_SPARSE)
+    trigger = run.index_of(0, 0, run.frame_time(first + 1))
+    run.event(EVENT_EGRESS_STALL, dict(ports=0xF, cycles=3 * run.sizes.beats_per_frame), trigger=trigger)
 
 
 def reset_run(name, sizes, seed, base, which, frames, pulses, read_after=None, prelude=None):
@@ -860,7 +939,31 @@ def errors(sizes):
                 lower_time = run.frame_time(base + frame, 0)
             run.set_delay_during(port, stream, B, raise_time)
             run.set_delay_during(port, stream, slot % B, lower_time)
+    corrupted_round_start(run, last)
     return run
+
+
+def corrupted_round_start(run, first):
+    """After a gap in which the readers finish, the round start of frame first + 2
+    carries a timestamp with bit 21 set on port 1 and with bit 24 cleared on port 2.
+    The port relocks on it, drops stream 1 and relocks on stream 2, and the reader
+    must end at the frame of that lock point. On port 1 the bad burst and the
+    dropped one have a single beat each, so that the second relock comes before the
+    reader has taken the first jump."""
+    S = run.sizes.S
+    fault = first + 2
+    last = first + 6
+    for port in (0, 3):
+        run.rounds(port, run.frame_time(first), 2 * (last - first), FLAGS_SPARSE)
+    for port, bit in ((1, 21), (2, 24)):
+        time = run.frame_time(fault)
+        assert (time >> bit) & 1 == (0 if port == 1 else 1)
+        run.rounds(port, run.frame_time(first), 2 * (fault - first), FLAGS_SPARSE)
+        run.idle(port, 300)
+        beats = 1 if port == 1 else None
+        run.single(port, 0, time ^ (1 << bit), burst_flags(port, 0, time, FLAGS_SPARSE), beats=beats)
+        run.single(port, 1, time, burst_flags(port, 1, time, FLAGS_SPARSE), beats=beats)
+        run.regular(port, 2, time, 2 * S * (last - fault) - 2, FLAGS_SPARSE)
 
 
 RUNS = [workload, delays, ingress_pause, port_skew, egress_stall, reset_qtr, reset_half, reset_core,

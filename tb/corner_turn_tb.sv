@@ -766,6 +766,24 @@ module corner_turn_tb;
     join_none
   endtask
 
+  // Ready on every other clk_qtr cycle, so the readers fall behind steadily.
+  task automatic egress_alternate(input logic [3:0] ports, input int cycles);
+    fork
+      begin
+        for (int cycle = 0; cycle < cycles; cycle++) begin
+          @(posedge tb_qtr);
+          for (int g = 0; g < 4; g++)
+            if (ports[g])
+              egress_stall[g] = cycle % 2 == 0;
+        end
+        @(posedge tb_qtr);
+        for (int g = 0; g < 4; g++)
+          if (ports[g])
+            egress_stall[g] = 1'b0;
+      end
+    join_none
+  endtask
+
   task automatic run_event(input logic [127:0] event_word);
     int kind;
     logic [80:0] args;
@@ -778,6 +796,7 @@ module corner_turn_tb;
       EVENT_RESET:     pulse_reset(int'(args[1:0]), int'(args[23:8]), args[72], args[39:24], args[71:40]);
       EVENT_EGRESS_STALL:  egress_hold(args[3:0], int'(args[27:8]), 1'b0);
       EVENT_EGRESS_RANDOM: egress_hold(args[3:0], int'(args[27:8]), 1'b1);
+      EVENT_EGRESS_ALTERNATE: egress_alternate(args[3:0], int'(args[27:8]));
       EVENT_AXI_MEET:  axi_meet(args[15:0], args[47:16], args[79:48]);
       EVENT_AXI_WATCH: axi_watch(args[15:0], int'(args[31:16]));
       EVENT_WAIT:      repeat (int'(args[23:0])) @(posedge clk_core);
