@@ -401,27 +401,30 @@ def ingress_pause(sizes):
 
 
 def resent_round(run, first):
-    """Port 0 pauses inside frame first + 1 until its reader has read round 0, then
-    sends that round again and goes on. In frames first + 3 and first + 5 stream 9
-    carries a timestamp 7 too high, so stream 10 is dropped while unlocked and
-    stream 11 relocks. The resent rows lie behind the reader and must not come back
-    as data four frames later, when those rows are not written."""
+    """Every port pauses inside frame first + 1 until its reader has read round 0,
+    then sends that round again and goes on. In frames first + 3 and first + 5
+    stream 9 carries a timestamp 7 too high, so stream 10 is dropped while
+    unlocked and stream 11 relocks. The resent rows lie behind the reader and must
+    not come back as data four frames later, when those rows are not written.
+    Streams 9 and 10 run at delay 0 on every port, so that each port has such rows."""
     S = run.sizes.S
     last = first + 7
-    for port in range(1, 4):
-        run.rounds(port, run.frame_time(first), 2 * (last - first), FLAGS_SPARSE)
     resent = first + 1
-    run.rounds(0, run.frame_time(first), 3, FLAGS_SPARSE)
-    run.idle(0, 900)
-    run.rounds(0, run.frame_time(resent), 2, FLAGS_SPARSE)
-    for frame in range(resent + 1, last):
-        time = run.frame_time(frame)
-        if frame - first in (3, 5):
-            run.regular(0, 0, time, 9, FLAGS_SPARSE)
-            run.single(0, 9, time + 7, burst_flags(0, 9, time, FLAGS_SPARSE))
-            run.regular(0, 10, time, 2 * S - 10, FLAGS_SPARSE)
-        else:
-            run.rounds(0, time, 2, FLAGS_SPARSE)
+    for port in range(4):
+        run.rounds(port, run.frame_time(first), 3, FLAGS_SPARSE)
+        run.idle(port, 900 + 3 * port)
+        run.rounds(port, run.frame_time(resent), 2, FLAGS_SPARSE)
+        for frame in range(resent + 1, last):
+            time = run.frame_time(frame)
+            if frame - first in (3, 5):
+                run.regular(port, 0, time, 9, FLAGS_SPARSE)
+                run.single(port, 9, time + 7, burst_flags(port, 9, time, FLAGS_SPARSE))
+                run.regular(port, 10, time, 2 * S - 10, FLAGS_SPARSE)
+            else:
+                run.rounds(port, time, 2, FLAGS_SPARSE)
+    for port in (1, 3):
+        for stream in (9, 10):
+            run.set_delay_during(port, stream, 0, run.frame_time(first - 1, 1))
     return last
 
 
