@@ -256,9 +256,10 @@ class Partition:
         self.advance_position(header)
 
     def relock(self, burst):
-        """A lock off the port's own sequence moves the write position back to the lock
-        point. One in a frame other than the reader's or the next clears every row and
-        restarts the reader at the lock point, or past the newest frame handed to the link."""
+        """A lock off the expected header moves the write position to the lock point.
+        One behind the reader's frame, or more than one frame ahead of both the reader
+        and the expected header, clears every row and restarts the reader at the lock
+        point, or past the newest frame handed to the link."""
         sizes = self.sizes
         stream, time = burst.stream, burst.time
         if stream == 0:
@@ -268,7 +269,10 @@ class Partition:
         if self.reader_frame is None:
             return
         lock_frame = time // sizes.F
-        if lock_frame < self.reader_frame or lock_frame > self.reader_frame + 1:
+        # A lock at most one frame past the expected header, after a lost round,
+        # is the port's own sequence too.
+        own_frames = self.expected is not None and lock_frame <= self.expected[1] // sizes.F + 1
+        if lock_frame < self.reader_frame or (lock_frame > self.reader_frame + 1 and not own_frames):
             self.rows = {}
             self.current = None
             floor = lock_frame if self.newest_read is None else self.newest_read + 1

@@ -520,19 +520,22 @@ def relock_while_stalled(run, first):
     """Every egress port stalls, so the readers lag and the writers run two frames
     ahead. In round 0 of frame first + 3 port 2 stream 3 carries a wrong timestamp,
     stream 4 is dropped while unlocked and stream 5 relocks on the port's own
-    sequence. Only the rows of the two dropped bursts may be lost."""
+    sequence. Port 1 loses round 1 of that frame and relocks at the next round
+    start. Only the rows of the dropped bursts and of the lost round may be lost."""
     S = run.sizes.S
-    last = first + 8
+    last = first + 9
     fault = first + 3
-    for port in (0, 1, 3):
+    for port in (0, 3):
         run.rounds(port, run.frame_time(first), 2 * (last - first), FLAGS_SPARSE)
+    run.rounds(1, run.frame_time(first), 2 * (fault - first) + 1, FLAGS_SPARSE)
+    run.rounds(1, run.frame_time(fault + 1), 2 * (last - fault - 1), FLAGS_SPARSE)
     run.rounds(2, run.frame_time(first), 2 * (fault - first), FLAGS_SPARSE)
     time = run.frame_time(fault)
     run.regular(2, 0, time, 3, FLAGS_SPARSE)
     run.single(2, 3, time + 5 * run.sizes.F, burst_flags(2, 3, time, FLAGS_SPARSE))
     run.regular(2, 4, time, 2 * S * (last - fault) - 4, FLAGS_SPARSE)
     trigger = run.index_of(0, 0, run.frame_time(first + 1))
-    run.event(EVENT_EGRESS_STALL, dict(ports=0xF, cycles=3 * run.sizes.beats_per_frame), trigger=trigger)
+    run.event(EVENT_EGRESS_STALL, dict(ports=0xF, cycles=4 * run.sizes.beats_per_frame), trigger=trigger)
 
 
 def reset_run(name, sizes, seed, base, which, frames, pulses, read_after=None, prelude=None):

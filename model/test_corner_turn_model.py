@@ -288,6 +288,25 @@ class Rules(unittest.TestCase):
             self.assertIsNone(partition.frames[2].rows[(0, stream)])
         self.assertEqual(partition.frames[2].rows[(0, 5)].frame, 12)
 
+    def test_lost_round_ahead_of_a_lagging_reader_costs_that_round_only(self):
+        sizes = self.sizes
+        partition = Block(sizes).partitions[0]
+        read_until = partition.read_until
+        for burst in rounds(sizes, 40, 3):
+            partition.burst(burst)
+        # The reader holds frame 11 at slot 2, the port loses round 1 of frame 12
+        # and relocks at frame 13, two frames ahead of the reader.
+        partition.read_until = lambda done: None
+        for burst in rounds(sizes, 46, 2) + rounds(sizes, 52, 1):
+            partition.burst(burst)
+        self.assertEqual(partition.reader_frame, 11)
+        partition.read_until = read_until
+        partition.read_until(lambda: False)
+        self.assertEqual([frame.number for frame in partition.frames], [10, 11, 12, 13])
+        self.assertEqual(partition.missing_rows, sizes.S * sizes.B)
+        self.assertIsNone(partition.frames[2].rows[(2, 0)])
+        self.assertEqual(partition.frames[2].rows[(0, 0)].frame, 12)
+
     def test_relock_back_after_a_bad_round_start_resumes_at_the_lock_point(self):
         sizes = self.sizes
         offset = 1 << 22

@@ -92,6 +92,7 @@ module stream_align #(
   logic                    expected_valid;     // expected header, moved on by drops too
   logic [5:0]              expected_stream;
   logic [47:0]             expected_time;
+  logic [47:0]             expected_frame_next;  // frame after the expected header's
   logic [B-1:0]            burst_written;      // beats written to the first stage
   logic [3:0]              burst_tags;         // their frame tags
   logic                    burst_retired;      // one of those frames was retired
@@ -177,12 +178,13 @@ module stream_align #(
   // A lock in a frame other than the reader's or the next makes the row state stale,
   // so it is cleared and the reader restarts. The clear waits for restart_pulse, one
   // edge later, to keep these compares off the row-state write path. A lock on the
-  // expected header continues the writer's own sequence and never restarts, even
-  // with the reader two frames behind. Any other lock while a jump is still on its
-  // way to the reader restarts again, since the reader's frame is not yet the one
-  // that the jump will give.
+  // expected header, or at most one frame past it after a lost round, continues the
+  // writer's own sequence and never restarts, even with the reader two frames behind.
+  // Any other lock while a jump is still on its way to the reader restarts again,
+  // since the reader's frame is not yet the one that the jump will give.
   assign frame_behind = header_frame_time < reader_frame_time;
-  assign frame_ahead = header_frame_time > reader_frame_time_next;
+  assign frame_ahead = (header_frame_time > reader_frame_time_next)
+                       & ~(expected_valid & (header_frame_time <= expected_frame_next));
   assign own_sequence = expected_valid & (hdr_stream == expected_stream) & (hdr_time == expected_time);
   assign jump_in_flight = reader_jump_pending | start_pulse | restart_pulse;
   assign restart = first_beat & lock_event & ~need_start & ~own_sequence
@@ -403,7 +405,13 @@ module stream_align #(
     end
   end
 
-  // A dropped burst moves the expectation on as if it had been the expected one.
+  // A dropped burst moves the expectation on as if it had been the expected one. The
+  // frame after it is taken one edge later, and is settled before the next first
+  // beat, which comes two edges later at the earliest.
+  always_ff @(posedge clk_gated) begin
+    expected_frame_next <= (expected_time & FRAME_MASK) + 48'(F);
+  end
+
   always_ff @(posedge clk_gated) begin
     if (first_beat) begin
       if (accept) begin
