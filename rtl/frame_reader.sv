@@ -179,6 +179,23 @@ module frame_reader #(
     end
   end
 
+  // A start moved up to the floor passes the frames below it. Rows written for them
+  // since the restart are retired by their two-bit tags, all four once the gap is four
+  // frames or more.
+  logic [47:0] skip_span;
+  logic [3:0]  skip_tags_next;
+
+  assign skip_span = (floor_time - start_request_time) >> LOG_F;
+
+  always_comb begin
+    skip_tags_next = 4'd0;
+    for (int k = 0; k < 4; k++) begin
+      if (skip_span > 48'(k)) begin
+        skip_tags_next[2'(start_request_time[LOG_F+1:LOG_F] + 2'(k))] = 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge clk_gated) begin
     link_last_valid_seen <= link_last_valid;
     link_last_seen <= link_last_frame_time;
@@ -195,23 +212,6 @@ module frame_reader #(
     start_request_next <= start_request_time + 48'(F);
     use_floor <= floor_valid & (start_request_time < floor_time);
     skip_tags <= skip_tags_next;
-  end
-
-  // A start moved up to the floor passes the frames below it. Rows written for them
-  // since the restart are retired by their two-bit tags, all four once the gap is four
-  // frames or more.
-  logic [47:0] skip_span;
-  logic [3:0]  skip_tags_next;
-
-  assign skip_span = (floor_time - start_request_time) >> LOG_F;
-
-  always_comb begin
-    skip_tags_next = 4'd0;
-    for (int k = 0; k < 4; k++) begin
-      if (skip_span > 48'(k)) begin
-        skip_tags_next[2'(start_request_time[LOG_F+1:LOG_F] + 2'(k))] = 1'b1;
-      end
-    end
   end
 
   // CLOCK GATE
