@@ -530,6 +530,7 @@ def egress_stall(sizes):
     run.event(EVENT_EGRESS_STALL, dict(ports=0x8, cycles=350), trigger=at(12, 0, 5))
     run.event(EVENT_EGRESS_STALL, dict(ports=0xF, cycles=200), trigger=at(14, 1, S - 3))
     relock_while_stalled(run, base + frames)
+    alias_while_stalled(run, base + frames + 9)
     return run
 
 
@@ -553,6 +554,30 @@ def relock_while_stalled(run, first):
     run.regular(2, 4, time, 2 * S * (last - fault) - 4, FLAGS_SPARSE)
     trigger = run.index_of(0, 0, run.frame_time(first + 1))
     run.event(EVENT_EGRESS_STALL, dict(ports=0xF, cycles=4 * run.sizes.beats_per_frame), trigger=trigger)
+
+
+def alias_while_stalled(run, first):
+    """Every egress port stalls for 1,200 clk_qtr cycles. Ports 1, 2 and 3 then
+    send every burst of two frames with a wrong timestamp, one frame apart, and
+    relock on the expected header, four frames ahead of their stalled readers.
+    Those writes must wait for the readers, since their two-bit tags match the
+    unread rows of the readers' frames."""
+    S, F = run.sizes.S, run.sizes.F
+    last = first + 16
+    first_stall = first + 2
+    run.rounds(0, run.frame_time(first), 2 * (last - first), FLAGS_SPARSE)
+    for port in (1, 2, 3):
+        bad = first_stall + port - 1
+        run.rounds(port, run.frame_time(first), 2 * (bad - first), FLAGS_SPARSE)
+        for frame in (bad, bad + 1):
+            for round_index in range(2):
+                time = run.frame_time(frame, round_index)
+                for stream in range(S):
+                    wrong = time + (7 if stream % 2 == 0 else 9)
+                    run.single(port, stream, wrong, burst_flags(port, stream, time, FLAGS_SPARSE))
+        run.rounds(port, run.frame_time(bad + 2), 2 * (last - bad - 2), FLAGS_SPARSE)
+    trigger = run.index_of(0, 0, run.frame_time(first_stall))
+    run.event(EVENT_EGRESS_STALL, dict(ports=0xF, cycles=1200), trigger=trigger)
 
 
 def reset_run(name, sizes, seed, base, which, frames, pulses, read_after=None, prelude=None):

@@ -229,6 +229,9 @@ module stream_align #(
   logic                   target_older;
   logic                   target_same;
   logic                   target_unread;
+  logic [47:0]            frame_distance;     // write frame less the reader's, less 2F
+  logic                   target_far;
+  logic                   retire_hit;
   logic                   behind;
   logic                   issue;
   logic                   store;
@@ -256,11 +259,22 @@ module stream_align #(
   assign target_same = target_live & (target_tag == write_tag);
   assign target_unread = reader_running & (write_frame_less >= reader_frame_time_next);
 
+  // A write four or more frames ahead of the reader waits, whatever the row holds.
+  // Its two-bit tag would match an unread row of the reader's frame, which a relock
+  // on the expected header can leave behind after two frames of dropped bursts.
+  assign frame_distance = write_frame_less - reader_frame_time_next;
+  assign target_far = reader_running & ~frame_distance[47] & (|frame_distance[46:LOG_F+1]);
+
+  // The reader retires a frame one edge after it moves past it, so for that edge a
+  // write four frames on is no longer far but shares the retired tag. It waits one
+  // edge more, so that the retirement does not take its row.
+  assign retire_hit = retire & retire_tags[write_tag];
+
   // A beat for a frame that the reader has passed is not written, because nothing
   // would read or retire its row. This is judged only once the reader has taken
   // every jump asked of it.
   assign behind = reader_running & ~jump_in_flight & (write_frame < reader_frame_time);
-  assign issue = write_valid & ~(target_older & target_unread & ~behind) & ~core_reset;
+  assign issue = write_valid & ~(((target_older & target_unread) | target_far | retire_hit) & ~behind) & ~core_reset;
   assign store = issue & ~behind;
   assign commit = issue & write_last;
 
