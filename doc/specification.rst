@@ -33,7 +33,10 @@ second-stage memory in address order and sends four words as one egress beat.
 
 Frame numbers, not arrival order, pair the data of the four partitions. A frame
 starts at a timestamp that is a multiple of F, and its number is that
-timestamp divided by F.
+timestamp divided by F. The F-engines therefore need not be aligned in time. A
+partition whose F-engine runs ahead fills its buffers and is then held back
+with ``ing_ready`` low until the latest partition sends the frame that it
+waits on.
 
 Partition
 ---------
@@ -87,19 +90,30 @@ of one round this margin is lost, which is why a frame is two rounds.
 
 Each row (P, t, s) keeps a valid bit, the output frame number modulo 4, and the
 burst's 4 flag bits. A row is written valid for its output frame when the
-burst that wrote it completes, and is made invalid when the reader reads it.
+burst that wrote it completes. It is made invalid when the reader reads it for
+that frame, and at the latest when the reader passes the frame. The reader
+passes frame f when it has read the last row of f, and when a start that is
+moved up past the last frame sent on the link skips f. Every row still valid
+under the tag of a passed frame is then made invalid, so no row outlives its
+frame.
 
 - A write to a valid row of an older frame that the reader has still to read
-  waits, with ``ing_ready`` low. A row of a frame older than the reader's is
-  stale and is overwritten.
+  waits, with ``ing_ready`` low, until the reader has read that row. This
+  holds in the last block of a frame too.
+- A beat whose output frame is below the frame being read is not written, and
+  the row keeps what it holds. A burst makes valid only the rows that it
+  wrote, and none if the frame of one of them was passed while the burst was
+  written.
 - A write to a valid row of the same frame overwrites it and counts
   ``OVERWRITTEN_ROWS``. A lowered delay does this.
 - The reader sends a row that is not valid for the frame being read as zero
   samples with flag bit 3 set, and counts ``MISSING_ROWS``. This covers a
   dropped burst, a lost round, the first frame after reset and a raised delay.
 
-Two bits of frame number are enough, because valid rows are never more than two
-frames apart, and reading clears the valid bit.
+Two bits of frame number are enough while no valid row is four or more frames
+ahead of the frame being read. Rows of passed frames are made invalid, and a
+write of frame f+2 or f+3 waits for the unread rows of frames f and f+1 at
+its address.
 
 Read schedule and gating
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -118,11 +132,15 @@ frame f, whatever the delays, because d >= 0. A row written after the position
 has passed its place may be read as written or as missing. An ingress pause
 only delays the reader, which holds its requests meanwhile.
 
-The frame at which the reader starts after reset or a relock is given in the
-interface document (Ingress header checks). It is never at or below the last
-frame sent on the link, as defined there, because the X-ports count each
-partition's words of a frame, and a frame sent twice would be counted twice. When the reader restarts, every row is made invalid, so no stale row can
-alias with a later frame's two-bit tag. The skipped frames are not sent.
+The frame at which the reader starts after reset, and the relocks that restart
+it, are given in the interface document (Ingress header checks). A start is
+never at or below the last frame sent on the link, as defined there, because
+the X-ports count each partition's words of a frame, and a frame sent twice
+would be counted twice. A restart makes every row invalid, and the skipped
+frames are not sent. A start or restart reaches the reader a few ``clk_half``
+cycles after the last request, once the block in progress has been issued.
+Until then the reader's frame is not the one that the jump will give, so any
+further lock off the expected header restarts it again.
 
 Header checks
 ~~~~~~~~~~~~~
@@ -131,7 +149,11 @@ The checks are given in the interface document. A burst is written only once
 its header is checked, and its row state is committed when it completes. After a
 dropped burst, the port relocks at the next round start or when two successive
 headers agree. A single lost round therefore costs that round only, and its rows
-are read as missing.
+are read as missing. Because a dropped burst moves the expectation on, the
+relock after drops is normally on the expected header. That relock continues
+the writer's own sequence, so it keeps every row written so far and never
+restarts the reader, even with the reader two frames behind the writer after
+an egress stall.
 
 Link transmitter and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -172,7 +194,7 @@ Unit                         Clock               Job
 ``axi_lite_slave``           clk_half            AXI4-Lite target
 ``register_file``            clk_half            register map, configuration buses
 ``link_rx`` x 4              clk_core            input registers above each partition, token queues
-``allocator``                clk_core            4 x 4 separable round-robin allocator, one iteration
+``allocator``                clk_core            4 x 4 wrapped wavefront, one maximal matching a cycle
 ``crossbar``                 clk_core            4 x 4 switch with distance registers
 ``xport_writer`` x 4         clk_core            frame state, second-stage write, flag tables
 ``second_stage_buffer`` x 4  clk_core            4 x ``sram_256x128``, two halves of two SRAMs
@@ -185,16 +207,27 @@ Allocator
 
 Each link receiver keeps the tokens of its partition, a queue for each group. A
 token at the head of queue (p, g) is eligible when X-port g can take its word
-(below). Every core cycle, each X-port grants one eligible partition from its
-round-robin pointer, each partition accepts one grant from its own pointer, and
-both pointers move past the accepted pair only. Request, grant and pointer
-update are in one core cycle. Under full load the pointers fall into step, and
-every cycle is a complete matching.
+(below). Every core cycle the allocator matches X-ports to partitions with a
+wrapped wavefront. Pair (g, p) lies on diagonal (p - g) mod 4, and the four
+pairs of a diagonal share no X-port and no partition. The diagonals are taken
+in turn from a leading one, and a pair is matched when it is eligible and no
+earlier diagonal has matched its X-port or its partition. The lead moves to
+the next diagonal every cycle, whatever was matched. The loop from the
+eligibility registers through the matching and back closes in one core cycle.
+
+The matching is maximal, so an X-port goes without a match only when every
+partition eligible at it is matched elsewhere, and a pair that stays eligible
+is matched within four cycles, when its diagonal leads at the latest. A
+maximal matching is not always a maximum one, so the allocator alone does not
+make every cycle under full load a complete matching. In simulation every
+egress port carried a beat on every ``clk_qtr`` cycle of the measured frames,
+both with the F-engines aligned and with them started 0, 100, 200 and 300
+``clk_qtr`` cycles apart (*Tondern-CT verification*, Runs).
 
 The accept is registered, one flop for each pair. The queue pop, ``lnk_grant``,
 the discard mark and all X-port state (frame numbers, halves, counts, gone
 bits, flag-table clears) follow that register one cycle later. Only the
-pointers and the eligibility registers load from the accept itself, because
+eligibility registers load from the accept itself, because
 the consumers lie far from the allocator. A matched token therefore stays at
 the head of its queue until the second edge after the match, and the X-port's
 state shows the match from that edge on. The eligibility allows for this:
@@ -308,6 +341,16 @@ that the interface document gives. Each domain reset is synchronized in its own
 domain and reaches the partitions as a registered synchronous reset. Every
 clock gate is open while its domain is in reset. No port accepts a transfer
 while the logic behind it is in reset.
+
+- Each partition delays its ``clk_core`` and ``clk_half`` resets, and the
+  top holds its own logic of those domains in reset with them, however short
+  the pulse. The interface document gives the depths and the reasons (Clocks
+  and resets).
+- The phase trackers that mark the write slots and the ``clk_qtr`` edges in a
+  partition have no reset on their fast side, so a reset of either domain
+  never moves a phase.
+- A ``clk_core`` reset stops first-stage writes only. The reader sees that
+  reset a few core cycles late, so a read that it has issued runs to its end.
 
 Floorplan
 ---------
