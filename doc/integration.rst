@@ -95,28 +95,44 @@ Resets
 
 ``rst_n`` is a synchronous active-low input on ``clk_core``. It resets every
 domain but not the divider. It passes two ``clk_core`` registers and then one
-register in each domain, so the chip can match the depth in the neighbouring
-chips:
+register in each domain. The partitions delay their ``clk_core`` and
+``clk_half`` resets by 12 core cycles, and the top holds its own logic of those
+domains in reset until the partitions leave theirs (*Tondern-CT interface*,
+Clocks and resets). The depth is fixed, so the chip can match it in the
+neighbouring chips:
 
 =====================================  ==================================================
 ``rst_n`` sampled on core edge k       Effect
 =====================================  ==================================================
-low                                    ``clk_core`` logic is reset from edge k+2
-high                                   ``clk_core`` logic runs from edge k+3
-high                                   ``clk_half`` and ``clk_qtr`` logic runs from the
-                                       first rising edge of its clock after edge k+2
+low                                    the top's ``clk_core`` reset falls at edge k+2,
+                                       the partitions' at edge k+14
+high                                   both rise at edge k+14, and the ``clk_core``
+                                       logic runs from edge k+15
 =====================================  ==================================================
 
-The minimum low time of ``rst_n`` is given in *Tondern-CT interface*
-(Clocks and resets).
+No port accepts a transfer while the logic behind it is in reset.
+``egr<g>_valid`` is low while the ``clk_qtr`` domain is in reset, and
+``ing<p>_ready`` and the AXI4-Lite readies (``axi_awready``, ``axi_wready``,
+``axi_arready``) are low until the edges below. With the ports idle, they rise
+on the core edge given here, counted from edge k, the one that samples
+``rst_n`` high. For a domain reset, k is the first core edge after the pin
+rises. The columns are the core cycles from the last ``clk_qtr`` rising edge
+to edge k.
 
-No port accepts a transfer while the logic behind it is in reset:
+==============  =====================  ====  ====  ====  ====
+Reset           Output                 0     1     2     3
+==============  =====================  ====  ====  ====  ====
+``rst_n``       ``ing<p>_ready``       k+24  k+27  k+26  k+25
+``rst_n``       AXI4-Lite readies      k+14  k+15  k+14  k+15
+``rst_core_n``  ``ing<p>_ready``       k+24  k+27  k+26  k+25
+``rst_half_n``  ``ing<p>_ready``       k+28  k+27  k+26  k+29
+``rst_half_n``  AXI4-Lite readies      k+16  k+17  k+16  k+17
+``rst_qtr_n``   ``ing<p>_ready``       k+16  k+19  k+18  k+17
+==============  =====================  ====  ====  ====  ====
 
-- ``ing<p>_ready`` is low while any domain is in reset, and for one more
-  ``clk_qtr`` cycle after the last of them leaves it.
-- ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low while the
-  ``clk_half`` domain is in reset, and high in the first cycle after it.
-- ``egr<g>_valid`` is low while the ``clk_qtr`` domain is in reset.
+``rst_core_n`` and ``rst_qtr_n`` leave the AXI4-Lite readies high. A domain
+reset that rises close to an edge of its own clock may be taken one cycle of
+that clock later.
 
 ``rst_core_n``, ``rst_half_n`` and ``rst_qtr_n`` are asynchronous active-low
 resets of one domain each, for use by software or system control. Each is
@@ -124,9 +140,10 @@ synchronized by two registers of its own clock and then resets its domain in
 the top and in all four partitions, while the other domains keep running. The
 interface document gives what each does to traffic in flight. The block
 returns to full rate by itself, but registers that ``rst_half_n`` clears
-(``DELAY`` and the start time) must be written again. Their minimum low times
-are given in *Tondern-CT interface* (Clocks and resets). Tie the three high if
-they are not used.
+(``DELAY`` and the start time) must be written again. A write offered during
+the reset is taken once the register target leaves reset and is kept. The
+minimum low times of all four resets are given in *Tondern-CT interface*
+(Clocks and resets). Tie the three high if they are not used.
 
 Scan
 ----
@@ -163,7 +180,9 @@ Data ports
 Each F-engine sends rounds, one burst of every stream in stream order 0 to 31,
 B = 2 beats a burst, and a frame starts at a timestamp that is a multiple of
 F = 4. A beat is taken when ``ing<p>_valid`` and ``ing<p>_ready`` are both
-high. An X-engine may stall its port with ``egr<g>_ready``. A long stall fills
+high. The F-engines need not start together. An F-engine that is ahead is held
+back with ``ing<p>_ready`` low until the last one sends the same frame. An
+X-engine may stall its port with ``egr<g>_ready``. A long stall fills
 the buffers and in the end holds back the ingress ports too. The block never
 reads the samples. Flag bit 3 is the block's missing-data flag on egress, and
 an F-engine that sets it marks its burst as unusable.

@@ -60,18 +60,25 @@ after scan shift, since the counter is not reset and holds shifted data after
 shift. Until the first pulse the divided clocks run at an arbitrary phase.
 
 ``rst_n`` resets every domain but not the divider. It passes two ``clk_core``
-registers, then one register clocked by each domain in the top. Each partition
-then delays its ``clk_core`` reset by 12 core cycles and its ``clk_half`` reset
-by 6 ``clk_half`` cycles, so that ``ing_ready`` is low before the logic behind
-the port is reset. The pipeline has this fixed depth so that neighbouring chips
-that share ``rst_n`` leave reset on the same edges. ``rst_n`` must stay low for
-at least 8 core cycles, so that every ``clk_qtr`` register sees it.
+registers, then one register clocked by each domain in the top. The pipeline
+has this fixed depth so that neighbouring chips that share ``rst_n`` leave
+reset on the same edges. ``rst_n`` must stay low for at least 8 core cycles,
+so that every ``clk_qtr`` register sees it.
 
 ``rst_core_n``, ``rst_half_n`` and ``rst_qtr_n`` are asynchronous. Each is
 synchronized by two registers of its own clock and then resets its domain in
 the top and in all four partitions. The other domains keep running. Each must
 stay low for at least two cycles of its clock. What each
 reset does to traffic is given under `Reset of one domain`_.
+
+Each partition delays its ``clk_core`` reset by 12 core cycles and its
+``clk_half`` reset by 6 ``clk_half`` cycles, under ``rst_n``, ``rst_core_n``
+and ``rst_half_n`` alike, so that ``ing_ready`` is low before the logic
+behind the port is reset. The top's own ``clk_core`` and ``clk_half`` logic
+enters reset on the edge at which the reset reaches the partitions' inputs and
+leaves it on the edge at which the partitions leave theirs, so both ends of the
+link and of the configuration buses are in reset together. The edges at which
+the ports open again are given in *Integration notes* (Resets).
 
 In ``scan_mode`` all three trees run from ``clk_scan`` and the clock gates are
 open. ``scan_mode`` and ``scan_enable`` are 0 in functional operation. The top
@@ -109,11 +116,12 @@ The F-engine sends rounds. A round is one burst of every stream in stream order
 rounds and starts at a timestamp that is a multiple of F. Its frame number is
 that timestamp divided by F.
 
-``ing<p>_ready`` is the AND of two registers. It is high in normal operation and
-low:
+``ing<p>_ready`` is an AND of registers, one of which is the partition's
+``clk_qtr`` reset register. It is high in normal operation and low:
 
-- while any of the three domains is in reset, and for the first ``clk_qtr``
-  cycle after the last of them leaves reset;
+- from at most two ``clk_qtr`` cycles after a reset of any domain reaches the
+  partition, and before any logic behind the port is reset, until the edge
+  given in *Integration notes* (Resets);
 - while the first-stage write that the head beat needs waits for an unread row
   of an older frame.
 
@@ -156,17 +164,26 @@ time is then discarded without count, and the expectation moves on.
 A burst is written only after its header is checked. A row written by a burst
 that turns out short is marked as not written. A beat written over a valid row
 of its own frame counts in ``OVERWRITTEN_ROWS`` when it is written, even if its
-burst then turns out short. A beat with ``first`` low that
-follows a complete burst belongs to a long burst.
+burst then turns out short. A beat written in the cycle in which a restart or
+the reader's passing of its frame makes the row invalid is not counted. A beat
+with ``first`` low that follows a complete burst belongs to a long burst.
 
 After a reset of the ``clk_half`` domain the reader starts at the frame of the
 first written burst, or at the frame after the last one sent on the link, if
-that is later. When the port relocks at a frame other than the one being read
-or the next, including a timestamp that went backwards, every row is made
-invalid and the reader restarts in the same way, at the frame of the lock
-point, or at the frame after the last one sent on the link, if that is later.
-Either way it sends nothing until the data reaches that frame. The frame being
-read is the frame of the next block that the reader starts.
+that is later. The frame being read is the frame whose rows the reader is
+reading, and it moves on once the last row of that frame has been read.
+
+A relock on the expected header never restarts the reader. Any other relock
+restarts it when its frame is behind the one being read, including a
+timestamp that went backwards, or more than one frame ahead of both the frame
+being read and the frame of the expected header. A restart makes every row
+invalid, and the reader restarts at the frame of the lock point, or at the
+frame after the last one sent on the link, if that is later. A relock off the
+expected header that comes before an earlier start or restart has reached the
+reader restarts it again, so the reader ends at the frame of the last lock
+point, and the frame being read when the first one came may lose its unread
+rows. After a start or restart the reader sends nothing until the data
+reaches its frame.
 
 The last frame sent on the link is the later of two records: the last frame of
 which the reader has started a block since the ``clk_half`` domain left reset,
@@ -216,6 +233,10 @@ are exactly 4'b1000.
 ``egr<g>_valid`` is low while the ``clk_qtr`` domain is in reset. Once a beat
 is valid it is held with its sideband until it is taken. With ``egr<g>_ready``
 held high, a port in steady state sends one beat on every ``clk_qtr`` cycle.
+The F-engines may be offset in time. An early one is held back with
+``ing<p>_ready`` low until the latest one sends the same frame. With offset
+F-engines the steady rate rests on simulation (*Tondern-CT specification*,
+Allocator).
 
 AXI4-Lite
 ---------
@@ -247,8 +268,9 @@ Port             Dir  Width
 
 The target handles one write and one read at a time. A write is accepted when
 both its address and its data have been taken. ``awready``, ``wready``
-and ``arready`` are low while the ``clk_half`` domain is in reset and high in
-the first cycle after it. Address bits [1:0] are ignored. A write with a
+and ``arready`` are low while the top's ``clk_half`` logic is in reset, which
+lasts until the partitions leave theirs (see `Clocks and resets`_), and high
+in the first cycle after it. Address bits [1:0] are ignored. A write with a
 ``wstrb`` other than 4'hF writes only the enabled bytes. An access to an
 unmapped address answers SLVERR (2'b10) and a read of it returns 0. A write to a
 read-only register is ignored and answers OKAY. ``rst_half_n`` and ``rst_n``
@@ -328,9 +350,9 @@ Reset           Logic reset                                               Traffi
 ``rst_half_n``  alignment, first-stage row state, readers, transposes,    first-stage contents are lost and the ports relock;
                 partition registers, AXI4-Lite target, register file      X-ports give up the frames that the partitions no
                                                                           longer send; registers return to their reset values
-``rst_core_n``  first-stage SRAM slots, link transmitters and receivers,  link words in flight are lost; first-stage rows
-                allocator, crossbar, X-port writers and readers           written so far are made invalid; each X-port forgets
-                                                                          its frames and takes the next ones offered
+``rst_core_n``  first-stage SRAM writes, link transmitters and            link words in flight are lost; first-stage rows
+                receivers, allocator, crossbar, X-port writers and        written so far are made invalid; each X-port forgets
+                readers                                                   its frames and takes the next ones offered
 ==============  ========================================================  ===================================================
 
 In every case the block returns to full rate without software action, except
@@ -338,8 +360,9 @@ that registers cleared by ``rst_half_n`` must be written again. A frame that is
 damaged by the reset is sent with its lost parts flagged as missing, or not
 sent, or, for the frame on the egress port when the reset comes, cut short:
 ``rst_qtr_n`` loses at most the beat in the egress port register, and
-``rst_core_n`` and ``rst_n`` end the frame being read. The top's ``clk_core``
-logic enters reset at core edge k+2 when either is sampled low on core edge k.
+``rst_core_n`` and ``rst_n`` end the frame that the egress port is sending. The
+top's ``clk_core`` logic enters reset at core edge k+2 when either is sampled
+low on core edge k.
 After ``rst_core_n`` the egress port still sends the beat that it holds when
 the ``clk_core`` logic enters reset, and at most one more. ``rst_n`` does the
 same, except that its reset of the ``clk_qtr`` domain can also lose the beat in
