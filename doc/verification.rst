@@ -34,7 +34,9 @@ words, second-stage addresses and the four-word egress beat.
 ``model/test_corner_turn_model.py`` holds that path equal to the direct
 formula of the interface at S = 16, 24, 32 and 40, checks that the second-stage
 addresses fill each SRAM exactly once, and checks the row rules (delays raised
-and lowered, lost rounds, short bursts, start time, late ports, flag OR).
+and lowered, lost rounds, short bursts, start time, late ports, flag OR) and
+the relock rules (a lock on the port's own sequence with the reader lagging,
+relocks back and ahead, rows behind the reader).
 
 Testbench
 ---------
@@ -88,8 +90,9 @@ The bench also checks, in every run:
   while ``clk_half`` is in reset, each from six ``clk_qtr`` cycles after the
   reset is asserted;
 - after each reset every ingress port takes the beat that it was offered
-  within 64 ``clk_qtr`` cycles, and a register read that was offered during
-  the reset is taken within 12 ``clk_half`` cycles of its release;
+  within 64 ``clk_qtr`` cycles, and a register read or write that was offered
+  during the reset is taken within 12 ``clk_half`` cycles of its release. A
+  write must be answered OKAY and read back;
 - an AXI4-Lite response stays valid and unchanged while ``bready`` or
   ``rready`` is held low, and is no longer valid in the cycle after it is
   taken;
@@ -115,55 +118,71 @@ frame fields is 1 in some run.
 ==================  ==============================================================  ====================================
 Run                 Stimulus                                                        Checks
 ==================  ==============================================================  ====================================
-``workload``        22 frames at full rate on all ports, random delays, sparse      exact frames, counters,
-                    flags, egress always ready                                      ``FIGURE port_rate_pct``
-``delays``          16 frames; delays at 0, at B and mixed, raised and lowered      exact frames, ``OVERWRITTEN_ROWS``,
-                    by 27 writes in mid-traffic                                     ``MISSING_ROWS``
-``ingress_pause``   14 frames; valid held low 40 to 73 cycles after round 0,        exact frames, counters
-                    pauses of 1 to 70 cycles inside bursts, short gaps
-``port_skew``       start time set ahead; port 0 starts two frames early,           exact frames, port 2 sent as
-                    port 1 in round 1, port 2 one frame late; every F-engine        missing in the first frame, a
-                    jumps to the complement of its frame number; later every        frame with every port gone,
-                    port but port 2 jumps four frames ahead                         skipped frames never sent,
-                                                                                    counters
-``egress_stall``    18 frames, flags change every burst; stalls of 450, 350 and     exact frames, counters
-                    200 cycles, three pauses of 25 cycles, random ready
-``reset_qtr``       ``rst_qtr_n`` twice in mid-traffic, once with egress stalled    recovery to exact frames
+``workload``        22 frames at full rate on all ports, random delays, sparse      exact frames, counters, no cycle
+                    flags, egress always ready                                      without a beat in frames 3 to 20,
+                                                                                    ``FIGURE port_rate_pct``
+``delays``          28 frames; delays at 0, at B and mixed, raised and lowered by   exact frames, ``OVERWRITTEN_ROWS``,
+                    27 writes in mid-traffic; in the last 12 frames egress port 0   ``MISSING_ROWS``
+                    is ready every other cycle and port 1 stream 25 is at delay B
+``ingress_pause``   29 frames; valid held low 40 to 73 cycles after round 0,        exact frames, counters
+                    pauses of 1 to 70 cycles inside bursts, short gaps; every port
+                    sends a round 0 again after its reader has read it, and stream
+                    9 with a wrong timestamp two and four frames later; port 1
+                    stops after round 0 and resumes four frames on
+``port_skew``       start time set ahead; port 0 starts two frames early, port 1    exact frames, port 2 sent as missing
+                    in round 1, port 2 one frame late; every F-engine jumps to the  in the first frame, a frame with
+                    complement of its frame number; later every port but port 2     every port gone, skipped frames
+                    jumps four frames ahead; after a rest all four send the same    never sent, counters, no cycle
+                    24 frames, starting 0, 100, 200 and 300 cycles apart, egress    without a beat in frames 8 to 23 of
+                    always ready                                                    the last part,
+                                                                                    ``FIGURE port_rate_pct``
+``egress_stall``    27 frames, flags change every burst; stalls of 450, 350 and     exact frames, counters
+                    200 cycles, three pauses of 25 cycles, random ready; then
+                    every egress port stalls for four frames while port 2 drops
+                    two bursts and relocks on its own sequence and port 1 loses a
+                    round
+``reset_qtr``       ``rst_qtr_n`` twice in mid-traffic, once with egress stalled;   recovery to exact frames, every
+                    then for 8 core cycles with every F-engine at rest and a first  frame around the pulse at rest exact
+                    beat offered in the cycle before the reset acts
 ``reset_half``      ``rst_half_n`` in full traffic; again with a partial frame      register reset, recovery, no frame
-                    held and a new start time six frames ahead                      between the partial one and the
-                                                                                    new start
+                    held and a new start time six frames ahead; then for 4 core     between the partial one and the new
+                    cycles with a ``DELAY`` write offered during it                 start, the write read back and
+                                                                                    applied
 ``reset_core``      ``rst_core_n`` twice in mid-traffic, then once while port 1     recovery to exact frames,
                     has stopped for five frames at a frame boundary                 ``XPORT_DISCARDED``, ``XPORT_FRAME``
-``reset_phase``     ``rst_core_n`` four times, 0, 1, 2 and 3 core cycles after      the frame after each pulse exact;
-                    a ``clk_qtr`` edge, then ``rst_n`` 1 core cycle after one;      the frame of each pulse at rest
-                    ``rst_core_n`` twice more with every F-engine at rest in        exact, with the rows written
-                    round 0, ending on either phase of ``clk_half``, and once       before it sent as missing
-                    for 2 core cycles in traffic
-``reset_all``       three streams above S on every port before the first lock,      clock phase, register reset,
-                    then ``rst_n`` in mid-traffic with a read of port 2's           ``ERROR_BURSTS`` reads 0 in the
-                    ``ERROR_BURSTS`` offered during it, ``div_sync`` running        first cycle after ``rst_n``,
-                                                                                    recovery
-``axi``             register map, ``wstrb``, unmapped and read-only addresses,      responses and values, counters
-                    write data offered before its address and the other way
-                    round, a write and a read of one register in one cycle,
-                    responses held by ``bready`` and ``rready``, ``DELAY``
-                    writes of 8 and 256, counters read during traffic, one
-                    wrong burst on each port, a start time with bit 15 set
-                    whose low word waits across delay writes
-``errors``          4100 one-beat bursts of streams above S before the first        exact frames, ``ERROR_BURSTS``,
-                    lock, then two frames of one-beat bursts in stream order;       ``MISSING_ROWS``,
-                    wrong stream, wrong timestamp, stream above S, short            ``OVERWRITTEN_ROWS``
-                    bursts, long bursts of 3 and 7 beats, lost rounds on two
-                    ports, a two-frame outage on port 3 that resumes in
-                    mid-round; one-beat bursts over rows written for the same
-                    frame after a lowered delay; a row that was read left
-                    unwritten until its tag comes back
+``reset_phase``     ``rst_core_n`` four times, 0, 1, 2 and 3 core cycles after a    the frame after each pulse exact;
+                    ``clk_qtr`` edge, then ``rst_n`` 1 core cycle after one;        the frame of each pulse at rest
+                    ``rst_core_n`` twice more with every F-engine at rest in round  exact, with the rows written before
+                    0, ending on either phase of ``clk_half``, once for 3 core      it sent as missing; every row after
+                    cycles in traffic, and 20 times for 2 core cycles in traffic    a short pulse its own or missing
+``reset_all``       three streams above S on every port before the first lock,      clock phase, register reset, the
+                    then ``rst_n`` in mid-traffic with a read of port 2's           read taken once the target and the
+                    ``ERROR_BURSTS`` offered during it, ``div_sync`` running; then  partitions leave reset and returning
+                    ``rst_n`` for 8 core cycles with a ``DELAY`` write offered      0, the write read back and applied,
+                    during it                                                       recovery
+``axi``             each reset for 8 core cycles or more before traffic, released   the edge at which each ready rises,
+                    at each phase of ``clk_qtr``; register map, ``wstrb``,          responses and values, counters
+                    unmapped and read-only addresses, write data offered before
+                    its address and the other way round, a write and a read of one
+                    register in one cycle, responses held by ``bready`` and
+                    ``rready``, ``DELAY`` writes of 8 and 256, counters read
+                    during traffic, one wrong burst on each port, a start time
+                    with bit 15 set whose low word waits across delay writes
+``errors``          4100 one-beat bursts of streams above S before the first lock,  exact frames, ``ERROR_BURSTS``,
+                    then two frames of one-beat bursts in stream order; wrong       ``MISSING_ROWS``,
+                    stream, wrong timestamp, stream above S, short bursts, long     ``OVERWRITTEN_ROWS``
+                    bursts of 3 and 7 beats, lost rounds on two ports, a two-frame
+                    outage on port 3 that resumes in mid-round; one-beat bursts
+                    over rows written for the same frame after a lowered delay; a
+                    row that was read left unwritten until its tag comes back;
+                    after a gap, a round start with bit 21 of its time set on port
+                    1 and bit 24 cleared on port 2
 ==================  ==============================================================  ====================================
 
 Each run ends with a note of how many cycles every ingress port waited on
 ``ready``, so that a stall can be seen to reach the F-engines.
 
-Eight directed parts deserve a note:
+Several directed parts deserve a note:
 
 - ``axi`` writes ``START_LO`` with ``wstrb`` 4'b1011 and the data offered three
   cycles ahead of the address, and reads back that byte 2 kept its old value.
@@ -206,11 +225,49 @@ Eight directed parts deserve a note:
   out whole with those rows sent as missing. The two pulses end on the two
   phases of ``clk_half``. A partition whose ``clk_half`` logic takes the
   ``clk_core`` reset late on one phase still clears its rows on the other, so
-  only the pair shows it. The run ends with a pulse of 2 core cycles in
-  traffic. The top leaves that reset before the partitions enter theirs, 12
-  core cycles later, so it grants tokens made before a partition's reset after
-  the partition has left it. The partition must send no word for them, and
-  the frame after the pulse must be exact.
+  only the pair shows it. The run ends with 20 pulses of 2 core cycles in
+  traffic, each asserted in the last core cycle before a ``clk_qtr`` edge that
+  takes a first beat, at streams and rounds that move the reader's block
+  against the pulse. A row read after such a pulse must hold its own samples
+  or be sent as missing.
+- ``reset_qtr`` ends with a pulse of 8 core cycles while every F-engine rests
+  after stream 5, timed so that the first beat of stream 6 is offered in the
+  cycle before the reset acts in the partitions. Nothing is held in the block,
+  so that beat must wait for the reset to end and every frame must be exact.
+- ``reset_half`` and ``reset_all`` end with a pulse at the interface's minimum
+  (4 and 8 core cycles) with a ``DELAY`` write offered during it. The write
+  must be taken after the reset, answered OKAY and read back, and the
+  stream's bursts from the next frame on must use the new delay.
+- ``axi`` opens with each of the four resets held for at least 8 core cycles
+  and released at each of the four phases of ``clk_qtr``, with the ports idle.
+  Each ``ing<p>_ready``, port by port, and the AXI4-Lite readies must rise on
+  exactly the core edge given in *Integration notes* (Resets), and a ready
+  that the reset leaves high must stay high.
+- The last 12 frames of ``delays`` have egress port 0 ready every other cycle,
+  so the writers wait two frames ahead of the readers, and port 1 stream 25,
+  in the last block of a frame, at delay B. Its write to the last slot then
+  waits on a row of that block alone, which must be read first.
+- In ``ingress_pause`` every port pauses 900 cycles inside a frame, until its
+  reader has read round 0, and then sends round 0 again, which lies behind the
+  reader. Two and four frames later stream 9 carries a timestamp 7 too high,
+  stream 10 is dropped while unlocked and stream 11 relocks. The resent rows
+  must not come back as data four frames later, where those rows are not
+  written. Port 1 then stops after round 0 of a frame and resumes four frames
+  on, where its relock finds rows of the frame being read under the same tag,
+  which the restart clears before the relock burst writes. ``OVERWRITTEN_ROWS``
+  must not count them.
+- The last part of ``egress_stall`` stalls every egress port for four frames,
+  so the writers run two frames ahead of the readers. In round 0 of a frame
+  port 2 stream 3 carries a wrong timestamp, stream 4 is dropped while
+  unlocked and stream 5 relocks on the port's own sequence, and port 1 loses
+  round 1 of the same frame. Only the rows of the dropped bursts and of the
+  lost round may be missing.
+- ``errors`` ends with a corrupted round start after a gap in which the
+  readers finish: bit 21 of the timestamp set on port 1 and bit 24 cleared on
+  port 2. The port relocks on it, drops stream 1 and relocks on stream 2, and
+  the reader must end at the frame of that lock point. On port 1 the bad burst
+  and the dropped one have a single beat each, so the second relock comes
+  before the reader has taken the first jump.
 - In ``reset_core`` port 1 stops at the start of frame n for five frames. The
   other ports run on until both halves of every X-port hold frames n and n+1
   waiting for port 1 and their readers hold frame n+2. ``rst_core_n`` is then
@@ -233,17 +290,23 @@ Eight directed parts deserve a note:
   g+4 after 512 cycles, while port 2 runs on. Port 2's frame g+2 and the other
   ports' frame g+4 then wait together for the same half of each X-port, and
   g+2, the older, must take it first, so that frames g to g+3 go out with
-  port 2's data alone.
+  port 2's data alone. After a rest the four F-engines send the same 24
+  frames, starting 0, 100, 200 and 300 ``clk_qtr`` cycles apart. The early
+  ports are held back for about four frames, until the late one paces them.
 - Every other run pulses ``rst_core_n`` and ``rst_n`` on a ``clk_qtr`` edge.
   ``reset_phase`` pulses ``rst_core_n`` 0, 1, 2 and 3 core cycles after that
-  edge and ``rst_n`` 1 core cycle after it. The frame being read may be cut
-  short after one more beat, and the frame of the pulse may lose rows, but
-  every beat that is sent must be a beat of the model's frame with at most its
-  rows flagged as missing.
+  edge and ``rst_n`` 1 core cycle after it. The egress frame in progress may
+  be cut short after one more beat, and the frame of the pulse may lose rows,
+  but every beat that is sent must be a beat of the model's frame with at most
+  its rows flagged as missing.
 
 The workload measures each port from the first beat of frame 3 to the first
 beat of frame 20 of the run, counted from its first frame, and prints the
 smallest rate of the eight ports, in percent, truncated to three decimals.
+``port_skew`` measures frames 8 to 23 of its offset part in the same way,
+after the early ports have been held back. In both runs every ``clk_qtr``
+cycle with ``egr<g>_ready`` high between the first beats of the first and the
+last measured frame must carry a beat, and each one without is a bench error.
 
 Review coverage
 ---------------
@@ -265,7 +328,7 @@ R4       ports whose first frames are a frame apart; ``rst_n``          ``port_s
          the fourth
 R5       each reset alone with an access in its first cycle             ``reset_*``
 R9       egress bytes against the model                                 every run
-R10      full rate                                                      ``workload``
+R10      full rate, with the F-engines aligned and offset in time       ``workload``, ``port_skew``
 =======  =============================================================  =======================================
 
 R6, R7 and R8 are physical and are not covered by simulation.
@@ -305,9 +368,8 @@ expected files follow it.
   to its own header.
 - The reader starts at the output frame of the first written burst, which
   may be a short one, since its header was checked and its first beat written.
-  A write
-  never waits for a row of a frame older than the one being read, so rows left
-  behind by the first round after reset or by a skipped frame are overwritten.
+- A write never waits for a row of a frame older than the one being read, and
+  a beat for such a frame is not written.
 - After a frame number has been skipped by every partition, an X-port never
   sends it.
 - The egress flags of an antenna are the OR of the flags of the rows that are
@@ -348,17 +410,23 @@ Limits
   its two slots of eight words, and nothing goes wrong at the ports.
 - A damaged frame around a reset in traffic is checked for its form (flagged
   rows, zero samples, beats in order) and not for which rows the reset had to
-  lose. Only the two pulses at rest in ``reset_phase`` fix the lost rows
-  exactly. The counters are checked in ``reset_core`` only, after its last
-  pulse.
+  lose. Only the two pulses at rest in ``reset_phase`` and the one in
+  ``reset_qtr`` fix the outcome exactly. The counters are checked in
+  ``reset_core`` only, after its last pulse.
 - Whether a counter that counts in the cycle of its read returns the old value
   is not checked exactly. Counters are read repeatedly during traffic and must
   never fall.
 - ``STATUS`` is checked for the locked bit at the end of a run only.
 - Only S = 32 is simulated. The model and its unit checks cover the other sizes.
 - The row state is exercised for overwrites by short bursts on a few rows of
-  each port, not on all 256 rows, and for a row that the reader must clear on
-  one row of port 0 only.
+  each port, not on all 256 rows, for a row that the reader must clear on one
+  row of port 0, and for rows written behind the reader on streams 9 and 10 of
+  every port.
+- No run lets the writer get four frames ahead of the frame being read, where
+  the two-bit tag no longer tells the frames apart (*Tondern-CT
+  specification*, Delays and row state).
+- The steady rate with offset F-engines is measured for one set of offsets
+  (0, 100, 200 and 300 ``clk_qtr`` cycles).
 - Clock-gate enables that only save power, and the partition's check that a
   grant has a word, change nothing at the ports while the top keeps the link
   rules. The bench cannot see them (see the partition's own draw below).
@@ -375,15 +443,22 @@ Limits
   that both frames wait for the half together. The race is run with port 2
   lagging only, so a fault in the frame compare of another pair of partitions
   is not found.
-- A timestamp that goes backwards is not run. The model does not follow the
-  reader's restart at an older frame.
+- A timestamp that goes back to a frame below the one being read is not run.
+  The resent round of ``ingress_pause`` goes back within the frame being read
+  only.
 - Counters are never driven to saturation, which needs 2^32 counts.
 - ``scan_mode`` is 0 in every run, so the scan clock muxes are not simulated.
 
 Mutants
 -------
 
-Two mutants of the drawn set are not caught, and we see no port-level check
+The survivors below come from the draws on the RTL before the current
+row-state rules, reset pipeline and allocator (runs SG1 and M05). Those draws
+have not been repeated on the current RTL, so no tallies are given here. The
+reasoning for each survivor has been checked against the current RTL by
+reading, not by a run.
+
+Two mutants of the top's draw are not caught, and we see no port-level check
 that could catch them.
 
 - ``clock_gate.sv``, ``clk_in`` inverted in ``clk_in & enable_latched`` of a
@@ -397,28 +472,15 @@ that could catch them.
   reset the reader makes one jump of its own. It is applied four ``clk_half``
   edges after release while the reader is stopped, and every register that it
   sets is set again by the start that the first written burst requests. That
-  start cannot come before the jump is applied. ``ing_ready`` waits for two ``clk_qtr`` registers
-  to see the ``clk_half`` logic out of reset, so the first beat is taken at
-  least three ``clk_qtr`` edges (six ``clk_half`` edges) after release, and
-  the header check and the start request follow it. While the reader is
-  stopped its frame is not compared with anything, so nothing at the ports
-  changes.
+  start cannot come before the jump is applied. ``ing_ready`` waits for two
+  ``clk_qtr`` registers to see the ``clk_half`` logic out of reset, so the
+  first beat is taken at least three ``clk_qtr`` edges (six ``clk_half``
+  edges) after release, and the header check and the start request follow it.
+  While the reader is stopped its frame is not compared with anything, so
+  nothing at the ports changes.
 
-A third, in ``allocator.sv``, holds every partition's accept pointer at X-port
-0, so a partition offered several grants in one cycle always takes the lowest
-X-port. It passes every run, the workload included. We read the cause as
-the request tokens, which reach the top one at a time and seldom leave two
-groups of a partition eligible together, but no run has measured that. The
-specification states the pointer rule but no bound on a wait or a rate that
-the ports could show, and the bench does not reach inside ``corner_turn``, so
-this mutant stands as a survivor.
-
-Two more were caught by the parts above. A stuck ``lock_event`` in the
-position-valid update of ``stream_align.sv`` fails ``errors``
-(``MISSING_ROWS`` and egress rows). An inverted ``core_running`` in
-``ingress_port.sv``, which in a zero-delay simulation keeps the partition's
-``clk_half`` logic out of a ``clk_core`` reset, fails ``reset_phase``, where
-one partition sends its rows written before the pulse at rest as data.
+A stuck ``lock_event`` in the position-valid update of ``stream_align.sv``
+was caught by ``errors`` (``MISSING_ROWS`` and egress rows).
 
 Failures found
 --------------
@@ -436,26 +498,26 @@ The partition's own draw
 
 The partition's sign-off configuration draws its own 30 mutants over the
 partition's modules and 20 more in control logic, and tests them through the
-top's bench in ``dut.u_port0``. The first whole run (SG1) caught 24 of 30.
-After the start-time, overwrite and read-clear parts above, 26 of 30 and 19
-of 20 are caught (run M05). Two survivors of each draw are caught now:
+top's bench in ``dut.u_port0``. Survivors of the earlier draws that the
+start-time, overwrite and read-clear parts above were written for:
 
 - ``port_registers.sv`` line 83, ``start_low[15]`` stuck at 0 when another
   word is written, fails ``axi``;
-- ``stream_align.sv`` line 486, ``update_ring == POS_BITS'(p)`` stuck at 0,
-  and its twin in the control draw (line 485), leave row (5, 13) or (3, 17)
-  valid under a one-beat burst, and fail ``errors``;
-- ``stream_align.sv`` line 487, the reader's clear of row (4, 4) lost, fails
-  ``errors`` in frame 17.
+- in the row-state update of ``stream_align.sv``,
+  ``update_ring == POS_BITS'(p)`` stuck at 0, and its twin in the control
+  draw, leave row (5, 13) or (3, 17) valid under a one-beat burst, and fail
+  ``errors``;
+- in the same update, the reader's clear of row (4, 4) lost fails ``errors``
+  in frame 17.
 
-Five stand, and we see no port-level check that could catch them.
+Five stood, and we see no port-level check that could catch them.
 
 - ``link_tx.sv`` line 153, bit 1 of a group index inverted in
   ``occupancy_stale``. The term only keeps the link clock gate open while the
   occupancy register is behind, and ``slots_busy`` holds the gate open
   whenever any slot is full. With every slot empty both reads give 0, so the
   gate enable is the same in every state.
-- ``frame_reader.sv`` line 190, ``row_write[0]`` stuck at 0 in the gate
+- ``frame_reader.sv`` line 218, ``row_write[0]`` stuck at 0 in the gate
   enable. Row 1 of a block is issued on the edge after row 0, and a
   ``clk_core`` reset clears the row stages and ``row_write`` together, so
   ``stage2_valid`` is high in every cycle in which ``row_write[0]`` is. The
@@ -475,16 +537,7 @@ Five stand, and we see no port-level check that could catch them.
   their old values, so the slots take the same data. In silicon this is a
   hold race with the transposes, left to the timing checks.
 
-We found one case in which the top grants a partition a word that the
-partition no longer has. After a ``rst_core_n`` pulse of 2 core cycles the top
-leaves reset before the partition enters its own, 12 core cycles later, and
-then grants the tokens that the partition made in between. Scratch runs that
-looked inside the partition saw two or three such grants for each pulse of 2
-to 4 core cycles and none for 5 to 12. They come about four core cycles after
-the partition leaves reset, while its slots are empty and its link clock is
-gated, so nothing is sent. A block needs at least 11 ``clk_half`` cycles
-from its first row to its offer, and that margin is all that keeps such a
-grant away from a full slot. ``reset_phase`` now has such a pulse. With each of the four gate and grant mutants applied by
+On the earlier RTL, with each of the four gate and grant mutants applied by
 hand to a copy of the RTL, every egress beat and ``ing_ready`` of
 ``workload``, ``egress_stall``, ``reset_core`` and ``reset_phase`` was the
 same as without it, cycle by cycle. With the capture mutant the beats were
