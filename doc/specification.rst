@@ -113,7 +113,11 @@ frame.
 Two bits of frame number are enough while no valid row is four or more frames
 ahead of the frame being read. Rows of passed frames are made invalid, and a
 write of frame f+2 or f+3 waits for the unread rows of frames f and f+1 at
-its address.
+its address. The header checks do not keep the writer within that distance
+when a port drops every burst of two frames while its reader is stalled and
+then relocks on the expected header. Its writes of frame f+4 then overwrite
+unread rows of frame f as rows of the same frame (*Tondern-CT
+verification*, Limits).
 
 Read schedule and gating
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -422,9 +422,16 @@ Limits
   each port, not on all 256 rows, for a row that the reader must clear on one
   row of port 0, and for rows written behind the reader on streams 9 and 10 of
   every port.
-- No run lets the writer get four frames ahead of the frame being read, where
-  the two-bit tag no longer tells the frames apart (*Tondern-CT
-  specification*, Delays and row state).
+- No run of the bench lets the writer get four frames ahead of the frame
+  being read, where the two-bit tag no longer tells the frames apart
+  (*Tondern-CT specification*, Delays and row state). A scratch run outside
+  the repository did: every egress port stalled for 1200 ``clk_qtr`` cycles,
+  and ports 1, 2 and 3 each dropped every burst of two frames (timestamps 7
+  or 9 too high), starting one frame apart, and relocked on the expected
+  header. On ports 2 and 3 the RTL differed from the model, which keeps the
+  frame being read whole: ``OVERWRITTEN_ROWS`` read 40 and 168 (model 0),
+  ``MISSING_ROWS`` 384 and 512 (model 256), and that frame went out with
+  wrong flags on those ports' antennas. The case is an open miss.
 - The steady rate with offset F-engines is measured for one set of offsets
   (0, 100, 200 and 300 ``clk_qtr`` cycles).
 - Clock-gate enables that only save power, and the partition's check that a
