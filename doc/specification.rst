@@ -110,14 +110,14 @@ frame.
   samples with flag bit 3 set, and counts ``MISSING_ROWS``. This covers a
   dropped burst, a lost round, the first frame after reset and a raised delay.
 
-Two bits of frame number are enough while no valid row is four or more frames
-ahead of the frame being read. Rows of passed frames are made invalid, and a
-write of frame f+2 or f+3 waits for the unread rows of frames f and f+1 at
-its address. The header checks do not keep the writer within that distance
-when a port drops every burst of two frames while its reader is stalled and
-then relocks on the expected header. Its writes of frame f+4 then overwrite
-unread rows of frame f as rows of the same frame (*Tondern-CT
-verification*, Limits).
+Two bits of frame number are enough because no valid row is four or more
+frames ahead of the frame being read. Rows of passed frames are made invalid,
+a write of frame f+2 or f+3 waits for the unread rows of frames f and f+1 at
+its address, and a write of frame f+4 or later waits, whatever its row holds,
+until the reader has moved on. The last case comes when a port drops every
+burst of two frames while its reader is stalled and then relocks on the
+expected header. Such a write also waits out the edge at which the reader
+retires frame f, whose tag it shares.
 
 Read schedule and gating
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -136,11 +136,13 @@ Run                 Stimulus                                                    
                     24 frames, starting 0, 100, 200 and 300 cycles apart, egress    without a beat in frames 8 to 23 of
                     always ready                                                    the last part,
                                                                                     ``FIGURE port_rate_pct``
-``egress_stall``    27 frames, flags change every burst; stalls of 450, 350 and     exact frames, counters
+``egress_stall``    43 frames, flags change every burst; stalls of 450, 350 and     exact frames, counters
                     200 cycles, three pauses of 25 cycles, random ready; then
                     every egress port stalls for four frames while port 2 drops
                     two bursts and relocks on its own sequence and port 1 loses a
-                    round
+                    round; then every egress port stalls for 1,200 cycles while
+                    ports 1 to 3 drop two frames each and relock four frames
+                    ahead of their readers
 ``reset_qtr``       ``rst_qtr_n`` twice in mid-traffic, once with egress stalled;   recovery to exact frames, every
                     then for 8 core cycles with every F-engine at rest and a first  frame around the pulse at rest exact
                     beat offered in the cycle before the reset acts
@@ -262,6 +264,11 @@ Several directed parts deserve a note:
   unlocked and stream 5 relocks on the port's own sequence, and port 1 loses
   round 1 of the same frame. Only the rows of the dropped bursts and of the
   lost round may be missing.
+- It ends with every egress port stalled for 1,200 ``clk_qtr`` cycles while
+  ports 1, 2 and 3 send every burst of two frames with a timestamp 7 or 9 too
+  high, starting one frame apart, and relock on the expected header four
+  frames ahead of their readers. The writes of that frame share their tag with
+  the unread rows of the frame being read and must wait for the reader.
 - ``errors`` ends with a corrupted round start after a gap in which the
   readers finish: bit 21 of the timestamp set on port 1 and bit 24 cleared on
   port 2. The port relocks on it, drops stream 1 and relocks on stream 2, and
@@ -422,16 +429,6 @@ Limits
   each port, not on all 256 rows, for a row that the reader must clear on one
   row of port 0, and for rows written behind the reader on streams 9 and 10 of
   every port.
-- No run of the bench lets the writer get four frames ahead of the frame
-  being read, where the two-bit tag no longer tells the frames apart
-  (*Tondern-CT specification*, Delays and row state). A scratch run outside
-  the repository did: every egress port stalled for 1200 ``clk_qtr`` cycles,
-  and ports 1, 2 and 3 each dropped every burst of two frames (timestamps 7
-  or 9 too high), starting one frame apart, and relocked on the expected
-  header. On ports 2 and 3 the RTL differed from the model, which keeps the
-  frame being read whole: ``OVERWRITTEN_ROWS`` read 40 and 168 (model 0),
-  ``MISSING_ROWS`` 384 and 512 (model 256), and that frame went out with
-  wrong flags on those ports' antennas. The case is an open miss.
 - The steady rate with offset F-engines is measured for one set of offsets
   (0, 100, 200 and 300 ``clk_qtr`` cycles).
 - Clock-gate enables that only save power, and the partition's check that a
