@@ -478,6 +478,7 @@ def port_skew(sizes):
     # frame must take it first, whichever partition offers it.
     pause = 256
     lagging = 2
+    core_reset_phase(run, 0)
     first_times = {0: run.frame_time(base - 1), 1: run.frame_time(base + 1, 1), 2: run.frame_time(base + 2),
                    3: run.frame_time(base + 1)}
     run.idle(2, 2 * S * B + 64)
@@ -489,7 +490,34 @@ def port_skew(sizes):
         else:
             run.rounds(port, run.frame_time(resume), 2 * (last - resume), FLAGS_SPARSE)
     offset_start(run, last)
+    lone_port_stall(run, last + 24)
     return run
+
+
+def core_reset_phase(run, phase):
+    """A clk_core reset before any traffic, released on the given phase of clk_qtr.
+    The allocator's leading diagonal then keeps that phase against the traffic."""
+    run.event(EVENT_RESET, dict(which=RESET_CORE, length=7, read_address=None, read_expected=0,
+                                edge_phase=phase))
+
+
+def lone_port_stall(run, first):
+    """Ports 0, 1 and 3 pause after round 0 of frame first + 2 and resume four frames
+    on, so port 2 runs alone, and egress ports 1 and 2 stall together in that time.
+    Port 2's words then wait at X-ports 1 and 2 only, and when both readers move on
+    in the same cycle, partition 2 becomes eligible at the two X-ports at once, in a
+    cycle in which the allocator leads with diagonal 2. It must be matched to one of
+    them only."""
+    rest = 400
+    last = first + 12
+    for port in range(4):
+        run.idle(port, rest + 100 * (3 - port))
+        if port == 2:
+            run.rounds(port, run.frame_time(first), 2 * (last - first), FLAGS_SPARSE)
+        else:
+            jump_ahead(run, port, first, first + 2, last, 512)
+    trigger = run.index_of(2, 0, run.frame_time(first + 3))
+    run.event(EVENT_EGRESS_STALL, dict(ports=0x6, cycles=400), port=2, trigger=trigger)
 
 
 def offset_start(run, first):
@@ -1060,7 +1088,7 @@ def errors(sizes):
                 lower_time = run.frame_time(base + frame, 0)
             run.set_delay_during(port, stream, B, raise_time)
             run.set_delay_during(port, stream, slot % B, lower_time)
-    corrupted_round_start(run, last)
+    relock_back(run, corrupted_round_start(run, last))
     return run
 
 
@@ -1085,6 +1113,30 @@ def corrupted_round_start(run, first):
         run.single(port, 0, time ^ (1 << bit), burst_flags(port, 0, time, FLAGS_SPARSE), beats=beats)
         run.single(port, 1, time, burst_flags(port, 1, time, FLAGS_SPARSE), beats=beats)
         run.regular(port, 2, time, 2 * S * (last - fault) - 2, FLAGS_SPARSE)
+    return last
+
+
+def relock_back(run, first):
+    """Port 1 stops after round 0 of frame odd + 2 until its reader has read all
+    that was written, which includes the first half of that frame. It then goes
+    back to round 1 of the odd frame, where a wrong header on stream 3 lets stream
+    5 relock. The reader cannot go back to a frame that it has handed to the link,
+    so it jumps to odd + 3, and the rows that the relock wrote before the jump are
+    retired by their tags. Round 1 of frame odd + 4 is then lost, so a row of the
+    relock left valid (stream 5 at delay 0) would be read as data when its tag
+    comes back."""
+    S, B = run.sizes.S, run.sizes.B
+    odd = first + 3 - first % 2
+    last = odd + 10
+    stream = 5
+    for port in (0, 2, 3):
+        run.rounds(port, run.frame_time(first), 2 * (last - first), FLAGS_SPARSE)
+    run.rounds(1, run.frame_time(first), 2 * (odd + 2 - first) + 1, FLAGS_SPARSE)
+    run.idle(1, 300)
+    time = run.frame_time(odd, 1)
+    run.single(1, stream - 2, time + 7, burst_flags(1, stream - 2, time, FLAGS_SPARSE))
+    run.regular(1, stream - 1, time, S * 8 - stream + 1, FLAGS_SPARSE)
+    run.rounds(1, run.frame_time(odd + 5), 2 * (last - odd - 5), FLAGS_SPARSE)
 
 
 RUNS = [workload, delays, ingress_pause, port_skew, egress_stall, reset_qtr, reset_half, reset_core,
