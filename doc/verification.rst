@@ -129,13 +129,14 @@ Run                 Stimulus                                                    
                     sends a round 0 again after its reader has read it, and stream
                     9 with a wrong timestamp two and four frames later; port 1
                     stops after round 0 and resumes four frames on
-``port_skew``       start time set ahead; port 0 starts two frames early, port 1    exact frames, port 2 sent as missing
-                    in round 1, port 2 one frame late; every F-engine jumps to the  in the first frame, a frame with
-                    complement of its frame number; later every port but port 2     every port gone, skipped frames
-                    jumps four frames ahead; after a rest all four send the same    never sent, counters, no cycle
-                    24 frames, starting 0, 100, 200 and 300 cycles apart, egress    without a beat in frames 8 to 23 of
-                    always ready                                                    the last part,
-                                                                                    ``FIGURE port_rate_pct``
+``port_skew``       ``rst_core_n`` before traffic, released on phase 0 of           exact frames, port 2 sent as missing
+                    ``clk_qtr``; start time set ahead; port 0 starts two frames     in the first frame, a frame with
+                    early, port 1 in round 1, port 2 one frame late; every          every port gone, skipped frames
+                    F-engine jumps to the complement of its frame number; later     never sent, counters, no cycle
+                    every port but port 2 jumps four frames ahead; after a rest     without a beat in frames 8 to 23 of
+                    all four send the same 24 frames, starting 0, 100, 200 and      the offset part,
+                    300 cycles apart; then port 2 runs alone for four frames while  ``FIGURE port_rate_pct``
+                    egress ports 1 and 2 stall together for 400 cycles
 ``egress_stall``    43 frames, flags change every burst; stalls of 450, 350 and     exact frames, counters
                     200 cycles, three pauses of 25 cycles, random ready; then
                     every egress port stalls for four frames while port 2 drops
@@ -178,7 +179,8 @@ Run                 Stimulus                                                    
                     over rows written for the same frame after a lowered delay; a
                     row that was read left unwritten until its tag comes back;
                     after a gap, a round start with bit 21 of its time set on port
-                    1 and bit 24 cleared on port 2
+                    1 and bit 24 cleared on port 2; port 1 going back two frames
+                    behind a frame that its reader has begun
 ==================  ==============================================================  ====================================
 
 Each run ends with a note of how many cycles every ingress port waited on
@@ -300,6 +302,27 @@ Several directed parts deserve a note:
   port 2's data alone. After a rest the four F-engines send the same 24
   frames, starting 0, 100, 200 and 300 ``clk_qtr`` cycles apart. The early
   ports are held back for about four frames, until the late one paces them.
+- ``port_skew`` ends with port 2 running alone: ports 0, 1 and 3 stop after
+  round 0 of a frame and go on four frames later, and egress ports 1 and 2
+  stall together for 400 cycles meanwhile. Port 2's words then wait at X-ports
+  1 and 2 only, and when both readers move on in the same core cycle,
+  partition 2 becomes eligible at both X-ports at once, with no other
+  partition eligible at them. The allocator's leading diagonal keeps the phase against
+  ``clk_qtr`` that the reset before traffic gives it, and with the release on
+  phase 0 that cycle leads with diagonal 2, where the two requests meet in
+  the last two steps of the wavefront. Partition 2 must be matched to one
+  X-port only. The case depends on that phase and on the stall, so a change
+  to the reset pipeline or to the X-port reader can move the cycle away.
+- At the end of ``errors`` port 1 stops after round 0 of frame g + 2 (g odd)
+  until its reader has read all that was written, which includes the first
+  half of frame g + 2. It then goes back to round 1 of frame g, where a wrong
+  header on stream 3 lets stream 5 relock. The reader cannot go back to a
+  frame that it has handed to the link, so it jumps to g + 3 and retires the
+  tags of g to g + 2, and the rows that the relock wrote before the jump must
+  go with them. Round 1 of g + 4 is then lost, so a row of the relock that
+  stayed valid (stream 5, at delay 0) would be read as data under its
+  returning tag. The port pauses first so that the relock does not meet the
+  reader in mid-block.
 - Every other run pulses ``rst_core_n`` and ``rst_n`` on a ``clk_qtr`` edge.
   ``reset_phase`` pulses ``rst_core_n`` 0, 1, 2 and 3 core cycles after that
   edge and ``rst_n`` 1 core cycle after it. The egress frame in progress may
@@ -427,8 +450,10 @@ Limits
 - Only S = 32 is simulated. The model and its unit checks cover the other sizes.
 - The row state is exercised for overwrites by short bursts on a few rows of
   each port, not on all 256 rows, for a row that the reader must clear on one
-  row of port 0, and for rows written behind the reader on streams 9 and 10 of
-  every port.
+  row of port 0, for rows written behind the reader on streams 9 and 10 of
+  every port, and for rows retired by a jump on streams 5 and 6 of port 1. A
+  commit that meets the retirement of the row's old tag on the same edge is
+  reached on a few rows only, most of them on streams 13 and 14.
 - The steady rate with offset F-engines is measured for one set of offsets
   (0, 100, 200 and 300 ``clk_qtr`` cycles).
 - Clock-gate enables that only save power, and the partition's check that a
@@ -447,23 +472,31 @@ Limits
   that both frames wait for the half together. The race is run with port 2
   lagging only, so a fault in the frame compare of another pair of partitions
   is not found.
-- A timestamp that goes back to a frame below the one being read is not run.
-  The resent round of ``ingress_pause`` goes back within the frame being read
-  only.
+- A timestamp that goes back to a frame below the one being read is run once,
+  in ``errors``, with the reader at rest. The resent round of
+  ``ingress_pause`` goes back within the frame being read only.
+- The allocator's double request of one partition is reached in one cycle of
+  one run. Pairs of other diagonals and partitions are not aimed at.
 - Counters are never driven to saturation, which needs 2^32 counts.
 - ``scan_mode`` is 0 in every run, so the scan clock muxes are not simulated.
 
 Mutants
 -------
 
-The survivors below come from the draws on the RTL before the current
-row-state rules, reset pipeline and allocator (runs SG1 and M05). Those draws
-have not been repeated on the current RTL, so no tallies are given here. The
-reasoning for each survivor has been checked against the current RTL by
-reading, not by a run.
+The top's draw on the current RTL, with the current bench, catches 27 of the
+30 mutants drawn over all modules and 17 of the 20 in control logic (bars 26
+and 14). With the bench before the lone-partition part of ``port_skew`` and
+the relock back of ``errors`` the same draw gave 26 and 16. Those two parts
+were written for two of its survivors:
 
-Two mutants of the top's draw are not caught, and we see no port-level check
-that could catch them.
+- ``allocator.sv`` line 46, the partition-free update after pair (2, 2) of
+  the lead-2 wavefront inverted, fails ``port_skew``: partition 2 is matched
+  at X-ports 1 and 2 in one cycle and two egress frames carry a wrong
+  antenna;
+- ``stream_align.sv``, the retirement of row (7, 5) of port 1 stuck off,
+  fails ``errors``: that row comes back as data in frame g + 4.
+
+Six stand. We see no port-level check for five of them, and one is open.
 
 - ``clock_gate.sv``, ``clk_in`` inverted in ``clk_in & enable_latched`` of a
   row gate in a transpose. The row register then loads on the falling edge of
@@ -472,6 +505,13 @@ that could catch them.
   ``clk_core`` register, so in a zero-delay simulation the inverted edge comes
   after the new row has landed. The register holds the same row as with the
   true edge, and no port differs.
+- ``ingress_port.sv`` line 111, ``core_running`` inverted (port 1). The
+  register holds on the core edges that are ``clk_half`` edges, and its
+  inverted output is fed back, so it toggles on those edges. In a zero-delay
+  simulation ``core_running_half`` samples it after the shared edge, when it
+  holds the value loaded on the edge before, exactly as without the mutant.
+  In silicon it would sample the inverted value and hold the port's reader
+  in reset. Only a simulation with clock-to-output delays can show it.
 - ``frame_reader.sv``, reset value of ``stop_request`` inverted. After each
   reset the reader makes one jump of its own. It is applied four ``clk_half``
   edges after release while the reader is stopped, and every register that it
@@ -480,11 +520,34 @@ that could catch them.
   ``clk_qtr`` registers to see the ``clk_half`` logic out of reset, so the
   first beat is taken at least three ``clk_qtr`` edges (six ``clk_half``
   edges) after release, and the header check and the start request follow it.
-  While the reader is stopped its frame is not compared with anything, so
-  nothing at the ports changes.
+  The retirement that the jump may give finds every row cleared by the same
+  reset. While the reader is stopped its frame is not compared with anything,
+  so nothing at the ports changes.
+- ``corner_turn.sv`` line 480, ``writer_busy | reader_busy`` stuck at 1 in
+  the enable of X-port 1's ``clk_core`` gate. The gate then never closes, and
+  the slice's registers load in cycles in which the writer and reader have
+  nothing to do. We expect every such register to reload what it holds, as
+  the gate enable is meant only to save power, but this has been read, not
+  proved, and the proof did not finish.
+- ``link_tx.sv`` line 112, the credit check of a token stuck at 1 (port 0),
+  so the partition announces words without credits. With the mutant applied
+  by hand to a copy of the RTL, up to 15 tokens of one group of port 0 were
+  queued in the top in ``egress_stall`` and ``delays``, against 8 without it,
+  and every egress beat was still right. A queue run counts up to 15, and a
+  partition holds 16 words of a group at most, so 16 tokens of one key queued
+  at once would overflow the count. No run reached it, and we have not shown that it
+  cannot be reached.
+- ``stream_align.sv`` line 577, ``update_pending`` stuck at 0 where the
+  retirement of row (1, 22) of port 3 is chosen between the row's old tag and
+  the tag of an update. It shows only when the last beat of a burst commits
+  to that row on the edge at which the reader retires the row's old tag, so
+  the row is left invalid and read as missing. The runs reach that edge on a
+  few rows, most of them on streams 13 and 14, and a stimulus that moves it to
+  stream 22 of port 3 has not been found.
 
-A stuck ``lock_event`` in the position-valid update of ``stream_align.sv``
-was caught by ``errors`` (``MISSING_ROWS`` and egress rows).
+In an earlier draw a stuck ``lock_event`` in the position-valid update of
+``stream_align.sv`` was caught by ``errors`` (``MISSING_ROWS`` and egress
+rows).
 
 Failures found
 --------------
