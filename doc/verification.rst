@@ -565,8 +565,19 @@ The partition's own draw
 
 The partition's sign-off configuration draws its own 30 mutants over the
 partition's modules and 20 more in control logic, and tests them through the
-top's bench in ``dut.u_port0``. Survivors of the earlier draws that the
-start-time, overwrite and read-clear parts above were written for:
+top's bench in ``dut.u_port0``. On the current RTL with the current bench
+(run partition) it catches 22 of the 30 and 16 of the 20, so the first bar
+(26) is missed. The survivors are, in ``stream_align.sv``, five mutants of the
+row-state update around lines 577 to 584 (the stream and ring compares of an
+update, and the update as the condition of a clear) and ``retired_now`` stuck
+at 0 in the burst state; in ``frame_reader.sv``, bit 2 of the ``skip_tags``
+register, a bit of ``skip_tags_next`` and ``row_write[0]`` in the gate enable;
+and in ``link_tx.sv``, a group index bit in ``occupancy_stale``, the slot
+check of ``send_word`` and ``~write_slot`` in ``capture``. None of them is caught by the previous ``port_skew`` and
+``errors`` either. The row-state survivors have not yet been given tests.
+
+Survivors of the earlier draws that the start-time, overwrite and read-clear
+parts above were written for:
 
 - ``port_registers.sv`` line 83, ``start_low[15]`` stuck at 0 when another
   word is written, fails ``axi``;
@@ -577,7 +588,8 @@ start-time, overwrite and read-clear parts above were written for:
 - in the same update, the reader's clear of row (4, 4) lost fails ``errors``
   in frame 17.
 
-Five stood, and we see no port-level check that could catch them.
+Five stood in the earlier draws, and we see no port-level check that could
+catch them. Their kinds appear again among the survivors above.
 
 - ``link_tx.sv`` line 153, bit 1 of a group index inverted in
   ``occupancy_stale``. The term only keeps the link clock gate open while the
