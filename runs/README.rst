@@ -143,8 +143,24 @@ global routing's; DRC is the detailed router's count.
    SG13, 8ea24f2, corner_turn, "signoff run --only routing, antenna, placement, macros, grid, lvs (F10)", --, --, --, --, --, "291,367 um2, 54.4%", "93,892", "placement, grid and macros pass; antenna N/A; lvs fails only on the stale shorts row (SG8: 138 shorts), now removed; routing fails only on the stale rows of SG8 (3,108 markers, 324 shorts), now removed; SIGNOFF FAIL on stale rows alone"
    CI20, 77d3c3f, both, CI dry run from a clean clone, --, --, --, --, --, --, --, "6 of 6 steps in 26 minutes at low priority beside R13's router"
    CI21, 8ea24f2, both, CI dry run from a clean clone, --, --, --, --, --, --, --, "6 of 6 steps in 26 minutes at low priority beside R13's router"
+   B04, "81707d4 (bench), fb691ad (RTL)", corner_turn, "bench with the mends' directed parts on the RTL before them", --, --, --, --, --, --, --, "10 of 12 runs fail; workload and reset_core pass"
+   P10, fb691ad, ingress_port, detailed placement (from sources on a new machine), -0.4 / +218.9 / +57.0, -0.4, -9.4, --, --, "28,691 um2, 53.9%", "47,402", P09 repeated
+   C23, fb691ad, ingress_port, clock tree, +13.4 / +71.5 / +17.9, 0, "+2.0", --, --, "28,691 um2, 57.3%", "52,790", "C22 repeated; 3,297 func and 1,657 shift hold buffers"
+   R15, fb691ad, ingress_port, "global route, hold sessions at FF alone, detailed route", "+24.9 / +66.8 / +7.9 (global route)", 0, "+5.0 / +5.0 / +5.2 (sessions)", 0, 0, "28,691 um2, 58.4%", "57,034", "2,214 func and 309 shift hold buffers; seven passes: 22,868, 3,257, 2,376, 90, 11, 8, 0 in 1 h 38 min; 0 antenna violations"
+   F11, fb691ad, ingress_port, "fill, extraction, GDS, views", +14.0 / +60.7 / +15.1, 0, "+0.9 / -7.4 / +3.4 (both corners, one session)", --, 0, "28,691 um2, 58.4%", "57,034", finished and views written
+   SG14, fb691ad, ingress_port, "signoff run --only slack, clocks, electrical, parasitics (F11)", +11.5, 0, -7.4, --, --, --, --, "electrical and parasitics pass; hold -7.4 ps at FF (5 endpoints) and -1.0 ps at TT (2) into u_stream_align.hdr_*_reg, both modes; port skew 56.9 ps at one transpose register"
+   P11a, d1861aa, ingress_port, "placement and clock tree, stopped for 670ea55", "-4.4 / +208.7 / -5.6 (place); +10.6 / +30.6 / +17.7 (tree)", --, --, --, --, "29,629 um2, 53.7%", "49,713 at synthesis", "stopped: the RTL changed"
+   B05, 670ea55, corner_turn, bench, --, --, --, --, --, --, --, "12 of 12 runs, port rate 100%; egress_stall's last part 514 errors on d1861aa, 129 with the wait four frames ahead alone"
+   M06, 78d6fbd, corner_turn, "bench, coverage, mutants", --, --, --, --, --, --, --, "lines 100%, branches 99.59%; 26/30 all, 16/20 control; 24.9 s of simulation"
+   P11, 670ea55, ingress_port, detailed placement, +17.2 / +187.5 / +40.3, 0, -13.3, --, --, "29,629 um2, 53.7%", "51,245", "setup met; 49,713 cells at synthesis against 45,640"
+   C24, 670ea55, ingress_port, clock tree, +8.3 / +60.7 / +42.0, 0, "+2.0", --, --, "29,629 um2, 57.2%", "57,179", "3,806 func and 451 shift hold buffers"
+   T10, 670ea55, corner_turn, detailed placement, +8.4 / +206.0 / +67.9, 0, -4.9, --, --, "298,404 um2, 53.5%", "67,561", "clk_core met: the allocator's loop no longer sets the worst path"
+   C25, 670ea55, corner_turn, clock tree on C24's abstract, -55.2 / +10.9 / +10.1, -125, -399.7, --, --, "298,404 um2, 53.8%", "71,754", "worst setup the divider's counter; func hold pass stopped at its cap (9,231), 7,860 shift hold buffers"
+   M07, 831580d, both, "mutants with the new directed parts (top and partition draws)", --, --, --, --, --, --, --, "top 27/30, 17/20; partition 22/30 (bar 26), 16/20: fails"
+   R16, 178f3d1, ingress_port, "global route, hold sessions at FF alone, detailed route", "+27.7 / +51.8 / +53.5 (global route)", --, "+3.4 / +5.1 / +4.9 (sessions)", 0, --, "29,629 um2, 58.0%", "60,450", "2,477 func and 266 shift hold buffers; detailed route running"
+   R17, 178f3d1, corner_turn, "global route on C25", "-81.9 / +6.6 / +5.7 (after repair)", "-168", -231.7, 0, --, "298,404 um2", --, running
 
-Records: ``s01-first-synthesis.rst``, ``t02-top-size.rst``,
+Records: ``s01-first-synthesis.rst``, ``b04-r15-r16-mended-rtl.rst``, ``t02-top-size.rst``,
 ``s02-streams.rst``, ``p03-partition-place.rst``, ``b02-bench-bring-up.rst``,
 ``m02-mutants.rst``, ``t03-top-place.rst``, ``t04-top-place.rst``, ``p05-scan.rst``,
 ``p06-t05-freeze-place.rst``, ``c01-partition-cts.rst``,

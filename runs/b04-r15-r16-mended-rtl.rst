@@ -120,3 +120,27 @@ the tree the worst clk_core paths are the divider's counter (-55.2 and
 register into an X-port clock gate (-32.1 ps). The partition grew by 9% at
 synthesis, mostly the first stage's retirement and the per-row checks, and
 its core by 3.3%.
+
+The partition's global route (R16) has no overflow and reads +27.7 /
++51.8 / +53.5 ps at SS after its setup repair. The hold sessions at FF
+alone start from -4.9 / -22.3 / -22.0 ps (the header registers now aimed
+24 ps further from the edge) and end at +3.4 / +5.1 / +4.9 ps. The top's
+global route (R17) has no overflow either, and its setup repair leaves
+-81.9 / +6.6 / +5.7 ps at SS (hold at FF down to -231.7 ps, not
+repaired). Both detailed routes were running when this record was
+written.
+
+Open
+----
+
+- The partition's own mutant draw on the mended RTL (M07) catches 22 of
+  30 against a bar of 26; the top's passes at 27 of 30 and 17 of 20.
+- Building a directed part of ``errors`` showed three variants of a relock
+  two frames back, behind the frames that the reader had handed to the
+  link, where the unmutated RTL and the model disagree: ``MISSING_ROWS``
+  404 against 397 with no pause before the relock, and, with a pause and a
+  wrong header four frames on, stream 6 sent as data where the model has
+  it missing (32 egress errors with the wrong header on stream 23). The
+  committed part loses a whole round instead. The cause was not found in
+  this session.
+- No sign-off run has read either level of the mended RTL.

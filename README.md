@@ -15,103 +15,40 @@ The picture is the placed partition of run P06: SRAM columns on the west and
 east edges with their pins turned to the logic, ingress pins on the south
 edge, link, configuration and scan pins on the north edge.
 
-**Status: not signed off.** The RTL is frozen at commit `5d3d7d9` (its RTL
-files are those of `d08f2e4`; see the specification's "RTL freeze"). Both
-levels have been carried to GDS and hand-off views and through whole
-`signoff run`s. Every failing item that a run reported is listed in
-`signoff/pending`.
+**Status: not signed off.** The RTL changed after its freeze, for failing
+tests, at commits `f1660b0` to `670ea55`: the first stage now retires the
+rows of frames that the reader passes, and a write waits on a frame until
+its last row is read and while it is four or more frames ahead of the
+reader; a relock on the port's own sequence keeps the rows, and a relock
+during a pending jump restarts again; `ing<p>_ready` falls before the
+clk_qtr reset acts; the top's clk_core and clk_half logic is held in reset
+with the partitions; the phase trackers keep their phase through a domain
+reset and first-stage reads run to their end; and the allocator is a
+wrapped wavefront, so the ports keep one beat per cycle with the F-engines
+offset in time. Each has a directed part in the bench that fails on the
+RTL of `fb691ad` (B04, B05); all twelve runs pass on the mended RTL, with
+coverage and the mutant bars (M06). The commit messages give each cause;
+`runs/b04-r15-r16-mended-rtl.rst` gives the runs.
 
-The partition was last built on the tree stage of `5a9c4a5`, whose leaf
-balance no longer delays gated branches a second time (CT8), and routed,
-finished and signed off without an ECO (C20, R12, F09, SG11, commits
-`187764b` and `2729b07`; `runs/c20-r12-f09-sg11-partition-ct8.rst`).
-R12 routed clean in seven passes (3 h 22 min), with no antenna violation.
-Its sign-off run SG11 ends in SIGNOFF FAIL with 25 checks passed: clocks
-fail only on a pending row with nothing left under it (the clock slew at
-TT now passes; the row is removed), and the port skew is 53.5 ps at one
-register against 48.8 ps (SG10: 96.7 ps at seven). Slack is open: setup
-is met (+1.3 ps on a scan input's port path, +22.0 ps elsewhere), and hold
-misses at FF on input-port paths alone, -4.7 ps in func (scan_in[4], 6
-endpoints) and -6.3 ps in shift (rst_qtr_n, 8 endpoints). The ECO that
-would repair them (`187764b`: hold at the fast corner alone, which reads
-the func path as sign-off does) is written but was turned off for this
-build, since its whole-die detailed route and a sign-off run did not both
-fit in the session. In shift, sign-off counts rst_qtr_n's input delay from
-a register behind two clock gates (180.6 ps at FF on F09), where the flow's
-session, which reads the SDC with the scan controls held, took an ungated
-register (rst_half_pipe[4]_reg, 193.0 ps on F09): the flow reads +6.0 ps
-where sign-off reads -6.3 ps, and the 12.4 ps between the two reference
-pins is the whole gap. The flow's shift sessions now read the SDC with
-them free and read that path as sign-off does (G02, `9168b08`). Only the
-partition's tree stage has run with it (C22: 1,652 shift hold buffers
-where C20 had 897); it was not routed.
+The mended RTL is being laid out again from its sources (partition P11,
+C24, R16; top T10, C25, R17, commit `178f3d1`). Neither level of it has been
+finished or signed off yet. At placement the top now meets setup on
+clk_core (+8.4 ps, T10; T07 missed by 29.0 ps on the allocator's loop),
+and after its tree the worst clk_core paths are the divider's counter
+(-55.2 ps) and a clock-gate enable (-32.1 ps, C25). The partition's hold
+repaired before the detailed route was carried through routing for the
+first time on the RTL of `fb691ad` (R15, F11): a clean detailed route in
+seven passes and 1 h 38 min, and, in sign-off's timing checks (SG14),
+setup met and hold missed only on the receiver's head beat into the
+stream aligner's header registers (-7.4 ps at FF on 5 endpoints, -1.0 ps
+at TT), which the flow now repairs with more uncertainty (`178f3d1`).
 
-The top's tree was rebuilt on the new partition (C21) and repeated C19
-within a few picoseconds.
-
-Commit `4dc9203` turned the partition's ECO on, on R12's routed database
-(E06, `runs/e06-r13-r14a-hold-before-detail.rst`). Its func hold pass at
-the fast corner alone read the same worst paths as SG11 (-4.7 / -3.1 /
--0.4 ps) and met them with 168 buffers, but its detailed route redid the
-whole die (23,227 violations after a 50-minute first pass), so it was
-stopped and the ECO is off again (`77d3c3f`). The router's stop on a pin
-without an access point (DRT-1231), met on the way, is now retried in the
-flow. The flow now repairs the partition's hold before the detailed route
-instead: after the global route, two sessions with the fast corner alone,
-func and shift, repair on the global route's parasitics, with a second
-round where legalization leaves a miss. Trials on C22's tree (R14a,
-R14b) met hold there at +5.0 / +5.0 / +5.2 ps (2,379 func and 155 shift
-buffers); neither was detailed-routed, and the partition has not been
-rebuilt with the change. F09 and SG11 stay its latest finished database
-and sign-off run.
-
-The top was routed again on C21 (R13, `4dc9203`): no overflow, setup
-after repair at SS -140.1 / -11.6 / -35.9 ps, hold at FF down to
--258.9 ps (not repaired), and a clean detailed route in seven passes
-(30,639, 4,540, 3,327, 131, 2, 2, 0; 4 h 37 min) with no antenna
-violation: the top's first clean route. It has not been finished or
-signed off. It was finished without an ECO (F10, `8ea24f2`, on the
-partition's F09 views): setup at SS -59.8 / +63.4 / -17.0 ps, hold at FF
-down to -217.6 ps, 184 slew pins at SS. Flat on F10 and F09 (X03), the
-own clock-tree check reads insertion 922.0 / 971.1 / 961.6 ps at SS, skew
-within clk_half and clk_qtr 148.2 and 103.2 ps (F05: 409.1 and 356.3),
-and within clk_core 738.2 ps, set by the divider's counter at the head of
-the trunk. A sign-off run of the layout checks alone on F10 (SG13) finds
-routing and LVS clean (SG8 on F05: 324 routing shorts, 138 in LVS); it
-fails only on those checks' stale pending rows, now removed. Drc,
-timing, IR drop and the rest have not run on F10.
-
-The top's finished databases (T07, C13, R05, F05, on the partition's
-earlier F04 views) had their first whole sign-off run to a verdict, SG8
-(`runs/sg8-top-signoff.rst`): SIGNOFF FAIL in 2 h 37 min, 22 checks
-passed. Routing fails on what the detailed route left after two passes
-(324 shorts, 3,108 markers), clocks on the divider counter's port skew and
-on clock slew at TT; DRC, LVS (138 shorts), slack (hold down to -183.7 ps),
-electrical (21 slew pins) and levels are open on their pending rows. IR
-drop, the RTL comparison, crossings, equivalence and the SDC checks pass.
-
-The clock trees are the main open item. Measured flat on both routed
-levels (`make clock-tree`, F05, finding R6), insertion at SS is 924.4 /
-969.0 / 946.5 ps against 600 / 710 ps and skew within each clock 356 to
-496 ps against 100 ps. CT6 (`runs/ct6-top-tap-balance.rst`, merged as
-`f5e08fe`) balances the top's taps as groups of their own: no top register
-is left 100 to 400 ps early, the delay buffers halve, and the tree stage's
-shift hold pass meets hold with 3,866 buffers where C13's stopped at its
-cap (C15). The func hold pass still stops at its cap, mostly on the X-port
-gearboxes from clk_core into clk_qtr, whose two trees share only the pin
-buffer and the scan mux, and the 5% derates on some 900 ps of
-insertion take most of the hold margin. Shortening the trunk (on M6 and M7, 0.55
-times M5's RC) has not been tried. The top was then routed and finished on
-C15's tree (R07, F07), but no sign-off run has read it; the top's figures
-in this README are F05's. Rebuilt with the partition (T08, C17,
-`runs/t08-c17-r09-top-rebuild.rst`), the top's detailed route with five
-passes in place of two came down to 7 violations (R09a: 30,425, 4,247,
-3,389, 138, 7), but that routed database was lost before it was written;
-the detailed route resumed from its global-route database did not end
-before its machine was replaced, R11a was stopped in its first pass, and
-the top has not been routed and finished again since. The
-figures below are those of the runs named; `runs/README.rst` gives each
-run's commit.
+The finished databases and sign-off runs before these changes are of the
+RTL of `fb691ad` and no longer stand for the design: the partition's F09
+and SG11 (SIGNOFF FAIL, 25 checks passed) and the top's F10 (routed clean,
+R13) with SG13's layout checks and SG8's whole run on F05. Their figures
+are kept in the table below, marked with the RTL they read, and the rows
+of `signoff/pending` still name them.
 
 ## Targets and results
 
@@ -119,55 +56,60 @@ Figures come from the runs named in the last column; `runs/README.rst` gives
 the commit of each run, and the records beside it the reports. Placement
 timing is at SS with ideal clocks, 5% derates and the specification's
 uncertainty. Top figures rest on the placed partition's abstract and are
-estimates.
+estimates. Runs marked (fb691ad) read layouts of the RTL before the mends.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Port rate, smallest of 8 ports | 100% | 100% | bench workload, B03 |
+| Port rate, smallest of 8 ports | 100% | 100%, also with the F-engines offset by 0, 100, 200 and 300 clk_qtr cycles (`port_skew`) | B05 |
 | CI from a clean clone | passes | 6 of 6 steps in 26 minutes, at low priority beside the top's router | CI21 |
-| Bench runs | all pass | 12 of 12 | B03 |
-| Mutants caught, all / control | 85% / 70% | top's draw 93% / 95% (28/30, 19/20); partition's own draw 87% / 95% (26/30, 19/20) | M04, M05 |
-| Coverage, lines / branches | 90% | top 100% / 99.8%, partition 100% / 99.6% | V01 |
-| Partition size (synthesis) | 24,000 est.; lock 48,000 x 1.5 | 45,872 instances | P04 |
-| Top own size (synthesis) | 18,000 est.; lock 36,000 x 1.5 | 57,813 instances, 53,390 without buffers and ties | T04 |
-| Partition setup WNS at placement, clk_core / clk_half / clk_qtr | >= 0 | -0.4 / +219 / +57 ps (recovered by the tree stage: +10.1 / +86.8 / +23.8 ps) | P09, C11 |
-| Top setup WNS at placement, clk_core / clk_half / clk_qtr | >= 0 | -29.0 / +263 / +109 ps, with 5,338 port buffers | T07 |
-| Partition after global route: setup SS / hold FF, overflow | >= 0, 0 | +26.2 / +40.2 / +14.2 ps, hold -1.1 / +5.0 / +5.3 ps after 2,379 hold buffers (the first-stage write registers repaired at 24 ps of hold uncertainty), no overflow, utilization 58.2% | R12 |
-| Partition routed: setup SS / hold FF, DRC, antennas | >= 0, 0, 0 | +18.7 / +54.8 / +4.7 ps, hold -2.4 / -3.1 / +1.9 ps (own extraction, both corners in one session, no ECO), 0 violations after 7 passes, 0 antenna violations, utilization 58.2% | R12, F09 |
-| Partition sign-off: setup / hold, worst of both modes | >= 0 | +1.3 ps / -6.3 ps (FF, shift); 6 func and 8 shift endpoints of 39,425 miss hold at FF, all on input ports (scan_in[4] -4.7 ps, rst_qtr_n -6.3 ps) | SG11 |
-| Partition clock slew at TT, port skew at SS | 60 ps, 48.8 ps (clk_core) | 58.2 ps (u_link_tx.word_select[50]_reg); 53.5 ps at 1 of 297 port registers (g_transpose[3].u_transpose.row_data[107]_reg), 42.5 ps at TT | SG11 |
-| Partition static IR drop, power | 0.5% | 0.30% on VDD, 0.30% on VSS, 31.9 mW on the workload (F09) | SG11 |
-| Partition DRC, LVS | clean | pass (DRC on the command's sampled windows; LVS traced metal to the cells' pins, the kit has no LVS deck) | SG10, SG11 |
-| Top detailed route | 0 violations | 0 after seven passes (30,639 after the first), 0 antenna violations, not yet finished (R13); the finished F05 and F07 keep 4,122 and 4,263 after two passes | R13, R05, R07 |
-| Top finished: setup SS / hold FF (own extraction) | >= 0 | -59.8 / +63.4 / -17.0 ps, hold -82.2 / -106.8 / -217.6 ps (both corners in one session), 429,950 fill cells, GDS built, views not written | F10 |
-| Flat timing, both routed levels | >= 0 | func: setup -59.8 ps (SS, clk_core), hold -159.4 ps (SS, clk_qtr) and -125.3 ps (FF); shift: hold -207.6 ps (SS) and -125.9 ps (FF); 4 drivers without parasitics (limit 10) | X03 (F10, F09) |
-| Top global route | 0 overflow | 0 (M2 15.7%, M3 15.0%); 1.77 million in R03a before the rows below the partitions | R05, R03a |
-| Starting utilization (floorplan) | 53% | 52.6% partition, 52.9% top | P06, T05 |
-| Utilization after placement | 52.5% to 53.5% (`make utilization`) | 53.9% partition (misses: its port buffers came after the core was sized), 53.5% top | P09, T07 |
-| Utilization after the clock tree and hold repair | | 57.5% partition (C20), 54.3% top (C21) | C20, C21 |
-| Plain channels between partitions | <= 12 um | 11.66 um without rows (the 12 um setting on the 0.432 um macro grid) | T07 |
-| SLVT share | <= 35% of instances | `make vt-mix` on the placed levels: 2.3% partition, 1.6% top; flow summaries of the finished levels: 2.0% partition, 1.5% top | P09, T07, F04, F05 |
-| Scan chains | about 1,000 flops at most | 24 a level, longest 831 (partition) and 806 (top), stitched by clock branch | P09, T07 |
-| Scan shift simulation | every chain shifts | 24 of 24 on the finished partition (F04, F06, F08, F09); 120 of 120 flat on the finished top and partitions (F05) | F09, F05 |
+| Bench runs | all pass | 12 of 12 on the mended RTL; 10 of the 12 fail on the RTL of `fb691ad` | B05, B04 |
+| Mutants caught, all / control | 85% / 70% | top's draw 90% / 85% (27/30, 17/20); partition's own draw 73% / 80% (22/30, 16/20), which misses its first bar | M07 |
+| Coverage, lines / branches | 90% | top 100% / 99.6% | M06 |
+| Partition size (synthesis) | 24,000 est.; lock 48,000 x 1.5 | 49,713 cells (45,640 at `fb691ad`) | P11 |
+| Top own size (synthesis) | 18,000 est.; lock 36,000 x 1.5 | 57,813 instances, 53,390 without buffers and ties | T04 (fb691ad) |
+| Partition setup WNS at placement, clk_core / clk_half / clk_qtr | >= 0 | +17.2 / +187.5 / +40.3 ps (after the tree stage: +8.3 / +60.7 / +42.0 ps) | P11, C24 |
+| Top setup WNS at placement, clk_core / clk_half / clk_qtr | >= 0 | +8.4 / +206.0 / +67.9 ps (after the tree stage: -55.2 / +10.9 / +10.1 ps, the divider's counter) | T10, C25 |
+| Partition after global route: setup SS / hold FF, overflow | >= 0, 0 | +26.2 / +40.2 / +14.2 ps, hold -1.1 / +5.0 / +5.3 ps after 2,379 hold buffers (the first-stage write registers repaired at 24 ps of hold uncertainty), no overflow, utilization 58.2% | R12 (fb691ad) |
+| Partition routed: setup SS / hold FF, DRC, antennas | >= 0, 0, 0 | +18.7 / +54.8 / +4.7 ps, hold -2.4 / -3.1 / +1.9 ps (own extraction, both corners in one session, no ECO), 0 violations after 7 passes, 0 antenna violations, utilization 58.2% | R12, F09 (fb691ad) |
+| Partition routed with hold repaired before the detailed route | >= 0, 0, 0 | global route then hold sessions at FF alone: +5.0 / +5.0 / +5.2 ps (2,214 func, 309 shift buffers); 0 violations after 7 passes in 1 h 38 min, 0 antenna violations; finished +14.0 / +60.7 / +15.1 ps setup; sign-off's timing checks: setup +11.5 ps, hold -7.4 ps at FF on 5 endpoints and -1.0 ps at TT on 2, all into u_stream_align.hdr_*_reg, port skew 56.9 ps | R15, F11, SG14 (fb691ad) |
+| Partition sign-off: setup / hold, worst of both modes | >= 0 | +1.3 ps / -6.3 ps (FF, shift); 6 func and 8 shift endpoints of 39,425 miss hold at FF, all on input ports (scan_in[4] -4.7 ps, rst_qtr_n -6.3 ps) | SG11 (fb691ad) |
+| Partition clock slew at TT, port skew at SS | 60 ps, 48.8 ps (clk_core) | 58.2 ps (u_link_tx.word_select[50]_reg); 53.5 ps at 1 of 297 port registers (g_transpose[3].u_transpose.row_data[107]_reg), 42.5 ps at TT | SG11 (fb691ad) |
+| Partition static IR drop, power | 0.5% | 0.30% on VDD, 0.30% on VSS, 31.9 mW on the workload (F09) | SG11 (fb691ad) |
+| Partition DRC, LVS | clean | pass (DRC on the command's sampled windows; LVS traced metal to the cells' pins, the kit has no LVS deck) | SG10, SG11 (fb691ad) |
+| Top detailed route | 0 violations | 0 after seven passes (30,639 after the first), 0 antenna violations, not yet finished (R13); the finished F05 and F07 keep 4,122 and 4,263 after two passes | R13, R05, R07 (fb691ad) |
+| Top finished: setup SS / hold FF (own extraction) | >= 0 | -59.8 / +63.4 / -17.0 ps, hold -82.2 / -106.8 / -217.6 ps (both corners in one session), 429,950 fill cells, GDS built, views not written | F10 (fb691ad) |
+| Flat timing, both routed levels | >= 0 | func: setup -59.8 ps (SS, clk_core), hold -159.4 ps (SS, clk_qtr) and -125.3 ps (FF); shift: hold -207.6 ps (SS) and -125.9 ps (FF); 4 drivers without parasitics (limit 10) | X03 (F10, F09) (fb691ad) |
+| Top global route | 0 overflow | 0 (M2 15.7%, M3 15.0%); 1.77 million in R03a before the rows below the partitions | R05, R03a (fb691ad) |
+| Starting utilization (floorplan) | 53% | 52.6% partition, 52.9% top | P06, T05 (fb691ad) |
+| Utilization after placement | 52.5% to 53.5% (`make utilization`) | 53.9% partition (misses: its port buffers came after the core was sized), 53.5% top | P09, T07 (fb691ad) |
+| Utilization after the clock tree and hold repair | | 57.5% partition (C20), 54.3% top (C21) | C20, C21 (fb691ad) |
+| Plain channels between partitions | <= 12 um | 11.66 um without rows (the 12 um setting on the 0.432 um macro grid) | T07 (fb691ad) |
+| SLVT share | <= 35% of instances | `make vt-mix` on the placed levels: 2.3% partition, 1.6% top; flow summaries of the finished levels: 2.0% partition, 1.5% top | P09, T07, F04, F05 (fb691ad) |
+| Scan chains | about 1,000 flops at most | 24 a level, longest 831 (partition) and 806 (top), stitched by clock branch | P09, T07 (fb691ad) |
+| Scan shift simulation | every chain shifts | 24 of 24 on the finished partition (F04, F06, F08, F09); 120 of 120 flat on the finished top and partitions (F05) | F09, F05 (fb691ad) |
 | Reset: no unknown control output (four-state) | none | none after rst_n and each domain reset (RTL) | `make four-state` |
 | Divided edges on clk_core edges after reset and shift | all | all (RTL) | `make clock-phase` |
-| Insertion delay, skew (finding R6) | 600 / 710 ps, 100 ps | flat on both routed levels, SS: insertion 922.0 / 971.1 / 961.6 ps; skew within each clock 738.2 (the divider's counter) / 148.2 / 103.2 ps, between clk_core and the divided clocks 76.8 to 202.4 ps | X03 (F10, F09) |
-| Idle power | <= 15% of load | 19.74% flat on both finished levels with SPEF (the top's clock network 15.95 of its 17.90 mW idle); partition alone 4.29% | F05, F04 |
-| Static IR drop | 0.5% partition, 2.5% top | partition 0.29% VDD, 0.30% VSS (F08); top 1.34% VDD (9.41 mV), 1.30% VSS (9.13 mV), supplies ideal at their M9 pins (F05) | SG10, SG7b, SG8 |
-| Sign-off, both levels, both modes | SIGNOFF PASS | partition: SIGNOFF FAIL, 25 checks passed, clocks failing on a stale pending row (since removed) and port skew 53.5 ps at 1 register against 48.8 ps, slack open on input-port hold (SG11, F09); top: SIGNOFF FAIL, 22 checks passed, routing and clocks fail, drc, lvs, slack, electrical and levels open (SG8, F05 on F04's views) | SG11, SG8 |
+| Insertion delay, skew (finding R6) | 600 / 710 ps, 100 ps | flat on both routed levels, SS: insertion 922.0 / 971.1 / 961.6 ps; skew within each clock 738.2 (the divider's counter) / 148.2 / 103.2 ps, between clk_core and the divided clocks 76.8 to 202.4 ps | X03 (F10, F09) (fb691ad) |
+| Idle power | <= 15% of load | 19.74% flat on both finished levels with SPEF (the top's clock network 15.95 of its 17.90 mW idle); partition alone 4.29% | F05, F04 (fb691ad) |
+| Static IR drop | 0.5% partition, 2.5% top | partition 0.29% VDD, 0.30% VSS (F08); top 1.34% VDD (9.41 mV), 1.30% VSS (9.13 mV), supplies ideal at their M9 pins (F05) | SG10, SG7b, SG8 (fb691ad) |
+| Sign-off, both levels, both modes | SIGNOFF PASS | partition: SIGNOFF FAIL, 25 checks passed, clocks failing on a stale pending row (since removed) and port skew 53.5 ps at 1 register against 48.8 ps, slack open on input-port hold (SG11, F09); top: SIGNOFF FAIL, 22 checks passed, routing and clocks fail, drc, lvs, slack, electrical and levels open (SG8, F05 on F04's views) | SG11, SG8 (fb691ad) |
 
 ## What is closed and what is open
 
 Closed:
 - Specification, interface, review table (R1 to R18), integration notes
-  (doc/). RTL freeze, with the outlines of both levels.
-- Reference model and self-checking bench; all 12 runs pass with the port
-  rate at 100%. The mutant and coverage bars pass.
+  (doc/), brought to the mended RTL. RTL freeze, with the outlines of both
+  levels; the mends since then each answer a failing test.
+- Reference model and self-checking bench; all 12 runs pass on the mended
+  RTL with the port rate at 100%, and each mend has a directed part that
+  fails on the RTL of `fb691ad` (B04, B05). Coverage and the top's mutant
+  bars pass (M06, M07).
 - Constraints of both levels in `func` and `shift`. `signoff run --early`
   passes on the placed partition and on the top's netlist.
 - Synthesis, floorplan, scan swap and stitching by clock branch, SRAM and pin
   placement, power grid and placement of both levels, with the top placed on
   an abstract of the placed partition and a buffer at every top port.
+The next two items are of the RTL of `fb691ad`, before the mends:
 - The partition, rebuilt on the mended leaf balance (C20, R12, F09), through
   to GDS and hand-off views (LEF, Liberty at three corners one session
   each, netlist, SPEF, SDC of both modes): routed with no detailed-routing
@@ -187,6 +129,19 @@ Closed:
   shift.
 
 Open (see `signoff/pending` and `runs/`):
+- The mended RTL's layout: both levels are being routed again from their
+  sources (R16, R17); neither is finished or signed off, and the sign-off
+  runs at both levels in both modes still have to be made on it. The rows
+  of `signoff/pending` still name the runs on the RTL of `fb691ad`.
+- The partition's own mutant draw catches 22 of 30 against a bar of 26 on
+  the mended RTL (M07): twelve survivors in the first stage's row-state
+  updates and retirement, the reader's skipped-frame tags and the link
+  transmitter need better tests. The top's draw leaves survivors that
+  cannot show in a zero-delay simulation or were not reached (M07).
+- While a directed part was built, three variants of a relock two frames
+  back behind the link disagreed with the model on the unmutated RTL
+  (missing-row counts, one stream sent as data where the model has it
+  missing). The committed part avoids them; their cause is not known yet.
 - The clock trees. Flat on both routed levels (X03 on F10 and F09),
   insertion is 922 / 971 / 962 ps against 600 / 710 ps and skew up to
   738 ps (the divider's counter) against 100 ps. The
@@ -201,11 +156,10 @@ Open (see `signoff/pending` and `runs/`):
   thousands of endpoints). In CT6 most of the misses that the tree stage
   leaves are the X-port gearboxes from clk_core into clk_qtr, 4,334
   endpoints, where the derates on two separate trees of about 900 ps take
-  the margin. The partition misses by up to 6.3 ps at FF on 14 endpoints,
-  most of them input ports (SG11). The ECO that met them on R12 (E06) cost
-  a whole detailed route and was stopped; the hold sessions before the
-  detailed route that replace it have run to the global route only (R14a,
-  R14b).
+  the margin. The partition, with hold repaired before the detailed route,
+  missed by up to 7.4 ps at FF on 5 endpoints into the stream aligner's
+  header registers (SG14, fb691ad), which the flow now repairs with more
+  uncertainty; not yet seen through sign-off.
 - The top's detailed route: the finished F05 stopped after two passes with
   4,122 violations, on which SG8 finds 324 shorts, 138 in LVS (one between
   VDD and VSS) and 288 DRC markers. Five passes came down to 7 violations
