@@ -87,6 +87,11 @@ slack,clocks,electrical,parasitics``):
    OPEN  clocks       15 of 16: port_skew/func/SS/clk_core 56.9 ps against
                       48.8 ps, g_transpose[3].u_transpose.row_data[107]_reg
 
+.. image:: images/ingress_port_final_f11.png
+   :width: 300
+
+F11 (M2 and M5, ``make image-ingress_port``).
+
 The hold sessions removed the input-port misses of SG11 (scan_in[4],
 rst_qtr_n). What is left is the receiver's head beat from clk_qtr into the
 stream aligner's header registers in clk_half: those paths met 5 ps at
