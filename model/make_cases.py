@@ -370,7 +370,7 @@ def ingress_pause(sizes):
     run = Run("ingress_pause", sizes, 3)
     S, B = sizes.S, sizes.B
     base = 77
-    frames = 14
+    frames = 15
     for stream in range(S):
         run.set_delay_before(1, stream, B)
     random_delays(run, 3)
@@ -400,7 +400,9 @@ def ingress_pause(sizes):
                 run.rounds(port, run.frame_time(frame), 2, FLAGS_SPARSE)
             frame += 1
     frame = resent_round(run, base + frames)
-    relock_after_gap(run, frame)
+    frame = relock_after_gap(run, frame)
+    frame = rewind(run, frame, stop=frame + 5, stop_round=0, relock=frame + 3, delay=None, lose=True)
+    rewind(run, frame, stop=frame + 2, stop_round=1, relock=frame + 2, delay=run.sizes.B, lose=False)
     return run
 
 
@@ -444,6 +446,39 @@ def relock_after_gap(run, first):
     run.rounds(1, run.frame_time(first), 3, FLAGS_SPARSE)
     run.idle(1, 300)
     run.rounds(1, run.frame_time(resume), 2 * (last - resume), FLAGS_SPARSE)
+    return last
+
+
+REWIND_PAUSE = 24
+
+
+def rewind(run, first, stop, stop_round, relock, delay, lose):
+    """Port 0 stops after round stop_round of frame stop and waits until its reader
+    has read all that was written. It then goes back to round 1 of frame relock,
+    where a wrong header on stream 3 lets stream 5 relock. The reader jumps to the
+    frame after the last one it handed to the link, and the rows that the relock
+    wrote before the jump are retired by their tags when their frame is skipped and
+    kept when it is the one jumped to. Stream 5 runs at the given delay. With lose
+    set, round 1 of frame relock + 4 is lost, so a row of the relock that stayed
+    valid would be read as data under its returning tag."""
+    S = run.sizes.S
+    stream = 5
+    last = relock + 7
+    for port in (1, 2, 3):
+        run.rounds(port, run.frame_time(first), 2 * (last - first), FLAGS_SPARSE)
+    run.rounds(0, run.frame_time(first), 2 * (stop - first) + stop_round + 1, FLAGS_SPARSE)
+    if delay is not None:
+        run.set_delay_during(0, stream, delay, run.frame_time(first))
+    run.idle(0, 300)
+    time = run.frame_time(relock, 1)
+    run.single(0, stream - 2, time + 7, burst_flags(0, stream - 2, time, FLAGS_SPARSE))
+    run.regular(0, stream - 1, time, 2, FLAGS_SPARSE)
+    run.idle(0, REWIND_PAUSE)
+    if lose:
+        run.regular(0, stream + 1, time, S * 8 - stream - 1, FLAGS_SPARSE)
+        run.rounds(0, run.frame_time(relock + 5), 2 * (last - relock - 5), FLAGS_SPARSE)
+    else:
+        run.regular(0, stream + 1, time, S * (2 * (last - relock) - 1) - stream - 1, FLAGS_SPARSE)
     return last
 
 
@@ -1006,9 +1041,9 @@ def errors(sizes):
     # One-beat bursts over a row that the stream's previous burst wrote for the
     # same frame, after its delay was lowered: (frame, slot, stream). The row
     # must read as missing. Port 3 has one in every slot of both parities, and
-    # port 0 has them in ring positions 6, 5 and 3.
+    # port 0 has them in ring positions 6, 5, 3 and 4.
     overwrites = {
-        0: [(9, 2, 12), (11, 1, 13), (12, 3, 17)],
+        0: [(9, 2, 12), (11, 1, 13), (12, 3, 17), (13, 0, 7)],
         1: [(9, 2, 12)],
         2: [(11, 2, 12)],
         3: [(2, 0, 20), (2, 2, 14), (3, 0, 22), (3, 2, 16), (8, 1, 24), (8, 3, 12), (9, 1, 18), (9, 3, 26)],
