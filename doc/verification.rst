@@ -594,16 +594,12 @@ survives and has not been looked at.
   retired. At a jump the only valid rows are those written since the restart,
   which lie in the start frame and the one after it, so no row has tag 0. We
   see no stimulus that shows it.
-- A burst whose first beat is written before a jump that skips its frame, and
-  whose second beat arrives after it, is committed by the RTL when the write
-  stage was empty at the edge of the retirement, because ``burst_retired``
-  loads only with ``write_valid``. The specification (First-stage row state)
-  says that such a burst makes no row valid. A rewind with stream 6 following
-  the relock burst at once shows it as a row sent as data four frames later.
-  The rewinds therefore pause 24 ``clk_qtr`` cycles after the relock burst,
-  and this RTL fault is open. ``retired_now`` stuck at 0 (102) needs the
-  retirement to meet a second beat that waits in the write stage, which the
-  fixed timing of the jump does not give.
+- The first rewind sends stream 6 at once after the relock burst, so its
+  first beat is written before the jump that skips its frame and its second
+  beat after it, with the write stage empty at the edge of the retirement.
+  The burst must make no row valid. ``retired_now`` stuck at 0 (102) needs
+  the retirement to meet a second beat that waits in the write stage, which
+  the fixed timing of the jump does not give.
 
 Survivors of the earlier draws that the start-time, overwrite and read-clear
 parts above were written for:

@@ -449,7 +449,7 @@ def relock_after_gap(run, first):
     return last
 
 
-REWIND_PAUSE = 24
+REWIND_PAUSE = 0
 
 
 def rewind(run, first, stop, stop_round, relock, delay, lose):

@@ -399,9 +399,11 @@ module stream_align #(
       burst_written <= '0;
       burst_tags <= 4'd0;
       burst_retired <= 1'b0;
-    end else if (write_valid) begin
-      burst_written <= written_now;
-      burst_tags <= tags_now;
+    end else begin
+      if (write_valid) begin
+        burst_written <= written_now;
+        burst_tags <= tags_now;
+      end
       burst_retired <= retired_now;
     end
   end
