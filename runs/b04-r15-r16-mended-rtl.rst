@@ -133,19 +133,29 @@ alone start from -4.9 / -22.3 / -22.0 ps (the header registers now aimed
 global route (R17) has no overflow either, and its setup repair leaves
 -81.9 / +6.6 / +5.7 ps at SS (hold at FF down to -231.7 ps, not
 repaired). Both detailed routes were running when this record was
-written.
+written. R16's detailed route then ended clean after eight passes
+(24,283 / 3,474 / 2,371 / 80 / 10 / 10 / 1 / 0).
 
 Open
 ----
 
 - The partition's own mutant draw on the mended RTL (M07) catches 22 of
-  30 against a bar of 26; the top's passes at 27 of 30 and 17 of 20.
+  30 against a bar of 26, and 24 with the directed parts of ``85b5250``;
+  the top's passes at 27 of 30 and 17 of 20 (M07). M08 repeats both draws
+  on ``7d3d1d8``.
 - Building a directed part of ``errors`` showed three variants of a relock
   two frames back, behind the frames that the reader had handed to the
-  link, where the unmutated RTL and the model disagree: ``MISSING_ROWS``
-  404 against 397 with no pause before the relock, and, with a pause and a
-  wrong header four frames on, stream 6 sent as data where the model has
-  it missing (32 egress errors with the wrong header on stream 23). The
-  committed part loses a whole round instead. The cause was not found in
-  this session.
+  link, where the unmutated RTL and the model disagreed. A trace of port 1
+  found two of them to be one RTL fault: ``burst_retired`` loaded only with
+  ``write_valid``, so a burst cut by a retirement between its beats, with
+  the write stage empty at that edge, was committed and a row of the
+  passed frame came back as data four frames later. ``7d3d1d8`` mends it,
+  and the first rewind of ``ingress_pause`` now shows it (B06: 129 errors
+  on ``831580d``'s RTL, frame 114 antenna 0.6 sent as data; all twelve runs
+  pass on ``7d3d1d8``). The third variant is a relock that meets the reader
+  in mid-block: the reader reads rows of the block in progress as missing
+  until the restart reaches it (``MISSING_ROWS`` seven above the model's),
+  which the documents leave open.
+- R16 and R17 are of ``178f3d1``'s RTL, which lacks ``7d3d1d8``'s enable,
+  so both levels must be laid out again.
 - No sign-off run has read either level of the mended RTL.

@@ -16,23 +16,27 @@ east edges with their pins turned to the logic, ingress pins on the south
 edge, link, configuration and scan pins on the north edge.
 
 **Status: not signed off.** The RTL changed after its freeze, for failing
-tests, at commits `f1660b0` to `670ea55`: the first stage now retires the
+tests, at commits `f1660b0` to `670ea55` and `7d3d1d8`: the first stage now retires the
 rows of frames that the reader passes, and a write waits on a frame until
 its last row is read and while it is four or more frames ahead of the
-reader; a relock on the port's own sequence keeps the rows, and a relock
+reader, and a burst cut by a retirement between its beats makes no row
+valid; a relock on the port's own sequence keeps the rows, and a relock
 during a pending jump restarts again; `ing<p>_ready` falls before the
 clk_qtr reset acts; the top's clk_core and clk_half logic is held in reset
 with the partitions; the phase trackers keep their phase through a domain
 reset and first-stage reads run to their end; and the allocator is a
 wrapped wavefront, so the ports keep one beat per cycle with the F-engines
 offset in time. Each has a directed part in the bench that fails on the
-RTL of `fb691ad` (B04, B05); all twelve runs pass on the mended RTL, with
+RTL before it (B04, B05, B06); all twelve runs pass on the mended RTL, with
 coverage and the mutant bars (M06). The commit messages give each cause;
 `runs/b04-r15-r16-mended-rtl.rst` gives the runs.
 
-The mended RTL is being laid out again from its sources (partition P11,
-C24, R16; top T10, C25, R17, commit `178f3d1`). Neither level of it has been
-finished or signed off yet. At placement the top now meets setup on
+The mended RTL was laid out again from its sources at `178f3d1` (partition
+P11, C24, R16; top T10, C25, R17), whose RTL differs from the current one
+only in the enable of one register of the stream aligner (`7d3d1d8`), so
+both levels must be laid out once more. The partition's R16 routed clean
+in eight passes. Neither level of the current RTL has been finished or
+signed off. At placement the top now meets setup on
 clk_core (+8.4 ps, T10; T07 missed by 29.0 ps on the allocator's loop),
 and after its tree the worst clk_core paths are the divider's counter
 (-55.2 ps) and a clock-gate enable (-32.1 ps, C25). The partition's hold
@@ -61,7 +65,7 @@ estimates. Runs marked (fb691ad) read layouts of the RTL before the mends.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Port rate, smallest of 8 ports | 100% | 100%, also with the F-engines offset by 0, 100, 200 and 300 clk_qtr cycles (`port_skew`) | B05 |
-| CI from a clean clone | passes | 6 of 6 steps in 26 minutes, at low priority beside the top's router | CI21 |
+| CI from a clean clone | passes | 6 of 6 steps at low priority beside both detailed routes (81707d4) | CI22 |
 | Bench runs | all pass | 12 of 12 on the mended RTL; 10 of the 12 fail on the RTL of `fb691ad` | B05, B04 |
 | Mutants caught, all / control | 85% / 70% | top's draw 90% / 85% (27/30, 17/20); partition's own draw 73% / 80% (22/30, 16/20), which misses its first bar | M07 |
 | Coverage, lines / branches | 90% | top 100% / 99.6% | M06 |
@@ -133,15 +137,16 @@ Open (see `signoff/pending` and `runs/`):
   sources (R16, R17); neither is finished or signed off, and the sign-off
   runs at both levels in both modes still have to be made on it. The rows
   of `signoff/pending` still name the runs on the RTL of `fb691ad`.
-- The partition's own mutant draw catches 22 of 30 against a bar of 26 on
-  the mended RTL (M07): twelve survivors in the first stage's row-state
+- The partition's own mutant draw caught 22 of 30 against a bar of 26 on
+  the mended RTL (M07), and 24 with the directed parts added since (a run
+  on that branch); M08 repeats both draws on `7d3d1d8`. The survivors in the first stage's row-state
   updates and retirement, the reader's skipped-frame tags and the link
   transmitter need better tests. The top's draw leaves survivors that
   cannot show in a zero-delay simulation or were not reached (M07).
-- While a directed part was built, three variants of a relock two frames
-  back behind the link disagreed with the model on the unmutated RTL
-  (missing-row counts, one stream sent as data where the model has it
-  missing). The committed part avoids them; their cause is not known yet.
+- A relock back that meets the reader in mid-block leaves a number of
+  rows read as missing that depends on the reader's phase (seven more than
+  the model in one probe); the documents leave it open, and the bench does
+  not check that count exactly.
 - The clock trees. Flat on both routed levels (X03 on F10 and F09),
   insertion is 922 / 971 / 962 ps against 600 / 710 ps and skew up to
   738 ps (the divider's counter) against 100 ps. The
