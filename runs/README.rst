@@ -159,7 +159,7 @@ global routing's; DRC is the detailed router's count.
    M07, 831580d, both, "mutants with the new directed parts (top and partition draws)", --, --, --, --, --, --, --, "top 27/30, 17/20; partition 22/30 (bar 26), 16/20: fails"
    R16, 178f3d1, ingress_port, "global route, hold sessions at FF alone, detailed route", "+27.7 / +51.8 / +53.5 (global route)", --, "+3.4 / +5.1 / +4.9 (sessions)", 0, --, "29,629 um2, 58.0%", "60,450", "2,477 func and 266 shift hold buffers; eight passes: 24,283, 3,474, 2,371, 80, 10, 10, 1, 0"
    R17, 178f3d1, corner_turn, "global route on C25", "-81.9 / +6.6 / +5.7 (after repair)", "-168", -231.7, 0, --, "298,404 um2", --, running
-   CI22, 81707d4, both, CI dry run from a clean clone, --, --, --, --, --, --, --, "6 of 6 steps beside both detailed routes"
+   CI22, 81707d4, both, CI dry run from a clean clone, --, --, --, --, --, --, --, "6 of 6 steps in 68 minutes at low priority beside both detailed routes"
    B06, 7d3d1d8, corner_turn, bench, --, --, --, --, --, --, --, "12 of 12 runs; ingress_pause's rewind fails with 129 errors on 831580d's RTL"
 
 Records: ``s01-first-synthesis.rst``, ``b04-r15-r16-mended-rtl.rst``, ``t02-top-size.rst``,

@@ -65,7 +65,7 @@ estimates. Runs marked (fb691ad) read layouts of the RTL before the mends.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Port rate, smallest of 8 ports | 100% | 100%, also with the F-engines offset by 0, 100, 200 and 300 clk_qtr cycles (`port_skew`) | B05 |
-| CI from a clean clone | passes | 6 of 6 steps at low priority beside both detailed routes (81707d4) | CI22 |
+| CI from a clean clone | passes | 6 of 6 steps in 68 minutes at low priority beside both detailed routes (81707d4) | CI22 |
 | Bench runs | all pass | 12 of 12 on the mended RTL; 10 of the 12 fail on the RTL of `fb691ad` | B05, B04 |
 | Mutants caught, all / control | 85% / 70% | top's draw 90% / 85% (27/30, 17/20); partition's own draw 73% / 80% (22/30, 16/20), which misses its first bar | M07 |
 | Coverage, lines / branches | 90% | top 100% / 99.6% | M06 |
