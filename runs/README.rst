@@ -158,9 +158,12 @@ global routing's; DRC is the detailed router's count.
    C25, 670ea55, corner_turn, clock tree on C24's abstract, -55.2 / +10.9 / +10.1, -125, -399.7, --, --, "298,404 um2, 53.8%", "71,754", "worst setup the divider's counter; func hold pass stopped at its cap (9,231), 7,860 shift hold buffers"
    M07, 831580d, both, "mutants with the new directed parts (top and partition draws)", --, --, --, --, --, --, --, "top 27/30, 17/20; partition 22/30 (bar 26), 16/20: fails"
    R16, 178f3d1, ingress_port, "global route, hold sessions at FF alone, detailed route", "+27.7 / +51.8 / +53.5 (global route)", --, "+3.4 / +5.1 / +4.9 (sessions)", 0, --, "29,629 um2, 58.0%", "60,450", "2,477 func and 266 shift hold buffers; eight passes: 24,283, 3,474, 2,371, 80, 10, 10, 1, 0"
-   R17, 178f3d1, corner_turn, "global route on C25", "-81.9 / +6.6 / +5.7 (after repair)", "-168", -231.7, 0, --, "298,404 um2", --, running
+   R17, 178f3d1, corner_turn, "global and detailed route on C25", "-81.9 / +6.6 / +5.7 (global route, after repair)", "-168", -231.7, 0, 0, "298,404 um2", --, "nine passes: 29,573, 4,255, 2,918, 131, 6, 1, 1, 7, 0; 0 antenna violations; not finished"
    CI22, 81707d4, both, CI dry run from a clean clone, --, --, --, --, --, --, --, "6 of 6 steps in 68 minutes at low priority beside both detailed routes"
    B06, 7d3d1d8, corner_turn, bench, --, --, --, --, --, --, --, "12 of 12 runs; ingress_pause's rewind fails with 129 errors on 831580d's RTL"
+   F12, 178f3d1, ingress_port, "fill, extraction, GDS, views (no ECO)", +12.1 / +51.0 / +16.7, 0, "-5.3 / +0.9 / -1.3 (both corners, one session)", --, 0, "29,629 um2, 58.0%", "60,450", "84,703 fill cells; GDS and views written"
+   SG15, 178f3d1, ingress_port, "signoff run --only slack, clocks, electrical, parasitics, routing, antenna (F12)", +11.4, 0, -4.3, --, 0, --, --, "routing, parasitics and port skew pass; hold -4.3 ps at FF (scan_in[10], 5 endpoints), -2.1 / -1.7 ps at SS / TT (1); shift -1.5 ps at FF (3); 1 slew pin at 322.8 ps"
+   M08, 7d3d1d8, both, "bench, coverage, mutants (top); mutants (partition)", --, --, --, --, --, --, --, "top 27/30, 17/20, lines 100%, branches 99.6%; partition 24/30 (bar 26), 17/20: fails"
 
 Records: ``s01-first-synthesis.rst``, ``b04-r15-r16-mended-rtl.rst``, ``t02-top-size.rst``,
 ``s02-streams.rst``, ``p03-partition-place.rst``, ``b02-bench-bring-up.rst``,

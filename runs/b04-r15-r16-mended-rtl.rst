@@ -134,7 +134,34 @@ global route (R17) has no overflow either, and its setup repair leaves
 -81.9 / +6.6 / +5.7 ps at SS (hold at FF down to -231.7 ps, not
 repaired). Both detailed routes were running when this record was
 written. R16's detailed route then ended clean after eight passes
-(24,283 / 3,474 / 2,371 / 80 / 10 / 10 / 1 / 0).
+(24,283 / 3,474 / 2,371 / 80 / 10 / 10 / 1 / 0), and R17's after nine
+(29,573 / 4,255 / 2,918 / 131 / 6 / 1 / 1 / 7 / 0), both with no antenna
+violation.
+
+F12 finished R16 without an ECO (84,703 fill cells, GDS and views):
+setup +12.1 / +51.0 / +16.7 ps at SS, hold at FF -5.3 / +0.9 / -1.3 ps
+with both corners in one session. SG15 ran sign-off's timing and routing
+checks on it:
+
+.. code-block:: text
+
+   PASS  routing      5 of 5
+   PASS  parasitics   3 of 3
+   FAIL  electrical   11 of 13: slew/func/SS and slew/shift/SS, place4914/A 322.8 ps (at most 320)
+   FAIL  slack        32 of 36: setup met (+11.4 ps); hold/func/FF -4.3 ps, scan_in[10] to
+                      u_link_tx.g_group[1].g_slot[1].words_q[645]_reg/SI, 5 of 39,946 endpoints;
+                      hold/func/SS -2.1 ps and hold/func/TT -1.7 ps on the same path (1);
+                      hold/shift/FF -1.5 ps, a link_tx shift path (3)
+   FAIL  clocks       16 of 17: port skew passes, so its pending row is stale and removed
+
+The header registers that SG14 found at -7.4 ps now meet hold. What is
+left is one scan input's path at every corner and three shift paths at
+FF, within 4.3 ps. The pending rows now name SG15's items.
+
+.. image:: images/ingress_port_final_r16.png
+   :width: 300
+
+F12 (M2 and M5).
 
 Open
 ----
@@ -142,7 +169,8 @@ Open
 - The partition's own mutant draw on the mended RTL (M07) catches 22 of
   30 against a bar of 26, and 24 with the directed parts of ``85b5250``;
   the top's passes at 27 of 30 and 17 of 20 (M07). M08 repeats both draws
-  on ``7d3d1d8``.
+  on ``7d3d1d8``: the top 27 of 30 and 17 of 20, the partition 24 of 30
+  (bar 26) and 17 of 20.
 - Building a directed part of ``errors`` showed three variants of a relock
   two frames back, behind the frames that the reader had handed to the
   link, where the unmutated RTL and the model disagreed. A trace of port 1

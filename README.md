@@ -34,9 +34,13 @@ coverage and the mutant bars (M06). The commit messages give each cause;
 The mended RTL was laid out again from its sources at `178f3d1` (partition
 P11, C24, R16; top T10, C25, R17), whose RTL differs from the current one
 only in the enable of one register of the stream aligner (`7d3d1d8`), so
-both levels must be laid out once more. The partition's R16 routed clean
-in eight passes. Neither level of the current RTL has been finished or
-signed off. At placement the top now meets setup on
+both levels must be laid out once more. Both routed clean (R16 in eight
+passes, R17 in nine, no antenna violation). The partition was finished
+(F12), and sign-off's timing and routing checks on it (SG15) find routing
+clean, setup met (+11.4 ps), port skew met, hold missing by up to 4.3 ps
+on a scan input's path and three shift paths, and one slew pin 2.8 ps
+over. Neither level of the current RTL has been finished or signed off,
+and the top of `178f3d1` was not finished. At placement the top now meets setup on
 clk_core (+8.4 ps, T10; T07 missed by 29.0 ps on the allocator's loop),
 and after its tree the worst clk_core paths are the divider's counter
 (-55.2 ps) and a clock-gate enable (-32.1 ps, C25). The partition's hold
@@ -67,8 +71,8 @@ estimates. Runs marked (fb691ad) read layouts of the RTL before the mends.
 | Port rate, smallest of 8 ports | 100% | 100%, also with the F-engines offset by 0, 100, 200 and 300 clk_qtr cycles (`port_skew`) | B05 |
 | CI from a clean clone | passes | 6 of 6 steps in 68 minutes at low priority beside both detailed routes (81707d4) | CI22 |
 | Bench runs | all pass | 12 of 12 on the mended RTL; 10 of the 12 fail on the RTL of `fb691ad` | B05, B04 |
-| Mutants caught, all / control | 85% / 70% | top's draw 90% / 85% (27/30, 17/20); partition's own draw 73% / 80% (22/30, 16/20), which misses its first bar | M07 |
-| Coverage, lines / branches | 90% | top 100% / 99.6% | M06 |
+| Mutants caught, all / control | 85% / 70% | top's draw 90% / 85% (27/30, 17/20); partition's own draw 80% / 85% (24/30, 17/20), which misses its first bar | M08 |
+| Coverage, lines / branches | 90% | top 100% / 99.6% | M08 |
 | Partition size (synthesis) | 24,000 est.; lock 48,000 x 1.5 | 49,713 cells (45,640 at `fb691ad`) | P11 |
 | Top own size (synthesis) | 18,000 est.; lock 36,000 x 1.5 | 57,813 instances, 53,390 without buffers and ties | T04 (fb691ad) |
 | Partition setup WNS at placement, clk_core / clk_half / clk_qtr | >= 0 | +17.2 / +187.5 / +40.3 ps (after the tree stage: +8.3 / +60.7 / +42.0 ps) | P11, C24 |
@@ -76,6 +80,7 @@ estimates. Runs marked (fb691ad) read layouts of the RTL before the mends.
 | Partition after global route: setup SS / hold FF, overflow | >= 0, 0 | +26.2 / +40.2 / +14.2 ps, hold -1.1 / +5.0 / +5.3 ps after 2,379 hold buffers (the first-stage write registers repaired at 24 ps of hold uncertainty), no overflow, utilization 58.2% | R12 (fb691ad) |
 | Partition routed: setup SS / hold FF, DRC, antennas | >= 0, 0, 0 | +18.7 / +54.8 / +4.7 ps, hold -2.4 / -3.1 / +1.9 ps (own extraction, both corners in one session, no ECO), 0 violations after 7 passes, 0 antenna violations, utilization 58.2% | R12, F09 (fb691ad) |
 | Partition routed with hold repaired before the detailed route | >= 0, 0, 0 | global route then hold sessions at FF alone: +5.0 / +5.0 / +5.2 ps (2,214 func, 309 shift buffers); 0 violations after 7 passes in 1 h 38 min, 0 antenna violations; finished +14.0 / +60.7 / +15.1 ps setup; sign-off's timing checks: setup +11.5 ps, hold -7.4 ps at FF on 5 endpoints and -1.0 ps at TT on 2, all into u_stream_align.hdr_*_reg, port skew 56.9 ps | R15, F11, SG14 (fb691ad) |
+| Partition routed and finished at `178f3d1`, sign-off's timing checks | >= 0, 0 | clean detailed route in 8 passes, no antenna violation; setup +11.4 ps; hold -4.3 ps at FF (scan_in[10], 5 endpoints), -2.1 / -1.7 ps at SS / TT, -1.5 ps in shift; port skew met; 1 slew pin at 322.8 ps | R16, F12, SG15 |
 | Partition sign-off: setup / hold, worst of both modes | >= 0 | +1.3 ps / -6.3 ps (FF, shift); 6 func and 8 shift endpoints of 39,425 miss hold at FF, all on input ports (scan_in[4] -4.7 ps, rst_qtr_n -6.3 ps) | SG11 (fb691ad) |
 | Partition clock slew at TT, port skew at SS | 60 ps, 48.8 ps (clk_core) | 58.2 ps (u_link_tx.word_select[50]_reg); 53.5 ps at 1 of 297 port registers (g_transpose[3].u_transpose.row_data[107]_reg), 42.5 ps at TT | SG11 (fb691ad) |
 | Partition static IR drop, power | 0.5% | 0.30% on VDD, 0.30% on VSS, 31.9 mW on the workload (F09) | SG11 (fb691ad) |
@@ -137,12 +142,11 @@ Open (see `signoff/pending` and `runs/`):
   sources (R16, R17); neither is finished or signed off, and the sign-off
   runs at both levels in both modes still have to be made on it. The rows
   of `signoff/pending` still name the runs on the RTL of `fb691ad`.
-- The partition's own mutant draw caught 22 of 30 against a bar of 26 on
-  the mended RTL (M07), and 24 with the directed parts added since (a run
-  on that branch); M08 repeats both draws on `7d3d1d8`. The survivors in the first stage's row-state
+- The partition's own mutant draw catches 24 of 30 against a bar of 26 on
+  the current RTL (M08; M07: 22). The survivors in the first stage's row-state
   updates and retirement, the reader's skipped-frame tags and the link
   transmitter need better tests. The top's draw leaves survivors that
-  cannot show in a zero-delay simulation or were not reached (M07).
+  cannot show in a zero-delay simulation or were not reached (M08).
 - A relock back that meets the reader in mid-block leaves a number of
   rows read as missing that depends on the reader's phase (seven more than
   the model in one probe); the documents leave it open, and the bench does
