@@ -112,7 +112,7 @@ Closed:
 - Reference model and self-checking bench; all 12 runs pass on the mended
   RTL with the port rate at 100%, and each mend has a directed part that
   fails on the RTL of `fb691ad` (B04, B05). Coverage and the top's mutant
-  bars pass (M06, M07).
+  bars pass (M06, M08).
 - Constraints of both levels in `func` and `shift`. `signoff run --early`
   passes on the placed partition and on the top's netlist.
 - Synthesis, floorplan, scan swap and stitching by clock branch, SRAM and pin
