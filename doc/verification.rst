@@ -124,11 +124,13 @@ Run                 Stimulus                                                    
 ``delays``          28 frames; delays at 0, at B and mixed, raised and lowered by   exact frames, ``OVERWRITTEN_ROWS``,
                     27 writes in mid-traffic; in the last 12 frames egress port 0   ``MISSING_ROWS``
                     is ready every other cycle and port 1 stream 25 is at delay B
-``ingress_pause``   49 frames; valid held low 40 to 73 cycles after round 0,        exact frames, counters
+``ingress_pause``   59 frames; valid held low 40 to 73 cycles after round 0,        exact frames, counters
                     pauses of 1 to 70 cycles inside bursts, short gaps; every port
                     sends a round 0 again after its reader has read it, and stream
                     9 with a wrong timestamp two and four frames later; port 1
-                    stops after round 0 and resumes four frames on
+                    stops after round 0 and resumes four frames on; port 0 sends
+                    two streams of a round again behind its reader while every
+                    egress port stalls for 206 and later 64 cycles
 ``port_skew``       ``rst_core_n`` before traffic, released on phase 0 of           exact frames, port 2 sent as missing
                     ``clk_qtr``; start time set ahead; port 0 starts two frames     in the first frame, a frame with
                     early, port 1 in round 1, port 2 one frame late; every          every port gone, skipped frames
@@ -277,6 +279,23 @@ Several directed parts deserve a note:
   the reader must end at the frame of that lock point. On port 1 the bad burst
   and the dropped one have a single beat each, so the second relock comes
   before the reader has taken the first jump.
+- ``ingress_pause`` ends with two retirements of port 0 that meet a row
+  update on the same edge. Every egress port stalls for 206 ``clk_qtr``
+  cycles from round 0 of an even frame f, which holds the readers back. Port
+  0 pauses 40 cycles after round 0 of f, so that its reader has read the
+  rows of that round, and then sends streams 2 and 11 of the round again,
+  each behind a repeated header of the stream before it. Those rows were read
+  and cleared, so no overwrite is counted, and they stay valid behind the
+  reader. The
+  reader retires f on the edge at which stream 30, at delay 1, commits slot 0
+  of frame f + 2 from round 1 of f + 1. Stream 11 is dropped in round 0 of
+  f + 2 and written in f + 4, where a row (0, 11) that the retirement missed
+  would count an overwrite. A second stall of 64 cycles, from round 0 of
+  f + 3, lets the writer run two frames ahead, and the reader retires f + 2 on
+  the edge at which stream 30 commits slot 2 of f + 4. That row held the tag
+  of f + 2 and must be kept. Both edges depend on the stall lengths, so a
+  change to the pipeline between the reader and the egress ports can move
+  them; the run still passes then, but no longer reaches them.
 - In ``reset_core`` port 1 stops at the start of frame n for five frames. The
   other ports run on until both halves of every X-port hold frames n and n+1
   waiting for port 1 and their readers hold frame n+2. ``rst_core_n`` is then
@@ -453,7 +472,9 @@ Limits
   row of port 0, for rows written behind the reader on streams 9 and 10 of
   every port, and for rows retired by a jump on streams 5 and 6 of port 1. A
   commit that meets the retirement of the row's old tag on the same edge is
-  reached on a few rows only, most of them on streams 13 and 14.
+  reached on a few rows only, most of them on streams 13 and 14, and on rows
+  (0, 30) and (2, 30) of port 0 in ``ingress_pause``. A row left valid behind
+  the reader meets such an edge on row (0, 11) of port 0 alone.
 - The steady rate with offset F-engines is measured for one set of offsets
   (0, 100, 200 and 300 ``clk_qtr`` cycles).
 - Clock-gate enables that only save power, and the partition's check that a
@@ -565,41 +586,71 @@ The partition's own draw
 
 The partition's sign-off configuration draws its own 30 mutants over the
 partition's modules and 20 more in control logic, and tests them through the
-top's bench in ``dut.u_port0``. On the current RTL with the current bench
-(run partition) it catches 22 of the 30 and 16 of the 20, so the first bar
-(26) is missed. The survivors are, in ``stream_align.sv``, five mutants of the
-row-state update around lines 577 to 584 (the stream and ring compares of an
-update, and the update as the condition of a clear) and ``retired_now`` stuck
-at 0 in the burst state; in ``frame_reader.sv``, bit 2 of the ``skip_tags``
-register, a bit of ``skip_tags_next`` and ``row_write[0]`` in the gate enable;
-and in ``link_tx.sv``, a group index bit in ``occupancy_stale``, the slot
-check of ``send_word`` and ``~write_slot`` in ``capture``. None of them is caught by the previous ``port_skew`` and
-``errors`` either. Two directed parts were added for them.
+top's bench in ``dut.u_port0``. On the current RTL with the current bench it
+catches 26 of the 30 and 18 of the 20 (bars 26 and 14).
 
-``errors`` gives port 0 a fourth one-beat overwrite, at ring position 4
-(stream 7). ``ingress_pause`` runs one frame longer, so that its resent round
-falls in an odd frame and the reader's clear of row (4, 4) of port 0 is
-followed by a same-frame write that must not count an overwrite. It then ends
-with two rewinds of port 0: a relock back three frames behind the floor, into
-a frame with tag 2, with round 1 of that frame plus four lost, and a relock
-back one frame with stream 5 at delay B, whose rows land in the frame jumped
-to and must be kept. With them the draw catches 24 of 30 and 16 of 20, still
-below the bar. They catch bit 2 of ``skip_tags``, the lost row update of row
-(4, 7) and the lost clear of row (4, 4). ``clear_stream`` stuck at 1 in one
-row's clear (control, number 105), caught by ``ingress_pause`` before, now
-survives and has not been looked at.
+The last part of ``ingress_pause`` (see the directed parts above) is the only
+check that catches three of them:
 
-- Bit 0 of ``skip_tags_next`` in its fourth stage differs only at a jump of
-  four or more frames from a frame with tag 1, where tag 0 would not be
-  retired. At a jump the only valid rows are those written since the restart,
-  which lie in the start frame and the one after it, so no row has tag 0. We
-  see no stimulus that shows it.
-- The first rewind sends stream 6 at once after the relock burst, so its
-  first beat is written before the jump that skips its frame and its second
-  beat after it, with the write stage empty at the edge of the retirement.
-  The burst must make no row valid. ``retired_now`` stuck at 0 (102) needs
-  the retirement to meet a second beat that waits in the write stage, which
-  the fixed timing of the jump does not give.
+- ``stream_align.sv`` line 579, bit 4 of the stream constant inverted in the
+  update compare that chooses the tag by which row (2, 30) is retired. When
+  the last beat of stream 30 commits that row on the edge of a retirement,
+  the row is judged by its old tag and lost, and 33 egress beats of frame
+  f + 4 carry zero samples for antenna 30 of port 0;
+- the same stream compare stuck at 1 for row (0, 11), which then takes the
+  tag of any update at ring position 0. The late row of frame f stays valid,
+  and the write of frame f + 4 counts an overwrite (``OVERWRITTEN_ROWS`` of
+  port 0 reads 3 against 2);
+- line 587, the reader's clear of row (0, 2) stuck off (control draw). The
+  resent row then counts an overwrite.
+
+Every other mutant of the draw fails some run. Among them, the earlier parts
+of ``ingress_pause`` catch bit 2 of the ``skip_tags`` register (its first
+rewind) and the update used as the condition of a clear.
+
+Six stand. We see no port-level check for them, and none was proved
+equivalent by the command, whose proofs did not finish.
+
+- ``link_tx.sv`` line 153, bit 1 of a group index inverted in
+  ``occupancy_stale``. The term only keeps the link clock gate open while the
+  occupancy register is behind, and ``slots_busy`` holds the gate open
+  whenever any slot is full. With every slot empty both reads give 0, so the
+  gate enable is the same in every state.
+- ``frame_reader.sv`` line 218, ``row_write[0]`` stuck at 0 in the gate
+  enable. Row 1 of a block is issued on the edge after row 0, and a
+  ``clk_core`` reset clears the row stages and ``row_write`` together, so
+  ``stage2_valid`` is high in every cycle in which ``row_write[0]`` is. The
+  enable does not change.
+- ``link_tx.sv`` line 78, the slot check of ``send_word`` stuck at 1. It
+  differs only for a grant that finds the slot empty. The top grants only
+  words that it has a token for, a token keeps its slot full until its word
+  is sent, and the top's ``clk_core`` logic enters reset with the partition's
+  reset input and leaves it on the edge at which the partition's logic does,
+  so no grant outlives its token across a reset either.
+- ``frame_reader.sv`` line 194, bit 0 of ``skip_tags_next`` inverted in its
+  fourth stage. It differs only at a jump of four or more frames from a start
+  frame with tag 1, where tag 0 would not be retired. The valid rows at a jump
+  are those written since the reset or restart that led to it, since both
+  clear the row state, and the jump follows its last request within three
+  ``clk_half`` edges and a block in progress. Those rows lie in the start
+  frame and the one after it, so none has tag 0.
+- ``link_tx.sv`` line 68, ``~write_slot`` inverted in ``capture`` (control
+  draw). The block is taken on the ``clk_half`` edge instead of the edge
+  between, so the link words leave one core cycle later. In a zero-delay
+  simulation the registers that change on that edge are still read with
+  their old values, so the slots take the same data. In silicon this is a
+  hold race with the transposes, left to the timing checks.
+- ``stream_align.sv`` line 579, the ring compare stuck at 1 in the update
+  compare for row (2, 17) (control draw). The row then takes the tag of any
+  update of stream 17. This differs only when such an update meets a
+  retirement on the same edge while row (2, 17) is valid under a tag on the
+  other side of it, for example a burst of stream 17 sent again into slot 2
+  of an even frame after the reader has read that row. No run reaches that
+  edge. The resent bursts of the last part of ``ingress_pause`` lie in slots
+  0 and 1, and the part has to resend before the stall sets the reader back,
+  because the model reads each frame as soon as the write position allows
+  and would judge a relock behind a lagging reader against another frame
+  than the RTL does.
 
 Survivors of the earlier draws that the start-time, overwrite and read-clear
 parts above were written for:
@@ -613,33 +664,11 @@ parts above were written for:
 - in the same update, the reader's clear of row (4, 4) lost fails ``errors``
   in frame 17.
 
-Five stood in the earlier draws, and we see no port-level check that could
-catch them. Their kinds appear again among the survivors above.
-
-- ``link_tx.sv`` line 153, bit 1 of a group index inverted in
-  ``occupancy_stale``. The term only keeps the link clock gate open while the
-  occupancy register is behind, and ``slots_busy`` holds the gate open
-  whenever any slot is full. With every slot empty both reads give 0, so the
-  gate enable is the same in every state.
-- ``frame_reader.sv`` line 218, ``row_write[0]`` stuck at 0 in the gate
-  enable. Row 1 of a block is issued on the edge after row 0, and a
-  ``clk_core`` reset clears the row stages and ``row_write`` together, so
-  ``stage2_valid`` is high in every cycle in which ``row_write[0]`` is. The
-  enable does not change.
-- ``link_tx.sv`` line 152, ``slots_busy`` stuck at 1, which leaves the link
-  clock ungated. Every register of the group state then loads what it holds,
-  except ``grant_q``, which would take a grant that came while the partition
-  is idle. The top grants only words that it has a token for, and the tokens
-  of a partition's words keep a slot full until the word is sent.
-- ``link_tx.sv`` line 78, the slot check of ``send_word`` stuck at 1. It
-  differs only for a grant that finds the slot empty, which the same rule
-  excludes.
-- ``link_tx.sv`` line 68, ``~write_slot`` inverted in ``capture`` (control
-  draw). The block is taken on the ``clk_half`` edge instead of the edge
-  between, so the link words leave one core cycle later. In a zero-delay
-  simulation the registers that change on that edge are still read with
-  their old values, so the slots take the same data. In silicon this is a
-  hold race with the transposes, left to the timing checks.
+In an earlier draw ``link_tx.sv`` line 152, ``slots_busy`` stuck at 1,
+stood as well. It leaves the link clock ungated, and every register of the
+group state then loads what it holds, except ``grant_q``, which would take a
+grant that came while the partition is idle. The grant rule above excludes
+that.
 
 On the earlier RTL, with each of the four gate and grant mutants applied by
 hand to a copy of the RTL, every egress beat and ``ing_ready`` of
