@@ -439,16 +439,16 @@ def late_rows_at_retirement(run, first):
     """Two retirements of port 0 that meet a row update on the same edge.
 
     Port 0 runs stream 30 at delay 1 and stream 5 at delay 0. Every egress port
-    stalls from round 0 of frame late, so the reader stops in that frame once it
-    has read slots 0 and 1. Port 0 then sends stream 2 and stream 11 of round 0
-    again, each behind a repeated header of the stream before it. The reader has
-    cleared those rows, so the writes count no overwrite, and the rows stay valid
-    behind the reader until it retires frame late. The stall is timed so that
-    this retirement meets the last beat of stream 30 from round 1 of frame
-    late + 1, which commits slot 0 of frame late + 2. Row (0, 11) must still be
-    retired: stream 11 is dropped in round 0 of frame late + 2 (stream 10 carries
-    a timestamp 7 too high) and written in frame late + 4, where it must count no
-    overwrite.
+    stalls from round 0 of frame late, which holds the readers back. Port 0
+    pauses after that round until its reader has read it, and then sends stream
+    2 and stream 11 of round 0 again, each behind a repeated header of the stream
+    before it. The reader has cleared those rows, so the writes count no
+    overwrite, and the rows stay valid behind the reader until it retires frame
+    late. The stall is timed so that this retirement meets the last beat of
+    stream 30 from round 1 of frame late + 1, which commits slot 0 of frame
+    late + 2. Row (0, 11) must still be retired: stream 11 is dropped in round 0
+    of frame late + 2 (stream 10 carries a timestamp 7 too high) and written in
+    frame late + 4, where it must count no overwrite.
 
     A second stall from round 0 of frame late + 3 lets the writer run two frames
     ahead, so that the retirement of frame late + 2 meets the last beat of stream
