@@ -435,50 +435,6 @@ def resent_round(run, first):
     return last
 
 
-def late_rows_at_retirement(run, first):
-    """Two retirements of port 0 that meet a row update on the same edge.
-
-    Port 0 runs stream 30 at delay 1 and stream 5 at delay 0. Every egress port
-    stalls from round 0 of frame late, which holds the readers back. Port 0
-    pauses after that round until its reader has read it, and then sends stream
-    2 and stream 11 of round 0 again, each behind a repeated header of the stream
-    before it. The reader has cleared those rows, so the writes count no
-    overwrite, and the rows stay valid behind the reader until it retires frame
-    late. The stall is timed so that this retirement meets the last beat of
-    stream 30 from round 1 of frame late + 1, which commits slot 0 of frame
-    late + 2. Row (0, 11) must still be retired: stream 11 is dropped in round 0
-    of frame late + 2 (stream 10 carries a timestamp 7 too high) and written in
-    frame late + 4, where it must count no overwrite.
-
-    A second stall from round 0 of frame late + 3 lets the writer run two frames
-    ahead, so that the retirement of frame late + 2 meets the last beat of stream
-    30 from round 0 of frame late + 4, written to slot 2. That row held the
-    retired tag and must be kept for its new frame."""
-    S = run.sizes.S
-    late = first + 4
-    last = first + 10
-    for port in (1, 2, 3):
-        run.rounds(port, run.frame_time(first), 2 * (last - first), FLAGS_SPARSE)
-    run.rounds(0, run.frame_time(first), 2 * (late - first) + 1, FLAGS_SPARSE)
-    run.idle(0, 40)
-    time = run.frame_time(late)
-    for stream in (2, 11):
-        run.single(0, stream - 1, time, burst_flags(0, stream - 1, time, FLAGS_SPARSE))
-        run.single(0, stream, time, burst_flags(0, stream, time, FLAGS_SPARSE))
-    run.rounds(0, run.frame_time(late, 1), 3, FLAGS_SPARSE)
-    time = run.frame_time(late + 2)
-    run.regular(0, 0, time, 10, FLAGS_SPARSE)
-    run.single(0, 10, time + 7, burst_flags(0, 10, time, FLAGS_SPARSE))
-    run.regular(0, 11, time, 2 * S * (last - late - 2) - 11, FLAGS_SPARSE)
-    run.set_delay_during(0, 30, 1, run.frame_time(first))
-    run.set_delay_during(0, 5, 0, run.frame_time(first))
-    trigger = run.index_of(0, 0, run.frame_time(late))
-    run.event(EVENT_EGRESS_STALL, dict(ports=0xF, cycles=206), trigger=trigger)
-    trigger = run.index_of(0, 4, run.frame_time(late + 3))
-    run.event(EVENT_EGRESS_STALL, dict(ports=0xF, cycles=64), trigger=trigger)
-    return last
-
-
 def relock_after_gap(run, first):
     """Port 1, with every delay at B, stops after round 0 of frame first + 1 and resumes
     four frames on. Its relock finds rows of the frame being read under the same
@@ -524,6 +480,50 @@ def rewind(run, first, stop, stop_round, relock, delay, lose):
         run.rounds(0, run.frame_time(relock + 5), 2 * (last - relock - 5), FLAGS_SPARSE)
     else:
         run.regular(0, stream + 1, time, S * (2 * (last - relock) - 1) - stream - 1, FLAGS_SPARSE)
+    return last
+
+
+def late_rows_at_retirement(run, first):
+    """Two retirements of port 0 that meet a row update on the same edge.
+
+    Port 0 runs stream 30 at delay 1 and stream 5 at delay 0. Every egress port
+    stalls from round 0 of frame late, which holds the readers back. Port 0
+    pauses after that round until its reader has read it, and then sends stream
+    2 and stream 11 of round 0 again, each behind a repeated header of the stream
+    before it. The reader has cleared those rows, so the writes count no
+    overwrite, and the rows stay valid behind the reader until it retires frame
+    late. The stall is timed so that this retirement meets the last beat of
+    stream 30 from round 1 of frame late + 1, which commits slot 0 of frame
+    late + 2. Row (0, 11) must still be retired: stream 11 is dropped in round 0
+    of frame late + 2 (stream 10 carries a timestamp 7 too high) and written in
+    frame late + 4, where it must count no overwrite.
+
+    A second stall from round 0 of frame late + 3 lets the writer run two frames
+    ahead, so that the retirement of frame late + 2 meets the last beat of stream
+    30 from round 0 of frame late + 4, written to slot 2. That row held the
+    retired tag and must be kept for its new frame."""
+    S = run.sizes.S
+    late = first + 4
+    last = first + 10
+    for port in (1, 2, 3):
+        run.rounds(port, run.frame_time(first), 2 * (last - first), FLAGS_SPARSE)
+    run.rounds(0, run.frame_time(first), 2 * (late - first) + 1, FLAGS_SPARSE)
+    run.idle(0, 40)
+    time = run.frame_time(late)
+    for stream in (2, 11):
+        run.single(0, stream - 1, time, burst_flags(0, stream - 1, time, FLAGS_SPARSE))
+        run.single(0, stream, time, burst_flags(0, stream, time, FLAGS_SPARSE))
+    run.rounds(0, run.frame_time(late, 1), 3, FLAGS_SPARSE)
+    time = run.frame_time(late + 2)
+    run.regular(0, 0, time, 10, FLAGS_SPARSE)
+    run.single(0, 10, time + 7, burst_flags(0, 10, time, FLAGS_SPARSE))
+    run.regular(0, 11, time, 2 * S * (last - late - 2) - 11, FLAGS_SPARSE)
+    run.set_delay_during(0, 30, 1, run.frame_time(first))
+    run.set_delay_during(0, 5, 0, run.frame_time(first))
+    trigger = run.index_of(0, 0, run.frame_time(late))
+    run.event(EVENT_EGRESS_STALL, dict(ports=0xF, cycles=206), trigger=trigger)
+    trigger = run.index_of(0, 4, run.frame_time(late + 3))
+    run.event(EVENT_EGRESS_STALL, dict(ports=0xF, cycles=64), trigger=trigger)
     return last
 
 
