@@ -164,8 +164,18 @@ global routing's; DRC is the detailed router's count.
    F12, 178f3d1, ingress_port, "fill, extraction, GDS, views (no ECO)", +12.1 / +51.0 / +16.7, 0, "-5.3 / +0.9 / -1.3 (both corners, one session)", --, 0, "29,629 um2, 58.0%", "60,450", "84,703 fill cells; GDS and views written"
    SG15, 178f3d1, ingress_port, "signoff run --only slack, clocks, electrical, parasitics, routing, antenna (F12)", +11.4, 0, -4.3, --, 0, --, --, "routing, parasitics and port skew pass; hold -4.3 ps at FF (scan_in[10], 5 endpoints), -2.1 / -1.7 ps at SS / TT (1); shift -1.5 ps at FF (3); 1 slew pin at 322.8 ps"
    M08, 7d3d1d8, both, "bench, coverage, mutants (top); mutants (partition)", --, --, --, --, --, --, --, "top 27/30, 17/20, lines 100%, branches 99.6%; partition 24/30 (bar 26), 17/20: fails"
+   M09, 6f40dd3, both, "mutants (partition and top draws), bench, with ingress_pause's last part", --, --, --, --, --, --, --, "partition 26/30, 18/20: passes; top 27/30, 17/20; 12 of 12 runs"
+   CI23, 6f40dd3, both, CI dry run from a clean clone, --, --, --, --, --, --, --, "6 of 6 steps in 17 minutes at low priority beside P12's detailed route"
+   P12, ab6edbe, ingress_port, "placement (RTL of 7d3d1d8, flow of 178f3d1)", +14.0 / +131.2 / +37.9, 0, -11.8, --, --, "29,629 um2, 53.7%", "50,002", setup met
+   C26, ab6edbe, ingress_port, tree, +14.7 / +46.9 / +41.4, 0, +2.0, --, --, "29,629 um2, 57.3%", --, "3,657 func and 992 shift hold buffers"
+   R18, ab6edbe, ingress_port, "global route, hold sessions at FF alone, detailed route", "+6.4 / +35.0 / +25.0 (global route)", 0, "+4.9 / +5.0 / +5.0 (sessions)", 0, 0, "29,629 um2, 58.2%", "61,525", "2,701 func and 709 shift hold buffers; seven passes: 24,336, 3,442, 2,659, 96, 23, 16, 0"
+   F13, ab6edbe, ingress_port, "fill, extraction, GDS, views (no ECO)", +26.3 / +33.2 / +11.8, 0, "-1.2 / -1.0 / -0.5 (both corners, one session)", --, 0, "29,629 um2, 58.2%", "61,525", "GDS and views written; 24 of 24 chains shift (make scan-shift-ingress_port SCAN_STAGE=final)"
+   SG16, 6f40dd3, ingress_port, "signoff run, whole (F13)", +12.4, 0, -1.2, --, 0, --, --, "SIGNOFF FAIL, 25 passed: hold at FF -1.2 ps on 8 endpoints (func and shift) and four stale pending rows; SG16a (--only slack,electrical, rows brought to SG16): slack open, electrical passes"
+   X05, ab6edbe, corner_turn, "probe: hold at FF alone on R17's routed database", --, --, -115.6, --, --, --, --, "5,839 endpoints miss, 3,398 of them flag_table to u_egress.frame_table (clk_core to clk_qtr)"
+   F14, ab6edbe, corner_turn, "fill and extraction of R17 (partition LEF of F12, equal to F13's), GDS with F13's", "-44.7 / -43.4 / +14.1", "-317.0", "-48.9 / -144.6 / -224.8 (both corners, one session)", --, 0, "298,404 um2, 54.3%", "89,162", "16 slew pins over 320 ps at SS"
+   X06, 6f40dd3, both, "make flat-timing and make clock-tree on F14 and F13", -44.7, "-316.8", "-136.2 (SS), -115.6 (FF)", --, --, --, --, "both fail; shift hold -220.5 ps at SS; insertion 936.5 / 987.0 / 970.2 ps and skew within clk_core 756.7 ps at SS"
 
-Records: ``s01-first-synthesis.rst``, ``b04-r15-r16-mended-rtl.rst``, ``t02-top-size.rst``,
+Records: ``p12-r18-f13-sg16-f14-sg17-current-rtl.rst``, ``s01-first-synthesis.rst``, ``b04-r15-r16-mended-rtl.rst``, ``t02-top-size.rst``,
 ``s02-streams.rst``, ``p03-partition-place.rst``, ``b02-bench-bring-up.rst``,
 ``m02-mutants.rst``, ``t03-top-place.rst``, ``t04-top-place.rst``, ``p05-scan.rst``,
 ``p06-t05-freeze-place.rst``, ``c01-partition-cts.rst``,

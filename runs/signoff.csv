@@ -14,15 +14,15 @@ corner_turn,synth_cells,57780
 corner_turn,timed_endpoints,89620
 corner_turn,wire_length_um,1.40222e+06
 ingress_port,bench_port_rate_pct,100
-ingress_port,cell_area_um2,10979.4
-ingress_port,core_area_um2,28690.6
-ingress_port,die_area_um2,30262
+ingress_port,cell_area_um2,11522.9
+ingress_port,core_area_um2,29629.4
+ingress_port,die_area_um2,31226.9
 ingress_port,excepted_endpoints,0
 ingress_port,exceptions,4
-ingress_port,hold_slack_ns,-0.006345
+ingress_port,hold_slack_ns,-0.001177
 ingress_port,period_ns,0.976562
-ingress_port,power_mw,31.9059
-ingress_port,setup_slack_ns,0.001328
-ingress_port,synth_cells,45636
-ingress_port,timed_endpoints,79504
-ingress_port,wire_length_um,542106
+ingress_port,power_mw,32.4429
+ingress_port,setup_slack_ns,0.012375
+ingress_port,synth_cells,49998
+ingress_port,timed_endpoints,80546
+ingress_port,wire_length_um,576532
