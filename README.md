@@ -31,77 +31,73 @@ RTL before it (B04, B05, B06); all twelve runs pass on the mended RTL, with
 coverage and the mutant bars (M06). The commit messages give each cause;
 `runs/b04-r15-r16-mended-rtl.rst` gives the runs.
 
-The mended RTL was laid out again from its sources at `178f3d1` (partition
-P11, C24, R16; top T10, C25, R17), whose RTL differs from the current one
-only in the enable of one register of the stream aligner (`7d3d1d8`), so
-both levels must be laid out once more. Both routed clean (R16 in eight
-passes, R17 in nine, no antenna violation). The partition was finished
-(F12), and sign-off's timing and routing checks on it (SG15) find routing
-clean, setup met (+11.4 ps), port skew met, hold missing by up to 4.3 ps
-on a scan input's path and three shift paths, and one slew pin 2.8 ps
-over. Neither level of the current RTL has been finished or signed off,
-and the top of `178f3d1` was not finished. At placement the top now meets setup on
-clk_core (+8.4 ps, T10; T07 missed by 29.0 ps on the allocator's loop),
-and after its tree the worst clk_core paths are the divider's counter
-(-55.2 ps) and a clock-gate enable (-32.1 ps, C25). The partition's hold
-repaired before the detailed route was carried through routing for the
-first time on the RTL of `fb691ad` (R15, F11): a clean detailed route in
-seven passes and 1 h 38 min, and, in sign-off's timing checks (SG14),
-setup met and hold missed only on the receiver's head beat into the
-stream aligner's header registers (-7.4 ps at FF on 5 endpoints, -1.0 ps
-at TT), which the flow now repairs with more uncertainty (`178f3d1`).
+The current RTL was laid out again. The partition ran from its sources
+(P12, C26, R18, F13 at `ab6edbe`, with the RTL of `7d3d1d8` and the flow
+of `178f3d1`): a clean detailed route in seven passes, no antenna
+violation, and GDS and hand-off views. Its whole sign-off run (SG16, on
+`6f40dd3`) ends SIGNOFF FAIL with 25 checks passed. Hold at FF misses by
+1.2 ps on 8 of 39,946 endpoints in both modes, and four rows of
+`signoff/pending` had nothing left to fail under them. With the rows
+brought to SG16, slack is open and electrical passes (SG16a). Setup is met
+(+12.4 ps), and so are port skew, clock slew, IR drop, DRC, LVS, the bench,
+coverage and both mutant bars. The top's own RTL is the same at `178f3d1`
+and `7d3d1d8`, since its synthesis holds the partition as a black box, so
+its routed R17 was finished (F14) and read by a whole sign-off run (SG17)
+with F13's views and GDS. The top misses setup on clk_core (-44.7 ps, the
+divider's synchroniser into its counter) and on clk_half (-43.4 ps), and
+misses hold at every corner. X05 and X06 show where:
+3,398 endpoints of the X-port gearboxes from clk_core into clk_qtr (worst
+-115.6 ps at FF), behind a gated clk_qtr subtree whose upper net is 255 um
+long. `runs/p12-r18-f13-sg16-f14-sg17-current-rtl.rst` gives these runs.
 
 The finished databases and sign-off runs before these changes are of the
-RTL of `fb691ad` and no longer stand for the design: the partition's F09
-and SG11 (SIGNOFF FAIL, 25 checks passed) and the top's F10 (routed clean,
-R13) with SG13's layout checks and SG8's whole run on F05. Their figures
-are kept in the table below, marked with the RTL they read, and the rows
-of `signoff/pending` still name them.
+RTL of `fb691ad` (the partition's F09 and SG11, the top's F10, SG13 and
+SG8) or of `178f3d1` (R16, F12, SG15). They no longer stand for the
+design; their figures are kept in the table below, marked with the RTL
+they read.
 
 ## Targets and results
 
 Figures come from the runs named in the last column; `runs/README.rst` gives
 the commit of each run, and the records beside it the reports. Placement
 timing is at SS with ideal clocks, 5% derates and the specification's
-uncertainty. Top figures rest on the placed partition's abstract and are
+uncertainty. Top placement figures rest on the placed partition's abstract and are
 estimates. Runs marked (fb691ad) read layouts of the RTL before the mends.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Port rate, smallest of 8 ports | 100% | 100%, also with the F-engines offset by 0, 100, 200 and 300 clk_qtr cycles (`port_skew`) | B05 |
-| CI from a clean clone | passes | 6 of 6 steps in 68 minutes at low priority beside both detailed routes (81707d4) | CI22 |
-| Bench runs | all pass | 12 of 12 on the mended RTL; 10 of the 12 fail on the RTL of `fb691ad` | B05, B04 |
-| Mutants caught, all / control | 85% / 70% | top's draw 90% / 85% (27/30, 17/20); partition's own draw 80% / 85% (24/30, 17/20), which misses its first bar | M08 |
-| Coverage, lines / branches | 90% | top 100% / 99.6% | M08 |
-| Partition size (synthesis) | 24,000 est.; lock 48,000 x 1.5 | 49,713 cells (45,640 at `fb691ad`) | P11 |
+| CI from a clean clone | passes | 6 of 6 steps in 17 minutes at low priority beside a detailed route (6f40dd3) | CI23 |
+| Bench runs | all pass | 12 of 12 on the current RTL (M09, SG16); 10 of the 12 fail on the RTL of `fb691ad` | M09, SG16, B04 |
+| Mutants caught, all / control | 85% / 70% | top's draw 90% / 85% (27/30, 17/20); partition's own draw 86.7% / 90% (26/30, 18/20) | M09, SG16 |
+| Coverage, lines / branches | 90% | top 100% / 99.6% (M08); partition 100% / 99.62% (SG16) | M08, SG16 |
+| Partition size (synthesis) | 24,000 est.; lock 48,000 x 1.5 | 50,002 cells (45,640 at `fb691ad`) | P12 |
 | Top own size (synthesis) | 18,000 est.; lock 36,000 x 1.5 | 57,813 instances, 53,390 without buffers and ties | T04 (fb691ad) |
-| Partition setup WNS at placement, clk_core / clk_half / clk_qtr | >= 0 | +17.2 / +187.5 / +40.3 ps (after the tree stage: +8.3 / +60.7 / +42.0 ps) | P11, C24 |
+| Partition setup WNS at placement, clk_core / clk_half / clk_qtr | >= 0 | +14.0 / +131.2 / +37.9 ps (after the tree stage: +14.7 / +46.9 / +41.4 ps) | P12, C26 |
 | Top setup WNS at placement, clk_core / clk_half / clk_qtr | >= 0 | +8.4 / +206.0 / +67.9 ps (after the tree stage: -55.2 / +10.9 / +10.1 ps, the divider's counter) | T10, C25 |
-| Partition after global route: setup SS / hold FF, overflow | >= 0, 0 | +26.2 / +40.2 / +14.2 ps, hold -1.1 / +5.0 / +5.3 ps after 2,379 hold buffers (the first-stage write registers repaired at 24 ps of hold uncertainty), no overflow, utilization 58.2% | R12 (fb691ad) |
-| Partition routed: setup SS / hold FF, DRC, antennas | >= 0, 0, 0 | +18.7 / +54.8 / +4.7 ps, hold -2.4 / -3.1 / +1.9 ps (own extraction, both corners in one session, no ECO), 0 violations after 7 passes, 0 antenna violations, utilization 58.2% | R12, F09 (fb691ad) |
-| Partition routed with hold repaired before the detailed route | >= 0, 0, 0 | global route then hold sessions at FF alone: +5.0 / +5.0 / +5.2 ps (2,214 func, 309 shift buffers); 0 violations after 7 passes in 1 h 38 min, 0 antenna violations; finished +14.0 / +60.7 / +15.1 ps setup; sign-off's timing checks: setup +11.5 ps, hold -7.4 ps at FF on 5 endpoints and -1.0 ps at TT on 2, all into u_stream_align.hdr_*_reg, port skew 56.9 ps | R15, F11, SG14 (fb691ad) |
-| Partition routed and finished at `178f3d1`, sign-off's timing checks | >= 0, 0 | clean detailed route in 8 passes, no antenna violation; setup +11.4 ps; hold -4.3 ps at FF (scan_in[10], 5 endpoints), -2.1 / -1.7 ps at SS / TT, -1.5 ps in shift; port skew met; 1 slew pin at 322.8 ps | R16, F12, SG15 |
-| Partition sign-off: setup / hold, worst of both modes | >= 0 | +1.3 ps / -6.3 ps (FF, shift); 6 func and 8 shift endpoints of 39,425 miss hold at FF, all on input ports (scan_in[4] -4.7 ps, rst_qtr_n -6.3 ps) | SG11 (fb691ad) |
-| Partition clock slew at TT, port skew at SS | 60 ps, 48.8 ps (clk_core) | 58.2 ps (u_link_tx.word_select[50]_reg); 53.5 ps at 1 of 297 port registers (g_transpose[3].u_transpose.row_data[107]_reg), 42.5 ps at TT | SG11 (fb691ad) |
-| Partition static IR drop, power | 0.5% | 0.30% on VDD, 0.30% on VSS, 31.9 mW on the workload (F09) | SG11 (fb691ad) |
-| Partition DRC, LVS | clean | pass (DRC on the command's sampled windows; LVS traced metal to the cells' pins, the kit has no LVS deck) | SG10, SG11 (fb691ad) |
-| Top detailed route | 0 violations | 0 after seven passes (30,639 after the first), 0 antenna violations, not yet finished (R13); the finished F05 and F07 keep 4,122 and 4,263 after two passes | R13, R05, R07 (fb691ad) |
-| Top finished: setup SS / hold FF (own extraction) | >= 0 | -59.8 / +63.4 / -17.0 ps, hold -82.2 / -106.8 / -217.6 ps (both corners in one session), 429,950 fill cells, GDS built, views not written | F10 (fb691ad) |
-| Flat timing, both routed levels | >= 0 | func: setup -59.8 ps (SS, clk_core), hold -159.4 ps (SS, clk_qtr) and -125.3 ps (FF); shift: hold -207.6 ps (SS) and -125.9 ps (FF); 4 drivers without parasitics (limit 10) | X03 (F10, F09) (fb691ad) |
+| Partition after global route: setup SS / hold FF, overflow | >= 0, 0 | +6.4 / +35.0 / +25.0 ps; hold +4.9 / +5.0 / +5.0 ps after the sessions at FF alone (2,701 func, 709 shift buffers); no overflow; utilization 58.2% | R18 |
+| Partition routed: setup SS / hold FF, DRC, antennas | >= 0, 0, 0 | +26.3 / +33.2 / +11.8 ps, hold -1.2 / -1.0 / -0.5 ps (own extraction, both corners in one session, no ECO); 0 violations after 7 passes (1 h 45 min); 0 antenna violations | R18, F13 |
+| Partition sign-off: setup / hold, worst of both modes | >= 0 | +12.4 ps / -1.2 ps (FF, func and shift, 8 of 39,946 endpoints; SS +3.3 ps, TT +4.1 ps) | SG16 |
+| Partition clock slew at TT, port skew at SS | 60 ps, 48.8 ps (clk_core) | 55.3 ps; 36.3 ps (0 of 298 port registers over) | SG16 |
+| Partition static IR drop, power | 0.5% | 0.37% on VDD, 0.38% on VSS, 32.4 mW on the workload | SG16 |
+| Partition DRC, LVS | clean | pass (DRC on the command's sampled windows; LVS traced metal to the cells' pins, the kit has no LVS deck) | SG16 |
+| Top detailed route | 0 violations | 0 after nine passes (29,573 after the first), 0 antenna violations | R17 |
+| Top finished: setup SS / hold FF (own extraction) | >= 0 | -44.7 / -43.4 / +14.1 ps, hold -48.9 / -144.6 / -224.8 ps (both corners in one session), 16 slew pins over 320 ps at SS | F14 |
+| Flat timing, both routed levels | >= 0 | func: setup -44.7 ps (SS, clk_core), hold -136.2 ps (SS, clk_half) and -115.6 ps (FF, clk_qtr); shift: hold -220.5 ps (SS) and -138.5 ps (FF); 5 drivers without parasitics (limit 10) | X06 |
 | Top global route | 0 overflow | 0 (M2 15.7%, M3 15.0%); 1.77 million in R03a before the rows below the partitions | R05, R03a (fb691ad) |
 | Starting utilization (floorplan) | 53% | 52.6% partition, 52.9% top | P06, T05 (fb691ad) |
 | Utilization after placement | 52.5% to 53.5% (`make utilization`) | 53.9% partition (misses: its port buffers came after the core was sized), 53.5% top | P09, T07 (fb691ad) |
-| Utilization after the clock tree and hold repair | | 57.5% partition (C20), 54.3% top (C21) | C20, C21 (fb691ad) |
+| Utilization after the clock tree and hold repair | | 57.3% partition after the tree, 58.2% after the route's hold sessions (C26, R18); 54.3% top (F14) | C26, R18, F14 |
 | Plain channels between partitions | <= 12 um | 11.66 um without rows (the 12 um setting on the 0.432 um macro grid) | T07 (fb691ad) |
 | SLVT share | <= 35% of instances | `make vt-mix` on the placed levels: 2.3% partition, 1.6% top; flow summaries of the finished levels: 2.0% partition, 1.5% top | P09, T07, F04, F05 (fb691ad) |
 | Scan chains | about 1,000 flops at most | 24 a level, longest 831 (partition) and 806 (top), stitched by clock branch | P09, T07 (fb691ad) |
-| Scan shift simulation | every chain shifts | 24 of 24 on the finished partition (F04, F06, F08, F09); 120 of 120 flat on the finished top and partitions (F05) | F09, F05 (fb691ad) |
+| Scan shift simulation | every chain shifts | 24 of 24 on the finished partition (F13); 120 of 120 flat on the finished top and partitions (F05, fb691ad) | F13, F05 |
 | Reset: no unknown control output (four-state) | none | none after rst_n and each domain reset (RTL) | `make four-state` |
 | Divided edges on clk_core edges after reset and shift | all | all (RTL) | `make clock-phase` |
-| Insertion delay, skew (finding R6) | 600 / 710 ps, 100 ps | flat on both routed levels, SS: insertion 922.0 / 971.1 / 961.6 ps; skew within each clock 738.2 (the divider's counter) / 148.2 / 103.2 ps, between clk_core and the divided clocks 76.8 to 202.4 ps | X03 (F10, F09) (fb691ad) |
+| Insertion delay, skew (finding R6) | 600 / 710 ps, 100 ps | flat on both routed levels, SS: insertion 936.5 / 987.0 / 970.2 ps; skew within each clock 756.7 (the divider's counter) / 136.5 / 97.0 ps, between clocks up to 159.7 ps (clk_qtr into an SRAM's clk_core pin) | X06 |
 | Idle power | <= 15% of load | 19.74% flat on both finished levels with SPEF (the top's clock network 15.95 of its 17.90 mW idle); partition alone 4.29% | F05, F04 (fb691ad) |
-| Static IR drop | 0.5% partition, 2.5% top | partition 0.29% VDD, 0.30% VSS (F08); top 1.34% VDD (9.41 mV), 1.30% VSS (9.13 mV), supplies ideal at their M9 pins (F05) | SG10, SG7b, SG8 (fb691ad) |
-| Sign-off, both levels, both modes | SIGNOFF PASS | partition: SIGNOFF FAIL, 25 checks passed, clocks failing on a stale pending row (since removed) and port skew 53.5 ps at 1 register against 48.8 ps, slack open on input-port hold (SG11, F09); top: SIGNOFF FAIL, 22 checks passed, routing and clocks fail, drc, lvs, slack, electrical and levels open (SG8, F05 on F04's views) | SG11, SG8 (fb691ad) |
+| Static IR drop | 0.5% partition, 2.5% top | partition 0.37% VDD, 0.38% VSS (SG16); top 1.34% VDD (9.41 mV), 1.30% VSS (9.13 mV), supplies ideal at their M9 pins (F05, fb691ad) | SG16, SG8 (fb691ad) |
+| Sign-off, both levels, both modes | SIGNOFF PASS | partition: SIGNOFF FAIL, 25 checks passed, hold at FF -1.2 ps on 8 endpoints and four stale pending rows (removed since; with them slack is open, SG16a); top: running when this was written (SG17) | SG16, SG17 |
 
 ## What is closed and what is open
 
@@ -118,70 +114,45 @@ Closed:
 - Synthesis, floorplan, scan swap and stitching by clock branch, SRAM and pin
   placement, power grid and placement of both levels, with the top placed on
   an abstract of the placed partition and a buffer at every top port.
-The next two items are of the RTL of `fb691ad`, before the mends:
-- The partition, rebuilt on the mended leaf balance (C20, R12, F09), through
-  to GDS and hand-off views (LEF, Liberty at three corners one session
-  each, netlist, SPEF, SDC of both modes): routed with no detailed-routing
-  or antenna violation. In its sign-off run (SG11) setup, clock slew,
-  electrical, IR drop, DRC, LVS, routing, power, crossings, equivalence,
-  the RTL comparison, gate-level simulation, the bench, coverage and its
-  own mutant draw pass. Its 24 chains shift on the finished netlist
-  (`make scan-shift-ingress_port SCAN_STAGE=final`, F09).
-- The top through its tree, routing, fill, GDS and hand-off views (C13,
-  R05, F05, on F04's views), with its 120 flat chains shifting on the
-  finished databases of both levels. Its whole sign-off run (SG8) reached a
-  verdict in 2 h 37 min; in it the RTL comparison, port buffers,
-  crossings, equivalence, power, IR drop, the grid, the SDC checks,
-  gate-level simulation, the bench, coverage and its mutant draw pass.
+- The partition of the current RTL (P12 to F13) through routing with no
+  detailed-routing or antenna violation, GDS and hand-off views (LEF,
+  Liberty at three corners one session each, netlist, SPEF, SDC of both
+  modes). In its whole sign-off run (SG16) every check but slack passes,
+  including setup, clocks, electrical, IR drop, DRC, LVS, routing, power,
+  crossings, equivalence, the RTL comparison, gate-level simulation, the
+  bench, coverage and both mutant bars. Its 24 chains shift on the
+  finished netlist (`make scan-shift-ingress_port SCAN_STAGE=final`, F13).
+- The top through its tree, routing, fill and GDS (C25, R17, F14) with the
+  partition's F13 views and GDS, and a whole sign-off run on it (SG17).
 - Own checks written, each seen to fail on a bad input: flat timing, clock
   tree, four-state reset, clock phase, utilization, Vt mix, idle power, scan
   shift.
 
 Open (see `signoff/pending` and `runs/`):
-- The mended RTL's layout: both levels are being routed again from their
-  sources (R16, R17); neither is finished or signed off, and the sign-off
-  runs at both levels in both modes still have to be made on it. The rows
-  of `signoff/pending` still name the runs on the RTL of `fb691ad`.
-- The partition's own mutant draw catches 24 of 30 against a bar of 26 on
-  the current RTL (M08; M07: 22). The survivors in the first stage's row-state
-  updates and retirement, the reader's skipped-frame tags and the link
-  transmitter need better tests. The top's draw leaves survivors that
-  cannot show in a zero-delay simulation or were not reached (M08).
+- The partition's hold at FF: 8 endpoints miss by up to 1.2 ps in both
+  modes after the detailed route (SG16). The ECO stage, which would repair
+  them on the routed database, is off, since its detailed route costs
+  about a whole detailed route (`flow/ingress_port.toml`, `[eco]`).
+- The top's sign-off (SG17): setup on clk_core (-44.7 ps, the divider's
+  synchroniser into its counter) and clk_half, hold at every corner in both
+  modes, and slew. Most of the hold misses are the X-port gearboxes from
+  clk_core into clk_qtr (3,398 endpoints, X05), behind a gated clk_qtr
+  subtree whose upper net is 255 um long and whose leaf nets run on M2
+  and M3. The top's hand-off views of F14 were not written.
+- The partition's mutant survivors: six stand (M09), four of them by
+  reasoning only, and one in control (a ring compare of row (2, 17)) may
+  be reachable and has no test.
 - A relock back that meets the reader in mid-block leaves a number of
   rows read as missing that depends on the reader's phase (seven more than
   the model in one probe); the documents leave it open, and the bench does
   not check that count exactly.
-- The clock trees. Flat on both routed levels (X03 on F10 and F09),
-  insertion is 922 / 971 / 962 ps against 600 / 710 ps and skew up to
-  738 ps (the divider's counter) against 100 ps. The
-  partition's tree puts its median clk_core register at 324 ps (C16)
-  against its 250 ps share. At the top, CT6 (merged) leaves no register
-  100 to 400 ps early, but the divided clocks, behind the divider's flop
-  and the far trunk, set every register's target near 900 ps at SS. The
-  top was routed and finished on CT6's tree (R07, F07: 4,263 violations
-  after two passes, hold at FF down to -230 ps); no sign-off run has read
-  F07.
-- Hold at every corner at the top (SG8: -183.7 ps at SS, -115.9 ps at FF,
-  thousands of endpoints). In CT6 most of the misses that the tree stage
-  leaves are the X-port gearboxes from clk_core into clk_qtr, 4,334
-  endpoints, where the derates on two separate trees of about 900 ps take
-  the margin. The partition, with hold repaired before the detailed route,
-  missed by up to 7.4 ps at FF on 5 endpoints into the stream aligner's
-  header registers (SG14, fb691ad), which the flow now repairs with more
-  uncertainty; not yet seen through sign-off.
-- The top's detailed route: the finished F05 stopped after two passes with
-  4,122 violations, on which SG8 finds 324 shorts, 138 in LVS (one between
-  VDD and VSS) and 288 DRC markers. Five passes came down to 7 violations
-  (R09a), but that database was lost. R13 routed clean in seven passes
-  and F10 finished it; sign-off's routing and LVS checks pass on F10
-  (SG13), but no whole sign-off run has read it yet.
-- The top's port skew at the divider's counter (688 ps against 48.8 ps)
-  and its clock slew at TT (164.7 ps at 207 pins) (SG8).
-- Idle power at 19.74% flat against 15% (F05): the top's clock network draws
-  15.95 of its 17.90 mW when idle.
-- The partition's port skew at SS, 53.5 ps against 48.8 ps at one
-  transpose register (SG11); the top's 21 slew misses at SS up to 407 ps
-  (SG8).
+- The clock trees. Flat on both routed levels (X06 on F14 and F13),
+  insertion is 936.5 / 987.0 / 970.2 ps at SS against 600 / 710 ps, and
+  skew within clk_core 756.7 ps (the divider's counter, clocked at the head
+  of the trunk) against 100 ps; between clocks up to 159.7 ps.
+- Idle power at 19.74% flat against 15% (F05, fb691ad; not measured on the
+  current layout): the top's clock network draws 15.95 of its 17.90 mW
+  when idle.
 - The partition's placed utilization, 53.92% against 52.5% to 53.5%.
 - Partition size is about twice the requirements' estimate of 24,000
   instances, and STREAMS barely moves it (see the specification's sizes).
