@@ -80,7 +80,9 @@ for byte the one that F13 wrote (md5 ``3f6fca82``; the partition's
 abstract LEF follows the floorplan alone, and the place, tree and final
 stages give the same file). The top's GDS was then written again with
 F13's GDS, and SG17 reads F13's views. F14's own timing report therefore
-reads F12's Liberty:
+reads F12's Liberty. The top's hand-off views (Liberty one corner a
+session, LEF, netlist, SPEF, SDC of both modes, GDS) were written after
+it with F13's views, in 17 minutes beside SG17.
 
 .. code-block:: text
 

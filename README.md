@@ -122,8 +122,9 @@ Closed:
   crossings, equivalence, the RTL comparison, gate-level simulation, the
   bench, coverage and both mutant bars. Its 24 chains shift on the
   finished netlist (`make scan-shift-ingress_port SCAN_STAGE=final`, F13).
-- The top through its tree, routing, fill and GDS (C25, R17, F14) with the
-  partition's F13 views and GDS, and a whole sign-off run on it (SG17).
+- The top through its tree, routing, fill, GDS and hand-off views (C25,
+  R17, F14) with the partition's F13 views and GDS, and a whole sign-off
+  run on it (SG17).
 - Own checks written, each seen to fail on a bad input: flat timing, clock
   tree, four-state reset, clock phase, utilization, Vt mix, idle power, scan
   shift.
@@ -138,7 +139,7 @@ Open (see `signoff/pending` and `runs/`):
   modes, and slew. Most of the hold misses are the X-port gearboxes from
   clk_core into clk_qtr (3,398 endpoints, X05), behind a gated clk_qtr
   subtree whose upper net is 255 um long and whose leaf nets run on M2
-  and M3. The top's hand-off views of F14 were not written.
+  and M3.
 - The partition's mutant survivors: six stand (M09), four of them by
   reasoning only, and one in control (a ring compare of row (2, 17)) may
   be reachable and has no test.
