@@ -92,7 +92,7 @@ it with F13's views, in 17 minutes beside SG17.
    hold  fast clk_core  worst    -48.9 ps  total   -13784.0 ps   (both corners in one session)
    hold  fast clk_half  worst   -144.6 ps  total    -6296.6 ps
    hold  fast clk_qtr   worst   -224.8 ps  total  -566977.1 ps
-   16 pins over 320 ps of slew at SS, worst _75641_/Y 447.1 ps, ten of them
+   17 pins over 320 ps of slew at SS, worst _75641_/Y 447.1 ps, eleven of them
    the inputs of leaf buffers below one X-port clock gate (clkbuf_leaf_*__50391_/A, 349.7 to 388.6 ps)
 
 Where the top's hold misses lie

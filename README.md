@@ -82,7 +82,7 @@ estimates. Runs marked (fb691ad) read layouts of the RTL before the mends.
 | Partition static IR drop, power | 0.5% | 0.37% on VDD, 0.38% on VSS, 32.4 mW on the workload | SG16 |
 | Partition DRC, LVS | clean | pass (DRC on the command's sampled windows; LVS traced metal to the cells' pins, the kit has no LVS deck) | SG16 |
 | Top detailed route | 0 violations | 0 after nine passes (29,573 after the first), 0 antenna violations | R17 |
-| Top finished: setup SS / hold FF (own extraction) | >= 0 | -44.7 / -43.4 / +14.1 ps, hold -48.9 / -144.6 / -224.8 ps (both corners in one session), 16 slew pins over 320 ps at SS | F14 |
+| Top finished: setup SS / hold FF (own extraction) | >= 0 | -44.7 / -43.4 / +14.1 ps, hold -48.9 / -144.6 / -224.8 ps (both corners in one session), 17 slew pins over 320 ps at SS | F14 |
 | Flat timing, both routed levels | >= 0 | func: setup -44.7 ps (SS, clk_core), hold -136.2 ps (SS, clk_half) and -115.6 ps (FF, clk_qtr); shift: hold -220.5 ps (SS) and -138.5 ps (FF); 5 drivers without parasitics (limit 10) | X06 |
 | Top global route | 0 overflow | 0 (M2 15.7%, M3 15.0%); 1.77 million in R03a before the rows below the partitions | R05, R03a (fb691ad) |
 | Starting utilization (floorplan) | 53% | 52.6% partition, 52.9% top | P06, T05 (fb691ad) |
