@@ -158,6 +158,78 @@ The top's sign-off (SG17)
 
 ``signoff run signoff/corner_turn.toml -j 8 --record --out
 build/signoff/sg17-corner_turn`` started at 18:15 UTC on F14's databases
+and F13's views and GDS. After 3 h 20 min every check but routing had
+reported; routing was still running when this was written:
+
+.. code-block:: text
+
+   FAIL  slack        setup/func/SS -51.1 ps, scan_in[108] to u_port3/scan_in[12],
+                      18 of 41,867 endpoints
+                      hold/func -126.6 / -115.8 / -115.6 ps at SS / TT / FF
+                      (4,095 / 4,119 / 5,087 endpoints), the X-port gearboxes
+                      hold/shift -53.5 / -53.3 / -68.8 ps (359 / 545 / 1,596)
+                      output hold in shift -11.7 ps (TT), -30.3 ps (FF)
+                      the output-setup row had nothing left under it
+   FAIL  drc          no marker in the 628 windows that the deck ran; the
+                      pending DRC row had nothing left under it
+   OPEN  electrical   17 slew pins over 320 ps at SS, worst _75641_/Y 447.0 ps;
+                      11 at TT and FF
+   OPEN  clocks       clk_core port skew 81.4 ps at SS (limit 48.8 ps), 8 of
+                      35 port registers over, worst
+                      g_xport[0].u_reader.read_zero[0]_reg; clock slew at TT
+                      144.9 ps at 74 of 18,409 pins
+   PASS  lvs, ir, rtl, equiv, gatesim, coverage, mutants, power, grid,
+         macros, corners, parasitics, exceptions, constrained, sdc
+
+The rows of ``signoff/pending`` for the top now give these figures; the
+output-setup and DRC rows are removed.
+
+Flat timing on both finished levels (X06)
+-----------------------------------------
+
+``make flat-timing`` on F14 and F13 (both netlists with their SPEF, one
+session a mode and corner) fails, as it did on F10 and F09 (X03):
+
+.. code-block:: text
+
+   func  slow  setup clk_core  worst  -44.7 ps  at u_clock_divider.count[1]_reg/D
+   func  slow  hold  clk_core  worst -126.0 ps  at g_link[1].u_link_rx.word_time[1]_reg/D
+   func  slow  hold  clk_half  worst -136.2 ps  at read_address[11]_reg/SI
+   func  slow  hold  clk_qtr   worst -126.6 ps  at g_xport[3].u_egress.data_inverted[387]_reg/D
+   func  fast  hold  clk_core  worst  -99.7 ps  at g_link[1].u_link_rx.word_flags[8]_reg/D
+   func  fast  hold  clk_half  worst  -65.6 ps  at read_address[11]_reg/SI
+   func  fast  hold  clk_qtr   worst -115.6 ps  at g_xport[3].u_egress.frame_table[392]_reg/D
+   shift slow  hold  clk_scan  worst -220.5 ps  at u_port1/u_link_tx.g_group[0].g_slot[0].words_q[178]_reg/D
+   shift fast  hold  clk_scan  worst -138.5 ps  at u_port3/u_link_tx.g_group[2].g_slot[1].words_q[229]_reg/D
+   setup of clk_half and clk_qtr met at both corners; 5 drivers without parasitics (limit 10)
+
+The clk_core setup miss is the divider's synchroniser into its counter,
+which is clocked at the head of the trunk. The worst shift miss runs
+inside ``u_port1`` from a clk_half register (``block_words[178]``) to a
+clk_core one. In shift, the top's scan clock reaches the partition's
+clk_half and clk_core pins through separate trunks, with five delay
+buffers at the head of the clk_half chain and thirteen on clk_core's, so
+the launch comes at 566 ps and the capture well after it. The partition
+alone, whose pins take one scan clock, meets these paths (SG16).
+
+``make clock-tree`` on the same databases fails as before (X03 on F10 and
+F09: 922 / 971 / 962 ps, skew 738 ps):
+
+.. code-block:: text
+
+   corner  insertion clk_core / clk_half / clk_qtr   skew within clk_core / clk_half / clk_qtr   worst skew between clocks
+   SS      936.5 / 987.0 / 970.2 ps                  756.7 / 136.5 / 97.0 ps                     qtr to core 159.7 ps (an SRAM's clock pin), core to qtr 119.2 ps
+   FF      630.9 / 603.4 / 655.9 ps                  441.6 / 89.3 / 80.6 ps                      qtr to core 112.9 ps, core to qtr 87.0 ps
+   limits  600 / 710 / 710 ps                        100 ps                                      100 ps
+
+The within-clk_core skew is the divider's counter against its
+synchroniser; the core-to-qtr pair is the gearbox register of X05.
+
+The top's sign-off (SG17)
+-------------------------
+
+``signoff run signoff/corner_turn.toml -j 8 --record --out
+build/signoff/sg17-corner_turn`` started at 18:15 UTC on F14's databases
 and F13's views and GDS. It had not ended when this section was first
 written; by then slack had failed, electrical was open, and corners,
 coverage, equivalence, grid, gate-level simulation, macros, power,
