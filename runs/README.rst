@@ -174,7 +174,7 @@ global routing's; DRC is the detailed router's count.
    X05, ab6edbe, corner_turn, "probe: hold at FF alone on R17's routed database", --, --, -115.6, --, --, --, --, "5,839 endpoints miss, 3,398 of them flag_table to u_egress.frame_table (clk_core to clk_qtr)"
    F14, ab6edbe, corner_turn, "fill and extraction of R17 (partition LEF of F12, equal to F13's), GDS with F13's", "-44.7 / -43.4 / +14.1", "-317.0", "-48.9 / -144.6 / -224.8 (both corners, one session)", --, 0, "298,404 um2, 54.3%", "89,162", "17 slew pins over 320 ps at SS"
    X06, 6f40dd3, both, "make flat-timing and make clock-tree on F14 and F13", -44.7, "-316.8", "-136.2 (SS), -115.6 (FF)", --, --, --, --, "both fail; shift hold -220.5 ps at SS; insertion 936.5 / 987.0 / 970.2 ps and skew within clk_core 756.7 ps at SS"
-   SG17, 6f40dd3, corner_turn, "signoff run, whole (F14 with F13's views)", -51.1, --, "-126.6 (SS), -115.6 (FF)", --, --, --, --, "slack fails, drc fails on a stale row (no marker), electrical and clocks open, 15 pass; routing still running when recorded"
+   SG17, 6f40dd3, corner_turn, "signoff run, whole (F14 with F13's views)", -51.1, --, "-126.6 (SS), -115.6 (FF)", --, --, --, --, "SIGNOFF FAIL, 24 passed: slack, drc (a stale row, no marker), levels (no partition run of its own found); clocks and electrical open; routing passes"
 
 Records: ``p12-r18-f13-sg16-f14-sg17-current-rtl.rst``, ``s01-first-synthesis.rst``, ``b04-r15-r16-mended-rtl.rst``, ``t02-top-size.rst``,
 ``s02-streams.rst``, ``p03-partition-place.rst``, ``b02-bench-bring-up.rst``,

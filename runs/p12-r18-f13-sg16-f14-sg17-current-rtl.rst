@@ -158,8 +158,19 @@ The top's sign-off (SG17)
 
 ``signoff run signoff/corner_turn.toml -j 8 --record --out
 build/signoff/sg17-corner_turn`` started at 18:15 UTC on F14's databases
-and F13's views and GDS. After 3 h 20 min every check but routing had
-reported; routing was still running when this was written:
+and F13's views and GDS, and ended after 3 h 45 min:
+
+.. code-block:: text
+
+   SIGNOFF FAIL corner_turn (not signed off): 24 passed; failed: drc,
+   slack, levels; open: clocks, electrical
+
+   PASS  routing      5 of 5 items passed, 13,483 s
+   FAIL  levels       ingress_port: no run of its own has judged this GDS
+
+The levels check looks for the partition's own run, which SG16 made under
+its own output folder (``build/signoff/sg16-ingress_port``); how the
+command finds that run was not looked into. The other checks:
 
 .. code-block:: text
 

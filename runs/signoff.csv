@@ -1,18 +1,18 @@
 name,figure,value
 corner_turn,bench_port_rate_pct,100
-corner_turn,cell_area_um2,15289.6
-corner_turn,core_area_um2,291367
-corner_turn,die_area_um2,296049
+corner_turn,cell_area_um2,13978.1
+corner_turn,core_area_um2,298404
+corner_turn,die_area_um2,303143
 corner_turn,excepted_endpoints,6
 corner_turn,exceptions,10
-corner_turn,hold_slack_ns,-0.183666
+corner_turn,hold_slack_ns,-0.126555
 corner_turn,max_delays_ns,6.83594
 corner_turn,period_ns,0.976562
-corner_turn,power_mw,326.279
-corner_turn,setup_slack_ns,-0.083888
-corner_turn,synth_cells,57780
-corner_turn,timed_endpoints,89620
-corner_turn,wire_length_um,1.40222e+06
+corner_turn,power_mw,189.029
+corner_turn,setup_slack_ns,-0.05107
+corner_turn,synth_cells,57724
+corner_turn,timed_endpoints,89580
+corner_turn,wire_length_um,1.39943e+06
 ingress_port,bench_port_rate_pct,100
 ingress_port,cell_area_um2,11522.9
 ingress_port,core_area_um2,29629.4

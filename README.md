@@ -97,7 +97,7 @@ estimates. Runs marked (fb691ad) read layouts of the RTL before the mends.
 | Insertion delay, skew (finding R6) | 600 / 710 ps, 100 ps | flat on both routed levels, SS: insertion 936.5 / 987.0 / 970.2 ps; skew within each clock 756.7 (the divider's counter) / 136.5 / 97.0 ps, between clocks up to 159.7 ps (clk_qtr into an SRAM's clk_core pin) | X06 |
 | Idle power | <= 15% of load | 19.74% flat on both finished levels with SPEF (the top's clock network 15.95 of its 17.90 mW idle); partition alone 4.29% | F05, F04 (fb691ad) |
 | Static IR drop | 0.5% partition, 2.5% top | partition 0.37% VDD, 0.38% VSS (SG16); top 1.34% VDD (9.41 mV), 1.30% VSS (9.13 mV), supplies ideal at their M9 pins (F05, fb691ad) | SG16, SG8 (fb691ad) |
-| Sign-off, both levels, both modes | SIGNOFF PASS | partition: SIGNOFF FAIL, 25 checks passed, hold at FF -1.2 ps on 8 endpoints and four stale pending rows (removed since; with them slack is open, SG16a); top: every check but routing reported after 3 h 20 min, slack and drc fail (drc on a stale pending row, no marker), electrical and clocks open, 15 others pass; routing was still running when this was written (SG17) | SG16, SG17 |
+| Sign-off, both levels, both modes | SIGNOFF PASS | partition: SIGNOFF FAIL, 25 checks passed, hold at FF -1.2 ps on 8 endpoints and four stale pending rows (removed since; with them slack is open, SG16a); top: SIGNOFF FAIL, 24 checks passed; slack fails, drc fails on a stale pending row (no marker; removed since), levels finds no partition run of its own for the GDS; electrical and clocks open; routing passes (SG17) | SG16, SG17 |
 
 ## What is closed and what is open
 
