@@ -134,7 +134,9 @@ Open (see `signoff/pending` and `runs/`):
   modes after the detailed route (SG16). The ECO stage, which would repair
   them on the routed database, is off, since its detailed route costs
   about a whole detailed route (`flow/ingress_port.toml`, `[eco]`).
-- The top's sign-off (SG17): setup on clk_core (-44.7 ps, the divider's
+- The top's sign-off (SG17, SIGNOFF FAIL): its levels check finds no run
+  of the partition's own for the partition's GDS, since SG16 wrote its
+  report to an output folder of its own. Also setup on clk_core (-44.7 ps, the divider's
   synchroniser into its counter) and clk_half, hold at every corner in both
   modes, and slew. Most of the hold misses are the X-port gearboxes from
   clk_core into clk_qtr (3,398 endpoints, X05), behind a gated clk_qtr
