@@ -29,6 +29,7 @@ EVENT_AXI_WATCH = 7
 EVENT_WAIT = 8
 EVENT_AXI_PACE = 9
 EVENT_EGRESS_ALTERNATE = 10
+EVENT_EGRESS_STALL_AT = 11
 
 BEFORE_TRAFFIC = 0xFFFFF
 AFTER_TRAFFIC = 0xFFFFE
@@ -292,6 +293,8 @@ def encode_event(event):
             word |= (1 << 74) | (args["edge_phase"] << 75)
     elif kind in (EVENT_EGRESS_STALL, EVENT_EGRESS_RANDOM, EVENT_EGRESS_ALTERNATE):
         word |= args["ports"] | (args["cycles"] << 8)
+    elif kind == EVENT_EGRESS_STALL_AT:
+        word |= args["ports"] | (args["cycles"] << 8) | (args["position"] << 28)
     elif kind == EVENT_AXI_MEET:
         word |= args["address"] | (args["data"] << 16) | (args["expected_old"] << 48)
     elif kind == EVENT_AXI_WATCH:
@@ -639,6 +642,7 @@ def egress_stall(sizes):
     run.event(EVENT_EGRESS_STALL, dict(ports=0xF, cycles=200), trigger=at(14, 1, S - 3))
     relock_while_stalled(run, base + frames)
     alias_while_stalled(run, base + frames + 9)
+    stall_at_sram_boundary(run, base + frames + 25)
     return run
 
 
@@ -686,6 +690,28 @@ def alias_while_stalled(run, first):
         run.rounds(port, run.frame_time(bad + 2), 2 * (last - bad - 2), FLAGS_SPARSE)
     trigger = run.index_of(0, 0, run.frame_time(first_stall))
     run.event(EVENT_EGRESS_STALL, dict(ports=0xF, cycles=1200), trigger=trigger)
+
+
+def stall_at_sram_boundary(run, first):
+    """Each egress port in turn, two frames apart, stalls for 300 clk_qtr cycles
+    from the point where its reader has issued the last beat of a frame's first
+    SRAM and finds the beat register full, so that it reads that beat again on
+    every clk_qtr cycle of the stall. Meanwhile the other X-ports run on, and
+    the stalled one's writer finishes the next frame and waits with frame n + 2
+    for the half being read. It may not write that SRAM until the repeated beat
+    is in the beat register: a write there during the stall takes the SRAM's
+    port from the repeated read, and the beat leaves with other samples."""
+    frames = 11
+    # The stall holds ready low from the clk_qtr edge after the port has taken
+    # this many beats of the frame. The egress output register then holds the
+    # next beat, the reader's beat register the one after, and the reader
+    # issues the last beat of the first SRAM and finds no room.
+    position = run.sizes.beats_per_frame // 2 - 3
+    all_ports_rounds(run, first, frames, FLAGS_SPARSE)
+    for group in range(4):
+        trigger = run.index_of(0, 0, run.frame_time(first + 2 + 2 * group))
+        run.event(EVENT_EGRESS_STALL_AT, dict(ports=1 << group, cycles=300, position=position),
+                  trigger=trigger)
 
 
 def reset_run(name, sizes, seed, base, which, frames, pulses, read_after=None, prelude=None):

@@ -47,5 +47,16 @@ for name in early_ingress_port early_corner_turn; do
   fi
 done
 
+# PLANTED FAULTS
+# After the flow, since the check copies the project with its build folder.
+if signoff run signoff/corner_turn.toml -j 8 --only faults --out build/ci/faults >build/ci/faults.log 2>&1; then
+  echo "ci: faults passed"
+  passed=$((passed + 1))
+else
+  echo "ci: faults FAILED, last lines of build/ci/faults.log:"
+  tail -n 30 build/ci/faults.log
+  failed=$((failed + 1))
+fi
+
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

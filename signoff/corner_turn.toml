@@ -54,6 +54,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL declares the ports and ties its own scan_out bits low"
 
+# FAULTS
+# One-line faults that once passed every bench run, each with the run that
+# must now fail on it.
+[[fault]]
+name = "reader_second_and"
+patch = "tests/cases/fault_reader_second.patch"
+fails = "bench:run/test=egress_stall"
+
 # STRUCTURE
 [[allow]]
 what = "unread_input"

@@ -227,6 +227,7 @@ module corner_turn_tb;
   logic   hold_exempt;
   int     egress_errors [4];
   int     egress_beats [4];
+  int     egress_position [4];
   logic   egress_finished [4];
   longint egress_first_cycle [4];
   longint egress_last_cycle [4];
@@ -269,6 +270,7 @@ module corner_turn_tb;
       .flags               (egr_flags[p]),
       .errors              (egress_errors[p]),
       .beats_taken         (egress_beats[p]),
+      .frame_position      (egress_position[p]),
       .finished            (egress_finished[p]),
       .measure_first_cycle (egress_first_cycle[p]),
       .measure_last_cycle  (egress_last_cycle[p])
@@ -914,6 +916,32 @@ module corner_turn_tb;
     join_none
   endtask
 
+  // A stall that starts once the port has taken a given number of beats of
+  // its open frame, so that it meets one beat of the reader's order. The
+  // checker counts a beat 1.5 ns after the clk_qtr edge; the stall set here
+  // holds ready low from the next edge on.
+  int stalls_at_waiting;
+
+  task automatic egress_stall_at(input logic [3:0] ports, input int cycles, input int beat_position);
+    for (int g = 0; g < 4; g++)
+      if (ports[g]) begin
+        stalls_at_waiting++;
+        fork
+          automatic int port = g;
+          begin
+            do begin
+              @(posedge tb_qtr);
+              #2.0;
+            end while (egress_position[port] != beat_position);
+            stalls_at_waiting--;
+            egress_stall[port] = 1'b1;
+            repeat (cycles) @(posedge tb_qtr);
+            egress_stall[port] = 1'b0;
+          end
+        join_none
+      end
+  endtask
+
   task automatic run_event(input logic [127:0] event_word);
     int kind;
     logic [80:0] args;
@@ -928,6 +956,7 @@ module corner_turn_tb;
       EVENT_EGRESS_STALL:  egress_hold(args[3:0], int'(args[27:8]), 1'b0);
       EVENT_EGRESS_RANDOM: egress_hold(args[3:0], int'(args[27:8]), 1'b1);
       EVENT_EGRESS_ALTERNATE: egress_alternate(args[3:0], int'(args[27:8]));
+      EVENT_EGRESS_STALL_AT: egress_stall_at(args[3:0], int'(args[27:8]), int'(args[39:28]));
       EVENT_AXI_MEET:  axi_meet(args[15:0], args[47:16], args[79:48]);
       EVENT_AXI_WATCH: axi_watch(args[15:0], int'(args[31:16]));
       EVENT_WAIT:      repeat (int'(args[23:0])) @(posedge clk_core);
@@ -1023,6 +1052,8 @@ module corner_turn_tb;
       // Truncated, not rounded, so that 99.9996% never prints as 100.
       $display("FIGURE port_rate_pct %0.3f", $floor(lowest * 1000.0) / 1000.0);
     end
+    if (stalls_at_waiting != 0)
+      fail($sformatf("%0d egress stalls at a frame position never started", stalls_at_waiting));
     errors = total_errors();
     report_ports();
     if (errors != 0) begin
@@ -1038,6 +1069,7 @@ module corner_turn_tb;
     traffic_go = 1'b0;
     closing = 1'b0;
     phase_checking = 1'b0;
+    stalls_at_waiting = 0;
     for (int p = 0; p < 4; p++) begin
       egress_stall[p] = 1'b0;
       egress_random[p] = 1'b0;

@@ -22,6 +22,7 @@ package corner_turn_tb_pkg;
   localparam int EVENT_WAIT          = 8;
   localparam int EVENT_AXI_PACE      = 9;
   localparam int EVENT_EGRESS_ALTERNATE = 10;
+  localparam int EVENT_EGRESS_STALL_AT = 11;
 
   localparam logic [19:0] BEFORE_TRAFFIC = 20'hFFFFF;
   localparam logic [19:0] AFTER_TRAFFIC  = 20'hFFFFE;

@@ -19,6 +19,7 @@ module egress_checker
   input  logic [127:0] flags,
   output int           errors,
   output int           beats_taken,
+  output int           frame_position,   // beats of the open frame taken, or -1 with no frame open
   output logic         finished,         // every required frame received
   output longint       measure_first_cycle,
   output longint       measure_last_cycle
@@ -379,6 +380,8 @@ module egress_checker
       end
     end
   end
+
+  assign frame_position = open_index < 0 ? -1 : position;
 
   always @(posedge tb_qtr) begin
     finished <= required_left == 0 && (open_index < 0 || position == beats_per_frame
