@@ -66,8 +66,10 @@ each port and a list of events, and ``tests/cases/RUN_expected.memh``, with
 the frames. An event fires when the first beat of a given burst is taken on a
 given port, or before or after the traffic: register writes and reads, a write
 and a read offered in the same cycle, repeated counter reads, a domain reset,
-a wait of some core cycles, egress stalls, and the number of cycles for which
-the AXI4-Lite master holds ``bready`` and ``rready`` low after a response. An
+a wait of some core cycles, egress stalls (one kind waits, once fired, until
+the port has taken a given number of beats of its frame), and the number of
+cycles for which the AXI4-Lite master holds ``bready`` and ``rready`` low
+after a response. An
 event that must finish before a later burst (a delay write ahead of its
 stream's next burst) fails the run if it does not.
 
@@ -139,13 +141,15 @@ Run                 Stimulus                                                    
                     all four send the same 24 frames, starting 0, 100, 200 and      the offset part,
                     300 cycles apart; then port 2 runs alone for four frames while  ``FIGURE port_rate_pct``
                     egress ports 1 and 2 stall together for 400 cycles
-``egress_stall``    43 frames, flags change every burst; stalls of 450, 350 and     exact frames, counters
+``egress_stall``    54 frames, flags change every burst; stalls of 450, 350 and     exact frames, counters
                     200 cycles, three pauses of 25 cycles, random ready; then
                     every egress port stalls for four frames while port 2 drops
                     two bursts and relocks on its own sequence and port 1 loses a
                     round; then every egress port stalls for 1,200 cycles while
                     ports 1 to 3 drop two frames each and relock four frames
-                    ahead of their readers
+                    ahead of their readers; then each egress port in turn
+                    stalls for 300 cycles with its reader on the last beat of
+                    a frame's first SRAM
 ``reset_qtr``       ``rst_qtr_n`` twice in mid-traffic, once with egress stalled;   recovery to exact frames, every
                     then for 8 core cycles with every F-engine at rest and a first  frame around the pulse at rest exact
                     beat offered in the cycle before the reset acts
@@ -273,6 +277,20 @@ Several directed parts deserve a note:
   high, starting one frame apart, and relock on the expected header four
   frames ahead of their readers. The writes of that frame share their tag with
   the unread rows of the frame being read and must wait for the reader.
+- After that, each egress port in turn, two frames apart, stalls for 300
+  ``clk_qtr`` cycles from the edge after it has taken beat 60 of a frame. The
+  egress output register then holds beat 61 and the reader's beat register
+  beat 62, so the reader issues beat 63, the last of the frame's first SRAM,
+  finds no room and reads it again on every ``clk_qtr`` cycle of the stall.
+  The other X-ports run on, so the stalled one's writer finishes the next
+  frame and waits with frame n + 2 for the half being read. Its first SRAM
+  stays closed to that frame until beat 63 is in the beat register: a write
+  there during the stall takes the SRAM's port from the repeated read, and
+  beat 63 leaves with other samples. The bench starts each stall from the
+  port's count of beats in the frame (``EVENT_EGRESS_STALL_AT``) and fails
+  the run if a stall never starts. Which beat the reader is on depends on
+  the two registers between it and the port, so a change there moves the
+  stall off that beat; the run still passes then, but no longer reaches it.
 - ``errors`` ends with a corrupted round start after a gap in which the
   readers finish: bit 21 of the timestamp set on port 1 and bit 24 cleared on
   port 2. The port relocks on it, drops stream 1 and relocks on stream 2, and
@@ -505,8 +523,9 @@ Mutants
 -------
 
 The top's draw on the current RTL, with the current bench, catches 27 of the
-30 mutants drawn over all modules and 17 of the 20 in control logic (bars 26
-and 14). With the bench before the lone-partition part of ``port_skew`` and
+30 mutants drawn over all modules and 18 of the 20 in control logic (bars 26
+and 14; M10). Before the stalls at the SRAM boundary of ``egress_stall`` it
+caught 17 of the 20 (M09). With the bench before the lone-partition part of ``port_skew`` and
 the relock back of ``errors`` the same draw gave 26 and 16. Those two parts
 were written for two of its survivors:
 
@@ -517,7 +536,15 @@ were written for two of its survivors:
 - ``stream_align.sv``, the retirement of row (7, 5) of port 1 stuck off,
   fails ``errors``: that row comes back as data in frame g + 4.
 
-Six stand. We see no port-level check for five of them, and one is open.
+The stalls at the SRAM boundary, written for a planted fault (see below),
+also catch a third survivor:
+
+- ``link_tx.sv`` line 112, the credit check of a token stuck at 1 (port 0),
+  so the partition announces words without credits. It fails
+  ``egress_stall``: beats 116, 120 and 124 of frame 3053 on egress port 1
+  carry other samples for antennas 0.24 to 0.31.
+
+Five stand. We see no port-level check for four of them, and one is open.
 
 - ``clock_gate.sv``, ``clk_in`` inverted in ``clk_in & enable_latched`` of a
   row gate in a transpose. The row register then loads on the falling edge of
@@ -550,15 +577,7 @@ Six stand. We see no port-level check for five of them, and one is open.
   nothing to do. We expect every such register to reload what it holds, as
   the gate enable is meant only to save power, but this has been read, not
   proved, and the proof did not finish.
-- ``link_tx.sv`` line 112, the credit check of a token stuck at 1 (port 0),
-  so the partition announces words without credits. With the mutant applied
-  by hand to a copy of the RTL, up to 15 tokens of one group of port 0 were
-  queued in the top in ``egress_stall`` and ``delays``, against 8 without it,
-  and every egress beat was still right. A queue run counts up to 15, and a
-  partition holds 16 words of a group at most, so 16 tokens of one key queued
-  at once would overflow the count. No run reached it, and we have not shown that it
-  cannot be reached.
-- ``stream_align.sv`` line 577, ``update_pending`` stuck at 0 where the
+- ``stream_align.sv`` line 579, ``update_pending`` stuck at 0 where the
   retirement of row (1, 22) of port 3 is chosen between the row's old tag and
   the tag of an update. It shows only when the last beat of a burst commits
   to that row on the edge at which the reader retires the row's old tag, so
@@ -569,6 +588,22 @@ Six stand. We see no port-level check for five of them, and one is open.
 In an earlier draw a stuck ``lock_event`` in the position-valid update of
 ``stream_align.sv`` was caught by ``errors`` (``MISSING_ROWS`` and egress
 rows).
+
+Planted faults
+--------------
+
+The top's sign-off configuration plants each one-line fault below in a copy
+of the project (``[[fault]]`` in ``signoff/corner_turn.toml``, the patch in
+``tests/cases/``), and the named run must fail on it while it passes on the
+clean copy. ``make ci`` runs this check.
+
+- ``xport_reader.sv``, ``reader_second`` chosen from the last issued beat
+  only when a beat is both in flight and repeated (``&`` for ``|``). The
+  writer then sees the reader in the second SRAM while the last beat of the
+  first is read again, and writes frame n + 2 there. Before the stalls at the
+  SRAM boundary of ``egress_stall`` every run passed on it; with them
+  ``egress_stall`` fails with beat 63 of frames 3043, 3045, 3047 and 3049
+  wrong on egress ports 0 to 3 (M10).
 
 Failures found
 --------------

@@ -195,8 +195,10 @@ global routing's; DRC is the detailed router's count.
    C29, 10e6e3d, corner_turn, "tree with the SRAM clock buffers at their pins", +10.0 / +10.4 / +12.7, 0, "-318.3 / -33.0 / -25.7 (after the func pass)", --, --, --, --, "targets 812.9 / 862.9 / 862.9 ps (C28: 784.6 / 834.6 / 834.6); hold totals after the func pass -15.8 / -0.1 / -8.0 ns (C28: -23.4 / -3.0 / -21.3); 9,193 func and 8,064 shift hold buffers"
    R21, 10e6e3d, corner_turn, "global route on C29 with a design-wide slew limit of 320 ps", "-1.2 / +12.6 / +8.8 (after repair)", -1.2, "-38.0 / -44.1 / -50.7 (FF alone)", 0, --, "298,404 um2, 54.3%", "89,081", "405 slew buffers in 243 nets (R20: 265 in 163); hold totals at FF alone -8.4 / -1.6 / -24.6 ns (R19: -9.6 / -2.9 / -66.1); stopped at the detailed route, which could not end in this session"
    CI26, ce04327, both, CI dry run from a clean clone, --, --, --, --, --, --, --, "6 of 6 steps in 13 minutes at low priority beside C29"
+   X10, 11b4013, corner_turn, "probe: the reader's SRAM flag fault (& for | in xport_reader.sv line 180), on a copy with displays; stalls started after 58 to 64 beats of a frame", --, --, --, --, --, --, --, "every bench run passes on the fault; the flag differs only at beat 63 and only one repeated read in all runs; a stall after 61 beats repeats beat 63 and fails on the fault, the others do not reach it"
+   M10, 1eb6e47, both, "bench, coverage, both mutant draws and the planted fault, with egress_stall's stalls at the SRAM boundary", --, --, --, --, --, --, --, "12 of 12 runs; top 27/30, 18/20 (link_tx credit survivor now caught); partition 26/30, 18/20; coverage 100% / 99.6%; the fault fails egress_stall (beat 63 on four ports)"
 
-Records: ``x09-top-hold-after-c28.rst``, ``c28-r19-top-tree-route.rst``, ``c27-top-tree-trials.rst``, ``e07-f15-sg19-partition-vt-eco.rst``, ``p12-r18-f13-sg16-f14-sg17-current-rtl.rst``, ``s01-first-synthesis.rst``, ``b04-r15-r16-mended-rtl.rst``, ``t02-top-size.rst``,
+Records: ``m10-reader-second-fault.rst``, ``x09-top-hold-after-c28.rst``, ``c28-r19-top-tree-route.rst``, ``c27-top-tree-trials.rst``, ``e07-f15-sg19-partition-vt-eco.rst``, ``p12-r18-f13-sg16-f14-sg17-current-rtl.rst``, ``s01-first-synthesis.rst``, ``b04-r15-r16-mended-rtl.rst``, ``t02-top-size.rst``,
 ``s02-streams.rst``, ``p03-partition-place.rst``, ``b02-bench-bring-up.rst``,
 ``m02-mutants.rst``, ``t03-top-place.rst``, ``t04-top-place.rst``, ``p05-scan.rst``,
 ``p06-t05-freeze-place.rst``, ``c01-partition-cts.rst``,

@@ -88,9 +88,9 @@ estimates. Runs marked (fb691ad) read layouts of the RTL before the mends.
 |---|---|---|---|
 | Port rate, smallest of 8 ports | 100% | 100%, also with the F-engines offset by 0, 100, 200 and 300 clk_qtr cycles (`port_skew`) | B05 |
 | CI from a clean clone | passes | 6 of 6 steps in 13 minutes at low priority beside a tree stage (ce04327) | CI26 |
-| Bench runs | all pass | 12 of 12 on the current RTL (M09, SG19); 10 of the 12 fail on the RTL of `fb691ad` | M09, SG19, B04 |
-| Mutants caught, all / control | 85% / 70% | top's draw 90% / 85% (27/30, 17/20); partition's own draw 86.7% / 90% (26/30, 18/20) | M09, SG19 |
-| Coverage, lines / branches | 90% | top 100% / 99.6% (M08); partition 100% / 99.62% (SG19) | M08, SG19 |
+| Bench runs | all pass | 12 of 12 on the current RTL and bench (M10); 10 of the 12 fail on the RTL of `fb691ad`; `egress_stall` fails on the planted fault of the reader's SRAM flag | M10, B04 |
+| Mutants caught, all / control | 85% / 70% | top's draw 90% / 90% (27/30, 18/20); partition's own draw 86.7% / 90% (26/30, 18/20) | M10 |
+| Coverage, lines / branches | 90% | top 100% / 99.6% (M10); partition 100% / 99.62% (SG19) | M10, SG19 |
 | Partition size (synthesis) | 24,000 est.; lock 48,000 x 1.5 | 50,002 cells (45,640 at `fb691ad`) | P12 |
 | Top own size (synthesis) | 18,000 est.; lock 36,000 x 1.5 | 57,813 instances, 53,390 without buffers and ties | T04 (fb691ad) |
 | Partition setup WNS at placement, clk_core / clk_half / clk_qtr | >= 0 | +14.0 / +131.2 / +37.9 ps (after the tree stage: +14.7 / +46.9 / +41.4 ps) | P12, C26 |
@@ -128,8 +128,15 @@ Closed:
   levels; the mends since then each answer a failing test.
 - Reference model and self-checking bench; all 12 runs pass on the mended
   RTL with the port rate at 100%, and each mend has a directed part that
-  fails on the RTL of `fb691ad` (B04, B05). Coverage and the top's mutant
-  bars pass (M06, M08).
+  fails on the RTL of `fb691ad` (B04, B05). Coverage and both mutant
+  draws pass on the current bench (M10).
+- Planted faults: the sign-off's `faults` check plants each one-line fault
+  of `signoff/corner_turn.toml` in a copy of the project and requires the
+  named bench run to fail. One is listed, `reader_second` in
+  `xport_reader.sv` taken from the last beat only when it is both in
+  flight and repeated; `egress_stall`, whose last part stalls each egress
+  port with its reader on the last beat of a frame's first SRAM, fails on
+  it (M10). `make ci` runs the check.
 - Constraints of both levels in `func` and `shift`. `signoff run --early`
   passes on the placed partition and on the top's netlist.
 - Synthesis, floorplan, scan swap and stitching by clock branch, SRAM and pin
@@ -175,7 +182,7 @@ Open (see `signoff/pending` and `runs/`):
   latencies within 0.3 ps, so `make` from the sources gives a partition
   that differs slightly from the signed-off F15. The two reruns, one with
   the split code that the top now shares, agree in every report.
-- The partition's mutant survivors: six stand (M09), four of them by
+- The partition's mutant survivors: six stand (M10), four of them by
   reasoning only, and one in control (a ring compare of row (2, 17)) may
   be reachable and has no test.
 - A relock back that meets the reader in mid-block leaves a number of
@@ -202,7 +209,7 @@ and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, mutants and coverage; the partition's flow through placement with scan and the floorplan check; the top's synthesis; the four-state and clock-phase simulations; and `signoff run --early` on both levels |
+| `make ci` | the test command: lock, design, bench, mutants and coverage; the partition's flow through placement with scan and the floorplan check; the top's synthesis; the four-state and clock-phase simulations; `signoff run --early` on both levels; and the planted faults (`--only faults`) |
 | `make bench` | `signoff run --only lock,design,bench` on the top |
 | `make place-ingress_port`, `make place-corner_turn` | synthesis, floorplan, scan swap, power grid, global placement, scan stitching and placement of a level |
 | `make final-<level>`, `make views-<level>` | clock tree, routing, ECO, fill, extraction and GDS of a level, and its hand-off views (LEF, Liberty for each corner, netlist, SPEF, SDC of both modes, GDS) |
