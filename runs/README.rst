@@ -197,6 +197,7 @@ global routing's; DRC is the detailed router's count.
    CI26, ce04327, both, CI dry run from a clean clone, --, --, --, --, --, --, --, "6 of 6 steps in 13 minutes at low priority beside C29"
    X10, 11b4013, corner_turn, "probe: the reader's SRAM flag fault (& for | in xport_reader.sv line 180), on a copy with displays; stalls started after 58 to 64 beats of a frame", --, --, --, --, --, --, --, "every bench run passes on the fault; the flag differs only at beat 63 and only one repeated read in all runs; a stall after 61 beats repeats beat 63 and fails on the fault, the others do not reach it"
    M10, 1eb6e47, both, "bench, coverage, both mutant draws and the planted fault, with egress_stall's stalls at the SRAM boundary", --, --, --, --, --, --, --, "12 of 12 runs; top 27/30, 18/20 (link_tx credit survivor now caught); partition 26/30, 18/20; coverage 100% / 99.6%; the fault fails egress_stall (beat 63 on four ports)"
+   CI27, 1eb6e47, both, CI dry run from a clean clone, --, --, --, --, --, --, --, "7 of 7 steps in 17 minutes, the planted-fault check among them"
 
 Records: ``m10-reader-second-fault.rst``, ``x09-top-hold-after-c28.rst``, ``c28-r19-top-tree-route.rst``, ``c27-top-tree-trials.rst``, ``e07-f15-sg19-partition-vt-eco.rst``, ``p12-r18-f13-sg16-f14-sg17-current-rtl.rst``, ``s01-first-synthesis.rst``, ``b04-r15-r16-mended-rtl.rst``, ``t02-top-size.rst``,
 ``s02-streams.rst``, ``p03-partition-place.rst``, ``b02-bench-bring-up.rst``,

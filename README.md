@@ -87,7 +87,7 @@ estimates. Runs marked (fb691ad) read layouts of the RTL before the mends.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Port rate, smallest of 8 ports | 100% | 100%, also with the F-engines offset by 0, 100, 200 and 300 clk_qtr cycles (`port_skew`) | B05 |
-| CI from a clean clone | passes | 6 of 6 steps in 13 minutes at low priority beside a tree stage (ce04327) | CI26 |
+| CI from a clean clone | passes | 7 of 7 steps in 17 minutes, with the planted-fault check (1eb6e47) | CI27 |
 | Bench runs | all pass | 12 of 12 on the current RTL and bench (M10); 10 of the 12 fail on the RTL of `fb691ad`; `egress_stall` fails on the planted fault of the reader's SRAM flag | M10, B04 |
 | Mutants caught, all / control | 85% / 70% | top's draw 90% / 90% (27/30, 18/20); partition's own draw 86.7% / 90% (26/30, 18/20) | M10 |
 | Coverage, lines / branches | 90% | top 100% / 99.6% (M10); partition 100% / 99.62% (SG19) | M10, SG19 |
